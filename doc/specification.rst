@@ -1344,36 +1344,151 @@ ARP FIFO                 4        80       word    receive to transmit
 14.5 Clock crossings
 --------------------
 
-Every crossing of the design is listed in the following table. None of them
-relies on a timing exception. After routing, ``scripts/crossings.py`` checks
-that the worst routed delay between any two clocks stays below the shorter of
-their periods. In the link side's own run on its pins, the worst
-routed delay of any crossing between its three clocks is 1.54 ns.
+Every signal and bus that passes from one clock to another is listed in the
+following table, with the clock that launches it, the clock that takes it,
+its synchronizer and the bound that its routed delay must meet. The clock
+names are those of section 1.1. ``link_clk`` and ``link_eclk`` stand for the
+divided clock and the edge clock of each side, so such a row holds once for
+the left and once for the right side, and never between the sides. ``async``
+is an unclocked end: a port pin or a PLL lock output. No crossing relies on
+a timing exception.
 
-================================ ==================== ========================================
-Crossing                         Module               Method
-================================ ==================== ========================================
-link to DSP, per beam            async_fifo           Gray pointers, reset handshakes
-link counters to control         link_counter         Gray-coded counter, two flops per bit
-link lock to control             link_side            two-flop synchronizer
-link heartbeat to control        clock_monitor        two-flop synchronizer, edge detect
-control to link reset            link_side            synchronizer in the link domain
-side reset to DSP                link_side            two-flop synchronizer
-DSP to transmit packets          eth_top              dual-clock buffer, Gray-pointer queues
-transmit block return            eth_top              Gray-pointer queue
-transmit idle and reset to DSP   packetizer, eth_top  two-flop synchronizer, reset
-                                                      synchronizer
-receive to control commands      eth_top              Gray-pointer FIFO in packet mode
-receive to transmit ARP          eth_top              Gray-pointer FIFO
-control to transmit replies      cmd_port, eth_mac_tx four-phase handshake, buffer held stable
-addresses to transmit, receive   eth_bundle_sync      handshake, data held stable
-event counters to control        eth_event_count      handshake
-control and DSP registers        cfg_bridge           four-phase handshake, data held stable
-accumulator faults to control    health_monitor       toggle, two-flop synchronizer
-PLL lock to control              health_monitor       two-flop synchronizer
-domain reset states to control   clocks               two-flop synchronizer per bit
-soft resets into each domain     reset_sync           two-flop synchronizer
-================================ ==================== ========================================
+================================ =========== =========== ========================================== =========
+Crossing                         From        To          Synchronizer                               Bound, ns
+================================ =========== =========== ========================================== =========
+link FIFO write pointer, mark    link_clk    dsp_clk     async_fifo: Gray pointer and handshake     8.33
+                                                         flags, two flops each, words in block RAM
+link FIFO read pointer, resets   dsp_clk     link_clk    async_fifo: Gray pointer and handshake     8.33
+                                                         flags, two flops each
+beam lock                        link_clk    ctl_clk     sync_bit, two flops                        10.00
+link event counters              link_clk    ctl_clk     link_counter: Gray count, two flops per    10.00
+                                                         bit
+side heartbeat                   link_clk    ctl_clk     clock_monitor: two flops, edge detect      10.00
+side and soft reset of a side    ctl_clk     link_clk    register, then sync_bit in the link domain 10.00
+IDDRX2F and CLKDIVF reset        ctl_clk     link_clk    link_clock_ctl: changed only while the     10.00
+                                                         edge clock is stopped, four cycles a step
+edge clock stop                  ctl_clk     link_eclk   ECLKSYNCB STOP, link_clock_ctl sequence,   \-
+                                                         four cycles a step
+IDDRX2F gearing                  link_eclk   link_clk    inside IDDRX2F, CLKDIVF of the same edge   \-
+                                                         clock, both reset together
+side reset to the FIFO reader    ctl_clk     dsp_clk     sync_bit, two flops                        8.33
+register request, address, data  ctl_clk     dsp_clk     cfg_bridge: four-phase handshake, two      8.33
+                                                         flops, address and data held stable
+register acknowledge, read data  dsp_clk     ctl_clk     cfg_bridge: two flops, read data held      8.33
+                                                         until the request drops
+DSP soft reset                   ctl_clk     dsp_clk     reset_sync: two flops                      8.33
+DSP reset state                  dsp_clk     ctl_clk     sync_bit, two flops                        8.33
+accumulator lane faults          dsp_clk     ctl_clk     health_monitor: toggle, two flops          8.33
+dropped-packet counter           dsp_clk     ctl_clk     eth_event_count: bundle handshake          8.33
+packet queue pointers            dsp_clk     eth_tx_clk  async_fifo: moment and flag queue write    8.00
+                                                         pointers, return queue read pointer, two
+                                                         flops each
+output buffer and link RAM       dsp_clk     eth_tx_clk  eth_dpram, eth_link_ram: each block owned  8.00
+                                                         by one side at a time, passed through the
+                                                         queues
+packet queue pointers            eth_tx_clk  dsp_clk     async_fifo: return queue write pointer,    8.00
+                                                         moment and flag queue read pointers, two
+                                                         flops each
+transmit reset to packetizer     eth_tx_clk  dsp_clk     reset_sync: two flops                      8.00
+transmit idle                    eth_tx_clk  dsp_clk     sync_bit, two flops                        8.00
+command FIFO write pointer       eth_rx_clk  ctl_clk     async_fifo in packet mode: Gray pointer,   8.00
+                                                         two flops, words in block RAM
+command FIFO read pointer        ctl_clk     eth_rx_clk  async_fifo: Gray pointer and handshake     8.00
+                                                         flags, two flops each
+ARP FIFO write pointer, requests eth_rx_clk  eth_tx_clk  async_fifo: Gray pointer, two flops, words 8.00
+                                                         held until the pointer arrives
+ARP FIFO read pointer            eth_tx_clk  eth_rx_clk  async_fifo: Gray pointer and handshake     8.00
+                                                         flags, two flops each
+addresses to transmit            ctl_clk     eth_tx_clk  eth_bundle_sync: four-phase handshake,     8.00
+                                                         bundle held stable
+addresses to receive             ctl_clk     eth_rx_clk  eth_bundle_sync: four-phase handshake,     8.00
+                                                         bundle held stable
+address acknowledge, transmit    eth_tx_clk  ctl_clk     eth_bundle_sync: two flops                 8.00
+address acknowledge, receive     eth_rx_clk  ctl_clk     eth_bundle_sync: two flops                 8.00
+reply request and buffer         ctl_clk     eth_tx_clk  cmd_port, eth_mac_tx: four-phase           8.00
+                                                         handshake, buffer and descriptor held
+                                                         stable
+reply done, transmit reset       eth_tx_clk  ctl_clk     cmd_port: sync_bit, two flops              8.00
+frames sent, ARP replies         eth_tx_clk  ctl_clk     eth_event_count: bundle handshake          8.00
+bad frame counter                eth_rx_clk  ctl_clk     eth_event_count: bundle handshake          8.00
+transmit soft reset              ctl_clk     eth_tx_clk  reset_sync: two flops                      8.00
+receive soft reset               ctl_clk     eth_rx_clk  reset_sync: two flops                      8.00
+transmit reset state             eth_tx_clk  ctl_clk     sync_bit, two flops                        8.00
+receive reset state              eth_rx_clk  ctl_clk     sync_bit, two flops                        8.00
+PLL A lock to DSP resets         async       dsp_clk     reset_sync, reset_fanout: set at once,     \-
+                                                         released after two edges
+PLL A lock to control reset      async       ctl_clk     reset_sync: set at once, released after    \-
+                                                         two edges
+PLL A lock to receive reset      async       eth_rx_clk  reset_sync: set at once, released after    \-
+                                                         two edges
+PLL B lock to transmit reset     async       eth_tx_clk  reset_sync: set at once, released after    \-
+                                                         two edges
+PLL lock levels                  async       ctl_clk     health_monitor: sync_bit, two flops        20.00
+flash read data (D1)             async       ctl_clk     none, sampled 60 ns after the flash        20.00
+                                                         launches it (interface, section 2.4)
+MDIO read data                   async       ctl_clk     none, sampled 800 ns after MDC rises       20.00
+                                                         (interface, section 2.4)
+flash outputs                    ctl_clk     async       output registers, 40 ns or more between    20.00
+                                                         edges (interface, section 2.4)
+MDC, MDIO, PHY reset, PROGRAMN   ctl_clk     async       output registers, 400 ns or more between   20.00
+                                                         edges
+================================ =========== =========== ========================================== =========
+
+A bound is the shorter of the two periods for a pair of clocks, so a Gray
+pointer advances by at most one step in each cycle of its reader and a held
+bundle has settled before its request is seen. A pin path is bounded by one
+``ctl_clk`` period, which the flash budget of the interface document takes
+as its on-chip delay. A crossing marked \- has no register-to-register path
+that nextpnr times: it ends inside a clock primitive, or it is the
+asynchronous assertion of a reset.
+
+After routing, ``scripts/crossings.py`` reads this table and nextpnr's
+report. It maps each clock net of the report to its name here
+(``$glbnet$rgmii_rxc$TRELLIS_IO_IN`` is ``eth_rx_clk``,
+``$glbnet$u_link_l.link_clk`` is ``link_l_clk``, ``<async>`` is ``async``),
+and for every pair of different clocks it takes the worst routed path that
+the report gives. The check fails when the table cannot be parsed, when a
+clock net has no name here, when the report lacks its timing sections, when
+a routed pair is not in the table or has only rows marked \-, when a
+routed delay exceeds the pair's smallest listed bound, or when a listed
+bound exceeds the shorter period. A listed pair without a routed path is
+printed and does not fail the check.
+
+The worst routed delay of each pair in run 4 of the place and route record
+(commit eddbfc6, seed 4) is given in the following table. All 20 routed
+pairs are listed and within their bounds.
+
+=========== =========== ======== ======== ====================================
+From        To          Delay    Bound    Worst path
+=========== =========== ======== ======== ====================================
+async       ctl_clk     7.12     20.00    flash read data (D1)
+ctl_clk     async       8.09     20.00    flash clock through USRMCLK
+ctl_clk     dsp_clk     2.59     8.33     register request, address, data
+ctl_clk     eth_rx_clk  1.55     8.00     addresses to receive
+ctl_clk     eth_tx_clk  2.43     8.00     reply request and buffer
+ctl_clk     link_l_clk  1.13     10.00    side and soft reset of a side
+ctl_clk     link_r_clk  1.29     10.00    IDDRX2F and CLKDIVF reset
+dsp_clk     ctl_clk     2.08     8.33     dropped-packet counter
+dsp_clk     eth_tx_clk  1.16     8.00     packet queue pointers
+dsp_clk     link_l_clk  1.17     8.33     link FIFO read pointer, resets
+dsp_clk     link_r_clk  1.18     8.33     link FIFO read pointer, resets
+eth_rx_clk  ctl_clk     1.51     8.00     bad frame counter
+eth_rx_clk  eth_tx_clk  0.91     8.00     ARP FIFO write pointer, requests
+eth_tx_clk  ctl_clk     1.44     8.00     transmit reset state
+eth_tx_clk  dsp_clk     1.44     8.00     transmit reset to packetizer
+eth_tx_clk  eth_rx_clk  1.11     8.00     ARP FIFO read pointer
+link_l_clk  ctl_clk     1.40     10.00    link event counters
+link_l_clk  dsp_clk     1.13     8.33     link FIFO write pointer, mark
+link_r_clk  ctl_clk     2.80     10.00    beam lock
+link_r_clk  dsp_clk     1.14     8.33     link FIFO write pointer, mark
+=========== =========== ======== ======== ====================================
+
+The other three seeds of that run also pass, with a worst clock-to-clock
+delay of 2.56 ns (seed 1), 3.04 ns (seed 2) and 3.29 ns (seed 3), and a
+worst pin path of 7.80, 6.46 and 6.60 ns. Because the report gives one path
+per pair of clocks, a crossing added to a pair that is already listed is
+not caught by the check, so every new synchronizer must be entered in the
+table by hand.
 
 15. Boot and Field Upgrade
 ==========================

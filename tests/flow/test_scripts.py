@@ -126,21 +126,134 @@ def test_placement_png(tmp_path):
 # Clock crossings
 # ==========================================================================
 
-def test_crossing_bound(tmp_path):
-    def step(delay):
-        return {"delay": delay, "from": {"cell": "a"}, "to": {"cell": "b"}}
+CROSSING_LIST = """\
+14.5 Clock crossings
+--------------------
 
-    fmax = {"dsp": {"achieved": 130.0, "constraint": 120.0},
-            "ctl": {"achieved": 90.0, "constraint": 50.0}}
-    paths = [{"from": "posedge dsp", "to": "posedge ctl", "path": [step(0.4), step(1.0)]}]
-    path = tmp_path / "report.json"
-    path.write_text(json.dumps({"fmax": fmax, "critical_paths": paths}))
-    result = script("crossings.py", path)
-    assert result.returncode == 0 and "1 clock pairs, PASS" in result.stdout
-    paths[0]["path"].append(step(8.0))
-    path.write_text(json.dumps({"fmax": fmax, "critical_paths": paths}))
-    result = script("crossings.py", path)
-    assert result.returncode == 1 and "over 8.33 ns" in result.stdout
+===================== ========== ========== ================== =========
+Crossing              From       To         Synchronizer       Bound, ns
+===================== ========== ========== ================== =========
+register request      ctl_clk    dsp_clk    four-phase         8.33
+                                            handshake
+register acknowledge  dsp_clk    ctl_clk    two flops          8.33
+link words            link_clk   dsp_clk    Gray pointers      8.33
+gearing               link_eclk  link_clk   inside IDDRX2F     \\-
+PLL lock to reset     async      dsp_clk    reset_sync         \\-
+flash read data       async      ctl_clk    sampled late       20.00
+===================== ========== ========== ================== =========
+
+15. Next
+========
+"""
+
+FMAX = {"$glbnet$dsp_clk": {"achieved": 130.0, "constraint": 120.0},
+        "$glbnet$ctl_clk": {"achieved": 90.0, "constraint": 50.0},
+        "$glbnet$u_link_l.link_clk": {"achieved": 150.0, "constraint": 100.0},
+        "$glbnet$rgmii_rxc$TRELLIS_IO_IN": {"achieved": 170.0, "constraint": 125.0}}
+
+
+def crossing_path(source, sink, *delays):
+    ends = [name if name == "<async>" else "posedge " + name for name in (source, sink)]
+    steps = [{"delay": delay, "from": {"cell": "a"}, "to": {"cell": "b"}} for delay in delays]
+    return {"from": ends[0], "to": ends[1], "path": steps}
+
+
+def crossings(tmp_path, paths, listing=CROSSING_LIST, fmax=FMAX):
+    document = tmp_path / "spec.rst"
+    document.write_text(listing)
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps({"fmax": fmax, "critical_paths": paths}))
+    return script("crossings.py", report, "--list", document)
+
+
+def test_crossings_within_listed_bounds(tmp_path):
+    paths = [crossing_path("$glbnet$ctl_clk", "$glbnet$dsp_clk", 0.4, 1.0),
+             crossing_path("$glbnet$dsp_clk", "$glbnet$dsp_clk", 7.0),
+             crossing_path("$glbnet$u_link_l.link_clk", "$glbnet$dsp_clk", 1.2),
+             crossing_path("<async>", "$glbnet$ctl_clk", 7.1)]
+    result = crossings(tmp_path, paths)
+    assert result.returncode == 0, result.stdout
+    assert "3 clock pairs within the listed bounds, PASS" in result.stdout
+    assert re.search(r"dsp_clk\s+ctl_clk\s+-\s+8\.33\s+no routed path", result.stdout)
+
+    paths[0]["path"].append({"delay": 8.0, "from": {"cell": "a"}, "to": {"cell": "b"}})
+    result = crossings(tmp_path, paths)
+    assert result.returncode == 1 and "ctl_clk -> dsp_clk: 9.40 ns over 8.33 ns" in result.stdout
+
+
+def test_crossing_not_listed_fails(tmp_path):
+    paths = [crossing_path("$glbnet$ctl_clk", "$glbnet$dsp_clk", 1.0),
+             crossing_path("$glbnet$rgmii_rxc$TRELLIS_IO_IN", "$glbnet$dsp_clk", 0.9)]
+    result = crossings(tmp_path, paths)
+    assert result.returncode == 1
+    assert "eth_rx_clk -> dsp_clk: routed, but not in the crossing list" in result.stdout
+
+    # the left side's rows never allow a path to the right side
+    paths = [crossing_path("$glbnet$u_link_l.link_clk", "$glbnet$u_link_r.link_clk", 0.5)]
+    fmax = dict(FMAX, **{"$glbnet$u_link_r.link_clk": {"achieved": 150.0, "constraint": 100.0}})
+    result = crossings(tmp_path, paths, fmax=fmax)
+    assert result.returncode == 1 and "link_l_clk -> link_r_clk: routed, but not" in result.stdout
+
+
+def test_crossing_without_bound_or_with_loose_bound_fails(tmp_path):
+    result = crossings(tmp_path, [crossing_path("<async>", "$glbnet$dsp_clk", 0.5)])
+    assert result.returncode == 1 and "the list gives it no bound" in result.stdout
+
+    loose = CROSSING_LIST.replace("two flops          8.33", "two flops          9.00")
+    result = crossings(tmp_path, [crossing_path("$glbnet$dsp_clk", "$glbnet$ctl_clk", 1.0)], listing=loose)
+    assert result.returncode == 1 and "exceeds the shorter period 8.33 ns" in result.stdout
+
+
+def test_crossings_unknown_net_or_missing_section_fails(tmp_path):
+    result = crossings(tmp_path, [crossing_path("$glbnet$spare_clk", "$glbnet$dsp_clk", 1.0)])
+    assert result.returncode == 1 and "has no name in the list" in result.stdout
+
+    report = tmp_path / "bare.json"
+    report.write_text(json.dumps({"fmax": FMAX}))
+    document = tmp_path / "spec.rst"
+    result = script("crossings.py", report, "--list", document)
+    assert result.returncode == 1 and "no fmax or critical_paths" in result.stdout
+
+
+def test_crossing_list_unparsed_row_fails(tmp_path):
+    paths = [crossing_path("$glbnet$ctl_clk", "$glbnet$dsp_clk", 1.0)]
+    broken = {
+        "bound": CROSSING_LIST.replace("Gray pointers      8.33", "Gray pointers      fast"),
+        "clock": CROSSING_LIST.replace("link_eclk  link_clk", "edge_clk   link_clk"),
+        "edge": CROSSING_LIST.replace("two flops          8.33", "two flops and more,8.33"),
+        "empty": CROSSING_LIST.replace("reset_sync         \\-", "reset_sync           "),
+        "columns": CROSSING_LIST.replace("Bound, ns", "Limit    "),
+        "section": CROSSING_LIST.replace("14.5 Clock crossings", "14.5 Crossings"),
+    }
+    for case, listing in broken.items():
+        result = crossings(tmp_path, paths, listing=listing)
+        assert result.returncode == 1 and "crossing list" in result.stdout, case
+
+
+def test_crossing_list_of_the_specification(tmp_path):
+    # every listed pair with a bound, routed at its bound, passes
+    sys.path.insert(0, str(SCRIPTS))
+    try:
+        import crossings as checker
+    finally:
+        sys.path.pop(0)
+    listed = checker.parse_list((ROOT / "doc" / "specification.rst").read_text())
+    nets = {"dsp_clk": "$glbnet$dsp_clk", "ctl_clk": "$glbnet$ctl_clk", "eth_tx_clk": "$glbnet$eth_tx_clk",
+            "eth_rx_clk": "$glbnet$rgmii_rxc$TRELLIS_IO_IN", "link_l_clk": "$glbnet$u_link_l.link_clk",
+            "link_r_clk": "$glbnet$u_link_r.link_clk", "async": "<async>"}
+    bounds = {}
+    for _, source, sink, limit in listed:
+        if limit is not None:
+            bounds[(source, sink)] = min(limit, bounds.get((source, sink), limit))
+    assert ("link_r_clk", "dsp_clk") in bounds and ("link_l_clk", "link_r_clk") not in bounds
+    paths = [crossing_path(nets[source], nets[sink], limit) for (source, sink), limit in bounds.items()]
+    fmax = {net: {"achieved": 200.0, "constraint": frequency} for net, frequency in
+            [("$glbnet$dsp_clk", 120.0), ("$glbnet$ctl_clk", 50.0), ("$glbnet$eth_tx_clk", 125.0),
+             ("$glbnet$rgmii_rxc$TRELLIS_IO_IN", 125.0), ("$glbnet$u_link_l.link_clk", 100.0),
+             ("$glbnet$u_link_r.link_clk", 100.0)]}
+    result = crossings(tmp_path, paths, listing=(ROOT / "doc" / "specification.rst").read_text(), fmax=fmax)
+    assert result.returncode == 0, result.stdout
+    assert f"{len(paths)} clock pairs within the listed bounds, PASS" in result.stdout
 
 
 # ==========================================================================

@@ -141,34 +141,181 @@ statement is not understood.
 2.4 Signal timing at the pins
 -----------------------------
 
-The timing relations at the pins are given in the following table. The
-figures marked assumed are the board's and the beamformer's, and they are
-not checked by place and route. Input delays of the IDDRX2F and IDDRX1F
-cells are not analysed by nextpnr.
+Each external interface has a timing budget below. The figures marked
+assumed are the beamformer's, the PHY's, the flash's or the board's, or
+device figures not yet confirmed against the data sheet, and none of them is
+checked by place and route. nextpnr does not analyse the IDDRX2F, IDDRX1F and
+ODDRX1F cells, so the device figures of the source-synchronous interfaces
+are taken from the ECP5 and ECP5-5G Family Data Sheet. The on-chip delay of
+every pin path in ``ctl_clk`` is bounded at 20 ns by the crossing check of
+the design specification (section 14.5), and the routed figures quoted are
+those of run 4 of the place and route record (commit eddbfc6, seed 4).
 
-================== ============================================================
-Interface          Relation
-================== ============================================================
-beam links         200 MHz forwarded clock per side, data on both edges (400
-                   Mb/s), clock centred in the data eye by the beamformer
-                   (assumed). Skew between the links of at most 50 us
-                   (assumed).
-RGMII transmit     TXD and TX_CTL change with TXC (edge-aligned, ODDRX1F). The
-                   PHY adds the 2 ns clock delay (assumed PHY setting). The low
-                   nibble of a byte is sent on the rising edge.
-RGMII receive      RXC arrives centred in RXD and RX_CTL, because the PHY adds
-                   the receive delay (assumed PHY setting). The low nibble is
-                   taken on the rising edge.
-MDIO               MDC 1.25 MHz. A bit is presented as MDC falls, and read data
-                   are sampled just before MDC rises, 800 ns after the PHY
-                   launched them. Clause 22 frames with 32 preamble bits.
-flash              SPI mode 0, single-bit, 12.5 MHz. Chip select is high for at
-                   least 16 ``ctl_clk`` cycles (320 ns) between commands.
-prog_n_out         Pulled low for 64 ``ctl_clk`` cycles (1.28 us) per reboot,
-                   released (high impedance) otherwise.
-phy_rst_n          Low from every hard control reset for 500,000 ``ctl_clk``
-                   cycles (10 ms), then as PHY_RESET bit 0 sets it.
-================== ============================================================
+2.4.1 Beam links
+~~~~~~~~~~~~~~~~
+
+Each side's forwarded 200 MHz clock enters on a PCLK pin and drives the
+bank's ECLKSYNCB, whose edge clock samples both data pairs in their IDDRX2F
+on both edges (400 Mb/s, bit time 2.5 ns). A CLKDIVF of the same edge clock
+gives the 100 MHz ``link_clk`` that takes four bits a cycle. The beamformer
+centres the clock in the data eye (assumed). The interface is the data
+sheet's generic DDRX2 receive interface with clock and data centred at the
+pin (GDDRX2_RX.ECLK.Centered), whose maximum rate is twice the one used
+here. The budget of one bit is given in the following table, for the setup
+side (data before the sampling edge) and the hold side (data after it).
+
+======================================== ========= ========= ==================================
+Item                                     Setup, ns Hold, ns  Source
+======================================== ========= ========= ==================================
+half of the bit time                     1.25      1.25      400 Mb/s
+device setup and hold, tSU and tHO       -0.32     -0.32     data sheet, External Switching
+                                                             Characteristics, generic DDRX2
+                                                             inputs, centred
+clock-to-data skew at the beamformer     -0.20     -0.20     assumed
+data jitter at the beamformer            -0.10     -0.10     assumed
+board skew between clock and data pairs  -0.05     -0.05     assumed, pairs matched to 7 mm
+margin left                              0.58      0.58
+======================================== ========= ========= ==================================
+
+The design places no input delay element in the data path. The edge
+clock's insertion delay through ECLKSYNCB, less the data pad's own delay into
+the IDDRX2F, therefore moves the sampling point later and comes off the hold
+margin. It is not analysed by nextpnr and not in this budget, and it must
+stay below 0.58 ns for the budget to hold. The lock-loss and CRC error
+counters of each beam (BEAMb_LOCK and BEAMb_CRC, section 6.2) are the check
+on the board. The frames of the four links may arrive up to 50 us apart
+(assumed), which the link FIFOs absorb.
+
+2.4.2 RGMII receive
+~~~~~~~~~~~~~~~~~~~
+
+The PHY runs in RGMII-ID mode with its receive internal delay enabled, so
+it adds the 2 ns delay to RXC and RXC arrives centred in RXD and RX_CTL
+(assumed PHY setting). The unit adds no delay. RXC enters on a PCLK pin and
+clocks the IDDRX1F cells directly at 125 MHz. The low nibble and RX_DV are
+taken on the rising edge, the high nibble and RX_DV xor RX_ER on the falling
+edge. The budget of one half period is given in the following table.
+
+======================================== ========= ========= ==================================
+Item                                     Setup, ns Hold, ns  Source
+======================================== ========= ========= ==================================
+data valid at the unit's pins, TsetupR   1.00      1.00      RGMII version 2.0, Timing
+and TholdR (board skew included)                             Specifics, RGMII-ID at the
+                                                             receiver
+device setup and hold, IDDRX1F           -0.52     -0.52     assumed, data sheet generic DDRX1
+                                                             centred inputs not yet confirmed
+margin left                              0.48      0.48
+======================================== ========= ========= ==================================
+
+As on the beam links, the insertion delay of RXC through the primary clock
+network is not balanced on the data pins and comes off the hold margin. It
+is not analysed and must stay below 0.48 ns. Should the board show receive
+CRC errors (BAD_FRAMES, section 6.8), the fix is a fixed input delay
+on the data, or the PHY's receive delay reduced by register.
+
+2.4.3 RGMII transmit
+~~~~~~~~~~~~~~~~~~~~
+
+TXD, TX_CTL and TXC leave from ODDRX1F cells on ``eth_tx_clk``, and TXC is
+driven as a constant 1 then 0 pattern, so it leaves edge-aligned with the
+data. The PHY runs with its transmit internal delay enabled and adds the
+2 ns inside (assumed PHY setting). The low nibble and TX_EN go out on the
+rising edge, the high nibble and TX_EN xor TX_ER on the falling edge. The
+skew budget at the PHY's pins is given in the following table.
+
+======================================== ========= ==================================
+Item                                     Skew, ns  Source
+======================================== ========= ==================================
+allowed data-to-clock skew, TskewT       +-0.50    RGMII version 2.0, Timing Specifics
+skew between the ODDRX1F outputs         +-0.20    assumed, one bank, one clock
+board skew between TXC and the data      +-0.05    assumed, traces matched to 7 mm
+margin left                              +-0.25
+======================================== ========= ==================================
+
+2.4.4 MDIO
+~~~~~~~~~~
+
+MDC runs at 1.25 MHz, 20 ``ctl_clk`` cycles high and 20 low (800 ns). The
+unit changes MDIO on the register edge that lowers MDC and samples the
+PHY's read data on the register edge that raises MDC, 800 ns after the
+previous rise. The read data enter without a synchronizer, because by the
+budget below they are stable well before and after the sample. The budget
+against IEEE 802.3 clause 22 (the MDC signal in 22.2.2 and the MDIO timing
+relationship to MDC in 22.3.4) is given in the following table.
+
+========================================= ========== =========== ======== ===================================
+Relation                                  Required   Provided    Margin   Source of the requirement
+========================================= ========== =========== ======== ===================================
+MDC high and low time                     160 ns     400 ns      240 ns   clause 22
+MDC period                                400 ns     800 ns      400 ns   clause 22
+MDIO setup to MDC rising, unit driving    10 ns      380 ns      370 ns   clause 22, with 20 ns skew between
+                                                                          the MDC and MDIO paths
+MDIO hold after MDC rising, unit driving  10 ns      380 ns      370 ns   clause 22, same skew
+PHY read data valid after MDC rising      300 ns     750 ns      450 ns   clause 22, 800 ns less 20 ns on
+                                                                          chip and 5 ns of board and buffers
+                                                                          (assumed) each way
+========================================= ========== =========== ======== ===================================
+
+The read sample is taken on the edge that launches MDC high, so the PHY's
+next change comes after it by at least the MDC output delay and the hold
+side needs no figure.
+
+2.4.5 Configuration flash
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash port drives the flash in SPI mode 0 at 12.5 MHz, SCK 40 ns high
+and 40 ns low, with SCK leaving through USRMCLK on the MCLK pin. The flash
+shifts a bit out on the falling edge of SCK, and the unit takes D1 on the
+``ctl_clk`` edge 20 ns after it raised SCK, which is 60 ns after the falling
+edge that launched the bit. The read budget is given in the following
+table, once with every on-chip path at its 20 ns bound and once with the
+routed figures.
+
+======================================== ========== ========== ================================
+Item                                     At bounds  Routed     Source
+======================================== ========== ========== ================================
+SCK fall to the sampling edge            60.0       60.0       SCK_HALF = 2 of the flash port
+SCK register to USRMCLK, on chip         -20.0      -8.1       crossing bound, run 4 seed 4
+USRMCLK and output buffer                -3.0       -3.0       assumed
+board, SCK to the flash                  -0.5       -0.5       assumed
+flash clock to output valid, tCLQV       -8.0       -8.0       assumed
+board, D1 to the unit                    -0.5       -0.5       assumed
+input buffer                             -1.0       -1.0       assumed
+pad to register, on chip                 -20.0      -7.1       crossing bound, run 4 seed 4
+register setup                           -0.2       -0.2       assumed
+margin left                              6.8        31.6
+======================================== ========== ========== ================================
+
+The flash's own requirements on the unit's outputs, all with the 20 ns
+on-chip bound taken as the worst skew between two output paths, are given in
+the following table.
+
+================================= ========== =========== ======== ================================
+Relation                          Required   Provided    Margin   Source of the requirement
+================================= ========== =========== ======== ================================
+D1 hold after SCK falling         0 ns       20 ns       20 ns    assumed tCLQX of 0 ns
+D0 setup to SCK rising, tDVCH     2 ns       20 ns       18 ns    assumed, D0 changes as SCK falls
+D0 hold after SCK rising, tCHDX   5 ns       20 ns       15 ns    assumed
+CS# setup to first SCK, tSLCH     5 ns       40 ns       35 ns    assumed, three cycles after CS#
+CS# hold after last SCK, tCHSH    5 ns       40 ns       35 ns    assumed, three cycles to CS#
+CS# high between commands, tSHSL  100 ns     300 ns      200 ns   assumed, 16 cycles
+================================= ========== =========== ======== ================================
+
+2.4.6 Reboot and PHY reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are single pulses counted in ``ctl_clk``, so only their widths matter.
+They are given in the following table.
+
+============ ========================================== =========== ======== ==============================
+Signal       Pulse from the RTL                         Required    Margin   Source of the requirement
+============ ========================================== =========== ======== ==============================
+prog_n_out   low 64 cycles (1.28 us) once the reply has 0.11 us     1.17 us  assumed, PROGRAMN low pulse
+             left, then high impedance                                       of the data sheet's sysCONFIG
+                                                                             port timing, not confirmed
+phy_rst_n    low 500,000 cycles (10 ms) after every     1 ms        9 ms     assumed PHY reset pulse
+             hard control reset, then PHY_RESET bit 0
+============ ========================================== =========== ======== ==============================
 
 3. Beam Link
 ============

@@ -1458,30 +1458,30 @@ The worst routed delay of each pair in run 4 of the place and route record
 (commit eddbfc6, seed 4) is given in the following table. All 20 routed
 pairs are listed and within their bounds.
 
-=========== =========== ======== ======== ====================================
-From        To          Delay    Bound    Worst path
-=========== =========== ======== ======== ====================================
-async       ctl_clk     7.12     20.00    flash read data (D1)
-ctl_clk     async       8.09     20.00    flash clock through USRMCLK
-ctl_clk     dsp_clk     2.59     8.33     register request, address, data
-ctl_clk     eth_rx_clk  1.55     8.00     addresses to receive
-ctl_clk     eth_tx_clk  2.43     8.00     reply request and buffer
-ctl_clk     link_l_clk  1.13     10.00    side and soft reset of a side
-ctl_clk     link_r_clk  1.29     10.00    IDDRX2F and CLKDIVF reset
-dsp_clk     ctl_clk     2.08     8.33     dropped-packet counter
-dsp_clk     eth_tx_clk  1.16     8.00     packet queue pointers
-dsp_clk     link_l_clk  1.17     8.33     link FIFO read pointer, resets
-dsp_clk     link_r_clk  1.18     8.33     link FIFO read pointer, resets
-eth_rx_clk  ctl_clk     1.51     8.00     bad frame counter
-eth_rx_clk  eth_tx_clk  0.91     8.00     ARP FIFO write pointer, requests
-eth_tx_clk  ctl_clk     1.44     8.00     transmit reset state
-eth_tx_clk  dsp_clk     1.44     8.00     transmit reset to packetizer
-eth_tx_clk  eth_rx_clk  1.11     8.00     ARP FIFO read pointer
-link_l_clk  ctl_clk     1.40     10.00    link event counters
-link_l_clk  dsp_clk     1.13     8.33     link FIFO write pointer, mark
-link_r_clk  ctl_clk     2.80     10.00    beam lock
-link_r_clk  dsp_clk     1.14     8.33     link FIFO write pointer, mark
-=========== =========== ======== ======== ====================================
+=========== =========== ========= ========= ====================================
+From        To          Delay, ns Bound, ns Worst path
+=========== =========== ========= ========= ====================================
+async       ctl_clk     7.12      20.00     flash read data (D1)
+ctl_clk     async       8.09      20.00     flash clock through USRMCLK
+ctl_clk     dsp_clk     2.59      8.33      register request, address, data
+ctl_clk     eth_rx_clk  1.55      8.00      addresses to receive
+ctl_clk     eth_tx_clk  2.43      8.00      reply request and buffer
+ctl_clk     link_l_clk  1.13      10.00     side and soft reset of a side
+ctl_clk     link_r_clk  1.29      10.00     IDDRX2F and CLKDIVF reset
+dsp_clk     ctl_clk     2.08      8.33      dropped-packet counter
+dsp_clk     eth_tx_clk  1.16      8.00      packet queue pointers
+dsp_clk     link_l_clk  1.17      8.33      link FIFO read pointer, resets
+dsp_clk     link_r_clk  1.18      8.33      link FIFO read pointer, resets
+eth_rx_clk  ctl_clk     1.51      8.00      bad frame counter
+eth_rx_clk  eth_tx_clk  0.91      8.00      ARP FIFO write pointer, requests
+eth_tx_clk  ctl_clk     1.44      8.00      transmit reset state
+eth_tx_clk  dsp_clk     1.44      8.00      transmit reset to packetizer
+eth_tx_clk  eth_rx_clk  1.11      8.00      ARP FIFO read pointer
+link_l_clk  ctl_clk     1.40      10.00     link event counters
+link_l_clk  dsp_clk     1.13      8.33      link FIFO write pointer, mark
+link_r_clk  ctl_clk     2.80      10.00     beam lock
+link_r_clk  dsp_clk     1.14      8.33      link FIFO write pointer, mark
+=========== =========== ========= ========= ====================================
 
 The other three seeds of that run also pass, with a worst clock-to-clock
 delay of 2.56 ns (seed 1), 3.04 ns (seed 2) and 3.29 ns (seed 3), and a

@@ -289,8 +289,11 @@ class Scene:
         plan = self.radial_plan()
         events = self.form.get("link", [])
         skew = self.spec.get("skew_ns", [0, 20_000, 50_000, 10_000])
-        omit = {(e["radial"], e["pulse"], b) for e in events if e["kind"] == "omit"
-                for b in e["beams"]}
+        omit = set()
+        for e in events:
+            if e["kind"] == "omit":
+                first, last = e["pulse"] if isinstance(e["pulse"], list) else (e["pulse"], e["pulse"])
+                omit |= {(e["radial"], p, b) for p in range(first, last + 1) for b in e["beams"]}
         delay = {(e["radial"], e["pulse"], e["beam"]): int(e["delay_us"] * 1000)
                  for e in events if e["kind"] == "delay"}
 
@@ -298,6 +301,7 @@ class Scene:
         frames = [[] for _ in range(BEAMS)]
         truth = {}
         frame_index = {}
+        lost = set()
         slot = 0
         for number, radial in enumerate(plan):
             if radial["flags"] & link.FLAG_SWEEP_START and number:
@@ -327,6 +331,8 @@ class Scene:
                     frame_index[(b, number, p)] = start
                     starts[b].append(start)
                     frames[b].append(built[p])
+                if not any((b, number, p) in frame_index for p in range(n)):
+                    lost.add((b, radial["sweep"], radial["radial"]))
 
         beams = []
         for b in range(BEAMS):
@@ -350,7 +356,7 @@ class Scene:
                 side_stops.append(("LR"[e["side"]], t0, t1 - t0))
         check_outages(beams, outages)
         return {"beams": beams, "outages": outages, "side_stops": side_stops,
-                "truth": truth, "plan": plan}
+                "truth": truth, "plan": plan, "lost": lost}
 
 
 def check_outages(beams, outages, margin=2000):

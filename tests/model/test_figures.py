@@ -132,7 +132,7 @@ def test_compressor_power_per_radial(name, short):
                 y = double_filter(x[..., 0] + 1j * x[..., 1], config["taps"][comp], config["shift"])
                 double = float(np.sum(np.abs(y) ** 2))
                 rows.append((10 * math.log10(fixed / double), b, key, "HV"[pol]))
-    assert len(rows) == 2 * 4 * len(run["built"]["plan"])
+    assert len(rows) == 2 * (4 * len(run["built"]["plan"]) - len(run["built"]["lost"]))
     worst = max(rows, key=lambda r: abs(r[0]))
     print(f"{name}: worst {worst[0]:+.4f} dB on beam {worst[1]} sweep {worst[2][0]} "
           f"radial {worst[2][1]} {worst[3]} of {len(rows)}")

@@ -60,6 +60,8 @@ def frames_of(case):
     skew = [cycles(us) for us in case.get("skew_us", [0, 0, 0, 0])]
     start0 = cycles(case.get("start_us", 50))
     pauses = {r: cycles(us) for r, us in case.get("pause_us", [])}
+    # radials from new_sweep_at on form the next sweep, numbered from 100 again
+    split = case.get("new_sweep_at", radials)
     frames = [[] for _ in range(4)]
     base = start0
     for r in range(radials):
@@ -79,8 +81,10 @@ def frames_of(case):
                     if db == b and dr == r and dp == p:
                         delay = cycles(dus)
                 start = t + skew[b] + delay
-                header = {"sweep": case.get("sweep", 7), "radial": 100 + r, "beam": b,
-                          "flags": (1 if r == 0 else 0) | (2 if r == radials - 1 else 0),
+                first, count = (0, split) if r < split else (split, radials - split)
+                header = {"sweep": case.get("sweep", 7) + (r >= split), "radial": 100 + r - first,
+                          "beam": b,
+                          "flags": (1 if r == first else 0) | (2 if r == first + count - 1 else 0),
                           "pulse": p, "n": n_here, "gates": 1024,
                           "azimuth": (1000 + 182 * r + 3 * p + 11 * b) & 0xFFFF,
                           "elevation": 455 + b, "elev_index": 3}

@@ -89,6 +89,24 @@ class Sequencer:
             if key != new_key and key not in self.closed[beam]:
                 self._close_missing(time, beam, key)
 
+    def _close_lost_end(self, time, beam, new_key):
+        """Before a beam opens the first radial of a sweep, close the radial
+        after the newest closed one as invalid with the sweep end flag, when
+        that newest radial belongs to another sweep and did not end it."""
+        if not self.order:
+            return
+        newest = self.order[-1]
+        desc = self.first_close[newest][1]
+        if desc["flags"] & DESC_SWEEP_END or newest[0] == new_key[0]:
+            return
+        key = (newest[0], (newest[1] + 1) & 0xFFFF)
+        desc = dict(desc, radial=key[1], flags=DESC_SWEEP_END, beam=beam)
+        self.closed[beam].add(key)
+        self.closes.append({"time": time, "beam": beam, "desc": desc, "valid": False,
+                            "frames": []})
+        self.first_close[key] = (time, desc)
+        self.order.append(key)
+
     # ------------------------------------------------------------------
     # Timers
     # ------------------------------------------------------------------
@@ -181,6 +199,8 @@ class Sequencer:
             radial = None
         if radial is None:
             self._catch_up(time, beam, key)
+            if header["flags"] & 1:
+                self._close_lost_end(time, beam, key)
             radial = {"key": key, "desc": descriptor(header, beam, True), "n": header["n"],
                       "gates": header["gates"], "last_pulse": header["pulse"],
                       "invalid": header["pulse"] != 0, "frames": [frame_id], "t_last": time}

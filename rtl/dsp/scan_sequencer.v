@@ -253,6 +253,12 @@ module scan_sequencer (
     reg [95:0] t_age;
     reg [3:0]  t_expired;
     reg [1:0]  t_next;
+    reg        t_used;
+
+    // Entry t_next - 1 holds the newest first close, retired or not,
+    // because an allocation always writes entry t_next.
+    wire [1:0]  newest       = t_next - 2'd1;
+    wire [31:0] lost_key     = {t_key[newest][31:16], t_key[newest][15:0] + 16'd1};
 
     // Radials closed on every beam, most recent first
     reg [31:0] r_key [0:3];
@@ -482,9 +488,12 @@ module scan_sequencer (
     reg       v_next, v_same_n, v_last, v_zero, lg_next, lg_wrap;
     reg       h_next, h_same_n, h_zero;
     reg [7:0] remaining;
+    reg       lost_end;
 
     always @(posedge clk)
         if (phase == P_COMPARE) begin
+            lost_end    <= t_used && v_flags[subject_beam][0] && !t_flags[newest][1]
+                        && (t_key[newest][31:16] != subject[31:16]);
             hit_retired <= 1'b0;
             for (i15 = 0; i15 < 4; i15 = i15 + 1) begin
                 hit_table[i15] <= t_live[i15] && (t_key[i15] == subject);
@@ -541,7 +550,7 @@ module scan_sequencer (
     wire       mode_next = okay[sb] && h_next && h_same_n && h_fields_ok[sb];
     wire       mode_new  = h_zero && h_fields_ok[sb];
 
-    reg        dc_own, dc_missing, dc_valid, dc_forced;
+    reg        dc_own, dc_missing, dc_lost, dc_valid, dc_forced;
     reg [1:0]  dc_entry;
     reg        dc_finish;
     reg [1:0]  dc_next;
@@ -552,6 +561,7 @@ module scan_sequencer (
     always @* begin
         dc_own        = 1'b0;
         dc_missing    = 1'b0;
+        dc_lost       = 1'b0;
         dc_valid      = 1'b0;
         dc_forced     = 1'b0;
         dc_entry      = act_entry;
@@ -603,11 +613,16 @@ module scan_sequencer (
                         dc_own  = 1'b1;
                         dc_next = V_OPEN;
                     end
+                    // The first radial of a sweep whose previous sweep
+                    // never ended closes that sweep's lost last radial.
                     V_OPEN:
                         if (|catch_up) begin
                             dc_missing = 1'b1;
                             dc_entry   = ring_first(catch_up, t_next);
                             dc_next    = V_OPEN;
+                        end else if (lost_end) begin
+                            dc_lost = 1'b1;
+                            dc_next = V_OPEN;
                         end else begin
                             dc_open = 1'b1;
                             if (v_last)
@@ -650,7 +665,7 @@ module scan_sequencer (
     wire       lane_idle  = (q_count[sb] == 3'd0) && !ro_busy[sb] && !ro_req[sb];
     wire       queue_full = (q_count[sb] == 3'd4);
 
-    reg        do_own, do_missing, do_valid, do_late, do_forced, do_push;
+    reg        do_own, do_missing, do_lost, do_valid, do_late, do_forced, do_push;
     reg [1:0]  do_entry;
     reg        do_finish;
     reg [1:0]  do_next;
@@ -666,6 +681,7 @@ module scan_sequencer (
         if (rst) begin
             do_own     <= 1'b0;
             do_missing <= 1'b0;
+            do_lost    <= 1'b0;
             do_push    <= 1'b0;
             do_verdict <= 1'b0;
             do_mode    <= 1'b0;
@@ -680,10 +696,11 @@ module scan_sequencer (
         end else if (phase == P_DECIDE) begin
             do_own         <= dc_own;
             do_missing     <= dc_missing;
+            do_lost        <= dc_lost;
             do_valid       <= dc_own && dc_valid && lane_idle;
             do_late        <= dc_own && dc_valid && !lane_idle;
-            do_push        <= (dc_own || dc_missing) && !queue_full;
-            do_queue_full  <= (dc_own || dc_missing) && queue_full;
+            do_push        <= (dc_own || dc_missing || dc_lost) && !queue_full;
+            do_queue_full  <= (dc_own || dc_missing || dc_lost) && queue_full;
             do_verdict     <= (act == ACT_VERDICT);
             do_mode        <= dc_mode;
             do_open        <= dc_open;
@@ -694,6 +711,7 @@ module scan_sequencer (
         end else begin
             do_own     <= 1'b0;
             do_missing <= 1'b0;
+            do_lost    <= 1'b0;
             do_push    <= 1'b0;
             do_verdict <= 1'b0;
             do_mode    <= 1'b0;
@@ -745,10 +763,12 @@ module scan_sequencer (
     wire [82:0] own_word  = {!do_valid, key[sb], d_az[sb], d_el[sb], d_n[sb], d_elev[sb], d_flags[sb]};
     wire [82:0] miss_word = {1'b1, t_key[do_entry], t_az[do_entry], t_el[do_entry], t_n[do_entry],
                              t_elev[do_entry], t_flags[do_entry]};
+    wire [82:0] lost_word = {1'b1, lost_key, t_az[newest], t_el[newest], t_n[newest],
+                             t_elev[newest], 2'b10};
 
     always @(posedge clk)
         if (do_push)
-            queue_ram[{sb, q_tail[sb]}] <= do_own ? own_word : miss_word;
+            queue_ram[{sb, q_tail[sb]}] <= do_own ? own_word : do_lost ? lost_word : miss_word;
 
     wire [82:0] send_word = queue_ram[{send_beam, q_head[send_beam]}];
     wire        send_now  = (q_count[send_beam] != 3'd0) && !ro_busy[send_beam]
@@ -798,7 +818,7 @@ module scan_sequencer (
     // ========================================================================
 
     assign alloc_entry = t_next;
-    assign allocate    = do_own && !do_in_table;
+    assign allocate    = (do_own && !do_in_table) || do_lost;
     always @*
         alloc_forced = do_forced;
     wire [3:0] full_mask;
@@ -840,6 +860,7 @@ module scan_sequencer (
             t_live       <= 4'd0;
             t_forced     <= 4'd0;
             t_next       <= 2'd0;
+            t_used       <= 1'b0;
             for (i27 = 0; i27 < 4; i27 = i27 + 1)
                 t_mask[i27] <= 4'd0;
             r_valid      <= 4'd0;
@@ -897,6 +918,7 @@ module scan_sequencer (
                 t_live[alloc_entry]   <= 1'b1;
                 t_forced[alloc_entry] <= do_forced;
                 t_next                <= t_next + 2'd1;
+                t_used                <= 1'b1;
             end
             if (retire_now)
                 t_live[retire_entry] <= 1'b0;
@@ -913,7 +935,14 @@ module scan_sequencer (
             r_key[0] <= retired_key;
         end
 
-        if (allocate) begin
+        if (allocate && do_lost) begin
+            t_key[alloc_entry]   <= lost_key;
+            t_az[alloc_entry]    <= t_az[newest];
+            t_el[alloc_entry]    <= t_el[newest];
+            t_n[alloc_entry]     <= t_n[newest];
+            t_elev[alloc_entry]  <= t_elev[newest];
+            t_flags[alloc_entry] <= 2'b10;
+        end else if (allocate) begin
             t_key[alloc_entry]   <= key[sb];
             t_az[alloc_entry]    <= d_az[sb];
             t_el[alloc_entry]    <= d_el[sb];
@@ -1036,7 +1065,7 @@ module scan_sequencer (
             for (i32 = 0; i32 < 4; i32 = i32 + 1) begin
                 if (sb == i32[1:0] && do_valid)
                     valid_radials[16*i32 +: 16] <= valid_radials[16*i32 +: 16] + 16'd1;
-                else if (sb == i32[1:0] && (do_own || do_missing))
+                else if (sb == i32[1:0] && (do_own || do_missing || do_lost))
                     invalid_radials[16*i32 +: 16] <= invalid_radials[16*i32 +: 16] + 16'd1;
                 if (sb == i32[1:0] && do_discard)
                     discarded_frames[16*i32 +: 16] <= discarded_frames[16*i32 +: 16] + 16'd1;

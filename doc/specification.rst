@@ -572,7 +572,10 @@ computes gate g-4 of radial k. A radial that carries the sweep start flag
 empties the slot history, so the first two radials of a sweep use a truncated
 window. After a radial that carries the sweep end flag, the engine runs two
 further passes for its last two radials with the radials that exist. No flags
-are produced for a radial that does not exist.
+are produced for a radial that does not exist. When the last radial of a
+sweep is lost on every beam, the scan sequencer closes it as invalid with the
+sweep end flag at the start of the next sweep (section 8.2), so every sweep
+that is followed by another ends with its end passes.
 
 6.2 Features
 ------------
@@ -668,6 +671,15 @@ the sweep end flag it runs two passes in which the newest slot is marked as
 not existing, which gives radials k+1 and k+2 with the radials that exist.
 The history then holds two radials that do not exist, and a following stream
 starts a new window whether or not it carries the sweep start flag.
+
+A sweep whose last radial is lost on every beam gets its end passes from the
+generated stream of that radial, which the scan sequencer sends when the
+next sweep's first frame arrives (section 8.2). The engine needs no rule of
+its own for it. The generated stream and its passes end at least a dwell
+before the new sweep's first stream, which the dwell rule below requires in
+any case. The engine does not run the passes of an old sweep in front of a
+sweep start stream, because that stream would hold the head of the queue
+for the whole passes (see the weaknesses below).
 
 Each beam sends at most one word in 25 cycles, and four beams take at most 16
 of every 25 cycles of operations. Words wait in a queue of eight, and an
@@ -768,7 +780,11 @@ verdict makes the open radial invalid and never opens or closes a radial. A
 radial whose first received pulse index is not 0 opens as invalid. A beam that
 receives a header of another radial while its radial is open closes the old
 radial as invalid first, and a beam that opens a new radial first closes every
-radial that another beam has already closed. When one beam closes radial r,
+radial that another beam has already closed. A beam that opens the first
+radial of a sweep while the newest radial closed by any beam belongs to
+another sweep and lacks the sweep end flag then closes the radial after that
+one as invalid with the sweep end flag, because the old sweep's last radial
+was lost on every beam. When one beam closes radial r,
 any beam that has not closed r within the skew allowance (register, default
 100 us) is closed as invalid, whether or not it has r open. A beam that never
 received r takes the first close's descriptor with its own beam number. The
@@ -807,6 +823,23 @@ outside the frame format (beam field not the link's own, gate count not
 new radial it closes its old one as invalid, and then every radial in the
 table that it has not closed, oldest first.
 
+The lost sweep end is closed last, after these closes and before the open.
+It applies when the new radial's header carries the sweep start flag, some
+radial has been closed since the DSP reset, and the newest first close,
+whether or not every beam has closed that radial since, has no sweep end
+flag and another sweep number than the new radial. The generated close has the
+sweep, azimuth, elevation, N and elevation index of that newest radial, its
+radial number plus 1 (modulo 65,536), and of the flags only the sweep end
+flag. It takes a new table entry as a first close of the opening beam, so
+the other beams close it when they open their own new radial or by the skew
+rule, with the same descriptor and their own beam number. Each beam counts
+it as an invalid radial. The rule has three limits. Consecutive sweeps must
+carry different sweep numbers. When several radials at the end of a sweep
+are lost, the generated radial takes the number after the newest closed one,
+and only the end passes run for it. A lost last radial whose sweep is not
+followed by another is never closed, and the last flag maps of that sweep
+are not produced.
+
 The pulse interval of a beam is measured between the verdicts of good frames
 of consecutive pulse indices, across a radial boundary too (N-1 then 0). A
 predicted close fires when every beam holding radial r with a measured
@@ -837,10 +870,13 @@ A mode is pushed seven cycles after its header when the engine is idle. A
 beam whose header waits has its verdict taken before other beams'
 verdicts, so in the worst case the mode waits for one verdict of another
 beam in progress, its own verdict with four catch-up closes and the modes of
-three other beams, 19 actions or 133 cycles. The pulse's first gate leaves
-the compressors at least 160 cycles after the header, a margin of 27
-cycles. The request of a valid radial goes out before the mode of the next
-header of its beam, which lets the lane count the pushed modes correctly.
+three other beams, 19 actions or 133 cycles. The close of a lost sweep end
+adds one action to one of the two verdicts, because after it the newest
+radial carries the sweep end flag, which gives 20 actions or 140 cycles. The
+pulse's first gate leaves the compressors at least 160 cycles after the
+header, a margin of 20 cycles. The request of a valid radial goes out before
+the mode of the next header of its beam, which lets the lane count the
+pushed modes correctly.
 
 8.4 Read-out requests
 ---------------------
@@ -849,11 +885,14 @@ Each beam has a queue of four closes in distributed RAM, and a request is
 sent when the lane is idle. A read-out takes 1,024 x 25 cycles (213.3 us).
 With healthy links, two closes of one beam are a dwell apart, at least
 16 x 333.3 us = 5.33 ms. Faults can bring closes of one beam closer, for
-example the close of an old radial and up to three catch-up closes, and these
-wait in the queue in order, which drains in 4 x 213.3 us = 853 us. A valid
-close always finds its lane idle: its radial needed 16 good frames, at least
-15 x 164.6 us = 2.47 ms, in which any other close of that beam would have
-closed this radial. If it ever found the lane busy, its read-out could not
+example the close of an old radial, up to three catch-up closes and the
+close of a lost sweep end, and these wait in the queue in order, which
+drains in 4 x 213.3 us = 853 us. Of such a burst of five, the first leaves
+at once when the lane is idle, so four wait. If the lane is still reading
+out an earlier close of the beam, the fifth close is lost and counted. A
+valid close always finds its lane idle: its radial needed 16 good frames, at
+least 15 x 164.6 us = 2.47 ms, in which any other close of that beam would
+have closed this radial. If it ever found the lane busy, its read-out could not
 stay ahead of the next dwell. It would then be sent as invalid and counted. A
 close that finds the queue full is lost and counted.
 
@@ -1491,6 +1530,7 @@ Case                               Sum                                          
 all beams valid                    57.6 + 1.2 + 16.4 + 35.9                     111 us
 one beam closed by the skew rule   100 + 213.3 + 1.2 + 16.4 + 9.0               340 us
 last radial of a sweep             57.6 + 548.3 + 1.2 + 16.4 + 9.0              633 us
+lost sweep end, radial k-2         1,333.3 + 100 + 213.3 + 1.2 + 16.4 + 9.0     1,673 us
 ================================== ============================================ ==========
 
 In the second case the late beam is closed 100 us after the first close and
@@ -1501,6 +1541,24 @@ inside 1 ms of the frame end. It applies to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
 margin.
+
+When the last radial k of a sweep is lost on every beam, the unit first sees
+the loss at the verdict of the next sweep's first frame (section 8.2). The
+other beams close radial k within the skew allowance, the generated streams
+give the flag map of radial k-2, and the end passes of radials k-1 and k of
+all four beams follow. Counted from the end of that first frame, the maps of
+radials k-1 and k leave within 100 + 213.3 + 548.3 + 1.2 + 16.4 + 9.0 =
+888 us. Their second following radials are radials 0 and 1 of the next
+sweep, whose last pulses come at least 15 pulse intervals (5 ms) after that
+frame, so these maps meet the requirement by a wide margin. The second
+following radial of radial k-2 is the lost radial k itself. Counted from the
+nominal end of its last frame, the map of radial k-2 leaves (g + 1) pulse
+intervals plus 340 us later, g being the number of pulse slots between the
+sweeps. The last row of the table is for g = 3 at 3,000 Hz, as in the test
+scenes. The requirement is met only when (g + 1) pulse intervals take at most
+660 us, which at 3,000 Hz needs the next sweep to follow without a gap, so
+this map misses it. The unit has no earlier sign of a radial that never
+arrives.
 
 16.2 Sizes and margins
 ----------------------
@@ -1530,7 +1588,7 @@ derives it, are given in the following table.
      - 4.4
    * - pulse mode decision
      - 160 cycles
-     - 133 cycles
+     - 140 cycles
      - 8.3
    * - read-out queue
      - 4 closes
@@ -1562,7 +1620,8 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 111 us, 340 us with a late beam, 633 us at a sweep end
+     - 111 us, 340 us with a late beam, 633 us at a sweep end, 1,673 us before a
+       lost sweep end (missed)
      - 16.1
 
 The line load is 4 beams x (8 x 1,378 + 2 x 1,122) byte times x 8 bits per

@@ -753,8 +753,9 @@ module scan_sequencer (
 
     // Four closes per beam in distributed RAM, one write a cycle from the
     // engine, one read a cycle for the request of one beam in turn. The
-    // largest burst is the close of the old radial and three catch-up closes
-    // before a beam opens a new radial.
+    // largest burst is the close of the old radial, three catch-up closes
+    // and a lost sweep end before a beam opens a new radial. Its first close
+    // leaves at once for an idle lane, so four wait.
     reg  [82:0] queue_ram [0:15];
     reg  [1:0]  q_head [0:3];
     reg  [1:0]  q_tail [0:3];

@@ -291,6 +291,20 @@ module accum_lane #(
         end
     endgenerate
 
+`ifndef SYNTHESIS
+    // Read-during-write check of the record blocks, which are inferred
+    // without a bypass. An update read is used unless its pulse is a first
+    // or a discarded one, and a read-out read unless the stream is generated.
+    wire update_read_used = c1_valid && (c1_mode != MODE_FIRST) && (c1_mode != MODE_DISCARD);
+    wire readout_read_used = r1_valid && !r1_gen;
+
+    always @(posedge clk)
+        if (write_enable && write_address == read_address && (update_read_used || readout_read_used)) begin
+            $display("ERROR: %m: read and write of gate %0d in one cycle", write_address);
+            $fatal(1);
+        end
+`endif
+
     // The EBR clock-to-out takes most of a cycle, so its data go straight
     // into a register with no logic in front, placed beside the block. A
     // first pulse adds to zero, cleared by the next register's own

@@ -347,6 +347,25 @@ module fuzzy_decision #(
         member_hi   <= live_c ? ram_hi : 8'd0;
     end
 
+`ifndef SYNTHESIS
+    // Read-during-write check of the table blocks, which are inferred
+    // without a bypass. The lookups of run[2] to run[4] are the three steps
+    // of a word. The upper block has no third feature in the shipped build,
+    // so that read is dropped with live_b. A host read is used whenever it
+    // falls in the cycle of the write.
+    wire table_write = cfg_we && at_table;
+    wire look_used   = run[2] || run[3] || run[4];
+
+    always @(posedge clk)
+        if (table_write && (cfg_re
+                            || (look_used && !table_hi && look_lo == table_at)
+                            || (look_used && live_b && table_hi && look_hi == table_at))) begin
+            $display("ERROR: %m: membership word %0d of the %0s block read and written in one cycle",
+                     table_at, table_hi ? "upper" : "lower");
+            $fatal(1);
+        end
+`endif
+
     // ======================================================================
     // Weighted sum, weight sum and threshold product
     // ======================================================================

@@ -226,6 +226,20 @@ module moment_converter (
         .q   ({valid31, first31, beam31, gate31})
     );
 
+`ifndef SYNTHESIS
+    // Read-during-write check of the range correction table, which is
+    // inferred without a bypass. A gate's read is used when valid14 is set,
+    // and the host read when it falls in the cycle of the write.
+    wire rc_write = cfg_we && rc_sel && !rst;
+
+    always @(posedge clk)
+        if (rc_write && ((valid14 && gate14 == cfg_addr[9:0]) || cfg_re)) begin
+            $display("ERROR: %m: range correction of gate %0d read and written in one cycle",
+                     cfg_addr[9:0]);
+            $fatal(1);
+        end
+`endif
+
     // ======================================================================
     // Signal power and thresholds
     // ======================================================================

@@ -156,6 +156,35 @@ module we_range #(
         end
     endgenerate
 
+`ifndef SYNTHESIS
+    // Read-during-write check. The reads of phases 1 and 2 are columns of
+    // the op in beat 3, which are used only if that op is valid in beat 4,
+    // so a collision is held until valid4 of the next phase 0. A collision
+    // in phase 3 or 0 fails at once.
+    reg       column_clash;
+    reg [8:0] clash_word;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            column_clash <= 1'b0;
+        else if (phase == 2'd0) begin
+            if (column_clash && valid4) begin
+                $display("ERROR: %m: word %0d read and written in one cycle", clash_word);
+                $fatal(1);
+            end
+            column_clash <= 1'b0;
+        end else if (wen && raddr == waddr) begin
+            column_clash <= 1'b1;
+            clash_word   <= waddr;
+        end
+
+    always @(posedge clk)
+        if (wen && raddr == waddr && (phase == 2'd3 || phase == 2'd0)) begin
+            $display("ERROR: %m: word %0d read and written in one cycle", waddr);
+            $fatal(1);
+        end
+`endif
+
     // ======================================================================
     // Outgoing columns
     // ======================================================================

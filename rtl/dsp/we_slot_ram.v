@@ -29,4 +29,14 @@ module we_slot_ram (
     always @(posedge clk)
         rdata <= ram_q;
 
+`ifndef SYNTHESIS
+    // Read-during-write check. Every read is checked, used or not, because
+    // the only write cycle of the schedule reads gate g-4 beside gate g.
+    always @(posedge clk)
+        if (we && raddr == waddr) begin
+            $display("ERROR: %m: read and write of word %0d in one cycle", waddr);
+            $fatal(1);
+        end
+`endif
+
 endmodule

@@ -1959,6 +1959,12 @@ table.
      - flash port against an SPI flash model, register bus, MDIO master
      - all pass
      - none
+   * - read-during-write checks
+     - Icarus, Verilator
+     - legal accesses and planted collisions on a slot block and the
+       membership tables (section 19.9)
+     - 6 checks pass
+     - each planted collision stops its run with the block's message
 
 19.5 Top-level testbench
 ------------------------
@@ -2302,3 +2308,113 @@ The gate-level run does not check the following:
   replaced by models;
 * unknown values, because Verilator is two-state. Flip-flops start at their
   reset value (the library's initial statement), block RAM outputs at zero.
+
+19.9 Read-during-write checks
+-----------------------------
+
+Six block RAM arrays are inferred with the Yosys attribute ``no_rw_check``,
+which leaves out the bypass that gives defined read data when a read and a
+write meet on one address in the same cycle (section 17.3). The read data
+of such a collision are then undefined. Each array therefore has a check in
+simulation, placed under ``ifndef SYNTHESIS``. Yosys defines ``SYNTHESIS``
+and skips the check, and the Verilator lint reads it. A check fires on a
+collision whose read data are used, and in the slot blocks, where no read
+can collide, on every collision. It prints an ``ERROR`` line with the
+instance and the word, and ends the run with ``$fatal``, which gives a
+non-zero exit status in Icarus and in Verilator. The accumulator, moment
+converter and window testbenches and the top-level testbench contain the
+arrays, so each of them runs the checks. Where the read-use condition is
+known only in the parent module, the check sits there beside the
+instance.
+
+The arrays, their addressing and their cover are given in the following
+table. Cycle, beat and phase names are those of sections 4.3 and 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 20 28 18
+
+   * - Array
+     - Module (check)
+     - Write
+     - Read, and when its data are used
+     - Cover
+   * - record slices, 52 blocks of 1024 x 18
+     - ``accum_ram`` (``accum_lane``)
+     - update of gate g at the end of c6
+     - update read at the end of c1, used unless the pulse is a first or a
+       discarded one. Read-out read at the end of the cycle after the read
+       slot (r1), used unless the stream is generated.
+     - check, proof 1
+   * - range correction, 1024 x 16
+     - ``mc_rc_table`` (``moment_converter``)
+     - host write of RC[g]
+     - in every cycle the gate of the word presented 15 cycles before, used
+       when that word is valid. Host read of the written word, used in the cycle
+       of ``cfg_re``.
+     - check, host procedure
+   * - radial slots, 40 blocks of 2048 x 9
+     - ``we_slot_ram``
+     - record of gate g of the beat's op, in the cycle after phase 0
+     - one gate in every cycle, every read checked
+     - check, proof 2
+   * - range window, 512 x 90 (x 114 in the upgrade)
+     - ``we_range``
+     - column of the beat-4 op in phase 1, descriptor of the beat-0 op in
+       phase 2
+     - columns g-9, g-8 and g-7 of the beat-3 op in phases 0 to 2, used when
+       that op is valid in beat 4. Descriptor of the beat-6 op in phase 3.
+     - check, proof 3
+   * - membership tables, two blocks of 2048 x 8
+     - ``fuzzy_decision``
+     - host write
+     - lookups in the three step cycles of a word (``run[2]`` to
+       ``run[4]``), in the upper block only for a live step (``live_b``).
+       Host read of the written word, used in the cycle of ``cfg_re``.
+     - check, host procedure
+
+The checks of the record slices, slots and range window are backed by the
+following proofs that the schedule never makes a collision.
+
+1. Record slices. Lane b updates in slot b+3 of the five-cycle frame, so
+   c1 and c6 of its updates fall in slot b+4, while a read-out reads at the
+   end of r1, in slot b+1. A read-out read therefore never meets a write.
+   The update read that meets the write of gate g belongs to an update five
+   cycles younger, which is the lane's next update. Because the lane takes
+   its gates in order, that update is gate g+1, or gate 0 of the next pulse
+   after gate 1,023.
+2. Radial slots. A block is written only in the cycle after phase 0, at
+   beam bit 0 and gate g of the beat's op. The read address of that cycle
+   was loaded in phase 0 from the same op and holds gate g-4 (modulo
+   1,024), so the two never match.
+3. Range window. Writes happen in phases 1 and 2 only. The descriptor words
+   lie in 0x080 to 0x0FF and hold no column, and the reads of phase 2 are columns
+   (0x000 to 0x03F) or the zero word 0x1FF, so a descriptor write never
+   meets a read. In phase 1 the column of the beat-4 op (beam b, gate h) is
+   written at word 16 b + (h mod 16) while column g-8 of the beat-3 op is
+   read, or the zero word for g < 8. The words match only for the same beam
+   and g - 8 = h modulo 16. A beat-3 op of the same beam is that beam's next
+   op, whose gate is h+1, or 0 at the start of a stream or an end pass, so
+   they never match. The exception is a beam whose input words are lost at
+   a full queue (section 6.4). Its ops can skip gates, and a skip of 7
+   gates (modulo 16) makes the words match, so the check then stops the run.
+
+The range correction and membership tables are written by the host at any
+time, so no proof exists for them. The register bridge never asserts
+``cfg_we`` and ``cfg_re`` in one cycle, so the host read and write never
+meet. A lookup is kept clear of host writes by the host procedures of the
+interface document (section 9.1): RC is loaded between scans, and
+memberships are written into the bank not in use. A write into the bank in
+use, which that section allows, can meet the lookup of the same entry, and
+the check then stops the run.
+
+``make -C tb/unit/ramcheck test`` (part of ``make units``) shows the checks
+failing on planted collisions. It runs ``tb_ramcheck`` with one slot block
+and a shipped fuzzy decision in Icarus and in Verilator. The legal case
+writes a slot word while the word four gates back is read, then reads it
+back, writes membership words in cycles next to their lookups, and writes
+the word of the idle lookup address, whose read is not used. It must pass
+with its 6 checks and no ``ERROR`` line. Two planted cases write the slot
+word being read and the membership word that a feature word looks up in
+that cycle. Each must end with a non-zero exit status, without the count
+line and with its block's ``ERROR`` line, or the target fails.

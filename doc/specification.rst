@@ -2418,3 +2418,16 @@ with its 6 checks and no ``ERROR`` line. Two planted cases write the slot
 word being read and the membership word that a feature word looks up in
 that cycle. Each must end with a non-zero exit status, without the count
 line and with its block's ``ERROR`` line, or the target fails.
+
+With the checks in place, ``make units`` and the 13 CI cases of
+``make sim-top-short`` pass, so no used read meets a write in those runs,
+and ``make synth`` gives the same cell counts as without them (86,828
+cells, 140 DP16KD). The read-use conditions are needed. Without them, the
+record slice check fires at gate 0 of the first update in the accumulator
+testbench, the range correction check at the first table load in the
+moment converter testbench and the range window check at word 11 of the
+shipped window run, each on a read whose data are not used. A slot check
+planted to fire on every write stops the ``mixed`` case of the top-level
+testbench at its first slot write, with no summary line and exit status 1.
+The checks do not run in the gate-level smoke test (section 19.8), because
+the netlist has none.

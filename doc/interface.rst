@@ -1122,7 +1122,9 @@ the following table.
        only then may it reuse the old bank.
    * - membership or weight written into the bank in use
      - Taken at once, word by word. Flag words of streams in progress can use
-       the old or the new entry.
+       the old or the new entry. A lookup of the entry in the cycle of its
+       write reads an undefined value, and the testbenches stop on it
+       (specification section 19.9).
    * - membership or weight written into the other bank
      - No effect until FZ_BANK selects it and the beam's next flag stream
        begins. FZ_STATUS shows each beam's bank in use.
@@ -1134,8 +1136,9 @@ the following table.
    * - RC written during a stream
      - Taken at once. A gate reads RC 15 cycles after it enters the converter,
        so a stream can mix old and new values. A read and a write of one gate
-       in the same cycle return either value. RC has no second bank, so the
-       host loads it between scans.
+       in the same cycle give an undefined value for that gate, and the
+       testbenches stop on it (specification section 19.9). RC has no second
+       bank, so the host loads it between scans.
    * - converter register written during a stream
      - Applies from each beam's next stream (section 6.6). The beams of one
        radial can use different values when the write falls between their

@@ -14,8 +14,8 @@ module mc_rc_table (
     output reg  [15:0] cfg_rdata
 );
 
-    // A read and a write of the same gate in one cycle return either value,
-    // which lets both ports share one block RAM
+    // A read and a write of the same gate in one cycle give an undefined
+    // value, which lets both ports share one block RAM without a bypass
     (* no_rw_check *)
     reg [15:0] table_ram [0:1023];
 

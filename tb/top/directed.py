@@ -5,7 +5,7 @@
 """Writes the exchange files of a scene after changing its link frames, so
 that the model predicts the outcome of the change.
 
-    python3 tb/top/directed.py <scene> <outdir> [--radials N] [--change C ...]
+    python3 tb/top/directed.py <scene> <outdir> [--radials N] [--sweeps S] [--change C ...]
 
 Changes, with beam B, radial R, pulse P (first sweep) and times in ns:
 
@@ -16,6 +16,12 @@ Changes, with beam B, radial R, pulse P (first sweep) and times in ns:
     delay:B:R:P:NS   one frame sent NS late
     shift:B:R:NS     every frame of one radial of one beam sent NS late
     skew:B:NS        every frame of one beam sent NS late
+    stop:BS:R:P:NS   the beams listed in BS (digits, such as 012) send no
+                     frame from pulse P of radial R for NS, and each of
+                     their pairs is held low from 100 us before that pulse
+                     until 150 us before its next frame; frames due in the
+                     stop are lost, later ones keep their times
+    lose:R           every beam's frames of radial R are lost
 """
 
 import argparse
@@ -31,8 +37,14 @@ from model import export, link, scenes  # noqa: E402
 
 def parse_change(text):
     parts = text.split(":")
-    kind, values = parts[0], [int(x) for x in parts[1:]]
-    arity = {"crc": 3, "cut": 4, "stall": 2, "delay": 4, "shift": 3, "skew": 2}
+    kind = parts[0]
+    arity = {"crc": 3, "cut": 4, "stall": 2, "delay": 4, "shift": 3, "skew": 2, "stop": 4, "lose": 1}
+    if kind == "stop" and len(parts) == 5 and parts[1].isdigit():
+        values = [[int(x) for x in parts[1]]] + [int(x) for x in parts[2:]]
+    elif kind in arity and all(x.lstrip("-").isdigit() for x in parts[1:]):
+        values = [int(x) for x in parts[1:]]
+    else:
+        raise SystemExit(f"directed.py: bad change {text}")
     if kind not in arity or len(values) != arity[kind]:
         raise SystemExit(f"directed.py: bad change {text}")
     return kind, values
@@ -45,10 +57,38 @@ def frame_ids(frames):
     return h0 >> 16, h0 & 0xFFFF, (h1 >> 8) & 0xFF
 
 
+def keep(beam, mask):
+    beam["starts"] = beam["starts"][~mask]
+    beam["frames"] = beam["frames"][~mask]
+
+
 def apply(built, changes):
     beams = built["beams"]
     first_sweep = min(int(frame_ids(b["frames"])[0].min()) for b in beams if len(b["frames"]))
     for kind, v in changes:
+        if kind == "lose":
+            for b in beams:
+                sweep, rad, _ = frame_ids(b["frames"])
+                keep(b, (sweep == first_sweep) & (rad == v[0]))
+            continue
+        if kind == "stop":
+            stopped, radial, pulse, length = v
+            for beam in stopped:
+                b = beams[beam]
+                sweep, rad, pul = frame_ids(b["frames"])
+                hit = np.flatnonzero((sweep == first_sweep) & (rad == radial) & (pul == pulse))
+                if len(hit) != 1:
+                    raise SystemExit(f"directed.py: no single frame for {kind}:{v}")
+                begin = int(b["starts"][hit[0]])
+                keep(b, (b["starts"] >= begin) & (b["starts"] < begin + length))
+                later = b["starts"][b["starts"] >= begin]
+                resume = int(later[0]) if len(later) else begin + length + 1_000_000
+
+                # No bits at all on the pair: it is held low, and the
+                # receiver relocks on the IDLE words before the next frame.
+                built["outages"].append((beam, begin - 100_000, resume - 150_000, "drop"))
+            scenes.check_outages(beams, built["outages"])
+            continue
         if kind == "stall":
             radial, delay = v
             for b in beams:
@@ -96,12 +136,15 @@ def main(argv=None):
     parser.add_argument("scene")
     parser.add_argument("outdir")
     parser.add_argument("--radials", type=int)
+    parser.add_argument("--sweeps", type=int)
     parser.add_argument("--change", action="append", default=[])
     args = parser.parse_args(argv)
 
     spec = scenes.load(args.scene)
     if args.radials:
         spec["short"] = dict(spec["short"], radials=args.radials)
+    if args.sweeps:
+        spec["short"] = dict(spec["short"], sweeps=args.sweeps)
     changes = [parse_change(c) for c in args.change]
 
     # The scene builder is wrapped for this run only, so the model's own

@@ -38,3 +38,7 @@ public_flat_rd -module "async_fifo" -var "rd_rst"
 public_flat_rd -module "reg_bus"    -var "dsp_rst"
 
 public_flat_rd -module "eth_top"   -var "tx_en"
+
+// Output buffer occupancy
+public_flat_rd -module "packetizer" -var "spare"
+public_flat_rd -module "packetizer" -var "dropped"

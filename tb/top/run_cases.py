@@ -22,6 +22,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = os.path.join(ROOT, "tests", "cases", "top", "cases.txt")
 SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
+FIGURE = re.compile(r"output buffer (high-water: \d+ of \d+ blocks)|(first-cycle .*)$")
 
 
 def read_cases():
@@ -55,7 +56,8 @@ def export(case, directory):
     else:
         command = [sys.executable, os.path.join(ROOT, "tb", "top", "directed.py"), case["scene"], exchange]
         if case["radials"] != "-":
-            command += ["--radials", case["radials"]]
+            radials, _, sweeps = case["radials"].partition("x")
+            command += ["--radials", radials] + (["--sweeps", sweeps] if sweeps else [])
         for change in case["changes"]:
             command += ["--change", change]
     subprocess.run(command, cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
@@ -127,6 +129,11 @@ def run_case(case, args):
         detail += f"; {error_count} error messages from the design"
     failures = ([x for x in lines if x.startswith("FAIL") or "mismatch" in x][:6] + design_errors[:2])
     sim = [x for x in lines if "simulated" in x]
+    # Figures that the case result carries: buffer high-water, first-cycle timings
+    for line in lines:
+        figure = FIGURE.search(line)
+        if figure:
+            detail += "; " + (figure.group(1) or figure.group(2))
     if planted:
         caught = any(x.strip().startswith(f"mismatch {planted}") for x in lines)
         detail += f"; planted {planted}: {'caught' if caught else 'NOT caught'}"

@@ -72,6 +72,7 @@ struct Options {
     bool flash = false;
     bool latency = false;
     bool rates = false;
+    bool sweep_end = false;
     bool verbose = false;
     std::string loopback;
     std::string coverage_file;
@@ -112,6 +113,7 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--no-reset-monitors") o.reset_monitors = false;
         else if (a == "--flash") o.flash = true;
         else if (a == "--latency") o.latency = true;
+        else if (a == "--sweep-end") o.sweep_end = true;
         else if (a == "--rates") o.rates = o.latency = true;
         else if (a == "--limit-ms") o.limit_ms = atof(value("milliseconds").c_str());
         else if (a == "--verbose") o.verbose = true;
@@ -292,6 +294,20 @@ struct Bench {
     std::vector<Time> pulse_last_output[4];
     std::map<PacketKey, Time> packet_arrival;
 
+    // flag packets as received: arrival, flags byte and window valid mask
+    struct FlagSeen {
+        Time at;
+        uint8_t flags, mask;
+    };
+    std::map<PacketKey, FlagSeen> flag_seen;
+
+    // output buffer occupancy, from the packetizer's count of spare blocks
+    static const int BUFFER_BLOCKS = 124;
+    Probe buffer_spare, buffer_dropped;
+    uint64_t last_buffer_clock = 0;
+    long buffer_high = 0, buffer_drops = 0;
+    Time buffer_high_at = 0;
+
     // radial timing from the link schedule
     struct RadialTime {
         Time first_start = NEVER, last_end = 0;
@@ -311,6 +327,8 @@ struct Bench {
     void start_traffic();
     void classify_reset_window();
     void report_rates();
+    void report_buffer();
+    void check_sweep_end();
     int run();
 
     Task configure();
@@ -377,6 +395,8 @@ void Bench::build_models() {
     cp_valid = find_probe("cmdu_top.cp_valid");
     cp_first = find_probe("cmdu_top.cp_first");
     dsp_clk_probe = find_probe("cmdu_top.dsp_clk");
+    buffer_spare = find_probe("cmdu_top.u_eth.u_packetizer.spare");
+    buffer_dropped = find_probe("cmdu_top.u_eth.u_packetizer.dropped");
 
     // Domains, and the strobes of the ports into them with the reset of the
     // logic behind each port. A FIFO port accepts on accept (write) or pop
@@ -438,6 +458,21 @@ void Bench::after_eval(Time now) {
     if (monitors_armed)
         for (DomainMonitor& d : domains)
             if (d.usable) d.after_eval(now);
+
+    // Output buffer blocks in use. A returned block counts as spare two
+    // cycles late, so the figure is at most two blocks high.
+    if (buffer_spare.ok() && dsp_clk_probe.ok()) {
+        uint64_t c = dsp_clk_probe.get() & 1;
+        if (c && !last_buffer_clock) {
+            long used = BUFFER_BLOCKS - (long)(buffer_spare.get() & 0xFF);
+            if (used > buffer_high) {
+                buffer_high = used;
+                buffer_high_at = now;
+            }
+            if (buffer_dropped.ok() && (buffer_dropped.get() & 1)) buffer_drops++;
+        }
+        last_buffer_clock = c;
+    }
 
     // Compressor output pacing
     if (opt.rates && cp_valid.ok() && dsp_clk_probe.ok()) {
@@ -544,7 +579,10 @@ void Bench::deliver(TxFrame& f) {
         if (src_port != addr.source_port && wrong_source_ports++ == 0)
             note("data packet from source port %u, expected %u", src_port, addr.source_port);
         PacketKey key;
-        if (Checker::key_of(payload, key)) packet_arrival[key] = std::max(packet_arrival[key], f.end);
+        if (Checker::key_of(payload, key)) {
+            packet_arrival[key] = std::max(packet_arrival[key], f.end);
+            if (key.type == 2) flag_seen[key] = {f.end, payload[13], payload[24]};
+        }
         checker.receive(payload, f.end);
     } else if (dst_port == addr.host_command_port && memcmp(&frame[0], addr.host_mac, 6) == 0) {
         results.check(src_port == addr.command_port, "reply from source port %u", src_port);
@@ -1048,6 +1086,21 @@ Task Bench::epilogue() {
                           "beam %d: %ld frames sent without a fault, unit counts %u frames, %u bad CRC, %u truncated",
                           b, sent, counters.data[0], counters.data[1] & 0xFFFF, counters.data[3] & 0xFFFF);
     }
+
+    // Sequencer counters: radials sent, lagging frames discarded, timeouts
+    Reply radials = co_await host->burst_read(0x0108, 9);
+    Reply faults = co_await host->read(0x0111);
+    if (radials.got && radials.status == ST_OK && radials.data.size() == 9) {
+        for (int b = 0; b < 4; b++)
+            note("beam %d sequencer: %u valid and %u invalid radials sent, %u lagging frames discarded", b,
+                 radials.data[b] & 0xFFFF, radials.data[b] >> 16, radials.data[4 + b] & 0xFFFF);
+        note("sequencer: %u timeouts closed a radial", radials.data[8] & 0xFFFF);
+    } else {
+        results.fail("sequencer counters not readable");
+    }
+    results.check(faults.got && faults.status == ST_OK && !faults.data.empty() && (faults.data[0] & 0xFFFFFF) == 0,
+                  "sequencer faults %06x: closes lost, table entries dropped or valid closes sent as invalid",
+                  faults.data.empty() ? 0 : faults.data[0] & 0xFFFFFF);
 }
 
 // ==========================================================================
@@ -1122,6 +1175,83 @@ void Bench::report_rates() {
         results.check(min_spacing[b] >= 25, "beam %d compressor outputs %ld cycles apart, under 25", b,
                       min_spacing[b]);
     }
+}
+
+// ==========================================================================
+// Output buffer and sweep end
+// ==========================================================================
+
+void Bench::report_buffer() {
+    if (!buffer_spare.ok()) {
+        results.fail("output buffer occupancy not measured: packetizer spare count not found");
+        return;
+    }
+    note("output buffer high-water: %ld of %d blocks in use, at %.1f us; %ld packets dropped by the packetizer",
+         buffer_high, BUFFER_BLOCKS, buffer_high_at / 1e6 - (origin == NEVER ? 0 : origin / 1e6), buffer_drops);
+    results.check(buffer_high < BUFFER_BLOCKS, "output buffer full: %ld of %d blocks in use", buffer_high,
+                  BUFFER_BLOCKS);
+    if (opt.reset_domain != "dsp" && opt.reset_domain != "eth_tx")
+        results.check(buffer_drops == 0, "%ld packets dropped by the packetizer without a DSP or transmit reset",
+                      buffer_drops);
+}
+
+// Every sweep followed by another must deliver the flag maps of its last two
+// received radials k-1 and k on every beam, within 1 ms of the end of radial
+// k, whether or not the radials after k ever arrived. The window mask of
+// every flag packet is checked against the model's radial verdicts.
+void Bench::check_sweep_end() {
+    std::map<int, int> last_radial;
+    std::map<std::pair<int, int>, Time> radial_end;
+    for (const auto& r : radial_time) {
+        int sweep = std::get<1>(r.first), radial = std::get<2>(r.first);
+        last_radial[sweep] = std::max(last_radial.count(sweep) ? last_radial[sweep] : 0, radial);
+        radial_end[{sweep, radial}] = std::max(radial_end[{sweep, radial}], r.second.last_end);
+    }
+    std::map<std::tuple<int, int, int>, bool> valid;
+    for (const Json& r : ex.meta["radials"].items)
+        valid[{(int)r["beam"].integer(), (int)r["sweep"].integer(), (int)r["radial"].integer()}] = r["valid"].boolean;
+    auto valid_of = [&](int beam, int sweep, int radial) {
+        auto it = valid.find({beam, sweep, radial});
+        return it != valid.end() && it->second;
+    };
+
+    for (const auto& f : flag_seen) {
+        const PacketKey& k = f.first;
+        int mask = 0;
+        for (int i = 0; i < 5; i++)
+            if (valid_of(k.beam, k.sweep, k.radial - 2 + i)) mask |= 1 << i;
+        results.check(f.second.mask == mask, "flag packet beam %d sweep %d radial %d gates %d+: window mask %02x, "
+                      "expected %02x", k.beam, k.sweep, k.radial, k.first, f.second.mask, mask);
+    }
+
+    int checked_sweeps = 0;
+    for (const auto& s : last_radial) {
+        if (s.first == last_radial.rbegin()->first) continue;
+        checked_sweeps++;
+        int sweep = s.first, last = s.second;
+        Time end = radial_end[{sweep, last}];
+        double worst = 0;
+        for (int beam = 0; beam < 4; beam++)
+            for (int radial = last - 1; radial <= last; radial++)
+                for (int first : {0, 512}) {
+                    auto it = flag_seen.find(PacketKey{2, beam, sweep, radial, first});
+                    if (it == flag_seen.end()) {
+                        results.fail("sweep %d ends at radial %d: flag packet of beam %d radial %d gates %d+ never "
+                                     "sent", sweep, last, beam, radial, first);
+                        continue;
+                    }
+                    double late = ((double)it->second.at - (double)end) / 1e6;
+                    worst = std::max(worst, late);
+                    results.check(late <= 1000.0, "sweep %d: flag packet of beam %d radial %d left %.1f us after "
+                                  "radial %d ended", sweep, beam, radial, late, last);
+                    bool want = valid_of(beam, sweep, radial);
+                    results.check((it->second.flags & 1) == (want ? 1 : 0), "sweep %d: flag packet of beam %d "
+                                  "radial %d marked %s, expected %s", sweep, beam, radial,
+                                  (it->second.flags & 1) ? "valid" : "invalid", want ? "valid" : "invalid");
+                }
+        note("sweep %d ends at radial %d: last two flag maps at most %.1f us after its end", sweep, last, worst);
+    }
+    results.check(checked_sweeps > 0, "--sweep-end: no sweep is followed by another");
 }
 
 // ==========================================================================
@@ -1202,6 +1332,8 @@ int Bench::run() {
     if (traffic) {
         checker.finish();
         report_rates();
+        report_buffer();
+        if (opt.sweep_end) check_sweep_end();
     }
     for (const DomainMonitor& d : domains)
         if (d.usable && d.violations == 0) results.pass();

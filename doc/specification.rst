@@ -1981,11 +1981,11 @@ RXC          125 MHz    -70 ppm    PHY receive clock
 
 The behavioural PLL model schedules its outputs with delays, which needs
 Verilator's timing mode and makes the run 1.7 times slower. The testbench
-therefore builds the design with a stand-in that has the parameters and
-ports of EHXPLLL. The harness reads each stand-in's dividers and phases,
-derives the output edges from its own clk25 edges and writes them into the
-stand-in, starting after four reference periods and asserting lock after
-sixteen, as the behavioural model does. The 1 ps insertion delay of the
+therefore builds the same model with ``PLL_HOOKS`` defined, which replaces
+its delay-based outputs by registers that the harness writes. The harness
+reads each PLL's dividers and phases, derives the output edges from its own
+clk25 edges and writes them, starting after four reference periods and
+asserting lock after sixteen, as the behavioural model does. The 1 ps insertion delay of the
 clock divider model is dropped without the timing mode, which puts the
 divided edge in the same time slot as the edge clock edge that made it and
 after that edge's updates, as the delay does.
@@ -2226,8 +2226,9 @@ the behavioural models, and the input timing of the IDDRX2F and IDDRX1F
 cells is not analysed by nextpnr. Neither is checked. The device's
 configuration sequence is not simulated (section 15.3). The region figures
 of section 17.2 and the whole-design figures of section 17.1 are not yet
-measured. The top-level testbench in Verilator uses the PLL stand-in, so the
-behavioural PLL model runs only in the four-state run. The window engine's
+measured. The top-level testbench in Verilator builds the PLL model with
+``PLL_HOOKS``, so its delay-based outputs run only in the four-state run and
+the primitive test of the link unit. The window engine's
 latency is measured in its unit test only.
 19.8 Gate-level smoke test
 --------------------------
@@ -2238,7 +2239,8 @@ Yosys reads ``build/top/cmdu_top.json`` and writes it as a Verilog netlist
 with the fabric cells of the Yosys ECP5 simulation library (LUT4, PFUMX,
 L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4), read in place from the Yosys
 installation. The clock and I/O primitives are the testbench's own models
-and the PLL is the stand-in of section 19.5, as in the RTL run.
+and the PLL model is built with ``PLL_HOOKS`` as in the RTL run (section
+19.5).
 
 The Yosys library declares DP16KD as a black box and has no MULT18X18D
 behaviour, so ``tb/gate/`` holds models of both. They cover only the

@@ -11,12 +11,12 @@ GATE_BIN     := $(GATE_OBJ)/cmdu_tb
 
 # Fabric cells from the Yosys library where it is installed, block RAM and
 # multiplier from tb/gate (the library has no behaviour for them), clock
-# and I/O primitives and the PLL stand-in as in the RTL run
+# and I/O primitives and the harness-driven PLL as in the RTL run
 YOSYS_SHARE  := $(shell yosys-config --datdir 2>/dev/null)
 CELLS_SIM    := $(firstword $(wildcard $(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/lattice/cells_sim_ecp5.v))
 SIMCELLS     := $(wildcard $(YOSYS_SHARE)/simcells.v)
 GATE_MODELS  := tb/gate/DP16KD.v tb/gate/MULT18X18D.v
-GATE_PRIMS   := $(filter-out %/EHXPLLL.v,$(PRIMS)) tb/top/EHXPLLL.v
+GATE_PRIMS   := $(PRIMS)
 TB_TOP_SRC   := $(addprefix tb/top/,tb_top.cpp exchange.cpp phy.cpp checker.cpp host.cpp flash.cpp)
 TB_TOP_DEPS  := $(TB_TOP_SRC) $(wildcard tb/top/*.h) tb/top/harness.vlt tb/gate/gate.vlt
 
@@ -36,7 +36,7 @@ $(GATE_NETLIST): $(JSON)
 # About 5 minutes of Verilator and 3 of C++, at up to 8 GB. Initial code
 # is compiled without optimization because it runs once and its functions
 # are the largest.
-GATE_FLAGS := --cc --exe --build --no-timing -j 4 --threads 4 --top-module $(TOP) \
+GATE_FLAGS := --cc --exe --build --no-timing -j 4 --threads 4 --top-module $(TOP) +define+PLL_HOOKS \
     --pins-inout-enables --x-assign unique --x-initial unique \
     -Wno-lint -Wno-style -Wno-STMTDLY -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-INITIALDLY \
     -DNO_INCLUDES -I$(dir $(CELLS_SIM)) -CFLAGS -std=c++20 \

@@ -2,6 +2,11 @@
 // EHXPLLL.v   Behavioural model of the ECP5 PLL
 // ==========================================================================
 
+// With PLL_HOOKS defined the outputs come from a simulation harness
+// instead of the delay-based model, so Verilator needs no --timing. The
+// harness reads hook_settings, derives every output from its own reference
+// edges and writes hook_clocks and hook_lock.
+
 `timescale 1ps / 1ps
 `default_nettype none
 
@@ -57,10 +62,10 @@ module EHXPLLL #(
     input  wire ENCLKOS,
     input  wire ENCLKOS2,
     input  wire ENCLKOS3,
-    output reg  CLKOP,
-    output reg  CLKOS,
-    output reg  CLKOS2,
-    output reg  CLKOS3,
+    output wire CLKOP,
+    output wire CLKOS,
+    output wire CLKOS2,
+    output wire CLKOS3,
     output wire LOCK,
     output wire INTLOCK,
     output wire REFCLK,
@@ -77,12 +82,59 @@ module EHXPLLL #(
                         (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV :
                                                                                 CLKOP_DIV;
 
+    assign REFCLK   = CLKI;
+    assign CLKINTFB = (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS  :
+                      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2 :
+                      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3 :
+                                                                              CLKOP;
+
+`ifdef PLL_HOOKS
+
+    // ======================================================================
+    // Harness-driven outputs
+    // ======================================================================
+
+    // Settings read by the harness: VCO multiplier and divider, then per
+    // output its enable, divider and delay in eighths of a VCO period
+    reg [31:0] hook_settings [0:13];
+    reg [3:0]  hook_clocks;
+    reg        hook_lock;
+
+    initial begin
+        hook_settings[0]  = CLKFB_DIV * FB_DIV;
+        hook_settings[1]  = CLKI_DIV;
+        hook_settings[2]  = CLKOP_ENABLE == "ENABLED";
+        hook_settings[3]  = CLKOP_DIV;
+        hook_settings[4]  = 8 * (CLKOP_CPHASE - CLKOP_DIV + 1) + CLKOP_FPHASE;
+        hook_settings[5]  = CLKOS_ENABLE == "ENABLED";
+        hook_settings[6]  = CLKOS_DIV;
+        hook_settings[7]  = 8 * (CLKOS_CPHASE - CLKOS_DIV + 1) + CLKOS_FPHASE;
+        hook_settings[8]  = CLKOS2_ENABLE == "ENABLED";
+        hook_settings[9]  = CLKOS2_DIV;
+        hook_settings[10] = 8 * (CLKOS2_CPHASE - CLKOS2_DIV + 1) + CLKOS2_FPHASE;
+        hook_settings[11] = CLKOS3_ENABLE == "ENABLED";
+        hook_settings[12] = CLKOS3_DIV;
+        hook_settings[13] = 8 * (CLKOS3_CPHASE - CLKOS3_DIV + 1) + CLKOS3_FPHASE;
+        hook_clocks       = 4'd0;
+        hook_lock         = 1'b0;
+    end
+
+    assign CLKOP   = hook_clocks[0];
+    assign CLKOS   = hook_clocks[1];
+    assign CLKOS2  = hook_clocks[2];
+    assign CLKOS3  = hook_clocks[3];
+    assign LOCK    = hook_lock;
+    assign INTLOCK = hook_lock;
+
+`else
+
     localparam LOCK_CYCLES = 16;
 
     // ======================================================================
     // Reference measurement
     // ======================================================================
 
+    reg [3:0] clocks;
     real    last_edge;
     real    ref_period;
     real    vco_period;
@@ -99,10 +151,7 @@ module EHXPLLL #(
         stable_count = 0;
         running      = 1'b0;
         locked       = 1'b0;
-        CLKOP        = 1'b0;
-        CLKOS        = 1'b0;
-        CLKOS2       = 1'b0;
-        CLKOS3       = 1'b0;
+        clocks       = 4'd0;
     end
 
     always @(posedge CLKI or posedge RST) begin
@@ -154,21 +203,11 @@ module EHXPLLL #(
             while (running) begin
                 #(edge_time - $realtime);
                 if (running) begin
-                    case (which)
-                        0: CLKOP  = 1'b1;
-                        1: CLKOS  = 1'b1;
-                        2: CLKOS2 = 1'b1;
-                        default: CLKOS3 = 1'b1;
-                    endcase
+                    clocks[which] = 1'b1;
                 end
                 edge_time = edge_time + period / 2.0;
                 #(edge_time - $realtime);
-                case (which)
-                    0: CLKOP  = 1'b0;
-                    1: CLKOS  = 1'b0;
-                    2: CLKOS2 = 1'b0;
-                    default: CLKOS3 = 1'b0;
-                endcase
+                clocks[which] = 1'b0;
                 edge_time = edge_time + period / 2.0;
             end
         end
@@ -186,13 +225,14 @@ module EHXPLLL #(
     always @(posedge running)
         if (CLKOS3_ENABLE == "ENABLED") run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
 
-    assign LOCK     = locked;
-    assign INTLOCK  = locked;
-    assign REFCLK   = CLKI;
-    assign CLKINTFB = (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS  :
-                      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2 :
-                      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3 :
-                                                                              CLKOP;
+    assign CLKOP   = clocks[0];
+    assign CLKOS   = clocks[1];
+    assign CLKOS2  = clocks[2];
+    assign CLKOS3  = clocks[3];
+    assign LOCK    = locked;
+    assign INTLOCK = locked;
+
+`endif
 
 endmodule
 

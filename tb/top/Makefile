@@ -23,14 +23,14 @@ RTL      := $(sort $(wildcard $(ROOT)/rtl/*/*.v))
 INCLUDES := $(sort $(wildcard $(ROOT)/rtl/*/tables/*.vh))
 PRIMS    := $(sort $(wildcard $(ROOT)/tb/prims/*.v))
 TB_SRC   := tb_top.cpp exchange.cpp phy.cpp checker.cpp host.cpp flash.cpp
-TB_DEPS  := $(TB_SRC) $(wildcard *.h) harness.vlt EHXPLLL.v
+TB_DEPS  := $(TB_SRC) $(wildcard *.h) harness.vlt
 
-# The harness drives the PLL outputs through the stand-in EHXPLLL.v, so the
+# The harness drives the PLL outputs (PLL_HOOKS in the PLL model), so the
 # model needs no --timing, which makes it 1.7 times faster. Top-level
 # inouts get separate drive and enable signals for the flash and MDIO models.
-SIM_PRIMS := $(filter-out %/EHXPLLL.v,$(PRIMS)) EHXPLLL.v
+SIM_PRIMS := $(PRIMS)
 
-VERILATOR_FLAGS := --cc --exe --build --no-timing -j $(JOBS) --top-module cmdu_top \
+VERILATOR_FLAGS := --cc --exe --build --no-timing -j $(JOBS) --top-module cmdu_top +define+PLL_HOOKS \
     --pins-inout-enables --x-assign unique --x-initial unique -O3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -Wno-MULTIDRIVEN \
     $(addprefix -I,$(sort $(dir $(INCLUDES)))) -CFLAGS "-O2 -std=c++20"

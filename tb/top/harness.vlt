@@ -1,7 +1,7 @@
 `verilator_config
 
-// The model is built without --timing. The PLL stand-in's outputs are
-// written by the harness, and the 1 ps insertion delay of the clock divider
+// The model is built without --timing and with PLL_HOOKS, so the PLL
+// model's outputs are written by the harness, and the 1 ps insertion delay of the clock divider
 // model is dropped: the divided edge then falls in the same time slot as
 // the edge clock edge that made it, after that edge's updates, which is the
 // order the delay gives.

@@ -244,7 +244,7 @@ struct Bench {
     std::unique_ptr<Clock25> clk25;
 
     // PLL outputs, derived from the clk25 edges with the divider settings of
-    // each PLL stand-in (tb/top/EHXPLLL.v)
+    // each PLL model built with PLL_HOOKS
     struct PllOutput : Source {
         uint8_t* clocks;
         uint8_t mask;
@@ -494,7 +494,7 @@ void Bench::after_eval(Time now) {
 }
 
 // The behavioural model starts its outputs after four stable reference
-// periods and locks after sixteen; the stand-in follows the same count.
+// periods and locks after sixteen; the harness follows the same count.
 void Bench::start_plls() {
     int found = 0;
     for (const auto& entry : *Verilated::threadContextp()->scopeNameMap()) {
@@ -522,7 +522,7 @@ void Bench::start_plls() {
         uint8_t* l = static_cast<uint8_t*>(lock->datap());
         wheel.at((clk25->t0_fs + 36 * clk25->half_fs) / 1000, [l] { *l = 1; });
     }
-    if (found == 0) results.fail("no PLL stand-in found, the PLL outputs are not driven");
+    if (found == 0) results.fail("no PLL model with PLL_HOOKS found, the PLL outputs are not driven");
 }
 
 // Unit frames as the PHY and the host see them

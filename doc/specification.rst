@@ -1304,6 +1304,55 @@ given in the following table.
 While a domain is in reset, every port into it refuses transfers, and the
 top-level testbench checks this at every clock edge of each domain.
 
+An access in the first cycle after a domain's reset ends reaches the design
+as given in the following table. At the top level the stimulus is timed
+from the domain's own reset net. Every crossing into the DSP, control and
+transmit domains restarts with the domain, so no transfer can be waiting at
+one of their ports when the reset ends, and their first cycle is reached in
+the unit testbenches instead. The earliest top-level transfers are those of
+the CI reset cases (section 19.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 30
+
+   * - Domain
+     - First cycle after its reset
+     - Test
+   * - link side
+     - Frame words arrive on both pairs at the first link clock edge after
+       ``link_rst`` falls. The side has to align again, so these words are
+       never taken as a frame.
+     - top level, first_link
+   * - DSP
+     - No top-level port reaches it. The register port waits until the DSP
+       reset, seen through a synchronizer in ``ctl_clk``, has ended, and the
+       link FIFOs are emptied, their writers refused until the end of the reset
+       has crossed back. The first top-level transfer came 172 cycles after
+       the release.
+     - link (FIFO read), accumulator (pulse mode), sequencer (register read),
+       window engine (register write), moment converter, Ethernet (packetizer
+       stream)
+   * - control
+     - No top-level port reaches it. The command FIFO is emptied and its
+       writer refused until the end of the reset has crossed back, so no
+       command can wait in it. The first top-level command read came 37
+       cycles after the release.
+     - tb_reg_bus (register write waiting in the first cycle)
+   * - transmit
+     - No port reaches it at any level. The reply request passes a two-flop
+       synchronizer that is reset with the domain, the address copy is
+       handed over again, the packet and ARP queues are emptied with their
+       writers refused, and a reply pending at the reset is abandoned. The
+       first top-level packet came 3,680 cycles after the release, once the
+       packetizer had restarted.
+     - dual-clock FIFO testbench (read in the first cycle after each reader
+       reset)
+   * - receive
+     - A command whose first preamble nibble is sampled by the first RXC edge
+       after ``eth_rx_rst`` falls is answered without a retransmission.
+     - top level, first_eth_rx
+
 14.4 Dual-clock FIFO
 --------------------
 
@@ -2027,7 +2076,17 @@ field. The following are checked as properties instead of against the model:
   last byte of the last flag packet of radial k on the wire, is at most
   1 ms;
 * no port accepts a transfer while its domain is in reset;
+* the output buffer never has all its 124 blocks in use. The testbench
+  reads the packetizer's count of spare blocks at every ``dsp_clk`` edge and
+  prints the high-water mark of every case;
 * the frame format at the PHY and the flash protection, as above.
+
+With ``--sweep-end``, every sweep that is followed by another must deliver
+the flag packets of its last two received radials k-1 and k on every beam
+within 1 ms of the end of radial k, with the radial valid flag of the
+model's verdict, whether or not the radials after k arrived. The window
+valid mask of every flag packet is checked against the model's verdicts of
+radials k-2 to k+2.
 
 Monitors on internal nets check the reset property at every rising clock
 edge of each domain. The monitored strobes are given in the following
@@ -2059,6 +2118,14 @@ case resets the domain twice with CTL_RESET. Each reset must run once and
 get exactly one reply, and the second datagram sent again as soon as the
 reset ends must get the stored reply without a third reset.
 
+The first-cycle form (``--first-cycle``) times its stimulus from the
+domain's reset net. For the receive domain, the command is held in the PHY
+model until ``eth_rx_rst`` falls, so its first preamble nibble is sampled by
+the first RXC edge after the reset, and it must be answered without a
+retransmission. For a link side, the reset is placed so that both pairs
+send frame words at the first link clock edge after ``link_rst`` falls, and
+the case fails when they do not.
+
 The model cannot predict packets whose radials overlap a reset. A packet is
 exempt from the byte comparison when one of its radials (k-2 to k+2 for a
 flag packet) started before the reset ended and the last frame of its
@@ -2070,9 +2137,13 @@ exempt nothing.
 
 Directed link faults are applied to a scene's frames by
 ``tb/top/directed.py`` before the model runs, so the model predicts their
-outcome. The CI cases of ``tests/cases/top/cases.txt`` are given in the
-following table. Times are after the end of the configuration, and six
-radials is the short form of a scene.
+outcome. A stop removes the frames that fall into it and holds each
+stopped pair low from 100 us before the stop until 150 us before its next
+frame, so the receiver loses lock and aligns again. A lost radial removes
+that radial's frames on every beam. The CI cases of
+``tests/cases/top/cases.txt`` are given in the following table. Times are
+after the end of the configuration, six radials is the short form of a
+scene, and 4 x 2 is two sweeps of four radials.
 
 .. list-table::
    :header-rows: 1
@@ -2129,6 +2200,30 @@ radials is the short form of a scene.
      - mixed
      - 4
      - receive soft reset at 1.5 ms, which clears itself after 100 us
+   * - first_link
+     - mixed
+     - 4
+     - left link soft reset at 1.4 ms for 30 us, frame words on both pairs
+       in the first link cycle after it
+   * - first_eth_rx
+     - mixed
+     - 4
+     - receive soft reset at 1.5 ms, a command starting in the first RXC
+       cycle after it
+   * - links_stop
+     - mixed
+     - 8
+     - no frame and no bit on any beam for 12 ms from pulse 8 of radial 1,
+       flag-map latency
+   * - three_stop
+     - mixed
+     - 8
+     - the same stop on beams 0 to 2 while beam 3 runs on, flag-map latency
+   * - sweep_lost_end
+     - mixed
+     - 4 x 2
+     - two sweeps, the last radial of the first lost on every beam,
+       flag-map latency and ``--sweep-end``
    * - protocol
      - none
      - none
@@ -2154,7 +2249,7 @@ release.
 ============== ====================================================================
 Target         Work
 ============== ====================================================================
-sim-top-short  the 13 CI cases above, two at a time (``sim-top`` is the same run)
+sim-top-short  the 18 CI cases above, two at a time (``sim-top`` is the same run)
 sim-top-full   the full form of every scene (weather, stationary_clutter,
                moving_clutter, mixed, noise_only, dropped_link, dwell_change),
                with a report of the compressor output spacing, the backlog drained
@@ -2228,8 +2323,9 @@ configuration sequence is not simulated (section 15.3). The region figures
 of section 17.2 and the whole-design figures of section 17.1 are not yet
 measured. The top-level testbench in Verilator builds the PLL model with
 ``PLL_HOOKS``, so its delay-based outputs run only in the four-state run and
-the primitive test of the link unit. The window engine's
-latency is measured in its unit test only.
+the primitive test of the link unit. The window engine's latency is
+measured in its unit test only.
+
 19.8 Gate-level smoke test
 --------------------------
 

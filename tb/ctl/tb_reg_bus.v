@@ -190,6 +190,7 @@ module tb_reg_bus;
     endtask
 
     integer writes_before;
+    integer first_wait;
     integer requests = 0;
     integer i;
 
@@ -293,6 +294,27 @@ module tb_reg_bus;
         read_expect("scratch cleared", 16'h0002, 32'h0, 3'd0);
         read_expect("soft bits kept", 16'h0004, 32'h0000_0001, 3'd0);
         expect_equal("still one reset", requests, 1);
+
+        // a write already waiting in the first cycle after a control reset
+        ctl_soft <= 1'b1;
+        repeat (5) @(posedge clk);
+        ctl_soft  <= 1'b0;
+        bus_req   <= 1'b1;
+        bus_we    <= 1'b1;
+        bus_addr  <= 16'h0002;
+        bus_wdata <= 32'h600D_0002;
+        first_wait = 0;
+        @(posedge clk);
+        while (!bus_ack) begin
+            first_wait = first_wait + 1;
+            @(posedge clk);
+        end
+        bus_req <= 1'b0;
+        expect_equal("write in the first cycle after a control reset", {29'd0, bus_status}, 32'd0);
+        $display("tb_reg_bus: write presented in the first cycle after the control reset, acknowledged %0d cycles later",
+                 first_wait);
+        read_expect("first-cycle write taken", 16'h0002, 32'h600D_0002, 3'd0);
+        expect_equal("first-cycle write does not reset", requests, 1);
 
         expect_equal("dsp protocol errors", dsp_protocol_errors, 0);
         $display("tb_reg_bus: %0d passed, %0d failed", passed, failed);

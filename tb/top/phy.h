@@ -53,6 +53,7 @@ struct RgmiiSource : Source {
     uint8_t byte = 0;
     bool valid = false;
     long frames_sent = 0;
+    bool hold = false;  // queued frames wait until cleared
     std::function<void()> on_frame_start;
 
     RgmiiSource(uint8_t* clock, uint8_t* control, uint8_t* data, Time start, double ppm)
@@ -83,7 +84,7 @@ struct RgmiiSource : Source {
             in_frame = false;
             gap = 0;
         }
-        if (!in_frame && gap >= 12 && !queue.empty()) {
+        if (!in_frame && gap >= 12 && !queue.empty() && !hold) {
             current = std::move(queue.front());
             queue.pop_front();
             index = 0;

@@ -73,6 +73,7 @@ struct Options {
     bool latency = false;
     bool rates = false;
     bool sweep_end = false;
+    bool first_cycle = false;
     bool verbose = false;
     std::string loopback;
     std::string coverage_file;
@@ -114,6 +115,7 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--flash") o.flash = true;
         else if (a == "--latency") o.latency = true;
         else if (a == "--sweep-end") o.sweep_end = true;
+        else if (a == "--first-cycle") o.first_cycle = true;
         else if (a == "--rates") o.rates = o.latency = true;
         else if (a == "--limit-ms") o.limit_ms = atof(value("milliseconds").c_str());
         else if (a == "--verbose") o.verbose = true;
@@ -158,6 +160,9 @@ struct DomainMonitor {
     long cycles_since_release = -1;
     long first_transfer_cycle = -1;
 
+    // at the reset's falling edge, and at the first clock edge after it
+    std::function<void(Time)> on_release, on_first_edge;
+
     void resolve() {
         usable = clock.ok() && reset.ok();
         for (const Probe& p : strobes) usable &= p.ok();
@@ -182,6 +187,7 @@ struct DomainMonitor {
                                  strobes[i].path.c_str(), port_resets[i].path.c_str());
             }
             if (!in_reset && cycles_since_release >= 0) {
+                if (cycles_since_release == 0 && on_first_edge) on_first_edge(now);
                 if (any && first_transfer_cycle < 0) first_transfer_cycle = cycles_since_release;
                 cycles_since_release++;
             }
@@ -198,6 +204,7 @@ struct DomainMonitor {
             reset_end = now;
             cycles_since_release = 0;
             first_transfer_cycle = -1;
+            if (on_release) on_release(now);
         }
         last_reset = r;
         for (size_t i = 0; i < strobes.size(); i++) {
@@ -283,6 +290,8 @@ struct Bench {
 
     // reset case bookkeeping
     Time reset_window_start = NEVER, reset_window_end = 0;
+    int first_cycle_frames = -1;
+    long first_nibble_edge = -1;
 
     // rates
     Probe cp_valid, cp_first, dsp_clk_probe;
@@ -756,6 +765,26 @@ Task Bench::reset_case() {
     bool watched = mon && mon->usable;
     if (!watched) results.fail("%s: the reset monitor cannot run, so transfers in reset are not checked", d.c_str());
     long resets_before = watched ? mon->resets : 0;
+    if (opt.first_cycle && !watched) results.fail("%s: first-cycle stimulus needs the reset monitor", d.c_str());
+
+    // Link side: the first link clock edge after link_rst falls must meet
+    // frame words on both pairs
+    if (opt.first_cycle && watched && (d == "link_l" || d == "link_r")) {
+        LinkSide* side = d == "link_l" ? left.get() : right.get();
+        mon->on_first_edge = [this, side, d](Time) {
+            first_cycle_frames = 0;
+            for (int p = 0; p < 2; p++) {
+                const LinkSide::Pair& pair = side->pairs[p];
+                if (pair.next_frame >= pair.frames.size()) continue;
+                const LinkSide::Scheduled& s = pair.frames[pair.next_frame];
+                if (pair.slot < s.slot || pair.slot >= s.slot + (int64_t)s.frame->words.size()) continue;
+                first_cycle_frames++;
+                note("first-cycle %s: pair %d sends word %ld of beam %d radial %d pulse %d at the first link clock "
+                     "edge after the reset", d.c_str(), p, (long)(pair.slot - s.slot), s.frame->beam, s.frame->radial,
+                     s.frame->pulse);
+            }
+        };
+    }
     reset_window_start = results.now;
     checker.restart_after = results.now;
     if (d == "dsp" || d == "eth_tx") {
@@ -828,8 +857,33 @@ Task Bench::reset_case() {
                                    d.c_str());
         if (watched && mon->resets > resets_before) reset_window_start = mon->reset_start;
 
-        // An access into the domain while it is in reset is refused
-        if (d == "dsp") {
+        // An access into the domain while it is in reset is refused. In the
+        // first-cycle form the receive side gets a command instead whose
+        // first preamble nibble meets the first RXC edge after the reset.
+        if (d == "eth_rx" && opt.first_cycle && watched) {
+            rx->hold = true;
+            mon->on_release = [this](Time) { rx->hold = false; };
+            rx->on_frame_start = [this, mon] {
+                if (first_nibble_edge < 0 && !rx->hold) first_nibble_edge = mon->cycles_since_release + 1;
+            };
+            Command early = host->make(OP_WRITE, 0x0002, {0x600D0001});
+            Transaction t = host->transact(early);
+            t.entries[0].max_retransmits = 0;
+            Reply r = co_await t;
+            mon->on_release = nullptr;
+            rx->on_frame_start = nullptr;
+            rx->hold = false;
+            note("first-cycle eth_rx: first preamble nibble at RXC edge %ld after eth_rx_rst fell", first_nibble_edge);
+            results.check(first_nibble_edge == 1, "eth_rx: the command's first nibble met RXC edge %ld after the "
+                          "reset, not the first", first_nibble_edge);
+            results.check(r.got && r.status == ST_OK && r.retransmits == 0,
+                          "eth_rx: command starting in the first cycle after the reset: reply %d after %d "
+                          "retransmissions, status %d", r.got, r.retransmits, r.status);
+            Reply back = co_await host->read(0x0002);
+            results.check(back.got && !back.data.empty() && back.data[0] == 0x600D0001,
+                          "eth_rx: scratch after the first-cycle command reads %08x, expected 600d0001",
+                          back.data.empty() ? 0 : back.data[0]);
+        } else if (d == "dsp") {
             Reply refused = co_await host->read(0x0140);
             results.check(refused.got && refused.status == ST_IN_RESET,
                           "DSP register read during the DSP reset: status %d, expected %d", refused.status,
@@ -899,6 +953,9 @@ Task Bench::reset_case() {
         reset_window_end = watched && mon->reset_end > reset_window_start ? mon->reset_end : results.now;
         if (watched && mon->first_transfer_cycle >= 0)
             note("%s: first transfer %ld cycles after the reset ended", d.c_str(), mon->first_transfer_cycle);
+        if (opt.first_cycle && (d == "link_l" || d == "link_r"))
+            results.check(first_cycle_frames == 2, "%s: the first link clock edge after the reset met frame words on "
+                          "%d of 2 pairs", d.c_str(), std::max(first_cycle_frames, 0));
 
         // A DSP reset clears the DSP registers, so the host loads them
         // again. The tables are block RAM and keep their contents.
@@ -1182,6 +1239,10 @@ void Bench::report_rates() {
 // ==========================================================================
 
 void Bench::report_buffer() {
+    if (!opt.reset_monitors) {
+        note("internal monitors off: output buffer occupancy not measured");
+        return;
+    }
     if (!buffer_spare.ok()) {
         results.fail("output buffer occupancy not measured: packetizer spare count not found");
         return;

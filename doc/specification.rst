@@ -2357,13 +2357,31 @@ and unsigned 18 x 18 products. The check fails when the netlist lacks one
 of the widths 2, 9, 18 and 36 or the two multipliers.
 
 The smoke test runs the CI cases ``protocol`` and ``mixed`` (six radials)
-with the checks of the RTL run, one case at a time on a model built with
-four threads. The netlist keeps few of the internal net names that the
-reset monitors of section 19.5 read. The testbench option
-``--no-reset-monitors`` (``run_cases.py --no-reset-monitors``) therefore
-turns the monitors off. Without it, a monitor whose nets are not found fails
-the case. The reset cases need the monitors, so they are refused with the
+with the checks of the RTL run except those on internal nets, one case at
+a time on a model built with four threads. The testbench option
+``--no-reset-monitors`` (``run_cases.py --no-reset-monitors``) turns off the
+six domain monitors and the output buffer monitor of section 19.5. Without
+it, a monitor whose nets are not found fails the case. The reset cases,
+first-cycle cases included, need the monitors, so they are refused with the
 option.
+
+The monitors read 48 internal nets. The netlist that synthesis wrote at
+commit fd3605d keeps 35 of them under flattened names (``u_link_l.link_rst``,
+for example), which the testbench does not look up. The 13 that synthesis
+removed or merged into other nets are given in the following table, so even
+a lookup of flattened names would leave these checks without their nets.
+
+================ ================================== ===================================
+Net              Instances                          Read for
+================ ================================== ===================================
+``pop``          the four link FIFOs, the moment    read strobes of the DSP, transmit
+                 and flag queues, the command FIFO  and control monitors
+``rd_rst``       the four link FIFOs                DSP reset behind the link FIFO
+                                                    reads
+``wr_rst``       the command FIFO                   receive reset behind the command
+                                                    FIFO writes
+``spare``        the packetizer                     output buffer high-water mark
+================ ================================== ===================================
 
 A planted wiring fault (one flip-flop of the command reply path fed from
 the next bit) fails the ``protocol`` case at its first check, with the
@@ -2385,15 +2403,20 @@ Cell check              10 s      0.4 GB      build and 200,000 cycles
 With synthesis (about 4.5 minutes) the whole target took 37 to 38 minutes
 in two runs. The netlist runs about 40 times slower than the RTL model (38
 to 40 s of wall time per simulated millisecond against 1 s). The RTL run of
-the same two cases makes 125 and 1,928 checks, the difference being the six
-reset monitors.
+the same two cases made 125 and 1,928 checks on that tree, the difference
+being the six reset monitors. The output buffer and sequencer counter
+checks added since then are not yet in a gate-level run.
 
 The gate-level run does not check the following:
 
 * that no port accepts a transfer while its domain is in reset (the six
-  domain monitors), and the soft reset cases, which need them;
+  domain monitors), and the soft reset and first-cycle cases, which need
+  them;
+* the output buffer high-water mark;
 * the cases ``stalls``, ``bad_crc``, ``truncated``, ``dropped_link``,
-  ``skew`` and ``flash``, the full-length scenes and the rates;
+  ``skew``, ``links_stop``, ``three_stop``, ``sweep_lost_end`` and ``flash``,
+  which are not run to keep the target near 40 minutes, the full-length
+  scenes and the rates;
 * timing of any kind, because the netlist runs at zero delay with the
   specify blocks of the cell library ignored;
 * the device's own clock, I/O, block RAM and multiplier cells, which are

@@ -1292,6 +1292,7 @@ void Bench::check_sweep_end() {
         int sweep = s.first, last = s.second;
         Time end = radial_end[{sweep, last}];
         double worst = 0;
+        int arrived = 0;
         for (int beam = 0; beam < 4; beam++)
             for (int radial = last - 1; radial <= last; radial++)
                 for (int first : {0, 512}) {
@@ -1303,6 +1304,7 @@ void Bench::check_sweep_end() {
                     }
                     double late = ((double)it->second.at - (double)end) / 1e6;
                     worst = std::max(worst, late);
+                    arrived++;
                     results.check(late <= 1000.0, "sweep %d: flag packet of beam %d radial %d left %.1f us after "
                                   "radial %d ended", sweep, beam, radial, late, last);
                     bool want = valid_of(beam, sweep, radial);
@@ -1310,7 +1312,8 @@ void Bench::check_sweep_end() {
                                   "radial %d marked %s, expected %s", sweep, beam, radial,
                                   (it->second.flags & 1) ? "valid" : "invalid", want ? "valid" : "invalid");
                 }
-        note("sweep %d ends at radial %d: last two flag maps at most %.1f us after its end", sweep, last, worst);
+        note("sweep %d ends at radial %d: %d of 16 flag packets of its last two radials arrived, the last %.1f us "
+             "after its end", sweep, last, arrived, worst);
     }
     results.check(checked_sweeps > 0, "--sweep-end: no sweep is followed by another");
 }

@@ -1310,7 +1310,7 @@ from the domain's own reset net. Every crossing into the DSP, control and
 transmit domains restarts with the domain, so no transfer can be waiting at
 one of their ports when the reset ends, and their first cycle is reached in
 the unit testbenches instead. The earliest top-level transfers are those of
-the CI reset cases (section 19.5).
+the CI reset cases (section 19.5) in the short top-level run record.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,10 @@ radial 1, and in three_stop the same holds for beams 0 to 2 while beam 3
 runs on. All 280 and 320 packets arrived and matched the model, and no
 packet was dropped by the packetizer. The predicted close took radial 1
 about 2.8 ms into the stop, before the 10 ms timeout, so the sequencer
-counted no timeout.
+counted no timeout. A build with the peak also taken from 8 to 20 ms after
+the configuration, which holds the stop and its closes, showed 88 blocks at
+10.86 ms in links_stop (the four invalid closes of radial 1 together) and
+96 blocks at 16.15 ms in three_stop. That build was not committed.
 
 links_stop fails its latency check. Radial 2 is never received on any beam,
 and the window engine counts radials by their streams, so the flag map of

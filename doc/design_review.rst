@@ -112,10 +112,11 @@ yet built" names a test that does not exist in this revision.
      - Generated streams are paced at one gate every 25 cycles like valid
        ones, so the buffer bound of section 9.2 holds.
      - Accumulator unit test (generated streams at 25 cycles a gate).
-       Top-level cases links_stop (all four links stop for 12 ms in mid-radial)
-       and three_stop (three stop, one runs on): every packet of the radials
-       received whole arrives and matches, and the output buffer peaks at 110
-       of its 124 blocks.
+       Top-level cases links_stop (all four links stop for 12 ms in mid-radial,
+       closed by the predicted close), links_timeout (the same stop closed by
+       the timeout) and three_stop (three stop, one runs on): every packet of
+       the radials received whole arrives and matches, and the output buffer
+       peaks at 110 of its 124 blocks.
    * - R2-3
      - Every live beam misses its last pulse, so no close rule fires and the
        radial stays open.

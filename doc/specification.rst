@@ -2215,10 +2215,16 @@ scene, and 4 x 2 is two sweeps of four radials.
      - 8
      - no frame and no bit on any beam for 12 ms from pulse 8 of radial 1,
        flag-map latency
+   * - links_timeout
+     - mixed
+     - 8
+     - the same stop on every beam from pulse 1 of radial 0, before any pulse
+       interval is measured, so the sequencer's timeout closes the radial
    * - three_stop
      - mixed
      - 8
-     - the same stop on beams 0 to 2 while beam 3 runs on, flag-map latency
+     - the stop of links_stop on beams 0 to 2 while beam 3 runs on,
+       flag-map latency
    * - sweep_lost_end
      - mixed
      - 4 x 2
@@ -2249,7 +2255,7 @@ release.
 ============== ====================================================================
 Target         Work
 ============== ====================================================================
-sim-top-short  the 18 CI cases above, two at a time (``sim-top`` is the same run)
+sim-top-short  the 19 CI cases above, two at a time (``sim-top`` is the same run)
 sim-top-full   the full form of every scene (weather, stationary_clutter,
                moving_clutter, mixed, noise_only, dropped_link, dwell_change),
                with a report of the compressor output spacing, the backlog drained

@@ -29,6 +29,7 @@ high-water mark, read from the packetizer's count of spare blocks at every
 | first_eth_rx | pass | 1,577 | 22 s | 110 |
 | links_stop | fail (1) | 2,140 | 37 s | 110 |
 | three_stop | pass | 2,343 | 37 s | 110 |
+| links_timeout | pass | 2,134 | 48 s | 110 |
 | protocol | pass | 125 | 2 s | (no traffic) |
 | flash | pass | 1,383 | 3 s | (no traffic) |
 | sweep_lost_end | fail (16) | 2,105 | 42 s | 110 |
@@ -49,6 +50,12 @@ counted no timeout. A build with the peak also taken from 8 to 20 ms after
 the configuration, which holds the stop and its closes, showed 88 blocks at
 10.86 ms in links_stop (the four invalid closes of radial 1 together) and
 96 blocks at 16.15 ms in three_stop. That build was not committed.
+
+links_timeout was added after this run and run alone at the next commit.
+It stops every beam from pulse 1 of radial 0, before any pulse interval is
+measured, so the timeout closes radial 0 on all four beams (one timeout
+counted). All 280 packets matched. It has no latency check, and its worst
+flag-map latency was 5,558.6 us for the same reason as in links_stop.
 
 links_stop fails its latency check. Radial 2 is never received on any beam,
 and the window engine counts radials by their streams, so the flag map of

@@ -2410,8 +2410,10 @@ With synthesis (about 4.5 minutes) the whole target took 37 to 38 minutes
 in two runs. The netlist runs about 40 times slower than the RTL model (38
 to 40 s of wall time per simulated millisecond against 1 s). The RTL run of
 the same two cases made 125 and 1,928 checks on that tree, the difference
-being the six reset monitors. The output buffer and sequencer counter
-checks added since then are not yet in a gate-level run.
+being the six reset monitors. With the PLL model merged and the sequencer
+counter check added (commit c86df4e, netlist of fd3605d), the target took
+34 minutes from an existing netlist, and ``mixed`` and ``protocol`` passed
+with 1,937 and 119 checks in 1,295 s and 91 s.
 
 The gate-level run does not check the following:
 

@@ -103,6 +103,18 @@ receive source released one RXC edge late, first_eth_rx failed with the
 nibble at edge 2. With the buffer limit lowered to 100 blocks, the buffer
 check failed at 110.
 
+## Gate level
+
+`make sim-gate` ran at c86df4e on the netlist synthesized from the RTL of
+fd3605d, with the merged PLL model built with PLL_HOOKS. It took 34 minutes
+from the synthesized netlist. Both cases passed, every packet equal to the
+model.
+
+| case | checks | wall time |
+|---|---|---|
+| mixed | 1,937 | 1,295 s |
+| protocol | 119 | 91 s |
+
 ## Also run, and not run
 
 `make lint`, `make sim-x` (5,915 samples, none unknown), the link unit test

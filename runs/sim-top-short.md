@@ -115,6 +115,12 @@ model.
 | mixed | 1,937 | 1,295 s |
 | protocol | 119 | 91 s |
 
+## Final run
+
+`make sim-top-short` at d54c5b5 ran all 19 cases in 273 s with the same
+results: 17 passed, links_stop and sweep_lost_end failed as above, and
+every check count and high-water mark was unchanged.
+
 ## Also run, and not run
 
 `make lint`, `make sim-x` (5,915 samples, none unknown), the link unit test

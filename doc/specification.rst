@@ -1343,6 +1343,55 @@ given in the following table.
 While a domain is in reset, every port into it refuses transfers, and the
 top-level testbench checks this at every clock edge of each domain.
 
+An access in the first cycle after a domain's reset ends reaches the design
+as given in the following table. At the top level the stimulus is timed
+from the domain's own reset net. Every crossing into the DSP, control and
+transmit domains restarts with the domain, so no transfer can be waiting at
+one of their ports when the reset ends, and their first cycle is reached in
+the unit testbenches instead. The earliest top-level transfers are those of
+the CI reset cases (section 19.5) in the short top-level run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 30
+
+   * - Domain
+     - First cycle after its reset
+     - Test
+   * - link side
+     - Frame words arrive on both pairs at the first link clock edge after
+       ``link_rst`` falls. The side has to align again, so these words are
+       never taken as a frame.
+     - top level, first_link
+   * - DSP
+     - No top-level port reaches it. The register port waits until the DSP
+       reset, seen through a synchronizer in ``ctl_clk``, has ended, and the
+       link FIFOs are emptied, their writers refused until the end of the reset
+       has crossed back. The first top-level transfer came 172 cycles after
+       the release.
+     - link (FIFO read), accumulator (pulse mode), sequencer (register read),
+       window engine (register write), moment converter, Ethernet (packetizer
+       stream)
+   * - control
+     - No top-level port reaches it. The command FIFO is emptied and its
+       writer refused until the end of the reset has crossed back, so no
+       command can wait in it. The first top-level command read came 37
+       cycles after the release.
+     - tb_reg_bus (register write waiting in the first cycle)
+   * - transmit
+     - No port reaches it at any level. The reply request passes a two-flop
+       synchronizer that is reset with the domain, the address copy is
+       handed over again, the packet and ARP queues are emptied with their
+       writers refused, and a reply pending at the reset is abandoned. The
+       first top-level packet came 3,680 cycles after the release, once the
+       packetizer had restarted.
+     - dual-clock FIFO testbench (read in the first cycle after each reader
+       reset)
+   * - receive
+     - A command whose first preamble nibble is sampled by the first RXC edge
+       after ``eth_rx_rst`` falls is answered without a retransmission.
+     - top level, first_eth_rx
+
 14.4 Dual-clock FIFO
 --------------------
 
@@ -2161,11 +2210,11 @@ RXC          125 MHz    -70 ppm    PHY receive clock
 
 The behavioural PLL model schedules its outputs with delays, which needs
 Verilator's timing mode and makes the run 1.7 times slower. The testbench
-therefore builds the design with a stand-in that has the parameters and
-ports of EHXPLLL. The harness reads each stand-in's dividers and phases,
-derives the output edges from its own clk25 edges and writes them into the
-stand-in, starting after four reference periods and asserting lock after
-sixteen, as the behavioural model does. The 1 ps insertion delay of the
+therefore builds the same model with ``PLL_HOOKS`` defined, which replaces
+its delay-based outputs by registers that the harness writes. The harness
+reads each PLL's dividers and phases, derives the output edges from its own
+clk25 edges and writes them, starting after four reference periods and
+asserting lock after sixteen, as the behavioural model does. The 1 ps insertion delay of the
 clock divider model is dropped without the timing mode, which puts the
 divided edge in the same time slot as the edge clock edge that made it and
 after that edge's updates, as the delay does.
@@ -2207,7 +2256,17 @@ field. The following are checked as properties instead of against the model:
   last byte of the last flag packet of radial k on the wire, is at most
   1 ms;
 * no port accepts a transfer while its domain is in reset;
+* the output buffer never has all its 124 blocks in use. The testbench
+  reads the packetizer's count of spare blocks at every ``dsp_clk`` edge and
+  prints the high-water mark of every case;
 * the frame format at the PHY and the flash protection, as above.
+
+With ``--sweep-end``, every sweep that is followed by another must deliver
+the flag packets of its last two received radials k-1 and k on every beam
+within 1 ms of the end of radial k, with the radial valid flag of the
+model's verdict, whether or not the radials after k arrived. The window
+valid mask of every flag packet is checked against the model's verdicts of
+radials k-2 to k+2.
 
 Monitors on internal nets check the reset property at every rising clock
 edge of each domain. The monitored strobes are given in the following
@@ -2239,6 +2298,14 @@ case resets the domain twice with CTL_RESET. Each reset must run once and
 get exactly one reply, and the second datagram sent again as soon as the
 reset ends must get the stored reply without a third reset.
 
+The first-cycle form (``--first-cycle``) times its stimulus from the
+domain's reset net. For the receive domain, the command is held in the PHY
+model until ``eth_rx_rst`` falls, so its first preamble nibble is sampled by
+the first RXC edge after the reset, and it must be answered without a
+retransmission. For a link side, the reset is placed so that both pairs
+send frame words at the first link clock edge after ``link_rst`` falls, and
+the case fails when they do not.
+
 The model cannot predict packets whose radials overlap a reset. A packet is
 exempt from the byte comparison when one of its radials (k-2 to k+2 for a
 flag packet) started before the reset ended and the last frame of its
@@ -2250,9 +2317,13 @@ exempt nothing.
 
 Directed link faults are applied to a scene's frames by
 ``tb/top/directed.py`` before the model runs, so the model predicts their
-outcome. The CI cases of ``tests/cases/top/cases.txt`` are given in the
-following table. Times are after the end of the configuration, and six
-radials is the short form of a scene.
+outcome. A stop removes the frames that fall into it and holds each
+stopped pair low from 100 us before the stop until 150 us before its next
+frame, so the receiver loses lock and aligns again. A lost radial removes
+that radial's frames on every beam. The CI cases of
+``tests/cases/top/cases.txt`` are given in the following table. Times are
+after the end of the configuration, six radials is the short form of a
+scene, and 4 x 2 is two sweeps of four radials.
 
 .. list-table::
    :header-rows: 1
@@ -2309,6 +2380,36 @@ radials is the short form of a scene.
      - mixed
      - 4
      - receive soft reset at 1.5 ms, which clears itself after 100 us
+   * - first_link
+     - mixed
+     - 4
+     - left link soft reset at 1.4 ms for 30 us, frame words on both pairs
+       in the first link cycle after it
+   * - first_eth_rx
+     - mixed
+     - 4
+     - receive soft reset at 1.5 ms, a command starting in the first RXC
+       cycle after it
+   * - links_stop
+     - mixed
+     - 8
+     - no frame and no bit on any beam for 12 ms from pulse 8 of radial 1,
+       flag-map latency
+   * - links_timeout
+     - mixed
+     - 8
+     - the same stop on every beam from pulse 1 of radial 0, before any pulse
+       interval is measured, so the sequencer's timeout closes the radial
+   * - three_stop
+     - mixed
+     - 8
+     - the stop of links_stop on beams 0 to 2 while beam 3 runs on,
+       flag-map latency
+   * - sweep_lost_end
+     - mixed
+     - 4 x 2
+     - two sweeps, the last radial of the first lost on every beam,
+       flag-map latency and ``--sweep-end``
    * - protocol
      - none
      - none
@@ -2334,7 +2435,7 @@ release.
 ============== ====================================================================
 Target         Work
 ============== ====================================================================
-sim-top-short  the 13 CI cases above, two at a time (``sim-top`` is the same run)
+sim-top-short  the 19 CI cases above, two at a time (``sim-top`` is the same run)
 sim-top-full   the full form of every scene (weather, stationary_clutter,
                moving_clutter, mixed, noise_only, dropped_link, dwell_change),
                with a report of the compressor output spacing, the backlog drained
@@ -2406,9 +2507,11 @@ the behavioural models, and the input timing of the IDDRX2F and IDDRX1F
 cells is not analysed by nextpnr. Neither is checked. The device's
 configuration sequence is not simulated (section 15.3). The region figures
 of section 17.2 and the whole-design figures of section 17.1 are not yet
-measured. The top-level testbench in Verilator uses the PLL stand-in, so the
-behavioural PLL model runs only in the four-state run. The window engine's
-latency is measured in its unit test only.
+measured. The top-level testbench in Verilator builds the PLL model with
+``PLL_HOOKS``, so its delay-based outputs run only in the four-state run and
+the primitive test of the link unit. The window engine's latency is
+measured in its unit test only.
+
 19.8 Gate-level smoke test
 --------------------------
 
@@ -2418,7 +2521,8 @@ Yosys reads ``build/top/cmdu_top.json`` and writes it as a Verilog netlist
 with the fabric cells of the Yosys ECP5 simulation library (LUT4, PFUMX,
 L6MUX21, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4), read in place from the Yosys
 installation. The clock and I/O primitives are the testbench's own models
-and the PLL is the stand-in of section 19.5, as in the RTL run.
+and the PLL model is built with ``PLL_HOOKS`` as in the RTL run (section
+19.5).
 
 The Yosys library declares DP16KD as a black box and has no MULT18X18D
 behaviour, so ``tb/gate/`` holds models of both. They cover only the
@@ -2439,13 +2543,31 @@ and unsigned 18 x 18 products. The check fails when the netlist lacks one
 of the widths 2, 9, 18 and 36 or the two multipliers.
 
 The smoke test runs the CI cases ``protocol`` and ``mixed`` (six radials)
-with the checks of the RTL run, one case at a time on a model built with
-four threads. The netlist keeps few of the internal net names that the
-reset monitors of section 19.5 read. The testbench option
-``--no-reset-monitors`` (``run_cases.py --no-reset-monitors``) therefore
-turns the monitors off. Without it, a monitor whose nets are not found fails
-the case. The reset cases need the monitors, so they are refused with the
+with the checks of the RTL run except those on internal nets, one case at
+a time on a model built with four threads. The testbench option
+``--no-reset-monitors`` (``run_cases.py --no-reset-monitors``) turns off the
+six domain monitors and the output buffer monitor of section 19.5. Without
+it, a monitor whose nets are not found fails the case. The reset cases,
+first-cycle cases included, need the monitors, so they are refused with the
 option.
+
+The monitors read 48 internal nets. The netlist that synthesis wrote at
+commit fd3605d keeps 35 of them under flattened names (``u_link_l.link_rst``,
+for example), which the testbench does not look up. The 13 that synthesis
+removed or merged into other nets are given in the following table, so even
+a lookup of flattened names would leave these checks without their nets.
+
+================ ================================== ===================================
+Net              Instances                          Read for
+================ ================================== ===================================
+``pop``          the four link FIFOs, the moment    read strobes of the DSP, transmit
+                 and flag queues, the command FIFO  and control monitors
+``rd_rst``       the four link FIFOs                DSP reset behind the link FIFO
+                                                    reads
+``wr_rst``       the command FIFO                   receive reset behind the command
+                                                    FIFO writes
+``spare``        the packetizer                     output buffer high-water mark
+================ ================================== ===================================
 
 A planted wiring fault (one flip-flop of the command reply path fed from
 the next bit) fails the ``protocol`` case at its first check, with the
@@ -2467,15 +2589,22 @@ Cell check              10 s      0.4 GB      build and 200,000 cycles
 With synthesis (about 4.5 minutes) the whole target took 37 to 38 minutes
 in two runs. The netlist runs about 40 times slower than the RTL model (38
 to 40 s of wall time per simulated millisecond against 1 s). The RTL run of
-the same two cases makes 125 and 1,928 checks, the difference being the six
-reset monitors.
+the same two cases made 125 and 1,928 checks on that tree, the difference
+being the six reset monitors. With the PLL model merged and the sequencer
+counter check added (commit c86df4e, netlist of fd3605d), the target took
+34 minutes from an existing netlist, and ``mixed`` and ``protocol`` passed
+with 1,937 and 119 checks in 1,295 s and 91 s.
 
 The gate-level run does not check the following:
 
 * that no port accepts a transfer while its domain is in reset (the six
-  domain monitors), and the soft reset cases, which need them;
+  domain monitors), and the soft reset and first-cycle cases, which need
+  them;
+* the output buffer high-water mark;
 * the cases ``stalls``, ``bad_crc``, ``truncated``, ``dropped_link``,
-  ``skew`` and ``flash``, the full-length scenes and the rates;
+  ``skew``, ``links_stop``, ``three_stop``, ``sweep_lost_end`` and ``flash``,
+  which are not run to keep the target near 40 minutes, the full-length
+  scenes and the rates;
 * timing of any kind, because the netlist runs at zero delay with the
   specify blocks of the cell library ignored;
 * the device's own clock, I/O, block RAM and multiplier cells, which are

@@ -1,7 +1,7 @@
 `verilator_config
 
-// The model is built without --timing. The PLL stand-in's outputs are
-// written by the harness, and the 1 ps insertion delay of the clock divider
+// The model is built without --timing and with PLL_HOOKS, so the PLL
+// model's outputs are written by the harness, and the 1 ps insertion delay of the clock divider
 // model is dropped: the divided edge then falls in the same time slot as
 // the edge clock edge that made it, after that edge's updates, which is the
 // order the delay gives.
@@ -38,3 +38,7 @@ public_flat_rd -module "async_fifo" -var "rd_rst"
 public_flat_rd -module "reg_bus"    -var "dsp_rst"
 
 public_flat_rd -module "eth_top"   -var "tx_en"
+
+// Output buffer occupancy
+public_flat_rd -module "packetizer" -var "spare"
+public_flat_rd -module "packetizer" -var "dropped"

@@ -72,6 +72,8 @@ struct Options {
     bool flash = false;
     bool latency = false;
     bool rates = false;
+    bool sweep_end = false;
+    bool first_cycle = false;
     bool verbose = false;
     std::string loopback;
     std::string coverage_file;
@@ -112,6 +114,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--no-reset-monitors") o.reset_monitors = false;
         else if (a == "--flash") o.flash = true;
         else if (a == "--latency") o.latency = true;
+        else if (a == "--sweep-end") o.sweep_end = true;
+        else if (a == "--first-cycle") o.first_cycle = true;
         else if (a == "--rates") o.rates = o.latency = true;
         else if (a == "--limit-ms") o.limit_ms = atof(value("milliseconds").c_str());
         else if (a == "--verbose") o.verbose = true;
@@ -156,6 +160,9 @@ struct DomainMonitor {
     long cycles_since_release = -1;
     long first_transfer_cycle = -1;
 
+    // at the reset's falling edge, and at the first clock edge after it
+    std::function<void(Time)> on_release, on_first_edge;
+
     void resolve() {
         usable = clock.ok() && reset.ok();
         for (const Probe& p : strobes) usable &= p.ok();
@@ -180,6 +187,7 @@ struct DomainMonitor {
                                  strobes[i].path.c_str(), port_resets[i].path.c_str());
             }
             if (!in_reset && cycles_since_release >= 0) {
+                if (cycles_since_release == 0 && on_first_edge) on_first_edge(now);
                 if (any && first_transfer_cycle < 0) first_transfer_cycle = cycles_since_release;
                 cycles_since_release++;
             }
@@ -196,6 +204,7 @@ struct DomainMonitor {
             reset_end = now;
             cycles_since_release = 0;
             first_transfer_cycle = -1;
+            if (on_release) on_release(now);
         }
         last_reset = r;
         for (size_t i = 0; i < strobes.size(); i++) {
@@ -242,7 +251,7 @@ struct Bench {
     std::unique_ptr<Clock25> clk25;
 
     // PLL outputs, derived from the clk25 edges with the divider settings of
-    // each PLL stand-in (tb/top/EHXPLLL.v)
+    // each PLL model built with PLL_HOOKS
     struct PllOutput : Source {
         uint8_t* clocks;
         uint8_t mask;
@@ -281,6 +290,8 @@ struct Bench {
 
     // reset case bookkeeping
     Time reset_window_start = NEVER, reset_window_end = 0;
+    int first_cycle_frames = -1;
+    long first_nibble_edge = -1;
 
     // rates
     Probe cp_valid, cp_first, dsp_clk_probe;
@@ -291,6 +302,20 @@ struct Bench {
     long outputs_in_pulse[4] = {0, 0, 0, 0};
     std::vector<Time> pulse_last_output[4];
     std::map<PacketKey, Time> packet_arrival;
+
+    // flag packets as received: arrival, flags byte and window valid mask
+    struct FlagSeen {
+        Time at;
+        uint8_t flags, mask;
+    };
+    std::map<PacketKey, FlagSeen> flag_seen;
+
+    // output buffer occupancy, from the packetizer's count of spare blocks
+    static const int BUFFER_BLOCKS = 124;
+    Probe buffer_spare, buffer_dropped;
+    uint64_t last_buffer_clock = 0;
+    long buffer_high = 0, buffer_drops = 0;
+    Time buffer_high_at = 0;
 
     // radial timing from the link schedule
     struct RadialTime {
@@ -311,6 +336,8 @@ struct Bench {
     void start_traffic();
     void classify_reset_window();
     void report_rates();
+    void report_buffer();
+    void check_sweep_end();
     int run();
 
     Task configure();
@@ -377,6 +404,8 @@ void Bench::build_models() {
     cp_valid = find_probe("cmdu_top.cp_valid");
     cp_first = find_probe("cmdu_top.cp_first");
     dsp_clk_probe = find_probe("cmdu_top.dsp_clk");
+    buffer_spare = find_probe("cmdu_top.u_eth.u_packetizer.spare");
+    buffer_dropped = find_probe("cmdu_top.u_eth.u_packetizer.dropped");
 
     // Domains, and the strobes of the ports into them with the reset of the
     // logic behind each port. A FIFO port accepts on accept (write) or pop
@@ -439,6 +468,21 @@ void Bench::after_eval(Time now) {
         for (DomainMonitor& d : domains)
             if (d.usable) d.after_eval(now);
 
+    // Output buffer blocks in use. A returned block counts as spare two
+    // cycles late, so the figure is at most two blocks high.
+    if (buffer_spare.ok() && dsp_clk_probe.ok()) {
+        uint64_t c = dsp_clk_probe.get() & 1;
+        if (c && !last_buffer_clock) {
+            long used = BUFFER_BLOCKS - (long)(buffer_spare.get() & 0xFF);
+            if (used > buffer_high) {
+                buffer_high = used;
+                buffer_high_at = now;
+            }
+            if (buffer_dropped.ok() && (buffer_dropped.get() & 1)) buffer_drops++;
+        }
+        last_buffer_clock = c;
+    }
+
     // Compressor output pacing
     if (opt.rates && cp_valid.ok() && dsp_clk_probe.ok()) {
         uint64_t c = dsp_clk_probe.get() & 1;
@@ -459,7 +503,7 @@ void Bench::after_eval(Time now) {
 }
 
 // The behavioural model starts its outputs after four stable reference
-// periods and locks after sixteen; the stand-in follows the same count.
+// periods and locks after sixteen; the harness follows the same count.
 void Bench::start_plls() {
     int found = 0;
     for (const auto& entry : *Verilated::threadContextp()->scopeNameMap()) {
@@ -487,7 +531,7 @@ void Bench::start_plls() {
         uint8_t* l = static_cast<uint8_t*>(lock->datap());
         wheel.at((clk25->t0_fs + 36 * clk25->half_fs) / 1000, [l] { *l = 1; });
     }
-    if (found == 0) results.fail("no PLL stand-in found, the PLL outputs are not driven");
+    if (found == 0) results.fail("no PLL model with PLL_HOOKS found, the PLL outputs are not driven");
 }
 
 // Unit frames as the PHY and the host see them
@@ -544,7 +588,10 @@ void Bench::deliver(TxFrame& f) {
         if (src_port != addr.source_port && wrong_source_ports++ == 0)
             note("data packet from source port %u, expected %u", src_port, addr.source_port);
         PacketKey key;
-        if (Checker::key_of(payload, key)) packet_arrival[key] = std::max(packet_arrival[key], f.end);
+        if (Checker::key_of(payload, key)) {
+            packet_arrival[key] = std::max(packet_arrival[key], f.end);
+            if (key.type == 2) flag_seen[key] = {f.end, payload[13], payload[24]};
+        }
         checker.receive(payload, f.end);
     } else if (dst_port == addr.host_command_port && memcmp(&frame[0], addr.host_mac, 6) == 0) {
         results.check(src_port == addr.command_port, "reply from source port %u", src_port);
@@ -718,6 +765,26 @@ Task Bench::reset_case() {
     bool watched = mon && mon->usable;
     if (!watched) results.fail("%s: the reset monitor cannot run, so transfers in reset are not checked", d.c_str());
     long resets_before = watched ? mon->resets : 0;
+    if (opt.first_cycle && !watched) results.fail("%s: first-cycle stimulus needs the reset monitor", d.c_str());
+
+    // Link side: the first link clock edge after link_rst falls must meet
+    // frame words on both pairs
+    if (opt.first_cycle && watched && (d == "link_l" || d == "link_r")) {
+        LinkSide* side = d == "link_l" ? left.get() : right.get();
+        mon->on_first_edge = [this, side, d](Time) {
+            first_cycle_frames = 0;
+            for (int p = 0; p < 2; p++) {
+                const LinkSide::Pair& pair = side->pairs[p];
+                if (pair.next_frame >= pair.frames.size()) continue;
+                const LinkSide::Scheduled& s = pair.frames[pair.next_frame];
+                if (pair.slot < s.slot || pair.slot >= s.slot + (int64_t)s.frame->words.size()) continue;
+                first_cycle_frames++;
+                note("first-cycle %s: pair %d sends word %ld of beam %d radial %d pulse %d at the first link clock "
+                     "edge after the reset", d.c_str(), p, (long)(pair.slot - s.slot), s.frame->beam, s.frame->radial,
+                     s.frame->pulse);
+            }
+        };
+    }
     reset_window_start = results.now;
     checker.restart_after = results.now;
     if (d == "dsp" || d == "eth_tx") {
@@ -790,8 +857,33 @@ Task Bench::reset_case() {
                                    d.c_str());
         if (watched && mon->resets > resets_before) reset_window_start = mon->reset_start;
 
-        // An access into the domain while it is in reset is refused
-        if (d == "dsp") {
+        // An access into the domain while it is in reset is refused. In the
+        // first-cycle form the receive side gets a command instead whose
+        // first preamble nibble meets the first RXC edge after the reset.
+        if (d == "eth_rx" && opt.first_cycle && watched) {
+            rx->hold = true;
+            mon->on_release = [this](Time) { rx->hold = false; };
+            rx->on_frame_start = [this, mon] {
+                if (first_nibble_edge < 0 && !rx->hold) first_nibble_edge = mon->cycles_since_release + 1;
+            };
+            Command early = host->make(OP_WRITE, 0x0002, {0x600D0001});
+            Transaction t = host->transact(early);
+            t.entries[0].max_retransmits = 0;
+            Reply r = co_await t;
+            mon->on_release = nullptr;
+            rx->on_frame_start = nullptr;
+            rx->hold = false;
+            note("first-cycle eth_rx: first preamble nibble at RXC edge %ld after eth_rx_rst fell", first_nibble_edge);
+            results.check(first_nibble_edge == 1, "eth_rx: the command's first nibble met RXC edge %ld after the "
+                          "reset, not the first", first_nibble_edge);
+            results.check(r.got && r.status == ST_OK && r.retransmits == 0,
+                          "eth_rx: command starting in the first cycle after the reset: reply %d after %d "
+                          "retransmissions, status %d", r.got, r.retransmits, r.status);
+            Reply back = co_await host->read(0x0002);
+            results.check(back.got && !back.data.empty() && back.data[0] == 0x600D0001,
+                          "eth_rx: scratch after the first-cycle command reads %08x, expected 600d0001",
+                          back.data.empty() ? 0 : back.data[0]);
+        } else if (d == "dsp") {
             Reply refused = co_await host->read(0x0140);
             results.check(refused.got && refused.status == ST_IN_RESET,
                           "DSP register read during the DSP reset: status %d, expected %d", refused.status,
@@ -861,6 +953,9 @@ Task Bench::reset_case() {
         reset_window_end = watched && mon->reset_end > reset_window_start ? mon->reset_end : results.now;
         if (watched && mon->first_transfer_cycle >= 0)
             note("%s: first transfer %ld cycles after the reset ended", d.c_str(), mon->first_transfer_cycle);
+        if (opt.first_cycle && (d == "link_l" || d == "link_r"))
+            results.check(first_cycle_frames == 2, "%s: the first link clock edge after the reset met frame words on "
+                          "%d of 2 pairs", d.c_str(), std::max(first_cycle_frames, 0));
 
         // A DSP reset clears the DSP registers, so the host loads them
         // again. The tables are block RAM and keep their contents.
@@ -1048,6 +1143,21 @@ Task Bench::epilogue() {
                           "beam %d: %ld frames sent without a fault, unit counts %u frames, %u bad CRC, %u truncated",
                           b, sent, counters.data[0], counters.data[1] & 0xFFFF, counters.data[3] & 0xFFFF);
     }
+
+    // Sequencer counters: radials sent, lagging frames discarded, timeouts
+    Reply radials = co_await host->burst_read(0x0108, 9);
+    Reply faults = co_await host->read(0x0111);
+    if (radials.got && radials.status == ST_OK && radials.data.size() == 9) {
+        for (int b = 0; b < 4; b++)
+            note("beam %d sequencer: %u valid and %u invalid radials sent, %u lagging frames discarded", b,
+                 radials.data[b] & 0xFFFF, radials.data[b] >> 16, radials.data[4 + b] & 0xFFFF);
+        note("sequencer: %u timeouts closed a radial", radials.data[8] & 0xFFFF);
+    } else {
+        results.fail("sequencer counters not readable");
+    }
+    results.check(faults.got && faults.status == ST_OK && !faults.data.empty() && (faults.data[0] & 0xFFFFFF) == 0,
+                  "sequencer faults %06x: closes lost, table entries dropped or valid closes sent as invalid",
+                  faults.data.empty() ? 0 : faults.data[0] & 0xFFFFFF);
 }
 
 // ==========================================================================
@@ -1122,6 +1232,90 @@ void Bench::report_rates() {
         results.check(min_spacing[b] >= 25, "beam %d compressor outputs %ld cycles apart, under 25", b,
                       min_spacing[b]);
     }
+}
+
+// ==========================================================================
+// Output buffer and sweep end
+// ==========================================================================
+
+void Bench::report_buffer() {
+    if (!opt.reset_monitors) {
+        note("internal monitors off: output buffer occupancy not measured");
+        return;
+    }
+    if (!buffer_spare.ok()) {
+        results.fail("output buffer occupancy not measured: packetizer spare count not found");
+        return;
+    }
+    note("output buffer high-water: %ld of %d blocks in use, at %.1f us; %ld packets dropped by the packetizer",
+         buffer_high, BUFFER_BLOCKS, buffer_high_at / 1e6 - (origin == NEVER ? 0 : origin / 1e6), buffer_drops);
+    results.check(buffer_high < BUFFER_BLOCKS, "output buffer full: %ld of %d blocks in use", buffer_high,
+                  BUFFER_BLOCKS);
+    if (opt.reset_domain != "dsp" && opt.reset_domain != "eth_tx")
+        results.check(buffer_drops == 0, "%ld packets dropped by the packetizer without a DSP or transmit reset",
+                      buffer_drops);
+}
+
+// Every sweep followed by another must deliver the flag maps of its last two
+// received radials k-1 and k on every beam, within 1 ms of the end of radial
+// k, whether or not the radials after k ever arrived. The window mask of
+// every flag packet is checked against the model's radial verdicts.
+void Bench::check_sweep_end() {
+    std::map<int, int> last_radial;
+    std::map<std::pair<int, int>, Time> radial_end;
+    for (const auto& r : radial_time) {
+        int sweep = std::get<1>(r.first), radial = std::get<2>(r.first);
+        last_radial[sweep] = std::max(last_radial.count(sweep) ? last_radial[sweep] : 0, radial);
+        radial_end[{sweep, radial}] = std::max(radial_end[{sweep, radial}], r.second.last_end);
+    }
+    std::map<std::tuple<int, int, int>, bool> valid;
+    for (const Json& r : ex.meta["radials"].items)
+        valid[{(int)r["beam"].integer(), (int)r["sweep"].integer(), (int)r["radial"].integer()}] = r["valid"].boolean;
+    auto valid_of = [&](int beam, int sweep, int radial) {
+        auto it = valid.find({beam, sweep, radial});
+        return it != valid.end() && it->second;
+    };
+
+    for (const auto& f : flag_seen) {
+        const PacketKey& k = f.first;
+        int mask = 0;
+        for (int i = 0; i < 5; i++)
+            if (valid_of(k.beam, k.sweep, k.radial - 2 + i)) mask |= 1 << i;
+        results.check(f.second.mask == mask, "flag packet beam %d sweep %d radial %d gates %d+: window mask %02x, "
+                      "expected %02x", k.beam, k.sweep, k.radial, k.first, f.second.mask, mask);
+    }
+
+    int checked_sweeps = 0;
+    for (const auto& s : last_radial) {
+        if (s.first == last_radial.rbegin()->first) continue;
+        checked_sweeps++;
+        int sweep = s.first, last = s.second;
+        Time end = radial_end[{sweep, last}];
+        double worst = 0;
+        int arrived = 0;
+        for (int beam = 0; beam < 4; beam++)
+            for (int radial = last - 1; radial <= last; radial++)
+                for (int first : {0, 512}) {
+                    auto it = flag_seen.find(PacketKey{2, beam, sweep, radial, first});
+                    if (it == flag_seen.end()) {
+                        results.fail("sweep %d ends at radial %d: flag packet of beam %d radial %d gates %d+ never "
+                                     "sent", sweep, last, beam, radial, first);
+                        continue;
+                    }
+                    double late = ((double)it->second.at - (double)end) / 1e6;
+                    worst = std::max(worst, late);
+                    arrived++;
+                    results.check(late <= 1000.0, "sweep %d: flag packet of beam %d radial %d left %.1f us after "
+                                  "radial %d ended", sweep, beam, radial, late, last);
+                    bool want = valid_of(beam, sweep, radial);
+                    results.check((it->second.flags & 1) == (want ? 1 : 0), "sweep %d: flag packet of beam %d "
+                                  "radial %d marked %s, expected %s", sweep, beam, radial,
+                                  (it->second.flags & 1) ? "valid" : "invalid", want ? "valid" : "invalid");
+                }
+        note("sweep %d ends at radial %d: %d of 16 flag packets of its last two radials arrived, the last %.1f us "
+             "after its end", sweep, last, arrived, worst);
+    }
+    results.check(checked_sweeps > 0, "--sweep-end: no sweep is followed by another");
 }
 
 // ==========================================================================
@@ -1202,6 +1396,8 @@ int Bench::run() {
     if (traffic) {
         checker.finish();
         report_rates();
+        report_buffer();
+        if (opt.sweep_end) check_sweep_end();
     }
     for (const DomainMonitor& d : domains)
         if (d.usable && d.violations == 0) results.pass();

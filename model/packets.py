@@ -25,35 +25,39 @@ PROTOCOL_UDP = 17
 # UDP payloads
 # --------------------------------------------------------------------------
 
-def payload_header(kind, sequence, desc, first_gate, gate_count, wmask=0):
+# Bytes 28 to 31 carry the packets dropped whole in the output buffer before
+# the header was written. The model never drops a packet, so it writes 0.
+def payload_header(kind, sequence, desc, first_gate, gate_count, wmask=0, dropped=0):
     return struct.pack(">HBBIHHBBBBHHHHB3xI",
                        MAGIC, kind, VERSION, sequence & 0xFFFFFFFF,
                        desc["sweep"] & 0xFFFF, desc["radial"] & 0xFFFF,
                        desc["beam"] & 0xFF, desc["flags"] & 0x07,
                        desc["n"] & 0xFF, desc["elev_index"] & 0xFF,
                        desc["azimuth"] & 0xFFFF, desc["elevation"] & 0xFFFF,
-                       first_gate, gate_count, wmask & 0x1F, 0)
+                       first_gate, gate_count, wmask & 0x1F, dropped & 0xFFFFFFFF)
 
 
-def moment_payload(sequence, desc, first_gate, result):
+def moment_payload(sequence, desc, first_gate, result, dropped=0):
     end = first_gate + MOMENT_GATES
     columns = [np.asarray(result[k][first_gate:end], dtype=np.int64) & 0xFFFF
                for k in ("dbz", "zdr", "phidp", "rhohv", "cpa")]
     body = np.stack(columns, axis=1).astype(">u2").tobytes()
-    return payload_header(TYPE_MOMENT, sequence, desc, first_gate, MOMENT_GATES) + body
+    return payload_header(TYPE_MOMENT, sequence, desc, first_gate, MOMENT_GATES,
+                          dropped=dropped) + body
 
 
-def flag_payload(sequence, desc, wmask, first_gate, flag_words):
+def flag_payload(sequence, desc, wmask, first_gate, flag_words, dropped=0):
     end = first_gate + FLAG_GATES
     body = (np.asarray(flag_words[first_gate:end], dtype=np.int64) & 0xFFFF).astype(">u2").tobytes()
-    return payload_header(TYPE_FLAG, sequence, desc, first_gate, FLAG_GATES, wmask) + body
+    return payload_header(TYPE_FLAG, sequence, desc, first_gate, FLAG_GATES, wmask,
+                          dropped=dropped) + body
 
 
 def parse_payload_header(payload):
     fields = struct.unpack(">HBBIHHBBBBHHHHB3xI", payload[:HEADER_BYTES])
     names = ("magic", "type", "version", "sequence", "sweep", "radial", "beam", "flags",
              "n", "elev_index", "azimuth", "elevation", "first_gate", "gate_count",
-             "wmask", "zero")
+             "wmask", "dropped")
     return dict(zip(names, fields))
 
 

@@ -10,6 +10,7 @@ module eth_event_count #(
     input  wire             src_clk,
     input  wire             src_rst,
     input  wire             event_pulse,
+    output wire [WIDTH-1:0] src_count,
 
     input  wire             dst_clk,
     input  wire             dst_rst,
@@ -23,6 +24,8 @@ module eth_event_count #(
             binary <= {WIDTH{1'b0}};
         else if (event_pulse)
             binary <= binary + 1'b1;
+
+    assign src_count = binary;
 
     // Snapshots cross continuously, a few cycles of each clock apart
     /* verilator lint_off PINCONNECTEMPTY */

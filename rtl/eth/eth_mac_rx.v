@@ -30,6 +30,7 @@ module eth_mac_rx (
     output reg         arp_push,
     output reg  [79:0] arp_request,
     input  wire        arp_full,
+    output reg         arp_lost,
 
     output reg         bad_frame
 );
@@ -100,14 +101,19 @@ module eth_mac_rx (
 
     assign cfg_ready = (state == S_HUNT) && !rx_dv;
 
-    // RX_DV of the cycle before, kept through resets: a frame that begins
-    // in the first cycle after a reset is taken, one already running is not
-    reg dv_before;
+    // RX_DV of the two cycles before, kept through resets: a frame that
+    // begins in the first cycle after a reset is taken, one already running
+    // is not. The reset copy of this unit leaves a cycle after the domain
+    // reset, so its first cycle looks two cycles back.
+    reg [1:0] dv_before;
+    reg       waking;
 
-    initial dv_before = 1'b1;
+    initial dv_before = 2'b11;
 
     always @(posedge clk)
-        dv_before <= rx_dv;
+        dv_before <= {dv_before[0], rx_dv};
+
+    wire frame_new = !dv_before[0] || (waking && !dv_before[1]);
 
     wire [31:0] crc_next;
 
@@ -175,6 +181,7 @@ module eth_mac_rx (
     always @(posedge clk or posedge rst)
         if (rst) begin
             state         <= S_SKIP;
+            waking        <= 1'b1;
             pos           <= 11'd0;
             crc           <= 32'hFFFFFFFF;
             error         <= 1'b0;
@@ -228,12 +235,15 @@ module eth_mac_rx (
             cmd_discard   <= 1'b0;
             arp_push      <= 1'b0;
             arp_request   <= 80'd0;
+            arp_lost      <= 1'b0;
             bad_frame     <= 1'b0;
         end else begin
+            waking      <= 1'b0;
             cmd_wr      <= 1'b0;
             cmd_commit  <= 1'b0;
             cmd_discard <= 1'b0;
             arp_push    <= 1'b0;
+            arp_lost    <= 1'b0;
             bad_frame   <= 1'b0;
             mac_expect  <= mac_next;
             ip_expect   <= ip_next_byte;
@@ -265,6 +275,7 @@ module eth_mac_rx (
                             arp_push    <= 1'b1;
                             arp_request <= {src_mac, src_ip};
                         end
+                        arp_lost <= fcs_ok && arp_good && arp_full;
                         state <= S_HUNT;
                     end else begin
                         crc <= crc_next;
@@ -376,7 +387,7 @@ module eth_mac_rx (
                 default:
                     if (!rx_dv)
                         state <= S_HUNT;
-                    else if (!dv_before && cfg_valid)
+                    else if (frame_new && cfg_valid)
                         state <= (rxd == 8'h55) ? S_PRE : (rxd == 8'hD5) ? S_BODY : S_SKIP;
             endcase
 

@@ -221,6 +221,30 @@ module eth_mac_tx (
                            in_payload ? payload_byte : 8'h00;
 
     // ======================================================================
+    // Frame choice: ARP reply, command reply, flag packet, moment packet
+    // ======================================================================
+
+    // The next frame is chosen a cycle ahead, so the queue flags reach only
+    // these registers and never the enables of the sequencer. A queue that
+    // shows a packet keeps it until this unit pops it or both are reset, so
+    // a choice one cycle old is still good.
+    wire reply_waiting = reply_request && !reply_done;
+
+    reg       pick_valid;
+    reg [1:0] pick_kind;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pick_valid <= 1'b0;
+            pick_kind  <= K_ARP;
+        end else begin
+            pick_valid <= cfg_valid && (!arp_empty || reply_waiting || !flag_empty || !moment_empty);
+            pick_kind  <= !arp_empty    ? K_ARP :
+                          reply_waiting ? K_REPLY :
+                          !flag_empty   ? K_FLAG : K_MOMENT;
+        end
+
+    // ======================================================================
     // Frame sequencer: one byte a cycle into the output stage
     // ======================================================================
 
@@ -286,8 +310,6 @@ module eth_mac_tx (
                 reply_done <= 1'b0;
 
             case (state)
-                // ARP replies first, then command replies, flag packets and
-                // moment packets
                 S_IDLE: begin
                     count        <= 4'd0;
                     pos          <= 11'd0;
@@ -297,20 +319,9 @@ module eth_mac_tx (
                     in_header    <= 1'b1;
                     in_payload   <= 1'b0;
                     lane         <= 2'd0;
-                    if (cfg_valid) begin
-                        if (!arp_empty) begin
-                            kind  <= K_ARP;
-                            state <= S_LOAD;
-                        end else if (reply_request && !reply_done) begin
-                            kind  <= K_REPLY;
-                            state <= S_LOAD;
-                        end else if (!flag_empty) begin
-                            kind  <= K_FLAG;
-                            state <= S_LOAD;
-                        end else if (!moment_empty) begin
-                            kind  <= K_MOMENT;
-                            state <= S_LOAD;
-                        end
+                    if (pick_valid) begin
+                        kind  <= pick_kind;
+                        state <= S_LOAD;
                     end
                 end
 

@@ -30,6 +30,8 @@ module eth_regs (
     input  wire [31:0] packets_dropped,
     input  wire [31:0] bad_frames,
     input  wire [31:0] arp_replies,
+    input  wire [31:0] commands_dropped,
+    input  wire [31:0] arps_dropped,
 
     // command port events
     input  wire        executed,
@@ -39,15 +41,16 @@ module eth_regs (
 
     localparam [2:0] ST_OK = 3'd0, ST_ADDRESS = 3'd1;
 
-    localparam [7:0] R_UNIT_MAC_HI = 8'h00,
-                     R_UNIT_MAC_LO = 8'h01,
-                     R_UNIT_IP     = 8'h02,
-                     R_UNIT_PORT   = 8'h03,
-                     R_HOST_MAC_HI = 8'h04,
-                     R_HOST_MAC_LO = 8'h05,
-                     R_HOST_IP     = 8'h06,
-                     R_HOST_PORT   = 8'h07,
-                     R_STALE       = 8'h16;
+    localparam [7:0] R_UNIT_MAC_HI  = 8'h00,
+                     R_UNIT_MAC_LO  = 8'h01,
+                     R_UNIT_IP      = 8'h02,
+                     R_UNIT_PORT    = 8'h03,
+                     R_HOST_MAC_HI  = 8'h04,
+                     R_HOST_MAC_LO  = 8'h05,
+                     R_HOST_IP      = 8'h06,
+                     R_HOST_PORT    = 8'h07,
+                     R_FRAMES_SENT  = 8'h10,
+                     R_ARPS_DROPPED = 8'h18;
 
     // Defaults: unit 02:00:00:00:00:0A at 192.0.2.10 port 7000,
     // host 02:00:00:00:00:01 at 192.0.2.1 port 7001
@@ -62,14 +65,32 @@ module eth_regs (
     reg [31:0] replays;
     reg [31:0] stales;
 
-    // Read data, indexed by address bits 4 and 2:0
-    wire [511:0] readable = {32'd0, stales, replays, commands,
-                             arp_replies, bad_frames, packets_dropped, frames_sent,
-                             {16'd0, host_port}, host_ip, host_mac[31:0], {16'd0, host_mac[47:32]},
-                             {16'd0, unit_port}, unit_ip, unit_mac[31:0], {16'd0, unit_mac[47:32]}};
-    wire [3:0]   index    = {addr[4], addr[2:0]};
-    wire         mapped   = addr[7:5] == 3'd0 && !addr[3] && addr != R_STALE + 8'd1;
-    wire         writable = addr[7:3] == 5'd0;
+    // Read data
+    reg  [31:0] readable;
+    wire        mapped   = addr <= R_HOST_PORT || (addr >= R_FRAMES_SENT && addr <= R_ARPS_DROPPED);
+    wire        writable = addr[7:3] == 5'd0;
+
+    always @(*)
+        case (addr[4:0])
+            5'h00:   readable = {16'd0, unit_mac[47:32]};
+            5'h01:   readable = unit_mac[31:0];
+            5'h02:   readable = unit_ip;
+            5'h03:   readable = {16'd0, unit_port};
+            5'h04:   readable = {16'd0, host_mac[47:32]};
+            5'h05:   readable = host_mac[31:0];
+            5'h06:   readable = host_ip;
+            5'h07:   readable = {16'd0, host_port};
+            5'h10:   readable = frames_sent;
+            5'h11:   readable = packets_dropped;
+            5'h12:   readable = bad_frames;
+            5'h13:   readable = arp_replies;
+            5'h14:   readable = commands;
+            5'h15:   readable = replays;
+            5'h16:   readable = stales;
+            5'h17:   readable = commands_dropped;
+            5'h18:   readable = arps_dropped;
+            default: readable = 32'd0;
+        endcase
 
     // Everything here lives under the hard reset, so a control soft reset
     // keeps the unit reachable at the address the host set.
@@ -97,7 +118,7 @@ module eth_regs (
                 stales <= stales + 32'd1;
 
             if (req) begin
-                rdata  <= (mapped && !we) ? readable[{index, 5'd0} +: 32] : 32'd0;
+                rdata  <= (mapped && !we) ? readable : 32'd0;
                 status <= (we ? writable : mapped) ? ST_OK : ST_ADDRESS;
                 if (we)
                     case (addr)

@@ -72,6 +72,52 @@ module eth_top (
 );
 
     // ======================================================================
+    // Transmit and receive resets, one copy per unit
+    // ======================================================================
+
+    // Every unit in the two Ethernet clocks takes its reset from a flop of
+    // its own, so no reset net crosses the die into synchronous logic. The
+    // hard reset sets each copy at once.
+    localparam T_MAC = 0, T_MOMENT = 1, T_FLAG = 2, T_RETURN = 3, T_ARP = 4,
+               T_RESTART = 5, T_REPLY = 6, TX_RESETS = 7;
+    localparam TH_CONFIG = 0, TH_SENT = 1, TH_ARP = 2, TX_HARD_RESETS = 3;
+    localparam R_MAC = 0, R_COMMAND = 1, R_ARP = 2, RX_RESETS = 3;
+    localparam RH_CONFIG = 0, RH_BAD = 1, RH_COMMAND = 2, RH_ARP = 3, RX_HARD_RESETS = 4;
+
+    wire [TX_RESETS-1:0]      tx_rst;
+    wire [TX_HARD_RESETS-1:0] tx_rst_hard;
+    wire [RX_RESETS-1:0]      rx_rst;
+    wire [RX_HARD_RESETS-1:0] rx_rst_hard;
+
+    reset_fanout #(.COPIES(TX_RESETS)) u_tx_resets (
+        .clk        (eth_tx_clk),
+        .hard_async (eth_tx_rst_hard),
+        .rst_in     (eth_tx_rst),
+        .rst_out    (tx_rst)
+    );
+
+    reset_fanout #(.COPIES(TX_HARD_RESETS)) u_tx_hard_resets (
+        .clk        (eth_tx_clk),
+        .hard_async (eth_tx_rst_hard),
+        .rst_in     (eth_tx_rst_hard),
+        .rst_out    (tx_rst_hard)
+    );
+
+    reset_fanout #(.COPIES(RX_RESETS)) u_rx_resets (
+        .clk        (eth_rx_clk),
+        .hard_async (eth_rx_rst_hard),
+        .rst_in     (eth_rx_rst),
+        .rst_out    (rx_rst)
+    );
+
+    reset_fanout #(.COPIES(RX_HARD_RESETS)) u_rx_hard_resets (
+        .clk        (eth_rx_clk),
+        .hard_async (eth_rx_rst_hard),
+        .rst_in     (eth_rx_rst_hard),
+        .rst_out    (rx_rst_hard)
+    );
+
+    // ======================================================================
     // Packetizer reset
     // ======================================================================
 
@@ -82,7 +128,7 @@ module eth_top (
     reset_sync u_tx_in_dsp (
         .clk          (dsp_clk),
         .hard_async   (dsp_rst_hard),
-        .soft_request (eth_tx_rst),
+        .soft_request (tx_rst[T_RESTART]),
         .rst          (tx_rst_dsp),
         .rst_hard     ()
     );
@@ -129,7 +175,7 @@ module eth_top (
         .src_load  (!cmd_busy),
         .src_data  ({unit_mac, unit_ip, unit_port, host_mac, host_ip, host_port}),
         .dst_clk   (eth_tx_clk),
-        .dst_rst   (eth_tx_rst_hard),
+        .dst_rst   (tx_rst_hard[TH_CONFIG]),
         .dst_ready (tx_cfg_ready),
         .dst_data  ({tx_unit_mac, tx_unit_ip, tx_unit_port, tx_host_mac, tx_host_ip, tx_host_port}),
         .dst_valid (tx_cfg_valid)
@@ -141,7 +187,7 @@ module eth_top (
         .src_load  (!cmd_busy),
         .src_data  ({unit_mac, unit_ip, unit_port}),
         .dst_clk   (eth_rx_clk),
-        .dst_rst   (eth_rx_rst_hard),
+        .dst_rst   (rx_rst_hard[RH_CONFIG]),
         .dst_ready (rx_cfg_ready),
         .dst_data  ({rx_unit_mac, rx_unit_ip, rx_unit_port}),
         .dst_valid (rx_cfg_valid)
@@ -202,13 +248,14 @@ module eth_top (
     wire        return_pop;
     wire        tx_idle;
     wire        packet_dropped;
+    wire [31:0] drop_count;
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(7), .ADDR_BITS(5), .COMMIT(0)) u_moment_queue (
         .wr_clk (dsp_clk), .wr_rst (dsp_rst),
         .wr_en (moment_push), .wr_data (push_block), .wr_commit (1'b0),
         .wr_full (moment_full), .wr_afull (), .wr_dropped (),
-        .rd_clk (eth_tx_clk), .rd_rst (eth_tx_rst),
+        .rd_clk (eth_tx_clk), .rd_rst (tx_rst[T_MOMENT]),
         .rd_en (moment_pop), .rd_data (moment_block), .rd_empty (moment_empty),
         .rd_writer_reset ()
     );
@@ -217,13 +264,13 @@ module eth_top (
         .wr_clk (dsp_clk), .wr_rst (dsp_rst),
         .wr_en (flag_push), .wr_data (push_block), .wr_commit (1'b0),
         .wr_full (flag_full), .wr_afull (), .wr_dropped (),
-        .rd_clk (eth_tx_clk), .rd_rst (eth_tx_rst),
+        .rd_clk (eth_tx_clk), .rd_rst (tx_rst[T_FLAG]),
         .rd_en (flag_pop), .rd_data (flag_block), .rd_empty (flag_empty),
         .rd_writer_reset ()
     );
 
     async_fifo #(.WIDTH(7), .ADDR_BITS(4), .COMMIT(0)) u_return_queue (
-        .wr_clk (eth_tx_clk), .wr_rst (eth_tx_rst),
+        .wr_clk (eth_tx_clk), .wr_rst (tx_rst[T_RETURN]),
         .wr_en (return_push), .wr_data (return_block_tx), .wr_commit (1'b0),
         .wr_full (), .wr_afull (), .wr_dropped (),
         .rd_clk (dsp_clk), .rd_rst (dsp_rst),
@@ -270,7 +317,8 @@ module eth_top (
         .return_block  (return_block),
         .return_pop    (return_pop),
         .tx_idle_async (tx_idle),
-        .dropped       (packet_dropped)
+        .dropped       (packet_dropped),
+        .drop_count    (drop_count)
     );
 
     // ======================================================================
@@ -307,11 +355,12 @@ module eth_top (
     wire        arp_push;
     wire [79:0] arp_request_rx;
     wire        arp_full;
+    wire        arp_lost;
     wire        bad_frame;
 
     eth_mac_rx u_rx (
         .clk         (eth_rx_clk),
-        .rst         (eth_rx_rst),
+        .rst         (rx_rst[R_MAC]),
         .rxd         (rx_data),
         .rx_dv       (rx_dv),
         .rx_er       (rx_er),
@@ -327,11 +376,13 @@ module eth_top (
         .arp_push    (arp_push),
         .arp_request (arp_request_rx),
         .arp_full    (arp_full),
+        .arp_lost    (arp_lost),
         .bad_frame   (bad_frame)
     );
 
     // A bad or foreign datagram is rolled back to the last commit with the
     // writer reset of the command FIFO.
+    wire        cmd_lost;
     wire        cmd_empty;
     wire [7:0]  cmd_rdata;
     wire        cmd_pop;
@@ -341,19 +392,19 @@ module eth_top (
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(8), .ADDR_BITS(11), .COMMIT(1)) u_cmd_fifo (
-        .wr_clk (eth_rx_clk), .wr_rst (eth_rx_rst | cmd_discard),
+        .wr_clk (eth_rx_clk), .wr_rst (rx_rst[R_COMMAND] | cmd_discard),
         .wr_en (cmd_wr), .wr_data (cmd_wdata), .wr_commit (cmd_commit),
-        .wr_full (), .wr_afull (), .wr_dropped (),
+        .wr_full (), .wr_afull (), .wr_dropped (cmd_lost),
         .rd_clk (ctl_clk), .rd_rst (ctl_rst),
         .rd_en (cmd_pop), .rd_data (cmd_rdata), .rd_empty (cmd_empty),
         .rd_writer_reset ()
     );
 
     async_fifo #(.WIDTH(80), .ADDR_BITS(2), .COMMIT(0)) u_arp_fifo (
-        .wr_clk (eth_rx_clk), .wr_rst (eth_rx_rst),
+        .wr_clk (eth_rx_clk), .wr_rst (rx_rst[R_ARP]),
         .wr_en (arp_push), .wr_data (arp_request_rx), .wr_commit (1'b0),
         .wr_full (arp_full), .wr_afull (), .wr_dropped (),
-        .rd_clk (eth_tx_clk), .rd_rst (eth_tx_rst),
+        .rd_clk (eth_tx_clk), .rd_rst (tx_rst[T_ARP]),
         .rd_en (arp_pop), .rd_data (arp_request_tx), .rd_empty (arp_empty),
         .rd_writer_reset ()
     );
@@ -404,7 +455,7 @@ module eth_top (
         .reply_ip         (reply_ip),
         .reply_port       (reply_port),
         .reply_done_async (reply_done),
-        .tx_down_async    (eth_tx_rst),
+        .tx_down_async    (tx_rst[T_REPLY]),
         .reply_sent       (reply_sent),
         .busy             (cmd_busy),
         .executed         (executed),
@@ -428,7 +479,7 @@ module eth_top (
 
     eth_mac_tx u_tx (
         .clk                 (eth_tx_clk),
-        .rst                 (eth_tx_rst),
+        .rst                 (tx_rst[T_MAC]),
         .cfg_valid           (tx_cfg_valid),
         .unit_mac            (tx_unit_mac),
         .unit_ip             (tx_unit_ip),
@@ -481,50 +532,67 @@ module eth_top (
     wire [31:0] packets_dropped;
     wire [31:0] bad_frames;
     wire [31:0] arp_replies;
+    wire [31:0] commands_dropped;
+    wire [31:0] arps_dropped;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     eth_event_count u_count_sent (
-        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst_hard), .event_pulse (frame_sent),
-        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),    .count (frames_sent)
+        .src_clk (eth_tx_clk), .src_rst (tx_rst_hard[TH_SENT]), .event_pulse (frame_sent), .src_count (),
+        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),        .count (frames_sent)
     );
 
+    // The packetizer writes its own count of drops into every data header
     eth_event_count u_count_dropped (
-        .src_clk (dsp_clk), .src_rst (dsp_rst_hard), .event_pulse (packet_dropped),
+        .src_clk (dsp_clk), .src_rst (dsp_rst_hard), .event_pulse (packet_dropped), .src_count (drop_count),
         .dst_clk (ctl_clk), .dst_rst (ctl_rst_hard), .count (packets_dropped)
     );
 
     eth_event_count u_count_bad (
-        .src_clk (eth_rx_clk), .src_rst (eth_rx_rst_hard), .event_pulse (bad_frame),
-        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),    .count (bad_frames)
+        .src_clk (eth_rx_clk), .src_rst (rx_rst_hard[RH_BAD]), .event_pulse (bad_frame), .src_count (),
+        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),       .count (bad_frames)
     );
 
     eth_event_count u_count_arp (
-        .src_clk (eth_tx_clk), .src_rst (eth_tx_rst_hard), .event_pulse (arp_sent),
-        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),    .count (arp_replies)
+        .src_clk (eth_tx_clk), .src_rst (tx_rst_hard[TH_ARP]), .event_pulse (arp_sent), .src_count (),
+        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),       .count (arp_replies)
     );
 
+    eth_event_count u_count_cmd_lost (
+        .src_clk (eth_rx_clk), .src_rst (rx_rst_hard[RH_COMMAND]), .event_pulse (cmd_lost), .src_count (),
+        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),           .count (commands_dropped)
+    );
+
+    eth_event_count u_count_arp_lost (
+        .src_clk (eth_rx_clk), .src_rst (rx_rst_hard[RH_ARP]), .event_pulse (arp_lost), .src_count (),
+        .dst_clk (ctl_clk),    .dst_rst (ctl_rst_hard),       .count (arps_dropped)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     eth_regs u_regs (
-        .clk             (ctl_clk),
-        .rst_hard        (ctl_rst_hard),
-        .req             (eth_req),
-        .we              (eth_we),
-        .addr            (eth_addr),
-        .wdata           (eth_wdata),
-        .ack             (eth_ack),
-        .rdata           (eth_rdata),
-        .status          (eth_status),
-        .unit_mac        (unit_mac),
-        .unit_ip         (unit_ip),
-        .unit_port       (unit_port),
-        .host_mac        (host_mac),
-        .host_ip         (host_ip),
-        .host_port       (host_port),
-        .frames_sent     (frames_sent),
-        .packets_dropped (packets_dropped),
-        .bad_frames      (bad_frames),
-        .arp_replies     (arp_replies),
-        .executed        (executed),
-        .replayed        (replayed),
-        .stale           (stale)
+        .clk              (ctl_clk),
+        .rst_hard         (ctl_rst_hard),
+        .req              (eth_req),
+        .we               (eth_we),
+        .addr             (eth_addr),
+        .wdata            (eth_wdata),
+        .ack              (eth_ack),
+        .rdata            (eth_rdata),
+        .status           (eth_status),
+        .unit_mac         (unit_mac),
+        .unit_ip          (unit_ip),
+        .unit_port        (unit_port),
+        .host_mac         (host_mac),
+        .host_ip          (host_ip),
+        .host_port        (host_port),
+        .frames_sent      (frames_sent),
+        .packets_dropped  (packets_dropped),
+        .bad_frames       (bad_frames),
+        .arp_replies      (arp_replies),
+        .commands_dropped (commands_dropped),
+        .arps_dropped     (arps_dropped),
+        .executed         (executed),
+        .replayed         (replayed),
+        .stale            (stale)
     );
 
 endmodule

@@ -55,7 +55,9 @@ module packetizer (
     output wire        return_pop,
     input  wire        tx_idle_async,
 
-    output reg         dropped
+    // packets dropped whole, counted outside, written into every header
+    output reg         dropped,
+    input  wire [31:0] drop_count
 );
 
     // The buffer holds 124 blocks of 132 halfwords. A moment packet (656
@@ -442,6 +444,7 @@ module packetizer (
             3'd4:    hdr_word = info[50:19];
             3'd5:    hdr_word = {6'd0, first_gate[b_sel], b_sel[2] ? 16'd512 : 16'd128};
             3'd6:    hdr_word = {3'd0, mask, 24'd0};
+            3'd7:    hdr_word = drop_count;
             default: hdr_word = 32'd0;
         endcase
 

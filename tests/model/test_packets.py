@@ -38,7 +38,7 @@ def be32(data, offset):
 # UDP payloads
 # ==========================================================================
 
-def check_header(payload, kind, sequence, first, count, wmask):
+def check_header(payload, kind, sequence, first, count, wmask, dropped=0):
     assert be16(payload, 0) == 0x434D
     assert payload[2] == kind and payload[3] == 1
     assert be32(payload, 4) == sequence
@@ -48,7 +48,8 @@ def check_header(payload, kind, sequence, first, count, wmask):
     assert be16(payload, 16) == DESC["azimuth"] and be16(payload, 18) == DESC["elevation"]
     assert be16(payload, 20) == first and be16(payload, 22) == count
     assert payload[24] == wmask
-    assert payload[25:32] == bytes(7)
+    assert payload[25:28] == bytes(3)
+    assert be32(payload, 28) == dropped
 
 
 def test_moment_payload(rng):
@@ -71,6 +72,19 @@ def test_flag_payload(rng):
     check_header(payload, 2, 7, 512, 512, 0b10110)
     for g in range(512):
         assert be16(payload, 32 + 2 * g) == int(words[512 + g])
+
+
+def test_drop_count_field(rng):
+    result = moments_of(rng)
+    words = rng.integers(0, 65536, size=1024)
+    moment = packets.moment_payload(3, DESC, 0, result, dropped=0x01020304)
+    flag = packets.flag_payload(4, DESC, 0b00111, 0, words, dropped=(1 << 32) + 5)
+    check_header(moment, 1, 3, 0, 128, 0, dropped=0x01020304)
+    check_header(flag, 2, 4, 0, 512, 0b00111, dropped=5)
+    assert packets.parse_payload_header(moment)["dropped"] == 0x01020304
+    # the field is the only difference from a packet with nothing dropped
+    plain = packets.moment_payload(3, DESC, 0, result)
+    assert [k for k in range(len(plain)) if plain[k] != moment[k]] == [28, 29, 30, 31]
 
 
 # ==========================================================================
@@ -192,6 +206,7 @@ def test_scene_packets():
             mask = sum(1 << i for i in range(5) if valid.get((beam, radial - 2 + i), False))
             assert payload[24] == mask, (beam, radial)
         assert payload[13] & 1 == valid[(beam, radial)]
+        assert be32(payload, 28) == 0
     assert sorted(sequences) == list(range(len(result.packets)))
     for beam in range(4):
         for radial in range(6):

@@ -104,7 +104,7 @@ class Bus:
             if write and reg in self.eth:
                 self.eth[reg] = value & (0xFFFF if reg in (0, 3, 4, 7) else 0xFFFFFFFF)
                 return 0, 0
-            if not write and (reg in self.eth or 0x10 <= reg <= 0x16):
+            if not write and (reg in self.eth or 0x10 <= reg <= 0x18):
                 return 0, self.eth.get(reg, 0)
             return 1, 0
         return 1, 0
@@ -292,6 +292,21 @@ def generate(case_path, out):
     script.append("IDLE 20000")
     phases[-1]["expect"] = expected
 
+    # ---- ARP FIFO overflow: eight requests during one long data frame. The
+    # FIFO keeps four words and its two output registers two more.
+    phase("arp_full")
+    records, expected = stream_records(rng, [1], 0, {1: 0}, 3, 150)
+    write_stream(os.path.join(out, "stream_arp.txt"), records)
+    script.append("STREAM stream_arp.txt")
+    script.append("TXBUSY 200")
+    for _ in range(8):
+        frame(arp_request(UNIT_IP))
+    script.append("STREAMWAIT")
+    script.append("IDLE 20000")
+    phases[-1]["expect"] = expected
+    phases[-1]["arp_sent"] = 8
+    phases[-1]["arp_kept"] = 6
+
     # ---- overflow: two radials back to back on all four beams at once
     phase("overflow")
     # one cycle apart, since the converter gives one word a cycle
@@ -383,9 +398,25 @@ def generate(case_path, out):
     executed += 1
     phases[-1]["expect"] = ctl_replies
 
+    # ---- command FIFO overflow: largest bursts back to back, each a new
+    # session, so a lost one leaves the others to run
+    phase("cmd_full")
+    flood = []
+    scratch = Bus()
+    for k in range(14):
+        data = [rng.randrange(1 << 32) for _ in range(64)]
+        payload = command(0x5000 + k, 0, 3, 64, 0x1800, data)
+        frame(command_frame(payload))
+        answer, acc = scratch.execute(payload)
+        flood.append({"session": 0x5000 + k, "reply": answer.hex(), "accesses": acc})
+    script.append("WAIT 300000")
+    phases[-1]["flood"] = flood
+    # the datagram sent while the control domain was held in reset
+    phases[-1]["lost_before"] = 1
+
     # ---- counters
     phase("counters")
-    payload = command(s2, 8, 4, 7, 0x0210)
+    payload = command(s2, 8, 4, 9, 0x0210)
     frame(command_frame(payload))
     script.append("WAIT %d" % case["command_wait_ns"])
     phases[-1]["counter_command"] = payload.hex()
@@ -521,8 +552,17 @@ def check(out, corrupt=False):
         return [e for e in in_phase(i, "TX") if good(e) and "ip" in e["info"]
                 and e["info"]["dport"] == HOST_CMD_PORT]
 
+    # The sequence number and the drop count are checked on their own
     def strip(payload):
-        return payload[:4] + bytes(4) + payload[8:]
+        return payload[:4] + bytes(4) + payload[8:28] + bytes(4) + payload[32:]
+
+    drop_times = [e["t"] for e in events if e["kind"] == "DROP"]
+
+    def drops_before(time):
+        return len([d for d in drop_times if d < time])
+
+    def drop_field(e):
+        return struct.unpack(">I", e["info"]["payload"][28:32])[0]
 
     def packet_set(i, phase, exact):
         want = {}
@@ -548,12 +588,23 @@ def check(out, corrupt=False):
         return got
 
     sequences = []
+    flood_executed = 0
+    flood_window = (0, 0)
+    lost_commands = 0
 
     for i, phase in enumerate(expect["phases"]):
         name = phase["name"]
         frames_i = [e for e in in_phase(i, "TX") if good(e)]
         commits = in_phase(i, "COMMIT")
         drops = in_phase(i, "DROP")
+
+        # Every header carries the drops counted before it was written: no
+        # fewer than before the phase began, no more than before it arrived.
+        earlier = drops_before(bounds[i])
+        wrong = [(drop_field(e), earlier, drops_before(e["t"])) for e in data_frames(i)
+                 if not earlier <= drop_field(e) <= drops_before(e["t"])]
+        t.check(not wrong, "%s: header drop count %s outside [drops before the phase, drops "
+                "before the packet]" % (name, wrong[:1]))
 
         if name == "arp":
             arps = [e for e in frames_i if e["info"]["type"] == b"\x08\x06"]
@@ -601,10 +652,39 @@ def check(out, corrupt=False):
             if name == "data":
                 t.check(overtakes > 0, "data: no flag packet overtook a waiting moment packet")
             t.check(not drops, "%s: %d packets dropped" % (name, len(drops)))
+            if name == "recover":
+                fields = sorted(set(drop_field(e) for e in got))
+                t.check(earlier > 0 and fields == [earlier],
+                        "recover: header drop counts %s, expected %d after the overflow"
+                        % (fields, earlier))
+
+        elif name == "arp_full":
+            packet_set(i, phase, True)
+            arps = [e for e in frames_i if e["info"]["type"] == b"\x08\x06"]
+            t.check(len(arps) == phase["arp_kept"], "arp_full: %d ARP replies, expected %d"
+                    % (len(arps), phase["arp_kept"]))
+            t.check(not drops, "arp_full: %d packets dropped" % len(drops))
+
+        elif name == "cmd_full":
+            answers = [e["info"]["payload"].hex() for e in reply_frames(i)]
+            ran = [f for f in phase["flood"] if f["reply"] in answers]
+            t.check(answers == [f["reply"] for f in ran],
+                    "cmd_full: replies differ from the commands sent or arrive out of order")
+            t.check(0 < len(ran) < len(phase["flood"]),
+                    "cmd_full: %d of %d commands ran, the FIFO never overflowed"
+                    % (len(ran), len(phase["flood"])))
+            flood_executed = len(ran)
+            flood_window = (bounds[i], bounds[i + 1])
+            bus_i = [(e["dir"], e["addr"], e["value"], e["status"]) for e in in_phase(i, "BUS")]
+            t.check(bus_i == [tuple(a) for f in ran for a in f["accesses"]],
+                    "cmd_full: bus accesses match the commands that ran")
+            lost_commands = phase["lost_before"] + len(phase["flood"]) - len(ran)
 
         elif name == "overflow":
             got = packet_set(i, phase, False)
             t.check(len(drops) > 0, "overflow: the buffer never overflowed")
+            t.check(any(drop_field(e) > earlier for e in got),
+                    "overflow: no packet sent after a drop shows it in its header")
             t.check(len(got) + len(drops) == len(phase["expect"]),
                     "overflow: %d sent + %d dropped != %d made"
                     % (len(got), len(drops), len(phase["expect"])))
@@ -632,14 +712,16 @@ def check(out, corrupt=False):
             answers = reply_frames(i)
             t.check(len(answers) == 1, "counters: one reply")
             if answers:
-                words = struct.unpack(">7I", answers[0]["info"]["payload"][16:44])
+                words = struct.unpack(">9I", answers[0]["info"]["payload"][16:52])
                 before = [e for e in frames if e["t"] < answers[0]["t"] and good(e)]
                 arps = [e for e in before if good(e) and e["info"]["type"] == b"\x08\x06"]
                 total_drops = len([e for e in events if e["kind"] == "DROP"])
+                arp_lost = sum(p.get("arp_sent", 0) - p.get("arp_kept", 0) for p in expect["phases"])
                 want = (len(before), total_drops, expect["bad_fcs_sent"], len(arps),
-                        phase["executed"], phase["replays"], phase["stale"])
+                        phase["executed"] + flood_executed, phase["replays"], phase["stale"],
+                        lost_commands, arp_lost)
                 names_c = ("frames sent", "packets dropped", "bad frames", "ARP replies",
-                           "commands", "replays", "stale")
+                           "commands", "replays", "stale", "commands dropped", "ARP requests dropped")
                 for n_c, a, b in zip(names_c, words, want):
                     t.check(a == b, "counter %s is %d, expected %d" % (n_c, a, b))
 
@@ -659,11 +741,13 @@ def check(out, corrupt=False):
     t.check(ok and sequences and sequences[0][1] == 0,
             "packet sequence numbers count up from 0 in the order sent")
 
-    # bus accesses: each executed command ran once, replays and stale ones never
-    bus = [(e["dir"], e["addr"], e["value"], e["status"]) for e in events if e["kind"] == "BUS"]
+    # bus accesses: each executed command ran once, replays and stale ones never; the
+    # overflow phase is checked on its own
+    bus = [(e["dir"], e["addr"], e["value"], e["status"]) for e in events
+           if e["kind"] == "BUS" and not flood_window[0] <= e["t"] < flood_window[1]]
     want = [tuple(a) for a in expect["accesses"]]
-    counters = [b for b in bus if 0x0210 <= b[1] <= 0x0216]
-    t.check([b for b in bus if b not in counters] == [w for w in want if not 0x0210 <= w[1] <= 0x0216],
+    counters = [b for b in bus if 0x0210 <= b[1] <= 0x0218]
+    t.check([b for b in bus if b not in counters] == [w for w in want if not 0x0210 <= w[1] <= 0x0218],
             "register bus accesses match the executed commands exactly")
     return t
 

@@ -11,6 +11,7 @@ export TMPDIR=/tmp
 
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -DSYNTHESIS $root/rtl/common/sync_bit.v $root/rtl/common/reset_sync.v $root/rtl/common/async_fifo.v
+    read_verilog $root/rtl/top/reset_fanout.v
     read_verilog $root/rtl/eth/eth_crc32.v $root/rtl/eth/eth_dpram.v $root/rtl/eth/eth_small_fifo.v $root/rtl/eth/eth_link_ram.v
     read_verilog $root/rtl/eth/eth_bundle_sync.v $root/rtl/eth/eth_event_count.v $here/rgmii_io_ooc.v
     read_verilog $root/rtl/eth/packetizer.v $root/rtl/eth/eth_mac_tx.v $root/rtl/eth/eth_mac_rx.v

@@ -19,6 +19,7 @@ iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_eth.vvp" \
     "$here/tb_eth.v" \
     "$root"/rtl/eth/*.v \
     "$root/rtl/common/async_fifo.v" "$root/rtl/common/sync_bit.v" "$root/rtl/common/reset_sync.v" \
+    "$root/rtl/top/reset_fanout.v" \
     "$root/tb/prims/ODDRX1F.v" "$root/tb/prims/IDDRX1F.v"
 
 vvp -n "$out/tb_eth.vvp" "+dir=$out/vectors" | tee "$out/vvp.log"

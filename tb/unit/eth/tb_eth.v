@@ -497,6 +497,10 @@ module tb_eth;
                 got = $fscanf(script_fd, "%d", value);
                 wait (tx_in_frame && tx_len > 400);
                 reset_domain("tx", value);
+            end else if (cmd == "TXBUSY") begin
+                // wait until a frame longer than the given bytes is on the line
+                got = $fscanf(script_fd, "%d", value);
+                wait (tx_in_frame && tx_len > value);
             end else if (cmd == "IDLE") begin
                 // wait until the line has been quiet for the given time
                 got = $fscanf(script_fd, "%d", value);

@@ -278,11 +278,22 @@ Offset  Bytes  Field
 22      2      gate count in the packet: 128 (moment) or 512 (flag)
 24      1      window valid mask: bits 4:0, bit i set when radial k-2+i
                exists and is valid (flag packets), zero in moment packets
-25      7      zero
+25      3      zero
+28      4      drop count: packets dropped whole since the hard DSP reset,
+               as DROPPED (0x0211) when the header was written, wrapping
 ======= ====== ==============================================================
 
 Fields 8 to 19 come from the radial descriptor of specification section
 12.1. In a flag packet they describe radial k, the centre of the window.
+
+The header is written while its packet is built, between the packet's first
+and last gate. A packet dropped in the output buffer (section 9.5) therefore
+raises the drop count of every packet whose header is written after the drop,
+and the host detects a loss when a packet carries a larger drop count than
+any packet before it. Packets of different types and beams are built at the
+same time, so the count is not ordered between consecutive packets on the
+line, and the difference from the largest count seen so far, taken modulo
+2^32, gives the number of packets lost.
 
 4.3 Moment packet
 -----------------
@@ -315,9 +326,10 @@ The unit answers an ARP request (hardware type 1, protocol 0x0800, lengths
 broadcast address or to the unit's MAC address, with a good FCS. The reply
 is sent to the requester's MAC address, with operation 2, the unit's MAC and
 IP address as sender and the requester's MAC and IP address as target. Up
-to four requests wait for transmission, and a request that finds four
-waiting is dropped without counting. The unit sends no ARP request of its
-own, and the host MAC address must be set by register.
+to six requests wait for transmission. A request that finds six waiting, or
+that arrives while the transmit domain is in reset, is dropped and counted in
+ARP_DROPPED (0x0218). The unit sends no ARP request of its own, and the host
+MAC address must be set by register.
 
 4.6 Transmit order and sequence numbers
 ---------------------------------------
@@ -329,7 +341,8 @@ sequence number is written into bytes 4 to 7 of each data payload as it
 leaves. It counts the data frames sent since the last transmit reset from 0,
 so it rises by one from data frame to data frame in the order sent, across
 beams and packet types. A packet dropped before transmission (section 9.5)
-takes no number and leaves no gap in the sequence numbers.
+takes no number and leaves no gap in the sequence numbers. It shows instead
+as a step in the drop count of the packets built after it (section 4.2).
 
 4.7 Frames received
 -------------------
@@ -346,7 +359,9 @@ accepts the following frames and ignores all others, ICMP included:
 
 The UDP checksum is not checked, because the FCS covers the datagram. A
 command datagram enters the command FIFO (2,048 bytes) whole or not at all,
-with the sender's MAC address, IP address and port in front of it. A payload
+with the sender's MAC address, IP address and port in front of it. A datagram
+that finds too little room, or arrives while the control domain is in reset,
+is dropped and counted in CMD_DROPPED (0x0217). A payload
 longer than 268 bytes is cut to 268 bytes and answered as malformed. A frame
 that is already running when the receiver leaves reset is skipped, and a
 frame that begins in the first cycle after the reset is taken. New unit
@@ -778,18 +793,26 @@ Address       Name           Bits   Reset       Acc. Dom.  Contents and effect o
 0x0206        HOST_IP        31:0   0xC0000201  RW   ctl   host IP address (192.0.2.1)
 0x0207        DATA_PORT      15:0   7001        RW   ctl   host data port
 0x0210        FRAMES_SENT    31:0   0           RO   tx    frames sent, every type
-0x0211        DROPPED        31:0   0           RO   dsp   data packets dropped whole (section 9.5)
+0x0211        DROPPED        31:0   0           RO   dsp   data packets dropped whole (section 9.5),
+                                                           also carried in every data header
 0x0212        BAD_FRAMES     31:0   0           RO   rx    frames with a bad FCS, RX_ER or under 64
                                                            bytes
 0x0213        ARP_REPLIES    31:0   0           RO   tx    ARP replies sent
 0x0214        COMMANDS       31:0   0           RO   ctl   commands executed, malformed ones included
 0x0215        REPLAYS        31:0   0           RO   ctl   stored replies sent again
 0x0216        STALE          31:0   0           RO   ctl   stale commands dropped
+0x0217        CMD_DROPPED    31:0   0           RO   rx    command datagrams dropped whole because the
+                                                           command FIFO had no room or refused them
+0x0218        ARP_DROPPED    31:0   0           RO   rx    ARP requests for the unit dropped because
+                                                           the ARP FIFO was full or refused them
 ============= ============== ====== =========== ==== ===== ==========================================
 
-Addresses 0x0208 to 0x020F, 0x0217 to 0x02FF and every write to a counter
+Addresses 0x0208 to 0x020F, 0x0219 to 0x02FF and every write to a counter
 give status 1. Packets lost under construction by a DSP or transmit reset
-are not counted in DROPPED.
+are not counted in DROPPED. The command FIFO refuses its writer while the
+control domain is in reset, and the ARP FIFO while the transmit domain is
+in reset, so datagrams and requests lost then are counted too. Frames lost
+while the receive domain itself is in reset are not counted anywhere.
 
 6.9 Flash port and reboot
 -------------------------
@@ -1037,7 +1060,8 @@ following table.
      - Served normally. Counters of the reset domain hold their values.
    * - command while the control domain is in reset
      - The command FIFO is emptied and its writer refused until the reset ends,
-       and the datagram is lost without reply. The host retransmits.
+       and the datagram is lost without reply and counted in CMD_DROPPED. The
+       host retransmits.
    * - command datagram during a receive reset
      - Lost without reply, and the host retransmits. The receive soft reset
        ends by itself 100 us after the SOFT_RESET write that set bit 4, whose
@@ -1138,8 +1162,9 @@ table.
    * - datagrams arriving while a command executes
      - Queued whole in the command FIFO and executed in arrival order.
    * - datagram arriving at a full command FIFO
-     - Dropped whole, without reply and without counting. The FIFO holds 2,048
-       bytes, at least seven datagrams of the largest size (14 + 268 bytes).
+     - Dropped whole without reply and counted in CMD_DROPPED. The FIFO holds
+       2,048 bytes, at least seven datagrams of the largest size (14 + 268
+       bytes).
    * - two hosts at once
      - Known limit (section 5.2). Each is taken as a new session, and a late
        retransmission of one host can run again.
@@ -1167,10 +1192,11 @@ section 9.3.
        then header words. Each packet reserves all its blocks at its first
        word, first come first served.
    * - packet that finds too few free blocks
-     - Dropped whole at its first word and counted in DROPPED. No partial
-       packet is ever sent, and packets already reserved are not affected. In
-       the design case of specification section 9.3 at most 121 of the 124
-       blocks are in use, so no packet is dropped.
+     - Dropped whole at its first word and counted in DROPPED and in the drop
+       count of every header written after it. No partial packet is ever sent,
+       and packets already reserved are not affected. In the design case of
+       specification section 9.3 at most 121 of the 124 blocks are in use, so
+       no packet is dropped.
    * - order of completed packets
      - Each type is sent in the order its packets were completed, across beams.
        A flag packet is always sent before every moment packet that waits with
@@ -1182,8 +1208,8 @@ section 9.3.
    * - ARP reply, command reply and data waiting together
      - Sent in the order ARP reply, command reply, flag packet, moment packet,
        one frame at a time. A frame is never interrupted.
-   * - ARP request when four wait
-     - Dropped without counting, the host repeats it.
+   * - ARP request when six wait
+     - Dropped and counted in ARP_DROPPED. The host repeats it.
    * - packet queue full
      - Cannot occur. Each queue holds 32 packets, and the 124 blocks hold at
        most 31 flag or 24 moment packets.
@@ -1202,6 +1228,7 @@ section 9.3.
        abandons the packets under construction as above. A dwell of 16
        pulses at 3,000 Hz keeps every stream clear of this.
    * - packet dropped and sequence numbers
-     - Known weakness. A dropped packet takes no sequence number. The host
-       finds the loss from DROPPED and from the beam, radial and first gate
-       fields, not from a gap.
+     - A dropped packet takes no sequence number, so the sequence numbers show
+       no gap. The drop count of every packet built after it is larger by the
+       number of packets dropped (section 4.2), which shows the loss without a
+       register read.

@@ -92,6 +92,19 @@ module cmdu_top (
         .rst_out    (dsp_rst_unit)
     );
 
+    // Control reset, one copy per unit
+    localparam C_ETH = 0, C_REG_BUS = 1, C_HEALTH = 2, C_MDIO = 3, C_FLASH = 4,
+               CTL_RESETS = 5;
+
+    wire [CTL_RESETS-1:0] ctl_rst_unit;
+
+    reset_fanout #(.COPIES(CTL_RESETS)) u_ctl_resets (
+        .clk        (ctl_clk),
+        .hard_async (!pll_a_lock),
+        .rst_in     (ctl_rst),
+        .rst_out    (ctl_rst_unit)
+    );
+
     // ======================================================================
     // Beam links
     // ======================================================================
@@ -538,7 +551,7 @@ module cmdu_top (
         .dsp_rst         (dsp_rst_unit[R_ETH]),
         .dsp_rst_hard    (dsp_clear),
         .ctl_clk         (ctl_clk),
-        .ctl_rst         (ctl_rst),
+        .ctl_rst         (ctl_rst_unit[C_ETH]),
         .ctl_rst_hard    (ctl_clear),
         .eth_tx_clk      (eth_tx_clk),
         .eth_tx_rst      (eth_tx_rst),
@@ -613,7 +626,7 @@ module cmdu_top (
 
     reg_bus u_reg_bus (
         .clk               (ctl_clk),
-        .rst               (ctl_rst),
+        .rst               (ctl_rst_unit[C_REG_BUS]),
         .hard_rst          (ctl_clear),
         .bus_req           (bus_req),
         .bus_we            (bus_we),
@@ -661,7 +674,7 @@ module cmdu_top (
 
     health_monitor u_health (
         .clk              (ctl_clk),
-        .rst              (ctl_rst),
+        .rst              (ctl_rst_unit[C_HEALTH]),
         .beam_locked      ({link_r_locked, link_l_locked}),
         .beam_frames      ({link_r_frames, link_l_frames}),
         .beam_crc_errors  ({link_r_crc_errors, link_l_crc_errors}),
@@ -684,7 +697,7 @@ module cmdu_top (
 
     mdio_master u_mdio (
         .clk       (ctl_clk),
-        .rst       (ctl_rst),
+        .rst       (ctl_rst_unit[C_MDIO]),
         .hard_rst  (ctl_clear),
         .req       (phy_req),
         .we        (phy_we),
@@ -709,7 +722,7 @@ module cmdu_top (
 
     flash_port u_flash (
         .clk          (ctl_clk),
-        .rst          (ctl_rst),
+        .rst          (ctl_rst_unit[C_FLASH]),
         .req          (flash_req),
         .we           (flash_we),
         .addr         (flash_addr),

@@ -7,6 +7,7 @@ from .texture import DESC_SWEEP_END, DESC_SWEEP_START, DESC_VALID
 BEAMS = 4
 SKEW_ALLOW_NS = 100_000
 TIMEOUT_NS = 10_000_000
+SILENCE_RADIALS = 3
 
 
 def descriptor(header, beam, valid):
@@ -42,12 +43,16 @@ class Sequencer:
         self.timeout_armed = False
         self.discarded = [0] * BEAMS
         self.closes = []
+        self.last_interval = None
+        self.last_close = None
+        self.silence = None
+        self.silence_count = 0
 
     # ------------------------------------------------------------------
     # Closing
     # ------------------------------------------------------------------
 
-    def _close(self, time, beam, valid):
+    def _close(self, time, beam, valid, forced=False):
         radial = self.open[beam]
         self.open[beam] = None
         key = radial["key"]
@@ -57,9 +62,11 @@ class Sequencer:
         self.closed[beam].add(key)
         self.closes.append({"time": time, "beam": beam, "desc": desc, "valid": ok,
                             "frames": radial["frames"] if ok else []})
+        self.last_close = time
         if key not in self.first_close:
             self.first_close[key] = (time, desc)
             self.order.append(key)
+            self._arm_silence(time, desc, forced, 0)
 
     def _close_missing(self, time, beam, key):
         """Invalid close of a radial that this beam never opened."""
@@ -71,6 +78,7 @@ class Sequencer:
         self.closed[beam].add(key)
         self.closes.append({"time": time, "beam": beam, "desc": desc, "valid": False,
                             "frames": []})
+        self.last_close = time
 
     def _skew_close(self, time, key):
         self.skew_done.add(key)
@@ -106,6 +114,35 @@ class Sequencer:
                             "frames": []})
         self.first_close[key] = (time, desc)
         self.order.append(key)
+        self.last_close = time
+        self.silence = None
+
+    def _arm_silence(self, time, desc, forced, count):
+        """Start the radial period after a first close. A predicted close
+        already carries the skew allowance, so it is not added again."""
+        self.silence = None
+        if desc["flags"] & DESC_SWEEP_END or self.last_interval is None \
+                or count >= SILENCE_RADIALS:
+            return
+        self.silence = time + desc["n"] * self.last_interval + (0 if forced else self.skew_allow)
+        self.silence_count = count
+
+    def _close_silent(self, time):
+        """Close the radial after the newest closed one as invalid on every
+        beam, because no beam has opened a radial for a radial period."""
+        newest = self.order[-1]
+        key = (newest[0], (newest[1] + 1) & 0xFFFF)
+        first = dict(self.first_close[newest][1], radial=key[1], flags=0)
+        for beam in range(BEAMS):
+            desc = dict(first, beam=beam)
+            self.closed[beam].add(key)
+            self.closes.append({"time": time, "beam": beam, "desc": desc, "valid": False,
+                                "frames": []})
+        self.first_close[key] = (time, dict(first, beam=0))
+        self.order.append(key)
+        self.skew_done.add(key)
+        self.last_close = time
+        self._arm_silence(time, first, True, self.silence_count + 1)
 
     # ------------------------------------------------------------------
     # Timers
@@ -140,6 +177,11 @@ class Sequencer:
             deadline = self.last_frame + self.timeout
             if best is None or deadline < best[0]:
                 best = (deadline, "timeout", None)
+        # A radial period that ends while a radial is still open waits for its close.
+        if self.silence is not None and all(r is None for r in self.open):
+            deadline = max(self.silence, self.last_close)
+            if best is None or deadline < best[0]:
+                best = (deadline, "silence", None)
         return best
 
     def advance(self, time):
@@ -154,7 +196,9 @@ class Sequencer:
             elif kind == "predicted":
                 for beam in range(BEAMS):
                     if self.open[beam] is not None and self.open[beam]["key"] == key:
-                        self._close(deadline, beam, False)
+                        self._close(deadline, beam, False, forced=True)
+            elif kind == "silence":
+                self._close_silent(deadline)
             else:
                 for beam in range(BEAMS):
                     if self.open[beam] is not None:
@@ -192,6 +236,7 @@ class Sequencer:
             if (p_key == key and header["pulse"] == p_pulse + 1) or \
                (p_key != key and p_pulse == p_n - 1 and header["pulse"] == 0):
                 self.interval[beam] = time - p_time
+                self.last_interval = self.interval[beam]
         self.last_good[beam] = (key, header["pulse"], header["n"], time)
 
         if radial is not None and radial["key"] != key:
@@ -205,6 +250,7 @@ class Sequencer:
                       "gates": header["gates"], "last_pulse": header["pulse"],
                       "invalid": header["pulse"] != 0, "frames": [frame_id], "t_last": time}
             self.open[beam] = radial
+            self.silence = None
         else:
             if (header["pulse"] != radial["last_pulse"] + 1 or header["n"] != radial["n"]
                     or header["gates"] != radial["gates"]):

@@ -58,6 +58,7 @@ module scan_sequencer (
 
     localparam [23:0] SKEW_RESET    = 24'd12000;
     localparam [23:0] TIMEOUT_RESET = 24'd240000;
+    localparam [1:0]  SILENT_MAX    = 2'd3;
 
     integer i1, i2, i3, i4, i6, i15, i16, i22, i23, i27, i29, i31, i32, i33, i35;
 
@@ -233,6 +234,15 @@ module scan_sequencer (
     reg [31:0] pred_pulses;
     reg [95:0] pred_timer;
 
+    // Radial period after the newest first close, for silent links
+    reg [23:0] last_interval;
+    reg        last_interval_ok;
+    reg        silent_on, silent_due, silent_skew;
+    reg [7:0]  silent_pulses;
+    reg [23:0] silent_timer;
+    reg [23:0] silent_interval;
+    reg [1:0]  silent_count;
+
     // ========================================================================
     // Closed-radial table
     // ========================================================================
@@ -330,6 +340,7 @@ module scan_sequencer (
     localparam [2:0] ACT_SKEW    = 3'd3;
     localparam [2:0] ACT_SHUT    = 3'd4;
     localparam [2:0] ACT_PREDICT = 3'd5;
+    localparam [2:0] ACT_SILENT  = 3'd6;
 
     localparam [1:0] V_FIRST     = 2'd0;
     localparam [1:0] V_CLOSE_OLD = 2'd1;
@@ -383,11 +394,14 @@ module scan_sequencer (
     wire       predict_any = predict_pending
                           || (open[predict_beam] && pred_on[predict_beam] && pred_done[predict_beam]);
 
+    wire       silent_any = silent_due && !(|open) && enable;
+
     wire [2:0] next_action = mode_any    ? ACT_MODE
                            : verdict_any ? ACT_VERDICT
                            : skew_any    ? ACT_SKEW
                            : shut_any    ? ACT_SHUT
                            : predict_any ? ACT_PREDICT
+                           : silent_any  ? ACT_SILENT
                            : ACT_NONE;
 
     reg [1:0] next_beam;
@@ -397,6 +411,7 @@ module scan_sequencer (
             ACT_VERDICT: next_beam = verdict_beam;
             ACT_SKEW:    next_beam = skew_beam;
             ACT_SHUT:    next_beam = shut_beam;
+            ACT_SILENT:  next_beam = 2'd0;
             default:     next_beam = predict_pending ? predict_pick : predict_beam;
         endcase
 
@@ -550,7 +565,7 @@ module scan_sequencer (
     wire       mode_next = okay[sb] && h_next && h_same_n && h_fields_ok[sb];
     wire       mode_new  = h_zero && h_fields_ok[sb];
 
-    reg        dc_own, dc_missing, dc_lost, dc_valid, dc_forced;
+    reg        dc_own, dc_missing, dc_lost, dc_silent, dc_valid, dc_forced;
     reg [1:0]  dc_entry;
     reg        dc_finish;
     reg [1:0]  dc_next;
@@ -562,6 +577,7 @@ module scan_sequencer (
         dc_own        = 1'b0;
         dc_missing    = 1'b0;
         dc_lost       = 1'b0;
+        dc_silent     = 1'b0;
         dc_valid      = 1'b0;
         dc_forced     = 1'b0;
         dc_entry      = act_entry;
@@ -653,6 +669,14 @@ module scan_sequencer (
                     dc_forced = 1'b1;
                 end
 
+            // Beam 0 takes the first close, the others follow at once by
+            // the skew rule because the entry is forced.
+            ACT_SILENT:
+                if (silent_any) begin
+                    dc_silent = 1'b1;
+                    dc_forced = 1'b1;
+                end
+
             default: ;
         endcase
     end
@@ -665,7 +689,7 @@ module scan_sequencer (
     wire       lane_idle  = (q_count[sb] == 3'd0) && !ro_busy[sb] && !ro_req[sb];
     wire       queue_full = (q_count[sb] == 3'd4);
 
-    reg        do_own, do_missing, do_lost, do_valid, do_late, do_forced, do_push;
+    reg        do_own, do_missing, do_lost, do_silent, do_valid, do_late, do_forced, do_push;
     reg [1:0]  do_entry;
     reg        do_finish;
     reg [1:0]  do_next;
@@ -682,6 +706,7 @@ module scan_sequencer (
             do_own     <= 1'b0;
             do_missing <= 1'b0;
             do_lost    <= 1'b0;
+            do_silent  <= 1'b0;
             do_push    <= 1'b0;
             do_verdict <= 1'b0;
             do_mode    <= 1'b0;
@@ -697,10 +722,11 @@ module scan_sequencer (
             do_own         <= dc_own;
             do_missing     <= dc_missing;
             do_lost        <= dc_lost;
+            do_silent      <= dc_silent;
             do_valid       <= dc_own && dc_valid && lane_idle;
             do_late        <= dc_own && dc_valid && !lane_idle;
-            do_push        <= (dc_own || dc_missing || dc_lost) && !queue_full;
-            do_queue_full  <= (dc_own || dc_missing || dc_lost) && queue_full;
+            do_push        <= (dc_own || dc_missing || dc_lost || dc_silent) && !queue_full;
+            do_queue_full  <= (dc_own || dc_missing || dc_lost || dc_silent) && queue_full;
             do_verdict     <= (act == ACT_VERDICT);
             do_mode        <= dc_mode;
             do_open        <= dc_open;
@@ -712,6 +738,7 @@ module scan_sequencer (
             do_own     <= 1'b0;
             do_missing <= 1'b0;
             do_lost    <= 1'b0;
+            do_silent  <= 1'b0;
             do_push    <= 1'b0;
             do_verdict <= 1'b0;
             do_mode    <= 1'b0;
@@ -765,11 +792,12 @@ module scan_sequencer (
     wire [82:0] miss_word = {1'b1, t_key[do_entry], t_az[do_entry], t_el[do_entry], t_n[do_entry],
                              t_elev[do_entry], t_flags[do_entry]};
     wire [82:0] lost_word = {1'b1, lost_key, t_az[newest], t_el[newest], t_n[newest],
-                             t_elev[newest], 2'b10};
+                             t_elev[newest], !do_silent, 1'b0};
 
     always @(posedge clk)
         if (do_push)
-            queue_ram[{sb, q_tail[sb]}] <= do_own ? own_word : do_lost ? lost_word : miss_word;
+            queue_ram[{sb, q_tail[sb]}] <= do_own ? own_word
+                                         : (do_lost || do_silent) ? lost_word : miss_word;
 
     wire [82:0] send_word = queue_ram[{send_beam, q_head[send_beam]}];
     wire        send_now  = (q_count[send_beam] != 3'd0) && !ro_busy[send_beam]
@@ -819,7 +847,7 @@ module scan_sequencer (
     // ========================================================================
 
     assign alloc_entry = t_next;
-    assign allocate    = (do_own && !do_in_table) || do_lost;
+    assign allocate    = (do_own && !do_in_table) || do_lost || do_silent;
     always @*
         alloc_forced = do_forced;
     wire [3:0] full_mask;
@@ -936,13 +964,13 @@ module scan_sequencer (
             r_key[0] <= retired_key;
         end
 
-        if (allocate && do_lost) begin
+        if (allocate && (do_lost || do_silent)) begin
             t_key[alloc_entry]   <= lost_key;
             t_az[alloc_entry]    <= t_az[newest];
             t_el[alloc_entry]    <= t_el[newest];
             t_n[alloc_entry]     <= t_n[newest];
             t_elev[alloc_entry]  <= t_elev[newest];
-            t_flags[alloc_entry] <= 2'b10;
+            t_flags[alloc_entry] <= {!do_silent, 1'b0};
         end else if (allocate) begin
             t_key[alloc_entry]   <= key[sb];
             t_az[alloc_entry]    <= d_az[sb];
@@ -1034,6 +1062,67 @@ module scan_sequencer (
             end
 
     // ========================================================================
+    // Radial period of silent links
+    // ========================================================================
+
+    // Every first close starts one radial period, N pulse intervals plus the
+    // skew allowance. Predicted and silent closes already carry the
+    // allowance, so it is not added again. An open ends the period, and
+    // so does a first close with the sweep end flag.
+    wire        measured      = do_good && do_consecutive;
+    wire [23:0] arm_interval  = measured ? since_good : last_interval;
+    wire        arm_known     = measured || last_interval_ok;
+    wire [7:0]  arm_n         = (do_lost || do_silent) ? t_n[newest] : d_n[sb];
+    wire        arm_end       = do_lost || (!do_silent && d_flags[sb][1]);
+    wire [1:0]  arm_count     = do_silent ? silent_count + 2'd1 : 2'd0;
+    wire        arm           = allocate && !arm_end && arm_known && (arm_count != SILENT_MAX)
+                             && enable;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            last_interval_ok <= 1'b0;
+            silent_on        <= 1'b0;
+            silent_due       <= 1'b0;
+            silent_count     <= 2'd0;
+        end else begin
+            if (measured)
+                last_interval_ok <= 1'b1;
+
+            if (arm) begin
+                silent_on    <= 1'b1;
+                silent_due   <= 1'b0;
+                silent_count <= arm_count;
+            end else if (allocate || do_open || !enable) begin
+                silent_on  <= 1'b0;
+                silent_due <= 1'b0;
+            end else if (silent_on && !silent_due && silent_timer <= 24'd1
+                         && silent_pulses <= 8'd1 && !silent_skew)
+                silent_due <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (measured)
+            last_interval <= since_good;
+
+        if (arm) begin
+            silent_pulses   <= arm_n;
+            silent_timer    <= arm_interval;
+            silent_interval <= arm_interval;
+            silent_skew     <= !do_forced;
+        end else if (silent_on && !silent_due) begin
+            if (silent_timer > 24'd1)
+                silent_timer <= silent_timer - 24'd1;
+            else if (silent_pulses > 8'd1) begin
+                silent_pulses <= silent_pulses - 8'd1;
+                silent_timer  <= silent_interval;
+            end else if (silent_skew) begin
+                silent_skew  <= 1'b0;
+                silent_timer <= skew_allow;
+            end
+        end
+    end
+
+    // ========================================================================
     // Counters
     // ========================================================================
 
@@ -1066,7 +1155,7 @@ module scan_sequencer (
             for (i32 = 0; i32 < 4; i32 = i32 + 1) begin
                 if (sb == i32[1:0] && do_valid)
                     valid_radials[16*i32 +: 16] <= valid_radials[16*i32 +: 16] + 16'd1;
-                else if (sb == i32[1:0] && (do_own || do_missing || do_lost))
+                else if (sb == i32[1:0] && (do_own || do_missing || do_lost || do_silent))
                     invalid_radials[16*i32 +: 16] <= invalid_radials[16*i32 +: 16] + 16'd1;
                 if (sb == i32[1:0] && do_discard)
                     discarded_frames[16*i32 +: 16] <= discarded_frames[16*i32 +: 16] + 16'd1;

@@ -16,14 +16,15 @@ TIMEOUT = 2_000_000
 N = 16
 
 
-def header(beam, radial, pulse, n=N, sweep=1):
-    return {"sweep": sweep, "radial": radial, "beam": beam, "flags": 0, "pulse": pulse,
+def header(beam, radial, pulse, n=N, sweep=1, flags=0):
+    return {"sweep": sweep, "radial": radial, "beam": beam, "flags": flags, "pulse": pulse,
             "n": n, "gates": 1024, "azimuth": 100 * radial, "elevation": 50 * beam,
             "elev_index": beam}
 
 
 def schedule(radials, skew=(0, 0, 0, 0), omit=(), late=None, bad=(), change=()):
-    """Frame verdicts (end time, beam, header, good) of whole radials."""
+    """Frame verdicts (end time, beam, header, good) of whole radials. The
+    last radial carries the sweep end flag, so no radial is predicted after it."""
     late = late or {}
     events = []
     for r in range(radials):
@@ -32,7 +33,8 @@ def schedule(radials, skew=(0, 0, 0, 0), omit=(), late=None, bad=(), change=()):
                 if (b, r, p) in omit:
                     continue
                 end = (r * N + p) * PRT + FRAME + skew[b] + late.get((b, r, p), 0)
-                h = header(b, r, p, n=N + 1 if (b, r, p) in change else N)
+                h = header(b, r, p, n=N + 1 if (b, r, p) in change else N,
+                           flags=2 if r == radials - 1 else 0)
                 events.append((end, b, h, (b, r, p) not in bad))
     return sorted(events, key=lambda e: (e[0], e[1]))
 
@@ -244,3 +246,93 @@ def test_skewed_links_in_a_scene_stay_valid():
     assert len(result.closes) == 24
     assert all(c["valid"] for c in result.closes)
     assert result.discarded == [0, 0, 0, 0]
+
+
+# ==========================================================================
+# Radials predicted while every link is silent
+# ==========================================================================
+
+def silent(radials, quiet):
+    """Whole radials with every frame of the radials in quiet dropped on
+    every beam."""
+    omit = {(b, r, p) for b in range(4) for r in quiet for p in range(N)}
+    return schedule(radials, omit=omit)
+
+
+@pytest.mark.parametrize("periods", [1, 2, 3])
+def test_silent_links_get_predicted_radials(periods):
+    quiet = range(1, 1 + periods)
+    sequencer = run(silent(2 + periods, quiet))
+    table = closes_by_key(sequencer)
+    assert len(table) == 4 * (2 + periods)
+    for r in quiet:
+        for b in range(4):
+            close = table[(b, r)]
+            assert not close["valid"] and close["frames"] == []
+            # nominal end of the radial plus the allowance
+            assert close["time"] == last_end(r, 0) + ALLOW, (b, r)
+            desc = close["desc"]
+            assert desc["flags"] == 0 and desc["beam"] == b
+            assert (desc["sweep"], desc["n"], desc["azimuth"]) == (1, N, 0)
+    for b in range(4):
+        assert table[(b, 0)]["valid"] and table[(b, 1 + periods)]["valid"]
+        order = [c["desc"]["radial"] for c in sequencer.closes if c["beam"] == b]
+        assert order == list(range(2 + periods)), b
+
+
+def test_predicted_radials_stop_after_three():
+    sequencer = run(silent(7, range(1, 6)))
+    radials = sorted({c["desc"]["radial"] for c in sequencer.closes})
+    assert radials == [0, 1, 2, 3, 6]
+    assert len(sequencer.closes) == 20
+
+
+def test_no_predicted_radial_after_a_sweep_end():
+    events = schedule(2)
+    sequencer = run(events)
+    assert len(sequencer.closes) == 8
+    # the same radials with the sweep end flag removed get three more
+    events = [(t, b, dict(h, flags=0), good) for t, b, h, good in events]
+    assert len(run(events).closes) == 8 + 3 * 4
+
+
+def test_links_stopping_inside_a_radial():
+    omit = {(b, r, p) for b in range(4) for r in (1, 2, 3) for p in range(N)
+            if (r, p) >= (1, 12) and (r, p) < (3, 12)}
+    sequencer = run(schedule(5, omit=omit))
+    table = closes_by_key(sequencer)
+    for b in range(4):
+        # the existing prediction closes radial 1, the silence rule radial 2
+        assert table[(b, 1)]["time"] == last_end(1, 0) + ALLOW
+        assert table[(b, 2)]["time"] == last_end(2, 0) + ALLOW
+        assert table[(b, 2)]["desc"]["flags"] == 0
+        # radial 3 resumes on pulse 12 and closes on its own last pulse
+        assert table[(b, 3)]["time"] == last_end(3, b)
+        assert not table[(b, 3)]["valid"] and table[(b, 4)]["valid"]
+    assert len(sequencer.closes) == 20
+
+
+def test_one_live_beam_prevents_predicted_radials():
+    omit = {(b, r, p) for b in range(3) for r in (1, 2) for p in range(N)}
+    sequencer = run(schedule(4, omit=omit))
+    table = closes_by_key(sequencer)
+    assert len(table) == 16
+    assert all(table[(3, r)]["valid"] for r in range(4))
+    for b in range(3):
+        assert table[(b, 1)]["time"] == last_end(1, 3) + ALLOW
+
+
+def test_frames_of_a_predicted_radial_are_discarded():
+    # the last four pulses of radial 1 arrive late, after its predicted close
+    late = {(b, 1, p): 16 * PRT for b in range(4) for p in range(12, N)}
+    omit = {(b, 1, p) for b in range(4) for p in range(N)} | \
+        {(b, 2, p) for b in range(4) for p in range(4)}
+    events = schedule(3, omit=omit) + \
+        [e for e in schedule(3, late=late) if e[2]["radial"] == 1 and e[2]["pulse"] >= 12]
+    sequencer = run(sorted(events, key=lambda e: (e[0], e[1])))
+    table = closes_by_key(sequencer)
+    for b in range(4):
+        assert not table[(b, 1)]["valid"]
+        assert table[(b, 1)]["time"] == last_end(1, 0) + ALLOW
+    assert sequencer.discarded == [4, 4, 4, 4]
+    assert len(sequencer.closes) == 12

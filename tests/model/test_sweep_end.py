@@ -51,18 +51,23 @@ def two_sweeps(first_radials, second_radials, lost, skew=(0, 0, 0, 0), gap=3):
     return sorted(events, key=lambda e: (e[0], e[1]))
 
 
-def run(events):
-    sequencer = Sequencer(ALLOW, TIMEOUT)
+def run(events, allow=ALLOW):
+    sequencer = Sequencer(allow, TIMEOUT)
     for k, (t, b, h) in enumerate(events):
         sequencer.frame(t, b, h, True, k)
     sequencer.finish()
     return sequencer
 
 
+# An allowance longer than the pulse interval lets the next sweep's first
+# frame arrive before the lost radial is predicted.
+LONG_ALLOW = 400_000
+
+
 @pytest.mark.parametrize("skew", [(0, 0, 0, 0), (0, 20_000, 50_000, 10_000)])
 def test_lost_sweep_end_closed_at_next_sweep_start(skew):
-    events = two_sweeps(4, 2, 3, skew)
-    sequencer = run(events)
+    events = two_sweeps(4, 2, 3, skew, gap=0)
+    sequencer = run(events, LONG_ALLOW)
     start = min(t for t, b, h in events if h["sweep"] == NEW_SWEEP)
     for b in range(4):
         order = [(c["desc"]["sweep"], c["desc"]["radial"], c["valid"])
@@ -76,6 +81,28 @@ def test_lost_sweep_end_closed_at_next_sweep_start(skew):
         assert lost["time"] == start + skew[b]
 
 
+@pytest.mark.parametrize("skew", [(0, 0, 0, 0), (0, 20_000, 50_000, 10_000)])
+def test_lost_sweep_end_after_a_predicted_radial(skew):
+    events = two_sweeps(4, 2, 3, skew)
+    sequencer = run(events)
+    start = min(t for t, b, h in events if h["sweep"] == NEW_SWEEP)
+    nominal = max(t for t, b, h in events if h["radial"] == 2 and h["sweep"] == OLD_SWEEP
+                  and b == 0) + N * PRT
+    for b in range(4):
+        order = [(c["desc"]["sweep"], c["desc"]["radial"], c["valid"])
+                 for c in sequencer.closes if c["beam"] == b]
+        assert order == [(1, 0, True), (1, 1, True), (1, 2, True), (1, 3, False), (1, 4, False),
+                         (2, 0, True), (2, 1, True)], b
+        closes = {c["desc"]["radial"]: c for c in sequencer.closes
+                  if c["beam"] == b and c["desc"]["sweep"] == OLD_SWEEP}
+        # the lost radial is predicted without flags, and the radial after it
+        # does not exist but carries the sweep end
+        assert closes[3]["desc"]["flags"] == 0
+        assert closes[3]["time"] == nominal + ALLOW
+        assert closes[4]["desc"]["flags"] == DESC_SWEEP_END
+        assert closes[4]["time"] == start + skew[b]
+
+
 def test_sweep_with_its_end_needs_no_extra_close():
     sequencer = run(two_sweeps(4, 2, None))
     assert len(sequencer.closes) == 24
@@ -83,13 +110,13 @@ def test_sweep_with_its_end_needs_no_extra_close():
 
 
 def test_lost_end_of_a_dead_beam_closed_by_the_allowance():
-    events = [e for e in two_sweeps(3, 2, 2) if e[1] != 3 or e[2]["sweep"] == OLD_SWEEP]
-    sequencer = run(events)
+    events = [e for e in two_sweeps(3, 2, 2, gap=0) if e[1] != 3 or e[2]["sweep"] == OLD_SWEEP]
+    sequencer = run(events, LONG_ALLOW)
     start = min(t for t, b, h in events if h["sweep"] == NEW_SWEEP)
     lost = [c for c in sequencer.closes if c["beam"] == 3 and c["desc"]["radial"] == 2]
     assert len(lost) == 1 and not lost[0]["valid"]
     assert lost[0]["desc"]["flags"] == DESC_SWEEP_END
-    assert lost[0]["time"] == start + ALLOW
+    assert lost[0]["time"] == start + LONG_ALLOW
 
 
 # ==========================================================================
@@ -131,7 +158,7 @@ def test_last_flag_maps_of_the_sweep():
                    for m in result.flag_maps)
     assert set(maps) == set(valid) and set(maps.values()) == {1}
     for b in range(4):
-        for k in range(LOST + 1):
+        for k in range(LOST + 2):
             assert (b, OLD_SWEEP, k) in maps, (b, k)
     for done in result.flag_maps:
         desc = done["desc"]
@@ -139,6 +166,9 @@ def test_last_flag_maps_of_the_sweep():
         mask = sum(1 << i for i, j in enumerate(range(k - 2, k + 3)) if valid.get((b, s, j), False))
         assert done["wmask"] == mask, (b, s, k)
         if (s, k) == (OLD_SWEEP, LOST):
+            assert desc["flags"] == 0
+            assert not any(int(w) >> 14 for w in done["flags"])
+        elif (s, k) == (OLD_SWEEP, LOST + 1):
             assert desc["flags"] == DESC_SWEEP_END
             assert not any(int(w) >> 14 for w in done["flags"])
         elif s == OLD_SWEEP and k in (LOST - 2, LOST - 1):
@@ -153,7 +183,7 @@ def test_last_flag_maps_leave_within_1ms():
 
     # The unit sees the loss at the end of the first frame of the next sweep.
     seen = min(int(e.min()) for e in frame_ends(built, NEW_SWEEP, 0))
-    for k in (LOST - 2, LOST - 1, LOST):
+    for k in (LOST - 1, LOST, LOST + 1):
         sent = flag_packets(result, OLD_SWEEP, k)
         assert len(sent) == 8, k
         late = max(p["time"] for p in sent) - seen
@@ -167,7 +197,6 @@ def test_last_flag_maps_leave_within_1ms():
         assert max(p["time"] for p in flag_packets(result, OLD_SWEEP, k)) <= last_pulse + ONE_MS, k
 
 
-@pytest.mark.xfail(reason="a radial lost on every beam is seen only at the next sweep's first frame")
 def test_flag_map_before_the_lost_radial_within_1ms_of_its_nominal_last_pulse():
     run_ = scene_run(SCENE)
     scene, built, result = run_["scene"], run_["built"], run_["shipped"]

@@ -450,9 +450,30 @@ header, 1,056 bytes of payload. Radial k gives two flag packets per beam
 (first gates 0 and 512) when radial k+2 of the same beam has been received,
 or during the two end passes after a radial with the sweep end flag
 (specification section 6.4). The flag word is defined in specification
-section 7. No flag packet is sent for a radial that does not exist. The
-latency from the last frame of radial k+2 to the flag packets of radial k is
-derived in specification section 16.1.
+section 7. The latency from the last frame of radial k+2 to the flag packets
+of radial k is derived in specification section 16.1.
+
+A radial that no beam sends is still given its packets in two cases. When
+every link is silent for one radial period (N pulse intervals plus the
+skew allowance) after the newest closed radial, the unit closes the next
+radial number on every beam as a predicted radial, at most three in a row
+and never after a radial with the sweep end flag (specification section
+8.2). Its moment and flag packets have the radial valid flag clear, the
+sweep start and sweep end flags clear, and the sweep number, dwell length,
+elevation index, azimuth and elevation of the newest closed radial. The
+window valid mask of a neighbouring radial has the bit of a predicted
+radial clear, and the flag words of a predicted radial have bits 15:14
+clear. Frames of a predicted radial that arrive later are discarded and
+counted in DISCARDEDb. When the last radial of a sweep is lost on every
+beam, it becomes a predicted radial, and at the next sweep's first frame
+the unit closes the radial number after the newest predicted radial with
+the sweep end flag, so that the end passes run. That radial does not exist
+in the scan. Its packets carry the radial valid flag clear, the sweep end
+flag set, flag words with bits 15:14 clear, and a window valid mask whose
+bits 0 and 1 give radials k-2 and k-1 and whose bits 2 to 4 are clear. With
+a long pause between the sweeps up to three predicted radials come before
+it, so at most three radial numbers past the end of the sweep are sent. No
+flag packet is sent for any other radial that does not exist.
 
 4.5 ARP
 -------

@@ -792,7 +792,9 @@ pulse interval of each beam is measured between good frames of consecutive
 pulse indices. The predicted last-pulse end of radial r is the latest, over the
 beams with r open, of the last good frame's end plus (N-1-p) pulse intervals,
 p being that frame's pulse index. When no beam has closed r by then plus the
-skew allowance, it is closed as invalid on every beam that has not closed it. When no beam sends a frame
+skew allowance, it is closed as invalid on every beam that has not closed it. When no beam opens a
+radial for one radial period after the newest first close, the next radial
+number is closed as invalid on every beam (a predicted radial). When no beam sends a frame
 for the timeout register's time, every open radial is closed as invalid.
 Every close, valid or not, sends exactly one stream of 1,024 records for that
 beam. A frame of a radial that is already closed is discarded and counted.
@@ -803,7 +805,7 @@ beam. A frame of a radial that is already closed is discarded and counted.
 The sequencer acts on a frame at its verdict. Its events are taken by one
 engine, one action at a time in seven cycles, in the order of priority: a
 pulse mode, a verdict step, a skew-allowance close, a timeout or disable
-close, and a predicted close. Per beam it holds the open radial (key,
+close, a predicted close and a predicted radial. Per beam it holds the open radial (key,
 validity, last pulse index, N and descriptor fields), the last good frame and
 the measured pulse interval. A table of four entries holds each radial that
 some beam has closed and not every beam has, with its first close's
@@ -835,10 +837,11 @@ the other beams close it when they open their own new radial or by the skew
 rule, with the same descriptor and their own beam number. Each beam counts
 it as an invalid radial. The rule has three limits. Consecutive sweeps must
 carry different sweep numbers. When several radials at the end of a sweep
-are lost, the generated radial takes the number after the newest closed one,
-and only the end passes run for it. A lost last radial whose sweep is not
-followed by another is never closed, and the last flag maps of that sweep
-are not produced.
+are lost, the generated radial takes the number after the newest closed
+one, which is usually a predicted radial (below), and only the end passes
+run for it. A lost last radial whose sweep is not followed by another is
+closed only as a predicted radial without the sweep end flag, so the end
+passes never run and the last two flag maps of that sweep are not produced.
 
 The pulse interval of a beam is measured between the verdicts of good frames
 of consecutive pulse indices, across a radial boundary too (N-1 then 0). A
@@ -847,6 +850,44 @@ interval has passed its predicted end plus the skew allowance and no beam has
 closed r. It closes r on every beam that has not closed it, beginning with
 the lowest beam holding r. After a timeout the other beams follow by the skew
 rule.
+
+A radial period is started by every first close, which is every close that
+takes a new table entry, and it is ended by the open of a radial on any
+beam. Its length is N pulse intervals plus the skew allowance, N being the
+dwell length of the newest first close's descriptor and the interval being
+the newest one measured on any beam at the start of the period. A period
+started by a predicted close or by a predicted radial has no skew allowance
+added, because its close already came one allowance after the radial's
+nominal end. Every predicted radial then closes one skew allowance after its
+own nominal end. No period starts when the newest first close carries the
+sweep end flag, when no interval has been measured since the DSP reset, or
+while the sequencer is disabled. When a period ends while no beam holds an
+open radial, the sequencer closes a predicted radial. It has the sweep,
+azimuth, elevation, N and elevation index of the newest first close, its
+radial number plus 1 (modulo 65,536) and no flags. Beam 0 takes it as a
+forced first close, so the other beams follow at once by the skew rule with
+their own beam numbers, and every beam counts it as an invalid radial. A
+predicted radial starts the next period, and at most three predicted radials
+follow each other, so that the last radial that some beam closed by its own
+frames stays among the four radials that every beam remembers. Frames of a
+predicted radial that arrive later are discarded and counted. The rule was
+made for links that stop together inside a sweep. A pause between radials
+that is longer than one radial period has the same effect, and the radials
+that follow it keep their own numbers.
+
+The rule meets the lost sweep end in one case. When the last radial of a
+sweep is lost on every beam and the next sweep starts more than one skew
+allowance after that radial's nominal end, which at 3,000 Hz and the
+default allowance is always the case, the lost radial is closed first as a
+predicted radial without the sweep end flag. The lost sweep end rule then
+closes the number after it with the sweep end flag at the next sweep's
+first frame. That radial does not exist in the scan. Its streams are
+invalid, and its flag maps are sent with the radial valid flag clear, the
+sweep end flag set and no flag bit set. When the pause is longer than a
+radial period, up to two further predicted radials come before it, which is
+at most three radials past the end of the sweep. The unit cannot avoid them
+because the header gives no radial count per sweep. A sweep whose last
+radial arrives with its sweep end flag never gets a predicted radial.
 
 The closed radials of a beam, for the lagging-frame rule, are those in the
 table that the beam has closed and the last four radials closed on every
@@ -872,7 +913,11 @@ verdicts, so in the worst case the mode waits for one verdict of another
 beam in progress, its own verdict with four catch-up closes and the modes of
 three other beams, 19 actions or 133 cycles. The close of a lost sweep end
 adds one action to one of the two verdicts, because after it the newest
-radial carries the sweep end flag, which gives 20 actions or 140 cycles. The
+radial carries the sweep end flag, which gives 20 actions or 140 cycles. A
+predicted radial adds nothing to this figure. It waits for every other
+action and is taken only while no radial is open, so it can take the place
+of the action in progress but not add to it, and its table entry is one of
+the four that the catch-up closes already count. The
 pulse's first gate leaves the compressors at least 160 cycles after the
 header, a margin of 20 cycles. The request of a valid radial goes out before
 the mode of the next header of its beam, which lets the lane count the
@@ -1685,7 +1730,7 @@ ahead (pair 2k+48 arrives at 8.56 + 0.32 k us, pass k starts at
 engine, fuzzy decision and packetizer add about 140 cycles (1.2 us). The
 last flag packets of the four beams then wait behind at most one moment
 frame, four ARP replies and one command reply (16.4 us) and take 4 x 9.0 us
-on the line. The latencies of the three cases are given in the following
+on the line. The latencies of the cases are given in the following
 table.
 
 ================================== ============================================ ==========
@@ -1693,36 +1738,41 @@ Case                               Sum                                          
 ================================== ============================================ ==========
 all beams valid                    57.6 + 1.2 + 16.4 + 35.9                     111 us
 one beam closed by the skew rule   100 + 213.3 + 1.2 + 16.4 + 9.0               340 us
+radial k+2 predicted               100 + 213.3 + 1.2 + 16.4 + 35.9              367 us
 last radial of a sweep             57.6 + 548.3 + 1.2 + 16.4 + 9.0              633 us
-lost sweep end, radial k-2         1,333.3 + 100 + 213.3 + 1.2 + 16.4 + 9.0     1,673 us
+lost sweep end, radial k-2         100 + 213.3 + 1.2 + 16.4 + 35.9              367 us
 ================================== ============================================ ==========
 
 In the second case the late beam is closed 100 us after the first close and
-its generated stream takes 213.3 us. In the third case the end passes of all
-four beams take 548.3 us (section 6.4). The first two cases keep a margin of
-at least 160 us. The third exceeds the 500 us share by 133 us but stays
+its generated stream takes 213.3 us. In the third case every link is silent
+during radial k+2, which is closed as a predicted radial one skew allowance
+after its nominal end (section 8.2), and time is counted from that nominal
+end. Its generated streams take 213.3 us on all four lanes at once, so the
+flag packets of the four beams leave together. Links
+that stop inside radial k+2 and resume before its last pulse give the same
+figure or less, because the radial is then opened and closed by its own
+frames. In the fourth case the end passes of all
+four beams take 548.3 us (section 6.4). The first three cases keep a margin of
+at least 160 us. The fourth exceeds the 500 us share by 133 us but stays
 inside 1 ms of the frame end. It applies to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
 margin.
 
-When the last radial k of a sweep is lost on every beam, the unit first sees
-the loss at the verdict of the next sweep's first frame (section 8.2). The
-other beams close radial k within the skew allowance, the generated streams
-give the flag map of radial k-2, and the end passes of radials k-1 and k of
-all four beams follow. Counted from the end of that first frame, the maps of
-radials k-1 and k leave within 100 + 213.3 + 548.3 + 1.2 + 16.4 + 9.0 =
-888 us. Their second following radials are radials 0 and 1 of the next
-sweep, whose last pulses come at least 15 pulse intervals (5 ms) after that
-frame, so these maps meet the requirement by a wide margin. The second
-following radial of radial k-2 is the lost radial k itself. Counted from the
-nominal end of its last frame, the map of radial k-2 leaves (g + 1) pulse
-intervals plus 340 us later, g being the number of pulse slots between the
-sweeps. The last row of the table is for g = 3 at 3,000 Hz, as in the test
-scenes. The requirement is met only when (g + 1) pulse intervals take at most
-660 us, which at 3,000 Hz needs the next sweep to follow without a gap, so
-this map misses it. The unit has no earlier sign of a radial that never
-arrives.
+When the last radial k of a sweep is lost on every beam, it is closed as a
+predicted radial one skew allowance after its nominal end, so the flag map
+of radial k-2 leaves within the 367 us of the last row, counted from that
+nominal end. The end passes need a stream with the sweep end flag, which
+comes from the radial k+1 that the lost sweep end rule closes at the verdict
+of the next sweep's first frame (section 8.2). The other beams close it
+within the skew allowance, the generated streams give the flag map of
+radial k-1, and the end passes of radials k and k+1 of all four beams
+follow. Counted from the end of that first frame, the maps of radials k-1
+and k leave within 100 + 213.3 + 548.3 + 1.2 + 16.4 + 9.0 = 888 us. Their
+second following radials are radials 0 and 1 of the next sweep, whose last
+pulses come at least 15 pulse intervals (5 ms) after that frame, so these
+maps meet the requirement by a wide margin. The map of radial k+1 belongs to
+no radial of the scan and is sent with the radial valid flag clear.
 
 16.2 Sizes and margins
 ----------------------
@@ -1784,8 +1834,8 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 111 us, 340 us with a late beam, 633 us at a sweep end, 1,673 us before a
-       lost sweep end (missed)
+     - 111 us, 340 us with a late beam, 367 us with a predicted radial, 633 us at
+       a sweep end
      - 16.1
 
 The line load is 4 beams x (8 x 1,378 + 2 x 1,122) byte times x 8 bits per
@@ -2147,8 +2197,10 @@ table.
      - Verilator
      - skews of 0, 20, 50 and 150 us, lost last and middle pulses, dwell
        change, predicted close, timeout, lagging frame, bad CRC, link reset,
-       relock, catch-up, DSP reset, registers
-     - 1,383 checks pass
+       relock, catch-up, DSP reset, lost sweep end with short and long
+       allowance, every link silent for 1, 2 and 3 radial periods, silence
+       after a sweep end, late frames of a predicted radial, registers
+     - 2,379 checks pass
      - a beam 150 us late in the 50 us case, three checks fail
    * - moment converter
      - Icarus

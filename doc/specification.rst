@@ -792,10 +792,11 @@ pulse interval of each beam is measured between good frames of consecutive
 pulse indices. The predicted last-pulse end of radial r is the latest, over the
 beams with r open, of the last good frame's end plus (N-1-p) pulse intervals,
 p being that frame's pulse index. When no beam has closed r by then plus the
-skew allowance, it is closed as invalid on every beam that has not closed it. When no beam opens a
-radial for one radial period after the newest first close, the next radial
-number is closed as invalid on every beam (a predicted radial). When no beam sends a frame
-for the timeout register's time, every open radial is closed as invalid.
+skew allowance, it is closed as invalid on every beam that has not closed
+it. When no beam opens a radial for one radial period after the newest
+first close, the next radial number is closed as invalid on every beam (a
+predicted radial). When no beam sends a frame for the timeout register's
+time, every open radial is closed as invalid.
 Every close, valid or not, sends exactly one stream of 1,024 records for that
 beam. A frame of a radial that is already closed is discarded and counted.
 
@@ -805,9 +806,11 @@ beam. A frame of a radial that is already closed is discarded and counted.
 The sequencer acts on a frame at its verdict. Its events are taken by one
 engine, one action at a time in seven cycles, in the order of priority: a
 pulse mode, a verdict step, a skew-allowance close, a timeout or disable
-close, a predicted close and a predicted radial. Per beam it holds the open radial (key,
-validity, last pulse index, N and descriptor fields), the last good frame and
-the measured pulse interval. A table of four entries holds each radial that
+close, a predicted close and a predicted radial. Per beam it holds the open
+radial (key, validity, last pulse index, N and descriptor fields), the last
+good frame and the measured pulse interval. One timer counts the radial
+period of silent links, with the newest measured interval and the number of
+predicted radials in a row. A table of four entries holds each radial that
 some beam has closed and not every beam has, with its first close's
 descriptor, the beams that have closed it and the time since the first
 close. The last four radials that every beam has closed are kept for the

@@ -336,6 +336,8 @@ struct Bench {
     void start_traffic();
     void classify_reset_window();
     void report_rates();
+    std::map<std::pair<int, int>, Time> radial_ends();
+    Time nominal_end(const std::map<std::pair<int, int>, Time>& ends, int sweep, int radial);
     void report_buffer();
     void check_sweep_end();
     int run();
@@ -1164,15 +1166,54 @@ Task Bench::epilogue() {
 // Rates of the full-length run
 // ==========================================================================
 
-void Bench::report_rates() {
-    // Flag-map latency from the end of the last frame of radial k+2 on the
-    // latest beam to the last flag packet of radial k on the wire
-    std::map<std::pair<int, int>, Time> radial_end;  // sweep, radial -> latest beam
-    std::map<int, int> last_radial;
+// End of the last frame of each received radial on the latest beam
+std::map<std::pair<int, int>, Time> Bench::radial_ends() {
+    std::map<std::pair<int, int>, Time> ends;  // sweep, radial
     for (const auto& r : radial_time) {
         auto key = std::make_pair(std::get<1>(r.first), std::get<2>(r.first));
-        radial_end[key] = std::max(radial_end[key], r.second.last_end);
-        last_radial[key.first] = std::max(last_radial[key.first], key.second);
+        ends[key] = std::max(ends[key], r.second.last_end);
+    }
+    return ends;
+}
+
+// A radial that never arrived on any beam ends where the sweep's pulse
+// schedule puts it: whole radial periods after the latest complete radial
+// before it. The period is the median spacing of the sweep's radial ends,
+// and a radial cut short by a link stop is not used as the base.
+Time Bench::nominal_end(const std::map<std::pair<int, int>, Time>& ends, int sweep, int radial) {
+    auto it = ends.find({sweep, radial});
+    if (it != ends.end()) return it->second;
+    std::vector<std::pair<int, Time>> got;
+    for (const auto& e : ends)
+        if (e.first.first == sweep) got.push_back({e.first.second, e.second});
+    std::vector<double> steps;
+    for (size_t i = 1; i < got.size(); i++)
+        if (got[i].first == got[i - 1].first + 1) steps.push_back((double)got[i].second - (double)got[i - 1].second);
+    if (steps.empty()) return NEVER;
+    std::sort(steps.begin(), steps.end());
+    double period = steps[steps.size() / 2];
+    for (size_t i = got.size(); i-- > 0;) {
+        if (got[i].first >= radial) continue;
+        bool complete = i > 0 && got[i - 1].first == got[i].first - 1 &&
+                        std::fabs((double)got[i].second - (double)got[i - 1].second - period) <= 0.1 * period;
+        if (!complete && i > 0) continue;
+        return got[i].second + (Time)((radial - got[i].first) * period);
+    }
+    return NEVER;
+}
+
+void Bench::report_rates() {
+    // Flag-map latency from the end of the last frame of radial k+2 on the
+    // latest beam to the last flag packet of radial k on the wire. A radial
+    // k+2 that no beam received is taken at its nominal end, and the last
+    // two radials of a complete sweep are measured from the sweep's last
+    // frame.
+    std::map<std::pair<int, int>, Time> radial_end = radial_ends();
+    std::map<int, int> last_radial, last_closed;
+    for (const auto& e : radial_end) last_radial[e.first.first] = std::max(last_radial[e.first.first], e.first.second);
+    for (const Json& r : ex.meta["radials"].items) {
+        int sweep = (int)r["sweep"].integer();
+        last_closed[sweep] = std::max(last_closed.count(sweep) ? last_closed[sweep] : 0, (int)r["radial"].integer());
     }
     std::map<std::pair<int, int>, Time> flag_done;
     std::map<std::tuple<int, int, int>, int> counts;  // beam, sweep, radial -> packets
@@ -1190,10 +1231,11 @@ void Bench::report_rates() {
     int measured = 0;
     for (const auto& f : flag_done) {
         int sweep = f.first.first, radial = f.first.second;
-        int reference_radial = std::min(radial + 2, last_radial[sweep]);
-        auto it = radial_end.find({sweep, reference_radial});
-        if (it == radial_end.end()) continue;
-        double latency = ((double)f.second - (double)it->second) / 1e6;
+        bool lost_end = last_closed[sweep] > last_radial[sweep];
+        int reference_radial = lost_end ? radial + 2 : std::min(radial + 2, last_radial[sweep]);
+        Time reference = nominal_end(radial_end, sweep, reference_radial);
+        if (reference == NEVER) continue;
+        double latency = ((double)f.second - (double)reference) / 1e6;
         worst = std::max(worst, latency);
         measured++;
         if (opt.rates) note("flag map of sweep %d radial %d: %.1f us after radial %d ended", sweep, radial, latency,
@@ -1261,12 +1303,12 @@ void Bench::report_buffer() {
 // k, whether or not the radials after k ever arrived. The window mask of
 // every flag packet is checked against the model's radial verdicts.
 void Bench::check_sweep_end() {
-    std::map<int, int> last_radial;
-    std::map<std::pair<int, int>, Time> radial_end;
-    for (const auto& r : radial_time) {
-        int sweep = std::get<1>(r.first), radial = std::get<2>(r.first);
-        last_radial[sweep] = std::max(last_radial.count(sweep) ? last_radial[sweep] : 0, radial);
-        radial_end[{sweep, radial}] = std::max(radial_end[{sweep, radial}], r.second.last_end);
+    std::map<std::pair<int, int>, Time> radial_end = radial_ends();
+    std::map<int, int> last_radial, last_closed;
+    for (const auto& e : radial_end) last_radial[e.first.first] = std::max(last_radial[e.first.first], e.first.second);
+    for (const Json& r : ex.meta["radials"].items) {
+        int sweep = (int)r["sweep"].integer();
+        last_closed[sweep] = std::max(last_closed.count(sweep) ? last_closed[sweep] : 0, (int)r["radial"].integer());
     }
     std::map<std::tuple<int, int, int>, bool> valid;
     for (const Json& r : ex.meta["radials"].items)
@@ -1290,30 +1332,43 @@ void Bench::check_sweep_end() {
         if (s.first == last_radial.rbegin()->first) continue;
         checked_sweeps++;
         int sweep = s.first, last = s.second;
-        Time end = radial_end[{sweep, last}];
+        int closed = std::max(last, last_closed[sweep]);
+        bool lost_end = closed > last;
         double worst = 0;
-        int arrived = 0;
+        int arrived = 0, expected = 0;
         for (int beam = 0; beam < 4; beam++)
-            for (int radial = last - 1; radial <= last; radial++)
+            for (int radial = last - 1; radial <= closed; radial++) {
+                // Without a lost end, the last two maps count from the sweep's
+                // last frame. Otherwise each counts from the nominal end of its
+                // radial k+2, as the unit can only learn of the loss then.
+                int reference_radial = lost_end ? radial + 2 : last;
+                Time end = nominal_end(radial_end, sweep, reference_radial);
                 for (int first : {0, 512}) {
+                    expected++;
                     auto it = flag_seen.find(PacketKey{2, beam, sweep, radial, first});
                     if (it == flag_seen.end()) {
                         results.fail("sweep %d ends at radial %d: flag packet of beam %d radial %d gates %d+ never "
-                                     "sent", sweep, last, beam, radial, first);
+                                     "sent", sweep, closed, beam, radial, first);
+                        continue;
+                    }
+                    arrived++;
+                    if (end == NEVER) {
+                        results.fail("sweep %d: no nominal end of radial %d to time radial %d against", sweep,
+                                     reference_radial, radial);
                         continue;
                     }
                     double late = ((double)it->second.at - (double)end) / 1e6;
                     worst = std::max(worst, late);
-                    arrived++;
                     results.check(late <= 1000.0, "sweep %d: flag packet of beam %d radial %d left %.1f us after "
-                                  "radial %d ended", sweep, beam, radial, late, last);
+                                  "radial %d ended", sweep, beam, radial, late, reference_radial);
                     bool want = valid_of(beam, sweep, radial);
                     results.check((it->second.flags & 1) == (want ? 1 : 0), "sweep %d: flag packet of beam %d "
                                   "radial %d marked %s, expected %s", sweep, beam, radial,
                                   (it->second.flags & 1) ? "valid" : "invalid", want ? "valid" : "invalid");
                 }
-        note("sweep %d ends at radial %d: %d of 16 flag packets of its last two radials arrived, the last %.1f us "
-             "after its end", sweep, last, arrived, worst);
+            }
+        note("sweep %d: last radial received %d, last closed %d: %d of %d flag packets from radial %d on arrived, "
+             "the latest %.1f us after its reference", sweep, last, closed, arrived, expected, last - 1, worst);
     }
     results.check(checked_sweeps > 0, "--sweep-end: no sweep is followed by another");
 }

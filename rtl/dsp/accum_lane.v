@@ -208,7 +208,21 @@ module accum_lane #(
                           || ((target_lead == 4'd0) && (written_gates > {1'b0, ro_next}));
     wire ro_read    = ro_active && read_slot && pace_ok && data_ready;
 
-    assign ro_busy = ro_active || r1_valid || r2_valid || r3_valid || r4_valid;
+    // Busy is registered from the next state of its terms, so the
+    // sequencer's read-out choice starts at a flop beside it and not at the
+    // OR of five flops here.
+    reg  ro_busy_q;
+    wire active_next = (ro_req && !ro_busy_q)                  ? 1'b1
+                     : (ro_read && (ro_next == 10'd1023))      ? 1'b0
+                     :                                           ro_active;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ro_busy_q <= 1'b0;
+        else
+            ro_busy_q <= active_next || ro_read || r1_valid || r2_valid || r3_valid;
+
+    assign ro_busy = ro_busy_q;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

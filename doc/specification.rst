@@ -672,9 +672,10 @@ not existing, which gives radials k+1 and k+2 with the radials that exist.
 The history then holds two radials that do not exist, and a following stream
 starts a new window whether or not it carries the sweep start flag.
 
-A sweep whose last radial is lost on every beam gets its end passes from the
-generated stream of that radial, which the scan sequencer sends when the
-next sweep's first frame arrives (section 8.2). The engine needs no rule of
+A sweep whose last radial is lost on every beam gets its end passes from a
+generated stream with the sweep end flag. The scan sequencer sends it when
+the next sweep's first frame arrives, for the radial after the newest one
+closed, which is usually the predicted radial of the lost one (section 8.2). The engine needs no rule of
 its own for it. The generated stream and its passes end at least a dwell
 before the new sweep's first stream, which the dwell rule below requires in
 any case. The engine does not run the passes of an old sweep in front of a
@@ -974,7 +975,7 @@ Offset Bytes  Field
 22     2      gate count in this packet
 24     1      window valid mask (flag packets: bit i is radial k-2+i valid)
 25     3      zero
-28     4      zero
+28     4      drop count: DROPPED when the header was written
 ====== ====== ===============================================================
 
 A moment packet carries 128 gates of 10 bytes (dBZ, ZDR, PhiDP, rhoHV, CPA,
@@ -1309,10 +1310,14 @@ it ends. A soft source passes through a two-flop synchronizer on both edges,
 so logic that keeps state across a soft reset sees it enter and leave on a
 clock edge. The combined reset is registered, and each domain also has a
 reset from its hard sources alone, for the state that must survive a soft
-reset. The DSP reset is copied into one flip-flop per unit, which gives each
-unit a short reset net of its own, and each copy follows the domain reset one
-cycle later and is set at once by the hard source. The sources are given in
-the following table.
+reset. The DSP and control resets are copied into one flip-flop per unit,
+and the transmit and receive resets and their hard forms into one per unit
+of the Ethernet block, which gives each unit a short reset net of its own.
+Each copy follows its domain reset one cycle later and is set at once by the
+hard source. The floorplan puts each DSP and control copy in the region of
+most of its loads (section 17.2). A link side keeps the single synchronizer
+of its domain, because the side is one compact region at its pins. The
+sources are given in the following table.
 
 ================== ============================== ====================================
 Domain             Hard source                    Soft source

@@ -34,6 +34,10 @@ module cfg_stage (
             bus_rdata <= unit_rdata;
         end
 
+    // Every stage keeps its own address and data flops. Without keep,
+    // synthesis merges the identical copies into one, whose address decode
+    // then spans several units across the die.
+    (* keep *)
     always @(posedge clk) begin
         unit_addr  <= bus_addr;
         unit_wdata <= bus_wdata;

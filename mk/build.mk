@@ -10,7 +10,9 @@ BIT      := $(BUILD)/$(TOP).bit
 FLASH    := $(BUILD)/flash/cmdu_flash.bin
 GOLDEN   ?= $(BIT)
 
-NEXTPNR_OPTS := $(DEVICE) --lpf $(LPF) --placer static --threads 2
+FLOORPLAN    := constr/floorplan.py
+NEXTPNR_OPTS := $(DEVICE) --lpf $(LPF) --placer static --threads 2 \
+                --pre-place $(FLOORPLAN) --post-route $(FLOORPLAN)
 
 # ==========================================================================
 # Synthesis
@@ -36,18 +38,26 @@ $(JSON): $(STAMPS)/synth.hash
 # ==========================================================================
 
 pnr: $(ROUTED)
+	$(PYTHON) scripts/crossings.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/crossings.txt \
+	    || { cat $(BUILD)/pnr/crossings.txt; exit 1; }
+	tail -1 $(BUILD)/pnr/crossings.txt
+	$(PYTHON) scripts/region_report.py $(BUILD)/pnr/regions.json > $(BUILD)/pnr/regions.txt \
+	    || { cat $(BUILD)/pnr/regions.txt; exit 1; }
+	cat $(BUILD)/pnr/regions.txt
 
 $(STAMPS)/pnr.hash: $(JSON) FORCE
-	@$(call stamp,$@,$(JSON) $(LPF) constr/seed.txt --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
+	@$(call stamp,$@,$(JSON) $(LPF) $(FLOORPLAN) constr/seed.txt --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
 
-# The timing table and the placement picture are written on a failing run
-# too, and the run then fails.
+# The timing table, the region report and the placement picture are written
+# on a failing run too, and the run then fails. The crossing and region
+# checks run again on every call, because their lists live in other files.
 $(ROUTED): $(STAMPS)/pnr.hash $(JSON)
 	mkdir -p $(BUILD)/pnr
-	rm -f $@ $(BUILD)/pnr/report.json $(BUILD)/pnr/routed.json
+	rm -f $@ $(BUILD)/pnr/report.json $(BUILD)/pnr/routed.json $(BUILD)/pnr/regions.json
 	$(PYTHON) scripts/pinplan.py $(LPF) --top rtl/top/$(TOP).v --rst $(BUILD)/pnr/pins.rst \
 	    > $(BUILD)/pnr/pins.txt || { cat $(BUILD)/pnr/pins.txt; exit 1; }
 	status=0; \
+	FLOORPLAN_REPORT=$(BUILD)/pnr/regions.json \
 	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(JSON) \
 	    --textcfg $@.tmp --report $(BUILD)/pnr/report.json --write $(BUILD)/pnr/routed.json \
 	    -l $(BUILD)/pnr/pnr.log > /dev/null 2>&1 || status=$$?; \
@@ -55,9 +65,8 @@ $(ROUTED): $(STAMPS)/pnr.hash $(JSON)
 	$(PYTHON) scripts/pnr_log_check.py $(BUILD)/pnr/pnr.log || status=1; \
 	$(PYTHON) scripts/timing_check.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/timing.txt || status=1; \
 	cat $(BUILD)/pnr/timing.txt; \
-	$(PYTHON) scripts/crossings.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/crossings.txt || status=1; \
-	tail -1 $(BUILD)/pnr/crossings.txt; \
-	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png || status=1; \
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png \
+	    --regions $(FLOORPLAN) || status=1; \
 	test $$status -eq 0
 	mv $@.tmp $@
 
@@ -135,16 +144,26 @@ ooc:
 SEED_DIRS := $(addprefix $(BUILD)/seeds/,$(SEEDS))
 
 seeds: $(addsuffix /timing.txt,$(SEED_DIRS))
-	$(PYTHON) scripts/seed_table.py $(SEED_DIRS) > $(BUILD)/seeds/table.txt || { cat $(BUILD)/seeds/table.txt; exit 1; }
-	cat $(BUILD)/seeds/table.txt
+	status=0; \
+	for dir in $(SEED_DIRS); do \
+	    $(PYTHON) scripts/crossings.py $$dir/report.json > $$dir/crossings.txt || status=1; \
+	    $(PYTHON) scripts/region_report.py $$dir/regions.json > $$dir/regions.txt || status=1; \
+	    echo "seed $$(basename $$dir): $$(tail -1 $$dir/crossings.txt)"; \
+	    echo "seed $$(basename $$dir): $$(tail -1 $$dir/regions.txt)"; \
+	done; \
+	$(PYTHON) scripts/seed_table.py $(SEED_DIRS) --committed $(SEED) > $(BUILD)/seeds/table.txt || status=1; \
+	cat $(BUILD)/seeds/table.txt; \
+	test $$status -eq 0
 
 # Every seed runs to its end, a failing one included, and the table shows
 # each seed's figures and exit status.
 $(STAMPS)/seeds.hash: $(JSON) FORCE
-	@$(call stamp,$@,$(JSON) $(LPF) --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
+	@$(call stamp,$@,$(JSON) $(LPF) $(FLOORPLAN) --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
 
 $(BUILD)/seeds/%/timing.txt: $(STAMPS)/seeds.hash $(JSON)
 	mkdir -p $(@D)
+	rm -f $(@D)/report.json $(@D)/regions.json
+	FLOORPLAN_REPORT=$(@D)/regions.json \
 	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $* --json $(JSON) \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/status
 	$(PYTHON) scripts/seed_table.py $(@D) > $@

@@ -2,7 +2,7 @@
 # ci.mk   Continuous integration and full rebuild
 # ==========================================================================
 
-.PHONY: ci ci-steps ci-faults all model
+.PHONY: ci ci-steps ci-faults all release model
 
 # Each landing: about twenty minutes. Synthesis and the packing check run
 # beside the test steps. Place and route is a release step (make pnr seeds).
@@ -17,7 +17,13 @@ ci-faults:
 	$(PYTHON) scripts/faults.py run --jobs 2
 
 # Every result from committed files, run outside CI
-all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage pack flash seeds model
+all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage pnr pack flash seeds model
+
+# Release runs, side by side, from a clean checkout of the release commit.
+# Place and route takes four seeds and the committed one again for the
+# bitstream; the gate-level smoke test needs about 8 GB.
+release:
+	$(MAKE) -j6 --output-sync=target all
 
 # Protocol model check, outside CI (Debian package rumur)
 model:

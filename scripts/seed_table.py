@@ -18,6 +18,9 @@ def read_seed(folder):
     with open(log) as handle:
         text = handle.read()
     clocks = {}
+    # nextpnr prints its min-delay (hold) analysis only when it finds a violation
+    if re.search(r"Hold/min time violation", text):
+        clocks["hold (min delay)"] = (0.0, 0.0, "FAIL")
     for name, achieved, result, target in PATTERN.findall(text):
         clocks[re.sub(r"^\$glbnet\$", "", name)] = (float(achieved), float(target), result)
     status_file = os.path.join(folder, "status")
@@ -28,6 +31,7 @@ def read_seed(folder):
 def main():
     parser = argparse.ArgumentParser(description="Tabulate seed runs")
     parser.add_argument("folders", nargs="+")
+    parser.add_argument("--committed", help="committed seed, which and one other must meet every clock")
     args = parser.parse_args()
 
     seeds = {os.path.basename(os.path.normpath(f)): read_seed(f) for f in args.folders}
@@ -51,6 +55,15 @@ def main():
                if status == "0" and clocks and all(r == "PASS" for _, _, r in clocks.values())]
     print("exit status  " + "  ".join(f"seed {s}: {seeds[s][0]}" for s in seeds))
     print(f"seed_table: {len(passing)} of {len(seeds)} seeds meet every clock ({', '.join(passing) or 'none'})")
+    if args.committed is not None:
+        if args.committed not in seeds:
+            print(f"seed_table: FAIL committed seed {args.committed} was not run")
+            return 1
+        others = [s for s in passing if s != args.committed]
+        if args.committed not in passing or not others:
+            print(f"seed_table: FAIL the committed seed {args.committed} and at least one other must meet every clock")
+            return 1
+        print(f"seed_table: release bar met by committed seed {args.committed} and seed {', '.join(others)}")
     return 0
 
 

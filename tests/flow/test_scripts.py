@@ -306,3 +306,73 @@ def test_seed_table(tmp_path):
     empty = tmp_path / "3"
     empty.mkdir()
     assert script("seed_table.py", empty).returncode == 1
+
+
+def seed_folder(tmp_path, seed, fmax, status="0", extra=""):
+    folder = tmp_path / seed
+    folder.mkdir()
+    result = "PASS" if fmax >= 120.0 else "FAIL"
+    (folder / "pnr.log").write_text(
+        f"Info: Max frequency for clock '$glbnet$dsp_clk': {fmax:.2f} MHz ({result} at 120.00 MHz)\n" + extra)
+    (folder / "status").write_text(status + "\n")
+    return folder
+
+
+def test_seed_table_release_bar(tmp_path):
+    folders = [seed_folder(tmp_path, "4", 130.0), seed_folder(tmp_path, "1", 125.0),
+               seed_folder(tmp_path, "2", 110.0, "1")]
+    result = script("seed_table.py", *folders, "--committed", "4")
+    assert result.returncode == 0 and "committed seed 4 and seed 1" in result.stdout
+    result = script("seed_table.py", *folders, "--committed", "2")
+    assert result.returncode == 1 and "FAIL" in result.stdout
+    assert script("seed_table.py", *folders, "--committed", "7").returncode == 1
+
+
+def test_seed_table_hold_violation_fails_the_seed(tmp_path):
+    folders = [seed_folder(tmp_path, "4", 130.0),
+               seed_folder(tmp_path, "1", 125.0, extra="Warning: Hold/min time violation for path 'a'\n")]
+    result = script("seed_table.py", *folders, "--committed", "4")
+    assert result.returncode == 1
+    assert "1 of 2 seeds meet every clock (4)" in result.stdout
+
+
+# ==========================================================================
+# Region report
+# ==========================================================================
+
+PLAN = '''
+REGIONS = [
+    dict(name="window", pattern="u_window", rects=[(0, 0, 9, 9)], ebr=[], mult=[]),
+    dict(name="front0", pattern="front", rects=[(10, 0, 19, 9)], ebr=[], mult=[]),
+]
+'''
+
+
+def region_entry(name, lut, ebr, outside=0):
+    capacity = {"LUT": 800, "FF": 800, "EBR": 10, "MULT": 0}
+    used = {"LUT": lut, "FF": lut, "EBR": ebr, "MULT": 0}
+    return dict(name=name, rects=[], ebr=[], mult=[], capacity=capacity, used=used,
+                occupied={"LUT": lut, "FF": lut}, outside=outside)
+
+
+def regions(tmp_path, entries):
+    plan = tmp_path / "plan.py"
+    plan.write_text(PLAN)
+    report = tmp_path / "regions.json"
+    report.write_text(json.dumps(entries))
+    return script("region_report.py", report, "--plan", plan)
+
+
+def test_region_report_passes_and_fails(tmp_path):
+    good = [region_entry("window", 600, 8), region_entry("front0", 790, 10)]
+    result = regions(tmp_path, good)
+    assert result.returncode == 0, result.stdout
+    # the window region must keep a tenth of every resource free
+    result = regions(tmp_path, [region_entry("window", 600, 10), region_entry("front0", 790, 10)])
+    assert result.returncode == 1 and "window keeps 0.0% of its EBR free" in result.stdout
+    result = regions(tmp_path, [region_entry("window", 600, 8), region_entry("front0", 900, 10)])
+    assert result.returncode == 1 and "front0 uses 900 LUT of 800" in result.stdout
+    result = regions(tmp_path, good[:1])
+    assert result.returncode == 1
+    (tmp_path / "regions.json").unlink()
+    assert script("region_report.py", tmp_path / "regions.json", "--plan", tmp_path / "plan.py").returncode == 1

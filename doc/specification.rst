@@ -1357,7 +1357,7 @@ given in the following table.
      - Both beams of the side restart alignment. A soft reset lets the DSP side
        drain the words written before it and then marks the frame in flight as
        abandoned. A clock loss empties the side's FIFOs on the DSP side within
-       three cycles and holds the link reset mark until two cycles after the
+       four cycles and holds the link reset mark until two cycles after the
        side leaves reset. Both beams' open radials become invalid until the
        next radial after relock. Counters are kept.
      - link FIFOs (writer), counters and lock to ``ctl_clk``, reset from

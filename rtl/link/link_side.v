@@ -98,7 +98,6 @@ module link_side (
         .q   (dsp_side_flush)
     );
 
-    wire fifo_rd_rst = dsp_rst | dsp_side_flush;
 
     // Activity toggle, free running so that it also runs while the side is
     // held in reset
@@ -169,6 +168,23 @@ module link_side (
 
             // Crossing into the DSP clock. Nothing is dropped at a commit
             // in this mode, so the drop output stays low.
+            // Each FIFO reader and its parser take the flush from flops of
+            // their own, one cycle after the synchronizer, so the empty flag
+            // and the parser's read enable start at flops beside the FIFO.
+            // The reader's copy is also set at once by the DSP reset.
+            reg fifo_rd_rst;
+            reg beam_flush;
+
+            (* keep *)
+            always @(posedge dsp_clk or posedge dsp_rst)
+                if (dsp_rst) begin
+                    fifo_rd_rst <= 1'b1;
+                    beam_flush  <= 1'b0;
+                end else begin
+                    fifo_rd_rst <= dsp_side_flush;
+                    beam_flush  <= dsp_side_flush;
+                end
+
             wire writer_reset;
             /* verilator lint_off UNUSEDSIGNAL */
             wire fifo_dropped;
@@ -196,7 +212,7 @@ module link_side (
                 .rd_writer_reset (writer_reset)
             );
 
-            assign dsp_link_reset[b] = dsp_side_flush | writer_reset;
+            assign dsp_link_reset[b] = beam_flush | writer_reset;
 
             // Status into the control domain
             sync_bit #(.WIDTH(1), .RESET_VALUE(0)) u_lock_sync (

@@ -13,8 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came from a later
 reading of the plan, and one more from the model check of the command
 protocol. Each finding is listed in the following table with its failing
-case, severity, fix and the test or run that covers it. A cover marked "not
-yet built" names a test that does not exist in this revision.
+case, severity, fix and the test or run that covers it. Where part of a
+cover is missing, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,13 @@ yet built" names a test that does not exist in this revision.
      - The window engine's 48 EBRs leave 4 of row 70 free, so the upgrade does
        not fit the shipping floorplan.
      - medium
-     - The range-window EBRs move to row 82, and the texture and fuzzy regions
-       keep a tenth of their resources free.
-     - Floorplan report at release and after the upgrade. Not yet built: no
-       placement regions are set.
+     - The window engine takes EBR row 46 alone, with 8 of its 52 sites free
+       for the upgrade's extra block, and the texture and fuzzy regions keep a
+       tenth of every resource free (specification section 17.2).
+     - Region report of every place and route run (``make pnr``, ``make
+       seeds``), which fails below a tenth free in the window or
+       converter-fuzzy region. The upgraded image itself is not yet placed,
+       so its own report is missing.
    * - DR-8
      - One data pair drops and the health monitor resets the whole side,
        dropping the other beam.

@@ -1893,41 +1893,97 @@ design's figures after place and route are not yet measured.
 17.2 Regions
 ------------
 
-The LFE5U-85F has block RAM rows at tile rows 22, 46, 70 and 82 (52 blocks
-each) and multiplier rows at 10, 34 and 58. The planned regions are given in
-the following table.
+The LFE5U-85F has block RAM rows at tile rows 22, 46, 70 and 82 and
+multiplier rows at 10, 34 and 58, with 52 sites each. The floorplan
+(``constr/floorplan.py``) is applied by nextpnr before placement. It fixes
+every block RAM and multiplier of a unit on the sites of the unit's region,
+in cell-name order and left to right, and puts each per-unit copy of the
+DSP and control resets in the region of most of its loads. The unit logic
+is then drawn by the placer towards its fixed blocks. The regions are given
+in the following table. Rectangles are tile columns x and rows y, inclusive.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 30
+   :widths: 18 26 20 18 18
 
-   * - Unit
-     - Block RAM
-     - Multipliers
-   * - dwell accumulator
-     - row 46, 52 blocks, each lane under its own quarter
-     - front end, row 34 or 58
-   * - beam fronts
-     - row 22, 32 blocks
-     - rows 10 and 34, 64 blocks
-   * - link receivers
-     - left and right ends of row 22, 4 blocks
+   * - Region
+     - Units
+     - Logic rectangle
+     - Block RAM sites
+     - Multiplier sites
+   * - front0, front1
+     - beam fronts 0 and 1, each with its link FIFO
+     - x 2-37, y 2-24 and y 25-45
+     - row 22, x 4-19 and x 22-37
+     - row 10 and row 34, x 4-36
+   * - front2, front3
+     - beam fronts 2 and 3, each with its link FIFO
+     - x 86-124, y 2-24 and y 25-45
+     - row 22, x 87-102 and x 105-120
+     - row 10 and row 34, x 87-119
+   * - ethernet
+     - Ethernet output and command port
+     - x 38-85, y 2-27
+     - row 22, x 40-84 (20 sites)
      - none
-   * - window engine
-     - row 70, 40 slot blocks (12 of 52 left for the upgrade), range-window RAM
-       on row 82
-     - row 58
-   * - converter, fuzzy decision, output buffer, command and reply buffers
-     - rest of rows 82 and 22
-     - row 58
+   * - sequencer
+     - scan sequencer
+     - x 38-85, y 28-45
+     - none
+     - none
+   * - link_left, link_right
+     - link receivers without their FIFOs
+     - x 2-24 and x 106-124, y 46-57
+     - none
+     - none
+   * - window
+     - window and texture engine
+     - x 25-105, y 46-57
+     - row 46, x 4-120 (52 sites)
+     - row 34, x 40-63 (12 sites)
+   * - accumulator
+     - dwell accumulator
+     - x 2-62, y 58-93
+     - rows 70 and 82, x 4-62 (54 sites)
+     - row 58, x 4-18
+   * - converter_fuzzy
+     - moment converter and fuzzy decision
+     - x 63-124, y 58-93
+     - row 82, x 64-120 (25 sites)
+     - row 58, x 69-119 (26 sites)
 
-The regions are to be set with nextpnr's Python floorplan hooks. They are not
-yet applied to the whole design, and each region's use and free share, at
-release and after the upgrade, are not yet measured. The upgrade adds one
-block RAM on row 82 and no multiplier (section 15.4). The window engine's unit
-run already fixes its 40 slot blocks on row 70 and its other blocks on row
-82, because the static placer does not converge while those block RAMs
-float.
+The plan departs from the earlier one in four places, each for a reason
+found in the trial runs of runs/floorplan.md.
+
+* Each link FIFO lives in its front's region, because the FIFO's read side
+  and the frame parser form one path of several LUT levels in ``dsp_clk``,
+  while the write side runs at 100 MHz and tolerates the distance to the
+  pins.
+* The window engine takes row 46, with 8 of its 52 sites free for the
+  upgrade's range-window block, and the multipliers of row 34 next to it.
+  The accumulator, whose 8,947 flip-flops need the largest area, takes the
+  left halves of rows 70 and 82 and the rectangle below row 58.
+* The converter and fuzzy decision share one region, because both need
+  multipliers of row 58 and the fuzzy decision alone is too small to
+  hold a rectangle of its own. This region and the window's are the ones
+  that must keep a tenth of every resource free for the field upgrade.
+* The logic is not constrained to its rectangle. With the logic of every
+  unit constrained, the legalisers of both the static and the HeAP placer
+  of nextpnr 0.11 ran for over 20 minutes without finishing, because they
+  search for a free site around a cell's solved location and reject every
+  site outside its region. The rectangles therefore define the report and
+  the blocks that draw each unit, not a hard bound.
+
+Every place and route run writes a region report (``regions.txt`` beside its
+log, from ``scripts/region_report.py``). For each region it gives the LUTs
+and flip-flops of its units inside the rectangle against the rectangle's
+sites, the block RAMs and multipliers against the region's sites, the free
+share of LUTs and flip-flops counting every cell in the rectangle, and the
+number of the units' logic cells that the placer put elsewhere. The run
+fails when a region holds more blocks than sites, or when the window or the
+converter-fuzzy region keeps less than a tenth of any resource free. The
+upgrade adds one block RAM to the window region and no multiplier (section
+15.4).
 
 17.3 Window engine timing closure
 ---------------------------------

@@ -1,0 +1,95 @@
+# Floorplan trials on the whole device
+
+Each trial placed and routed the whole design with nextpnr-ecp5 0.11.1
+(`--placer static --threads 2`, the LPF of the tree) on a netlist of main,
+one process per seed, side by side. Figures are the final post-route Fmax.
+These trials decided the shape of `constr/floorplan.py` and specification
+section 17.2. The release figures are in runs/pnr-full.md.
+
+## Trial 1: first plan, logic constrained (netlist of fd3605d)
+
+Every block RAM and multiplier was fixed on its unit's sites, and every
+logic cell of eleven units (56,375 cells) was constrained to its unit's
+rectangle with `constrainCellToRegion`. The static placer's analytic phase
+ended normally, but its strict legaliser ran for over 20 minutes on seeds 1
+and 2 without finishing and was stopped. A HeAP run of the same plan printed
+no iteration in 7 minutes and was stopped too.
+
+```
+Info: overlap: COMB=10.3%, FF=13.2%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 56375 cells...
+```
+
+Both legalisers look for a free site in a window around the cell's solved
+location and reject every site outside its region, and the analytic phase
+spreads cells without regard to their regions, so a cell solved far from its
+rectangle is found a site only by slow growth of the window. Constraining
+the logic was therefore dropped.
+
+## Trial 2: first plan, blocks fixed, logic free (fd3605d)
+
+| clock | target | seed 1 |
+|---|---|---|
+| dsp_clk | 120 | **111.4** |
+| eth_tx_clk | 125 | 148.8 |
+| eth_rx_clk | 125 | 171.4 |
+| link_l_clk | 100 | 160.3 |
+| link_r_clk | 100 | 157.1 |
+| ctl_clk | 50 | 116.4 |
+
+The worst path ran from front 2's frame parser near the right link at
+(98,60) to its compressor at the top right, through (51,57) and (35,37),
+with 7.85 ns of routing: the plan put each compressor's multipliers far
+from its link FIFO, whose read side and the parser form one path.
+
+## Runs without a floorplan (fd3605d)
+
+| clock | target | seed 4 | seed 3 |
+|---|---|---|---|
+| dsp_clk | 120 | **110.0** | **117.5** |
+| eth_tx_clk | 125 | 127.2 | 154.7 |
+| eth_rx_clk | 125 | 155.7 | 188.2 |
+| link_l_clk | 100 | 146.5 | 147.2 |
+| link_r_clk | 100 | 141.3 | 158.2 |
+
+The two seeds that met every clock in release run 4 on eddbfc6 both failed
+dsp_clk on fd3605d. Seed 4 failed in the sequencer's read-out choice, which
+took the OR of five accumulator-lane flops through four LUT levels into its
+descriptor register (7.85 ns of routing), and seed 3 in a front's parser and
+its link FIFO's mark logic (6.98 ns). The units' blocks were scattered over
+all rows, front 0's multipliers over rows 34 and 58 and the accumulator's
+block RAMs over rows 22 and 46.
+
+## Trial 3: second plan, blocks fixed (netlist of 5e7c36b)
+
+The second plan moved each link FIFO into its front's region and gave the
+window row 46, the accumulator rows 70 and 82 and the converter and fuzzy
+decision the rest of row 82 and row 58. With the reset copies left free,
+seed 1 failed dsp_clk at 117.4 MHz on a DSP reset copy placed at (44,52)
+that fed front 2's link FIFO at (101,6) (4.58 ns of routing), and seed 2 at
+115.1 MHz on the sequencer's read-out choice again.
+
+## Trial 4: second plan, reset copies in the region of their loads (5e7c36b)
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| dsp_clk | 120 | **115.8** | 121.1 | **113.6** | **99.0** |
+| eth_tx_clk | 125 | 163.1 | 165.6 | 163.0 | 178.0 |
+| eth_rx_clk | 125 | 153.0 | 162.9 | 156.6 | 162.4 |
+| link_l_clk | 100 | 139.7 | 139.6 | 151.2 | 144.5 |
+| link_r_clk | 100 | 148.0 | 148.2 | 150.9 | 157.1 |
+| ctl_clk | 50 | 124.5 | 128.6 | 127.6 | 132.4 |
+
+The transmit clock, which failed two of four seeds in release run 4, now
+has at least 30% margin on every seed, after the Ethernet unit's reset
+copies and registered frame choice. Seeds 3 and 4 failed dsp_clk on the
+configuration address: synthesis had merged the identical address flops of
+the eight configuration stages into one, so one address copy drove the
+decode of the converter, fuzzy decision, sequencer and a compressor (7 LUT
+levels, 8.8 and 10.1 ns). Seed 1 failed on the side flush into the link
+FIFO's empty flag, the parser's read enable and the FIFO's mark compare.
+
+Fixes put into the next run: the stages' address and data flops are kept
+apart (commit 937c5e6), the lane's read-out busy is a flop (62bd4fe), and
+each link FIFO reader and parser take the flush from flops of their own
+(the link side commit after 937c5e6).

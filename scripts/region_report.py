@@ -42,7 +42,7 @@ def main():
     if names != [r["name"] for r in plan]:
         failures.append(f"regions {names} differ from the plan")
 
-    print(f"{'region':<12} " + " ".join(f"{r + ' used/holds':>17}" for r in RESOURCES)
+    print(f"{'region':<16} " + " ".join(f"{r + ' used/holds':>17}" for r in RESOURCES)
           + f" {'LUT free':>9} {'FF free':>8} {'outside':>8}")
     for region in regions:
         try:
@@ -55,7 +55,7 @@ def main():
             free = {key: 1 - occupied[key] / capacity[key] if capacity[key] else 0.0 for key in ("LUT", "FF")}
             for key in ("EBR", "MULT"):
                 free[key] = 1 - used[key] / capacity[key] if capacity[key] else 1.0
-            print(f"{region['name']:<12} " + " ".join(cells)
+            print(f"{region['name']:<16} " + " ".join(cells)
                   + f" {100 * free['LUT']:>8.1f}% {100 * free['FF']:>7.1f}% {region['outside']:>8}")
         except (KeyError, TypeError, ZeroDivisionError) as err:
             failures.append(f"{region.get('name', '?')}: unreadable entry ({err})")

@@ -92,4 +92,5 @@ FIFO's empty flag, the parser's read enable and the FIFO's mark compare.
 Fixes put into the next run: the stages' address and data flops are kept
 apart (commit 937c5e6), the lane's read-out busy is a flop (62bd4fe), and
 each link FIFO reader and parser take the flush from flops of their own
-(the link side commit after 937c5e6).
+(d4a726e). Their run is run 6 of runs/pnr-full.md: every clock met on all
+four seeds.

@@ -128,3 +128,49 @@ to control), nextpnr printed no hold violation, the bitstream packed
 | TRELLIS_FF | 49,122 | 83,640 | 58.7% | |
 | DP16KD (EBR) | 140 | 208 | 67.3% | 142 |
 | MULT18X18D | 93 | 156 | 59.6% | 92 |
+
+## Causes of the run 4 failures
+
+Seed 2's dsp_clk path of 14.1 ns of routing was not a detour past the flash
+pins, as first read. It ran from a compressor register at (116,72) to one
+of its multipliers, which the static placer had put at (9,10) in the far
+corner, and back to (123,54). The static placer legalises multipliers and
+block RAMs early, while the logic is still spread, and fixes them there;
+with 93 of 156 multipliers in use one landed across the die from its
+compressor. Seed 2's eth_tx_clk path and seed 1's both ran from a lone
+transmit-domain flop into the packet-queue logic across the die (4.43 ns,
+and 5.85 ns from a queue's pointer synchronizer placed at (18,67)).
+
+Fixes: every multiplier and block RAM is fixed on its unit's sites before
+placement (runs/floorplan.md), the Ethernet unit gives each of its units a
+reset copy of its own in both Ethernet clocks and picks its next frame a
+cycle ahead, and the control reset is copied per unit as the DSP reset
+already was.
+
+## Run 6: four seeds with the floorplan (RTL of d4a726e)
+
+`make seeds` in a working build, on the netlist of d4a726e (27,766 LUT4,
+49,885 FF, 140 DP16KD, 93 MULT18X18D in synthesis). All four seeds met
+every clock, the crossing check passed with 20 clock pairs on each, the
+region check passed on each, and no seed printed a hold violation.
+
+| clock | target | seed 4 (committed) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| ctl_clk | 50 | 123.7 | 128.1 | 122.8 | 123.8 |
+| dsp_clk | 120 | 122.7 | 120.1 | 121.5 | 124.7 |
+| eth_tx_clk | 125 | 163.3 | 180.7 | 181.7 | 159.1 |
+| eth_rx_clk | 125 | 175.1 | 171.8 | 167.5 | 172.4 |
+| link_l_clk | 100 | 138.0 | 138.8 | 145.6 | 135.3 |
+| link_r_clk | 100 | 145.2 | 142.2 | 153.9 | 149.4 |
+
+dsp_clk passes by 0.1 to 4.7 MHz only. On seeds 1 to 3 its worst path runs
+from the packetizer's reset (the DSP reset ORed with the synchronized
+transmit reset) through the flag queue's full flag into the packetizer's
+drop decision, placed 54 rows away beside the converter (3.48 ns of one
+route, 8.33 ns in all). On seed 4 it stays inside front 0's frame parser,
+seven LUT levels with an excursion to (41,18) (8.15 ns). No worst path of
+any clock starts at a block RAM output, so no EBR output register was
+needed.
+
+The committed seed stays 4 (constr/seed.txt) and was not changed after this
+run.

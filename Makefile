@@ -20,9 +20,12 @@
 #   flash         dual-boot flash image (GOLDEN=file sets the golden image)
 #   ooc           out-of-context timing, UNIT=module FREQ=MHz PARAMS="P=V"
 #   seeds         place and route on every seed of constr/seeds.txt
+#   upgrade       field-upgrade image: synthesis, place and route, bitstream
+#   sim-upgrade   upgraded image in the top-level testbench, configured as shipped
 #   ci            the landing check
 #   ci-faults     planted-fault check
 #   model         protocol model check (Rumur), outside CI
+#   release       every full-size result, side by side
 #   all           every result from committed files
 
 .DEFAULT_GOAL := ci
@@ -33,3 +36,4 @@ include mk/build.mk
 include mk/tbtop.mk
 include mk/ci.mk
 include mk/gate.mk
+include mk/upgrade.mk

@@ -4,7 +4,9 @@
 
 `default_nettype none
 
-module cmdu_top (
+module cmdu_top #(
+    parameter UPGRADE = 0
+) (
     input  wire       clk25,
 
     input  wire       link_l_clk_p,
@@ -450,7 +452,7 @@ module cmdu_top (
     wire        tx_crv;
     wire        tx_csg;
 
-    window_engine #(.UPGRADE(0)) u_window (
+    window_engine #(.UPGRADE(UPGRADE)) u_window (
         .dsp_clk   (dsp_clk),
         .dsp_rst   (dsp_rst_unit[R_WINDOW]),
         .cfg_we    (unit_cfg_we[C_WINDOW]),
@@ -493,7 +495,7 @@ module cmdu_top (
     wire [4:0]  fz_wmask;
     wire [15:0] fz_flag;
 
-    fuzzy_decision #(.UPGRADE(0)) u_fuzzy (
+    fuzzy_decision #(.UPGRADE(UPGRADE)) u_fuzzy (
         .dsp_clk   (dsp_clk),
         .dsp_rst   (dsp_rst_unit[R_FUZZY]),
         .cfg_we    (unit_cfg_we[C_FUZZY]),

@@ -9,9 +9,11 @@
 #   coverage      line coverage of rtl/ over the CI cases (bar 90%)
 #   plant         a planted wrong byte, in the checker alone and in the mixed case
 #   build         the Verilator model only
+#   upgrade       with UPGRADE=1, shipped-configuration cases on the upgraded image
 
 ROOT    := $(abspath ../..)
-OUT     := $(ROOT)/build/tbtop
+UPGRADE ?= 0
+OUT     := $(ROOT)/build/tbtop$(if $(filter 1,$(UPGRADE)),_upgrade)
 OBJ     := $(OUT)/obj
 COV_OBJ := $(OUT)/cov
 BIN     := $(OBJ)/cmdu_tb
@@ -33,15 +35,20 @@ SIM_PRIMS := $(PRIMS)
 VERILATOR_FLAGS := --cc --exe --build --no-timing -j $(JOBS) --top-module cmdu_top +define+PLL_HOOKS \
     --pins-inout-enables --x-assign unique --x-initial unique -O3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -Wno-MULTIDRIVEN \
-    $(addprefix -I,$(sort $(dir $(INCLUDES)))) -CFLAGS "-O2 -std=c++20"
+    $(addprefix -I,$(sort $(dir $(INCLUDES)))) -CFLAGS "-O2 -std=c++20" -GUPGRADE=$(UPGRADE)
 
-.PHONY: test short ci full x coverage plant build
+.PHONY: test short ci full upgrade x coverage plant build
 
 test short ci: $(BIN)
 	$(PYTHON) run_cases.py --bin $(BIN) --out $(OUT)/cases --set ci --jobs $(JOBS)
 
 full: $(BIN)
 	$(PYTHON) run_cases.py --bin $(BIN) --out $(OUT)/full --set full --jobs $(JOBS)
+
+# With UPGRADE=1: the upgraded image, configured as shipped (weight set 0 on
+# every elevation, rhoHV texture weight zero), against the shipped model
+upgrade: $(BIN)
+	$(PYTHON) run_cases.py --bin $(BIN) --out $(OUT)/cases --set ci --jobs $(JOBS) --case mixed --case skew
 
 build: $(BIN)
 

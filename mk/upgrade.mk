@@ -1,0 +1,62 @@
+# ==========================================================================
+# upgrade.mk   Field-upgrade image on the shipping pins, clocks and floorplan
+# ==========================================================================
+
+.PHONY: upgrade sim-upgrade
+
+UP        := build/upgrade
+UP_JSON   := $(UP)/$(TOP).json
+UP_ROUTED := $(UP)/pnr/$(TOP).config
+UP_BIT    := $(UP)/$(TOP).bit
+
+upgrade: $(UP_BIT)
+	$(PYTHON) scripts/crossings.py $(UP)/pnr/report.json > $(UP)/pnr/crossings.txt \
+	    || { cat $(UP)/pnr/crossings.txt; exit 1; }
+	tail -1 $(UP)/pnr/crossings.txt
+	$(PYTHON) scripts/region_report.py $(UP)/pnr/regions.json > $(UP)/pnr/regions.txt \
+	    || { cat $(UP)/pnr/regions.txt; exit 1; }
+	cat $(UP)/pnr/regions.txt
+
+$(STAMPS)/upgrade_synth.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call stamp,$@,$(RTL) $(INCLUDES) --tool "yosys -V" --text "$(YOSYS_READ) UPGRADE=1")
+
+$(UP_JSON): $(STAMPS)/upgrade_synth.hash
+	mkdir -p $(UP)
+	yosys -q -l $(UP)/synth.log \
+	    -p "$(YOSYS_READ)" \
+	    -p "chparam -set UPGRADE 1 $(TOP)" \
+	    -p "synth_ecp5 -top $(TOP) -json $@.tmp" \
+	    -p "tee -q -o $(UP)/synth_stat.txt stat"
+	$(PYTHON) scripts/utilization.py $(UP)/synth_stat.txt
+	$(PYTHON) scripts/synth_log_check.py $(UP)/synth.log
+	mv $@.tmp $@
+
+$(STAMPS)/upgrade_pnr.hash: $(UP_JSON) FORCE
+	@$(call stamp,$@,$(UP_JSON) $(LPF) $(FLOORPLAN) constr/seed.txt --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
+
+# Same seed, constraints and floorplan as the shipping image
+$(UP_ROUTED): $(STAMPS)/upgrade_pnr.hash $(UP_JSON)
+	mkdir -p $(UP)/pnr
+	rm -f $@ $(UP)/pnr/report.json $(UP)/pnr/routed.json $(UP)/pnr/regions.json
+	status=0; \
+	FLOORPLAN_REPORT=$(UP)/pnr/regions.json \
+	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(UP_JSON) \
+	    --textcfg $@.tmp --report $(UP)/pnr/report.json --write $(UP)/pnr/routed.json \
+	    -l $(UP)/pnr/pnr.log > /dev/null 2>&1 || status=$$?; \
+	grep -E '^(ERROR|Info: Max frequency)' $(UP)/pnr/pnr.log | tail -12; \
+	$(PYTHON) scripts/pnr_log_check.py $(UP)/pnr/pnr.log || status=1; \
+	$(PYTHON) scripts/timing_check.py $(UP)/pnr/report.json > $(UP)/pnr/timing.txt || status=1; \
+	cat $(UP)/pnr/timing.txt; \
+	$(PYTHON) scripts/placement_png.py $(UP)/pnr/routed.json $(UP)/pnr/placement.png \
+	    --regions $(FLOORPLAN) || status=1; \
+	test $$status -eq 0
+	mv $@.tmp $@
+
+$(UP_BIT): $(UP_ROUTED) $(STAMPS)/pack.hash
+	ecppack --input $< --bit $@.tmp
+	mv $@.tmp $@
+
+# The upgraded image in the top-level testbench, configured as shipped
+sim-upgrade:
+	$(MAKE) -C tb/top UPGRADE=1 upgrade

@@ -22,6 +22,7 @@
 #   seeds         place and route on every seed of constr/seeds.txt
 #   upgrade       field-upgrade image: synthesis, place and route, bitstream
 #   sim-upgrade   upgraded image in the top-level testbench, configured as shipped
+#   upgrade-flash flash image with the upgrade as working and the shipping image as golden
 #   ci            the landing check
 #   ci-faults     planted-fault check
 #   model         protocol model check (Rumur), outside CI

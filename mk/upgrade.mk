@@ -2,7 +2,7 @@
 # upgrade.mk   Field-upgrade image on the shipping pins, clocks and floorplan
 # ==========================================================================
 
-.PHONY: upgrade sim-upgrade
+.PHONY: upgrade sim-upgrade upgrade-flash
 
 UP        := build/upgrade
 UP_JSON   := $(UP)/$(TOP).json
@@ -60,3 +60,17 @@ $(UP_BIT): $(UP_ROUTED) $(STAMPS)/pack.hash
 # The upgraded image in the top-level testbench, configured as shipped
 sim-upgrade:
 	$(MAKE) -C tb/top UPGRADE=1 upgrade
+
+# Dual-boot flash image with the upgrade as the working image and the
+# shipping image as the golden one, the layout a field upgrade writes
+UP_FLASH := $(UP)/flash/cmdu_flash.bin
+
+upgrade-flash: $(UP_FLASH)
+
+$(UP_FLASH): $(UP_BIT) $(BIT)
+	mkdir -p $(UP)/flash
+	ecpmulti --input $(UP_BIT) --input $(UP_BIT) --address 0x800000 \
+	    --golden $(BIT) --goldenaddr 0x400000 --flashsize 128 $(UP)/flash/multiboot.bin
+	$(PYTHON) scripts/flash_image.py --working $(UP_BIT) --golden $(BIT) \
+	    --multiboot $(UP)/flash/multiboot.bin --out $@.tmp
+	mv $@.tmp $@

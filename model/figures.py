@@ -28,7 +28,11 @@ def scene_figures(name, short, show_misses):
     misses = []
     for done in result.flag_maps:
         desc = done["desc"]
-        truth = built["truth"][(desc["beam"], desc["sweep"], desc["radial"])]
+        key = (desc["beam"], desc["sweep"], desc["radial"])
+        # Radials closed past a lost sweep end have no truth and are invalid
+        if key not in built["truth"] and not desc["flags"] & 1:
+            continue
+        truth = built["truth"][key]
         kind = scenes.classes(truth)
         flag = (done["flags"] >> 15) & 1
         if not desc["flags"] & 1:

@@ -169,3 +169,11 @@ def test_upgrade_check_sees_a_rhohv_weight():
         words = fuzzy.flags(new["features"], params, new["desc"]["elev_index"], upgrade=True)
         changed += int(np.sum((words >> 15) != (old["flags"] >> 15)))
     assert changed > 0
+
+
+def test_figures_report_skips_radials_past_a_lost_sweep_end():
+    # The close past a lost sweep end has no truth; the figures tool must
+    # leave it out as invalid and still count the scene
+    from model import figures
+    row = figures.scene_figures("sweep_end_lost", True, False)
+    assert row["clutter"] > 0 and row["weather"] > 0

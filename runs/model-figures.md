@@ -1,7 +1,7 @@
 # Model figures, full-size scenes
 
 Command: `python3 -m model.figures` (full forms, seven scenes, one core).
-Commit: (filled in at landing).
+Commit: 3a60228 for the sections up to "Rerun at 029ea8b".
 Run time: 35 s. The short forms (`--short`) take 19 s.
 
 The shipped set was derived a third time. The sections up to "Not checked
@@ -210,3 +210,26 @@ dropped_link form rose from 1.17% to 1.42%, still under half the bar.
 The register-transfer level was not run with the new set. The window unit
 testbench and the top-level testbench read the shipped set when they run,
 so their next runs use it.
+
+## Rerun at 029ea8b
+
+`python3 -m model.figures` on the tree of 029ea8b, whose model differs from
+3a60228 in the sequencer's close rules (lost sweep end, predicted radial),
+the packet header and the figures tool. The run on the release commit
+d9eb023 stopped with a KeyError on the new sweep_end_lost scene, whose
+closes past the lost end have no truth; commit 029ea8b leaves those invalid
+radials out and adds a model test that failed before it. The detection and
+power code is unchanged, and the figures of the seven earlier scenes are
+exactly those of 3a60228 (table "Before and after", column "after"). All
+bars are met (`all bars met`, 48.4 s).
+
+| scene | clutter gates | flagged | missed | weather-only gates | flagged | worst power error | upgrade |
+|---|---|---|---|---|---|---|---|
+| dropped_link | 3,072 | 100.00% | 0 | 34,945 | 0.64% | +0.0001 dB | same |
+| dwell_change | 4,029 | 100.00% | 0 | 50,677 | 0.34% | +0.0001 dB | same |
+| mixed | 6,825 | 100.00% | 0 | 36,667 | 0.24% | +0.0000 dB | same |
+| moving_clutter | 94 | 91.49% | 8 | 47,827 | 1.19% | +0.0001 dB | same |
+| noise_only | 0 | - | 0 | 0 | - | +0.0100 dB | same |
+| stationary_clutter | 3,695 | 99.97% | 1 | 42,117 | 0.57% | +0.0001 dB | same |
+| sweep_end_lost | 7,115 | 100.00% | 0 | 80,721 | 0.71% | +0.0001 dB | same |
+| weather | 0 | - | 0 | 49,152 | 0.49% | +0.0001 dB | same |

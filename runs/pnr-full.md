@@ -174,3 +174,69 @@ needed.
 
 The committed seed stays 4 (constr/seed.txt) and was not changed after this
 run.
+
+## Run 7: release run on d9eb023
+
+`make release` in a clean clone of d9eb023 with an empty build folder and
+an empty HOME (the seeds and the committed-seed run side by side with the
+other release steps). The netlist and every figure of seeds 1 to 4 were the
+same as in run 6, because synthesis and place and route are repeatable for
+the same inputs. Every seed met every clock, no seed printed a hold
+violation, every crossing stayed within its listed bound (20 clock pairs on
+each seed) and every region check passed. The committed-seed run wrote the
+routed design, packed the bitstream (2,252,245 bytes) and built the
+dual-boot flash image (jump command at 0xFFFF12 to the golden image at
+0x400000).
+
+| clock | target | seed 4 (committed) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| ctl_clk | 50 | 123.7 | 128.1 | 122.8 | 123.8 |
+| dsp_clk | 120 | 122.7 | 120.1 | 121.5 | 124.7 |
+| eth_tx_clk | 125 | 163.3 | 180.7 | 181.7 | 159.1 |
+| eth_rx_clk | 125 | 175.1 | 171.8 | 167.5 | 172.4 |
+| link_l_clk | 100 | 138.0 | 138.8 | 145.6 | 135.3 |
+| link_r_clk | 100 | 145.2 | 142.2 | 153.9 | 149.4 |
+
+```
+seed_table: 4 of 4 seeds meet every clock (4, 1, 2, 3)
+seed_table: release bar met by committed seed 4 and seed 1, 2, 3
+crossings: 20 clock pairs within the listed bounds, PASS
+region_report: 11 regions, the window and fuzzy regions keep a tenth free
+```
+
+The worst routed crossing delays of the committed seed were 2.88 ns
+(ctl_clk to dsp_clk, bound 8.33 ns) between clocks and 7.35 ns (a flash
+output, bound 20 ns) at the pins. The region report of the committed seed
+is given in the following table (LUT and FF: the unit's cells inside its
+rectangle against the rectangle's sites).
+
+| region | LUT | FF | EBR | MULT | LUT free | FF free | logic cells outside |
+|---|---|---|---|---|---|---|---|
+| front0 | 1,820 / 6,048 | 2,910 / 6,048 | 5 / 8 | 16 / 16 | 50.9% | 39.7% | 2,396 |
+| front1 | 1,541 / 5,760 | 2,519 / 5,760 | 5 / 8 | 16 / 16 | 30.8% | 32.3% | 3,020 |
+| front2 | 1,546 / 6,552 | 2,575 / 6,552 | 5 / 8 | 16 / 16 | 45.0% | 37.9% | 2,947 |
+| front3 | 2,111 / 6,240 | 2,528 / 6,240 | 5 / 8 | 16 / 16 | 31.4% | 32.4% | 2,585 |
+| ethernet | 1,355 / 9,216 | 1,275 / 9,216 | 18 / 20 | - | 32.3% | 44.1% | 7,390 |
+| sequencer | 352 / 6,528 | 355 / 6,528 | - | - | 33.8% | 35.6% | 5,374 |
+| link_left | 15 / 2,024 | 21 / 2,024 | - | - | 50.3% | 44.5% | 3,095 |
+| link_right | 38 / 1,672 | 41 / 1,672 | - | - | 35.5% | 60.8% | 3,171 |
+| window | 1,795 / 7,128 | 2,020 / 7,128 | 43 / 52 | 8 / 12 | 35.2% | 34.2% | 4,315 |
+| accumulator | 2,630 / 16,104 | 7,122 / 16,104 | 52 / 54 | 8 / 8 | 66.6% | 41.6% | 3,610 |
+| converter_fuzzy | 4,536 / 16,368 | 6,538 / 16,368 | 7 / 25 | 13 / 24 | 50.0% | 46.1% | 4,428 |
+
+Most of each unit's logic lies outside its rectangle, because the logic is
+drawn by the fixed blocks but not constrained (specification section 17.2):
+the link sides' counters sit beside the health monitor, and the Ethernet
+unit spreads between its block RAMs, the RGMII pins and the packetizer's
+partners. The blocks, the reset copies and the free shares of the
+rectangles hold as planned.
+
+| resource | used | device | share | estimate |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT) | 45,674 | 83,640 | 54.6% | 43,600 |
+| TRELLIS_FF | 49,885 | 83,640 | 59.6% | |
+| DP16KD (EBR) | 140 | 208 | 67.3% | 142 |
+| MULT18X18D | 93 | 156 | 59.6% | 92 |
+
+The placement picture of the committed seed is runs/placement.png (colour
+by unit, region outlines in red).

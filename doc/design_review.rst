@@ -80,7 +80,9 @@ cover is missing, the row says so.
        survives the control soft reset (section 10).
      - Top-level cases ``reset_link``, ``reset_dsp``, ``reset_ctl``,
        ``reset_eth_tx`` and ``reset_eth_rx`` (one reply to a self-resetting
-       command, access right after release).
+       command, access soon after release); ``first_link`` and
+       ``first_eth_rx`` (access in the first cycle after release), and the
+       unit testbenches for the other domains (specification section 14.3).
    * - DR-7
      - The window engine's 48 EBRs leave 4 of row 70 free, so the upgrade does
        not fit the shipping floorplan.
@@ -119,7 +121,8 @@ cover is missing, the row says so.
        closed by the predicted close), links_timeout (the same stop closed by
        the timeout) and three_stop (three stop, one runs on): every packet of
        the radials received whole arrives and matches, and the output buffer
-       peaks at 110 of its 124 blocks.
+       peaks at 120 of its 124 blocks in links_stop and 110 in the others
+       (release run, runs/release-1.0.md).
    * - R2-3
      - Every live beam misses its last pulse, so no close rule fires and the
        radial stays open.

@@ -38,123 +38,173 @@ make ci
 ```
 
 `.ci/run` installs what the checks use (pytest and NumPy from PyPI; the
-hardware tools come with the machine) and runs this command. It lints the
-whole design, checks the pin plan, runs the flow and model tests, every unit
-testbench, the 13 short-frame cases of the top-level testbench against the
-model, synthesizes the whole design and packs it with the LPF, and runs the
-planted-fault check. Full-size runs are outside CI: `make pnr`, `make seeds`,
-`make sim-top-full`, `make coverage`, `make sim-x`, `make flash`,
-`make model` (protocol model check, needs the Debian package rumur), and
-`make all` for every result from committed files. `build/` is meant to be
-a link to a folder under /var/cache and is not committed.
+hardware tools come with the machine), links `build/` to a fresh, empty
+folder under /var/cache and runs this command. It lints the whole design,
+checks the pin plan, runs the flow and model tests, every unit testbench,
+the 19 short-frame cases of the top-level testbench against the model,
+synthesizes the whole design and packs it with the LPF, and runs the
+planted-fault check. A run from a clean clone of d9eb023 with an empty HOME
+and an empty build folder passed in 12 minutes.
 
-## Status
+Full-size runs are outside CI: `make pnr`, `make seeds`, `make
+sim-top-full`, `make coverage`, `make sim-x`, `make sim-gate`, `make pack`,
+`make flash` and `make model` (protocol model check, needs the Debian
+package rumur). `make release` runs all of them side by side, from a clean
+checkout, and `make all` is the same list run one after another. `build/`
+is meant to be a link to a folder under /var/cache and is not committed.
 
-Figures below name the run record and commit that made them. The whole main
-path runs at full width (4 beams, 8 compressors, 1,024 gates, dwells of 16
-to 128 pulses) and matches the model on every gate of every packet.
+## Hand-off documents
 
-### Met
+The documents that go with the release are listed in the following table.
 
-| Target | Figure | Run |
-|---|---|---|
-| RTL matches the model on every gate | 13 short-frame cases and 7 full-size scenes, every packet byte equal | CI; runs/sim-full.md (32a43d3) |
-| Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others (full size) | runs/model-figures.md (3a60228) |
-| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene (full size) | runs/model-figures.md (3a60228) |
-| Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB (noise_only, beam 3, radial 5, H) | runs/model-figures.md (3a60228) |
-| Upgraded image reproduces the shipped flag map | identical flag words in all 7 scenes (model) and on the window unit testbench | runs/model-figures.md; tb/unit/window |
-| Flag map within 1 ms | worst 730.9 us (last radial of a sweep), 225.3 us otherwise | runs/sim-full.md (32a43d3) |
-| Stated rates | 25 cycles an output, 8 moment and 2 flag packets per radial and beam | runs/sim-full.md (32a43d3) |
-| Every clock met on the committed seed and one other | committed seed 4 and seed 3 of 4 (dsp_clk 130.5 and 121.5 MHz) | runs/pnr-full.md, run 4 (eddbfc6) |
-| Every port has its pin and I/O standard | 28 ports, 4 banks, checked against the device database and the interface pin table | `make pins` in CI |
-| Clock crossings synchronized and bounded in the routed delays | 18 clock pairs, worst 2.80 ns against 10.00 ns | runs/pnr-full.md, run 5 (eddbfc6, seed 4) |
-| Testbench smoke test on the synthesized netlist | `protocol` and `mixed` pass, all 240 packets equal | `make sim-gate` (eddbfc6 tree) |
-| Line coverage of rtl/ at least 90% | 93.5% | runs/sim-full.md (32a43d3) |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | runs/sim-full.md |
-| Bitstream packs, dual-boot flash image builds | `make pack flash`, 2.25 MB bitstream | runs/pnr-full.md, runs 3 and 5 |
-| Planted faults caught | 5 of 5 (4 RTL, 1 pin constraint) | CI; runs/planted-faults.md |
-| Command protocol model-checked | 17,921 states, no error; the plan's rule fails as expected | `make model` |
+| Document | Contents |
+|---|---|
+| doc/interface.rst section 2 | pin and bank plan, port table, clock constraints, timing budget of every external interface |
+| doc/specification.rst section 14 | clock and reset plan, reset of each domain alone, dual-clock FIFO, crossing list |
+| doc/specification.rst section 17 | resources by unit and floorplan (regions, fixed blocks, region report) |
+| doc/interface.rst sections 3 to 9 | packets, command protocol, registers, resets at the ports, concurrent requests |
+| constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr |
 
-### Open
+## Release 1.0
 
-The known issues are listed below, each with its reason. They are also
-stated where they belong in the specification and interface documents.
+Release 1.0 is commit d9eb023. Its release runs were made with `make
+release` in a clean clone of that commit, with an empty build folder and an
+empty HOME (runs/release-1.0.md). Every figure in the following table comes
+from those runs unless another commit is named. Later commits add records,
+documents and the field-upgrade flow and leave the shipping design as it
+was.
 
-1. **Timing margin on the whole device is thin.** In the release run
-   (runs/pnr-full.md, run 4 on eddbfc6) seeds 4 and 3 met every clock, but
-   seed 1 missed eth_tx_clk (107.3 MHz, the transmit reset routed 4.4 ns
-   across the die) and seed 2 missed dsp_clk and eth_tx_clk (a 14.1 ns
-   routing detour). The committed seed was moved from 1 to 4 after that
-   run. No placement regions are set, so the planned floorplan of the
-   specification's section 17.2 and its region report (review finding DR-7)
-   do not exist yet. Local reset copies per unit in every domain and the
-   regions are the next fixes.
-2. **Hold is only as good as nextpnr's report.** nextpnr-ecp5 prints its
-   min-delay analysis only when it finds a violation. The flow fails on any
-   such line, and none was printed, but no hold slack figure exists.
-3. **I/O timing is not analysed by the tools.** The IDDRX2F capture at
-   400 Mb/s, the 200 MHz edge clocks, RGMII and the flash input have no
-   constraint that nextpnr checks. The interface document gives their
-   budgets with assumed board and beamformer figures. The link clock
-   start-up order (CLKDIVF, ECLKSYNCB stop and release) is written from the
-   device documentation's description and is not reproduced by the
-   behavioural models.
-4. **Gate-level smoke test is narrow.** `make sim-gate` runs the `protocol`
-   and `mixed` cases on the synthesized netlist and passes (1,922 and 119
-   checks, every packet equal to the model), but without the reset monitors
-   and without the other cases; it takes about 37 minutes and 8 GB, so it is
-   outside CI. Yosys ships no behaviour for DP16KD and MULT18X18D, so the
-   project's own models of them are used, checked against the RTL shapes by
-   a small cell test.
-5. **Review case R2-2 has no top-level test.** Generated streams are paced
-   like valid ones (accumulator unit test), but no case stops all four links
-   at once and checks the output buffer.
-6. **Resource estimates exceeded in some units.** The whole device uses
-   44,953 LUTs against the 43,600 estimate (runs/pnr-full.md, run 5). The scan
-   sequencer alone takes 4,520 LUTs (the customer's estimate is 2,000 for the
-   whole control group), because of the close rules added for DR-1, DR-3 and
-   the predicted close. The Ethernet unit takes 6,178 LUT4 against 3,200 and
-   18 EBRs against 16. The compressors use 8 multipliers each (64 in all),
-   not 7, for the two-outputs-per-pass schedule; the device total is 93
-   against 92.
-7. **Moving-clutter detection has a one-gate margin.** 86 of 94 gates
-   (91.49%) at full size against 85 needed. Isolated clutter gates in rain
-   dilute the window textures; a centre-deviation feature would help but
-   changes the feature set.
-8. **CORDIC accuracy on small sums.** The normalizing shift only scales
-   down, so very small vectors (such as (1, 0)) lose accuracy. This biases
-   CPA by up to 38/1024 octave at noise-level gates, where no flag is set.
-9. **Sweep end.** The last two radials of a sweep leave up to 730.9 us after
-   the last frame, beyond the 500 us share of the latency budget but within
-   1 ms. A beam whose next stream arrives before its sweep-end passes finish
-   can overflow the window engine's input queue (counted, words lost); the
-   16-pulse minimum dwell prevents it. If a sweep's last radial is lost on
-   every beam, the sweep start empties the history and the last two flag
-   maps of the old sweep are never produced.
-10. **Sequencer limits.** It remembers 4 closed radials per beam, so a beam
-    lagging the others by more than about 4 radials could reopen an old one.
-    The pulse-interval time base is 24 bits (139.8 ms). The RTL closes every
-    lagging beam at once at the predicted close, where the model closes the
-    others one skew allowance later; the outputs are the same, only the
-    order of packets of different beams can differ.
-11. **Counters and sequence numbers.** ACC_FAULTS counts a sticky fault level
-    until a DSP reset. A dropped packet takes no sequence number, so the host
-    sees no gap. Command-FIFO and ARP-queue overflows are not counted.
-12. **Flash and reboot.** Golden-image protection is the flash port's
+| Release bar | Figure | Run | Commit |
+|---|---|---|---|
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 19 short-frame cases, every packet byte equal to the model; `make ci` from a clean clone passed in 12 minutes | runs/release-1.0.md | d9eb023 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal; compressor outputs 25 cycles apart; 8 moment and 2 flag packets per radial and beam | runs/release-1.0.md | d9eb023 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | committed seed 4 and seeds 1, 2, 3 meet every clock (dsp_clk 122.7, 120.1, 121.5, 124.7 MHz); no hold violation printed; no allow-fail option | runs/pnr-full.md, run 7 | d9eb023 |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, checked against the device database and the interface pin table | `make pins` | d9eb023 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 20 routed clock pairs, all in the specification's list, worst 2.88 ns against 8.33 ns between clocks, 7.35 ns against 20 ns at the pins | runs/pnr-full.md, run 7 | d9eb023 |
+| Each external interface has a timing budget, assumed figures marked | beam links, RGMII, MDIO, flash, PROGRAMN and PHY reset (interface section 2.4) | doc/interface.rst | d9eb023 |
+| Testbench covers 90% of the RTL's lines | 94.3% (4,477 of 4,748 lines) | runs/release-1.0.md | d9eb023 |
+| Smoke test passes on the synthesized netlist | {{GATE}} | runs/release-1.0.md | d9eb023 |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | runs/release-1.0.md | d9eb023 |
+| Bitstream packs | 2,252,245 bytes; dual-boot flash image with the jump table | runs/pnr-full.md, run 7 | d9eb023 |
+| RTL matches the model on every gate | every packet byte equal in 19 short and 7 full-size cases | runs/release-1.0.md | d9eb023 |
+| Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others (full size), misses printed | runs/model-figures.md, rerun | 029ea8b |
+| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene (full size) | runs/model-figures.md, rerun | 029ea8b |
+| Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | runs/model-figures.md, rerun | 029ea8b |
+| Flag map within 1 ms | 225.3 us inside a sweep, 728.6 us for the last radial of a sweep (full size); 302.9 us after the nominal end for a sweep whose last radial is lost; links_stop within the limit | runs/release-1.0.md | d9eb023 |
+| Upgraded image reproduces the shipped flag map | same flag maps in the model on all 8 scenes (029ea8b); window unit test (d9eb023); upgraded top level in mixed and skew, every packet equal (5aa3d7c) | runs/model-figures.md; runs/release-1.0.md; runs/upgrade.md | as named |
+| Planted faults caught | 5 of 5 (4 RTL, 1 pin constraint) | CI | d9eb023 |
+| Command protocol model-checked | 17,921 states, no error | runs/release-1.0.md | d9eb023 |
+
+The model figures come from 029ea8b, which differs from d9eb023 only in
+the figures tool: at d9eb023 the tool stopped on the new sweep_end_lost
+scene, whose closes past the lost end have no truth. The figures of the
+seven earlier scenes equal those of 3a60228.
+
+Resource use against the customer's estimates is 45,674 LUTs (43,600), 140
+block RAMs (142) and 93 multipliers (92), known issue 7.
+
+## Known issues
+
+Each open item is listed with its reason. They are also stated where they
+belong in the specification and interface documents.
+
+1. **dsp_clk margin is thin.** Every seed of the release run meets every
+   clock, but dsp_clk passes by only 0.1 to 4.7 MHz (120.1 to 124.7 MHz,
+   runs/pnr-full.md, run 7), and by 1.1 MHz in the upgraded image. The
+   worst paths are the packetizer's reset and drop decision, which runs
+   from the Ethernet unit's queues to the packetizer beside the converter,
+   and the frame parser's header logic. A small change can lose it.
+2. **Logic is not held in its region.** The floorplan fixes every block RAM
+   and multiplier and each reset copy, but not the logic: with the logic
+   constrained, the legalisers of both nextpnr placers did not finish
+   (runs/floorplan.md). The region report therefore shows how much of each
+   unit's logic the placer put inside its rectangle, and for several units
+   it is a small part (run 7: the Ethernet unit keeps 1,355 LUTs inside and
+   7,390 logic cells outside, the link sides almost none, because their
+   counters sit beside the health monitor). The upgrade's free-share check
+   counts every cell in the window and converter-fuzzy rectangles.
+3. **Hold is only as good as nextpnr's report.** nextpnr 0.11 gives no hold
+   slack figure: its Python API exposes only `timing_result.clock_fmax`,
+   its JSON report holds `fmax`, `critical_paths` and `utilization`, and its
+   log prints min-delay paths only when one violates. Every run and seed is
+   failed on such a line, and none was printed.
+4. **I/O timing is budgeted, not analysed.** The budgets of
+   doc/interface.rst section 2.4 rest on figures marked as assumed (the
+   beamformer's skew and jitter, board skew, the flash, the DDRX2 input
+   figure quoted from a technical note's example). Neither the beam link
+   data nor the RGMII receive data passes an input delay element, so the
+   clock's extra insertion delay through ECLKSYNCB or the global network is
+   not matched on the data; the budgets hold only while it stays under
+   0.58 ns (links) and 0.48 ns (RGMII receive). The link clock start-up
+   order is written from the device documentation and is not reproduced by
+   the behavioural models.
+5. **Gate-level smoke test is narrow.** `make sim-gate` runs the `protocol`
+   and `mixed` cases on the synthesized netlist without the reset monitors:
+   13 of the 48 internal nets they read do not survive synthesis
+   (specification section 19.8). The read-during-write checks are
+   simulation code and do not run there either.
+6. **Sweep ends and silent links.** A sweep whose last radial is lost on
+   every beam now produces its maps in time, but up to three radial
+   numbers past the sweep's end get packets of radials that do not exist
+   (marked invalid, interface section 4.4). Links silent for more than four
+   radial periods in mid-sweep give the radials after the three predicted
+   ones no stream. Consecutive sweeps must differ in sweep number. A lost
+   last radial whose sweep is not followed by another never gets its end
+   passes. The last radials' descriptor fields are copied from the radial
+   before.
+7. **Resource estimates exceeded in some units.** The whole device uses
+   45,674 LUTs against the 43,600 estimate (run 7). The scan sequencer
+   alone took 4,520 LUTs in its unit run (specification section 17.1,
+   before the predicted radial was added), where the customer's estimate
+   is 2,000 for the whole control group, because of the close rules for
+   DR-1, DR-3 and the predicted close. The Ethernet unit took 6,178 LUT4
+   against 3,200 in its last unit measurement and uses 18 EBRs against 16.
+   The compressors use 8 multipliers each (64 in all), not 7, for the
+   two-outputs-per-pass schedule; the device total is 93 against 92.
+8. **Moving-clutter detection has a one-gate margin.** 86 of 94 gates
+   (91.49%) at full size against 85 needed (runs/model-figures.md).
+9. **CORDIC accuracy on small sums.** The normalizing shift only scales
+   down, so very small vectors lose accuracy. This biases CPA by up to
+   38/1024 octave at noise-level gates, where no flag is set.
+10. **Sequencer limits.** It remembers 4 closed radials per beam, and the
+    pulse-interval time base is 24 bits (139.8 ms). At a predicted close
+    the RTL closes every lagging beam at once where the model closes them
+    one skew allowance later, so the order of packets of different beams
+    can differ (content equal). A read-out burst of five closes can lose the
+    fifth, counted. The sequencer's out-of-context Fmax is 151.9 MHz
+    against the third of margin (160 MHz) that the unit runs aim at.
+11. **Output buffer margin.** The output buffer peaks at 120 of its 124
+    blocks in the dropped_link, links_stop and sweep_lost_end cases
+    (runs/release-1.0.md), and the figure can read two blocks high.
+12. **Counters.** ACC_FAULTS counts a sticky fault level until a DSP reset.
+    The top-level checker compares header bytes 28 to 31 with the model's
+    zero, so a case that drops a packet would fail on the packets after it.
+    A frame without a preamble that begins exactly in the first cycle after
+    a receive reset is lost.
+13. **Flash and reboot.** Golden-image protection is the flash port's
     address check only; the flash's own block-protect bits are not set. A
-    control soft reset during a flash operation abandons it, and one during a
-    pending reboot cancels the reboot after its command was answered. The
+    control soft reset during a flash operation abandons it, and one during
+    a pending reboot cancels the reboot after its command was answered. The
     device's configuration sequence, PROGRAMN and the jump table are taken
     from the device documentation and are not simulated.
-13. **Block RAM output registers.** Yosys maps every EBR without its output
-    register (4.26 ns clock to out); timing relies on a fabric register after
-    each block.
-14. **Testbench reach.** The reset monitors of the top-level testbench read
-    internal net names, so a rename makes them fail to run (which counts as
-    a failure). The first-cycle access after a reset is made as soon as the
-    host can see the release, 37 to 173 cycles later, not in the first cycle.
-15. **Field upgrade not yet built as an image.** The texture and fuzzy units
-    carry the sixth feature and the second weight set behind a parameter, and
-    their unit runs show 6.8% LUT growth and identical flag words with the
-    shipped decision, but the upgraded device has not been placed, routed or
-    packed.
+14. **Testbench reach.** The reset monitors read internal net names, so a
+    rename makes them fail to run (which counts as a failure). The first
+    cycle after a reset is reached from the pins for the link and receive
+    domains only; for the DSP, control and transmit domains no transfer can
+    wait at a port when the reset ends, and the unit testbenches make that
+    access instead (specification section 14.3). No top-level case drives
+    an MDIO frame, so the MDIO master's lines are 43.8% covered there.
+15. **Read-during-write checks.** The range window can collide when a beam
+    loses input words at a full queue (the sums are already wrong then),
+    the fuzzy decision's check is exercised only by its planted-collision
+    test, and the Ethernet link RAM (distributed, two clocks) has no check.
+16. **Crossing check sees one path per pair.** nextpnr reports only the worst
+    path of each clock pair, so a new crossing inside a listed pair is not
+    caught by the routed check.
+17. **Field upgrade only partly closed.** The upgraded image met every
+    clock on the committed seed with the shipping pins, clocks and
+    floorplan, kept a tenth free in its regions, packed, and reproduced
+    the shipped packets in two top-level cases (runs/upgrade.md, 5aa3d7c).
+    Its other seeds, full-length scenes, gate-level run and flash image
+    (`make upgrade-flash`) were not run, and loading through the
+    fallback-protected boot path is not simulated.

@@ -338,6 +338,8 @@ struct Bench {
     void report_rates();
     std::map<std::pair<int, int>, Time> radial_ends();
     Time nominal_end(const std::map<std::pair<int, int>, Time>& ends, int sweep, int radial);
+    void sweep_extent(const std::map<std::pair<int, int>, Time>& ends, std::map<int, int>& last_radial,
+                      std::map<int, int>& last_closed);
     void report_buffer();
     void check_sweep_end();
     int run();
@@ -1202,6 +1204,17 @@ Time Bench::nominal_end(const std::map<std::pair<int, int>, Time>& ends, int swe
     return NEVER;
 }
 
+// Last radial of each sweep that some beam received, and last radial that
+// the model closed, which lies past it when the sweep's end was lost
+void Bench::sweep_extent(const std::map<std::pair<int, int>, Time>& ends, std::map<int, int>& last_radial,
+                         std::map<int, int>& last_closed) {
+    for (const auto& e : ends) last_radial[e.first.first] = std::max(last_radial[e.first.first], e.first.second);
+    for (const Json& r : ex.meta["radials"].items) {
+        int sweep = (int)r["sweep"].integer();
+        last_closed[sweep] = std::max(last_closed.count(sweep) ? last_closed[sweep] : 0, (int)r["radial"].integer());
+    }
+}
+
 void Bench::report_rates() {
     // Flag-map latency from the end of the last frame of radial k+2 on the
     // latest beam to the last flag packet of radial k on the wire. A radial
@@ -1210,11 +1223,7 @@ void Bench::report_rates() {
     // frame.
     std::map<std::pair<int, int>, Time> radial_end = radial_ends();
     std::map<int, int> last_radial, last_closed;
-    for (const auto& e : radial_end) last_radial[e.first.first] = std::max(last_radial[e.first.first], e.first.second);
-    for (const Json& r : ex.meta["radials"].items) {
-        int sweep = (int)r["sweep"].integer();
-        last_closed[sweep] = std::max(last_closed.count(sweep) ? last_closed[sweep] : 0, (int)r["radial"].integer());
-    }
+    sweep_extent(radial_end, last_radial, last_closed);
     std::map<std::pair<int, int>, Time> flag_done;
     std::map<std::tuple<int, int, int>, int> counts;  // beam, sweep, radial -> packets
     std::map<std::tuple<int, int, int>, int> moment_counts;
@@ -1299,17 +1308,14 @@ void Bench::report_buffer() {
 }
 
 // Every sweep followed by another must deliver the flag maps of its last two
-// received radials k-1 and k on every beam, within 1 ms of the end of radial
-// k, whether or not the radials after k ever arrived. The window mask of
-// every flag packet is checked against the model's radial verdicts.
+// received radials and of every radial closed past them on every beam, each
+// within 1 ms of the end of its radial k+2, whether or not the radials after
+// them ever arrived. The window mask of every flag packet is checked against
+// the model's radial verdicts.
 void Bench::check_sweep_end() {
     std::map<std::pair<int, int>, Time> radial_end = radial_ends();
     std::map<int, int> last_radial, last_closed;
-    for (const auto& e : radial_end) last_radial[e.first.first] = std::max(last_radial[e.first.first], e.first.second);
-    for (const Json& r : ex.meta["radials"].items) {
-        int sweep = (int)r["sweep"].integer();
-        last_closed[sweep] = std::max(last_closed.count(sweep) ? last_closed[sweep] : 0, (int)r["radial"].integer());
-    }
+    sweep_extent(radial_end, last_radial, last_closed);
     std::map<std::tuple<int, int, int>, bool> valid;
     for (const Json& r : ex.meta["radials"].items)
         valid[{(int)r["beam"].integer(), (int)r["sweep"].integer(), (int)r["radial"].integer()}] = r["valid"].boolean;

@@ -83,7 +83,7 @@ was.
 | Every clock crossing listed, synchronized and bounded in the routed delays | 20 routed clock pairs, all in the specification's list, worst 2.88 ns against 8.33 ns between clocks, 7.35 ns against 20 ns at the pins | runs/pnr-full.md, run 7 | d9eb023 |
 | Each external interface has a timing budget, assumed figures marked | beam links, RGMII, MDIO, flash, PROGRAMN and PHY reset (interface section 2.4) | doc/interface.rst | d9eb023 |
 | Testbench covers 90% of the RTL's lines | 94.3% (4,477 of 4,748 lines) | runs/release-1.0.md | d9eb023 |
-| Smoke test passes on the synthesized netlist | {{GATE}} | runs/release-1.0.md | d9eb023 |
+| Smoke test passes on the synthesized netlist | `mixed` and `protocol` pass on the netlist, 2,056 checks, every packet equal; without the reset monitors (known issue 5) | runs/release-1.0.md | d9eb023 |
 | No unknown control output after reset (Icarus) | 5,915 samples, none unknown | runs/release-1.0.md | d9eb023 |
 | Bitstream packs | 2,252,245 bytes; dual-boot flash image with the jump table | runs/pnr-full.md, run 7 | d9eb023 |
 | RTL matches the model on every gate | every packet byte equal in 19 short and 7 full-size cases | runs/release-1.0.md | d9eb023 |

@@ -2596,16 +2596,23 @@ sim-x          four-state Icarus run of the control outputs after reset
 coverage       line coverage of the top-level testbench, bar 90%
 synth          synth_ecp5 of cmdu_top, cell statistics, fails on conflicting or missing
                drivers
-pnr            nextpnr on the committed seed, timing table, crossing check, placement
-               picture
+pnr            nextpnr on the committed seed with the floorplan, timing table, crossing
+               and region checks, placement picture
 pack           ecppack, plain image without multiboot
 flash          dual-boot flash image (section 15.1), GOLDEN= names the golden bitstream
 ooc            one unit out of context, UNIT=, FREQ= and PARAMS= select it
-seeds          place and route on the four seeds of constr/seeds.txt
+seeds          place and route on the four seeds of constr/seeds.txt, crossing and
+               region checks per seed, release bar
 ci             lint, pins, flow and model tests, unit and short top testbenches, pack,
                planted faults
-all            every result from committed files, with sim-top-full, sim-x, coverage,
-               flash and seeds
+all            every result from committed files, with sim-top-full, sim-x, sim-gate,
+               coverage, pnr, flash, seeds and model
+release        all, six steps side by side, run from a clean checkout
+upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and
+               floorplan, with the same checks, and its bitstream
+sim-upgrade    upgraded image in the top-level testbench, configured as shipped
+upgrade-flash  dual-boot flash image, the upgrade as working and the shipping image as
+               golden
 ============== ==========================================================================
 
 nextpnr runs without ``--timing-allow-fail`` and without
@@ -2613,7 +2620,8 @@ nextpnr runs without ``--timing-allow-fail`` and without
 the stage. ``scripts/pnr_log_check.py`` also fails on every nextpnr warning
 that is not on its short list, which catches a clock constraint on a net
 that does not exist. The seed table shows every seed's figures and exit
-status, a failing seed included.
+status, a failing seed included, and fails unless the committed seed and
+at least one other meet every clock with no hold violation printed.
 
 19.7 Not checked
 ----------------

@@ -2629,9 +2629,10 @@ at least one other meet every clock with no hold violation printed.
 The gearbox phase hazard that the link start-up sequence avoids is not in
 the behavioural models, and the input timing of the IDDRX2F and IDDRX1F
 cells is not analysed by nextpnr. Neither is checked. The device's
-configuration sequence is not simulated (section 15.3). The region figures
-of section 17.2 and the whole-design figures of section 17.1 are not yet
-measured. The top-level testbench in Verilator builds the PLL model with
+configuration sequence is not simulated (section 15.3). Hold is checked
+only as nextpnr 0.11 reports it: the log lists min-delay paths only when
+one violates, and neither its JSON report nor its Python API gives a hold
+slack, so no hold margin figure exists. The top-level testbench in Verilator builds the PLL model with
 ``PLL_HOOKS``, so its delay-based outputs run only in the four-state run and
 the primitive test of the link unit. The window engine's latency is
 measured in its unit test only.

@@ -149,7 +149,9 @@ ODDRX1F cells, so the device figures of the source-synchronous interfaces
 are taken from the ECP5 and ECP5-5G Family Data Sheet. The on-chip delay of
 every pin path in ``ctl_clk`` is bounded at 20 ns by the crossing check of
 the design specification (section 14.5), and the routed figures quoted are
-those of run 4 of the place and route record (commit eddbfc6, seed 4).
+those of run 4 of the place and route record (commit eddbfc6, seed 4). In
+the release run (run 7, commit d9eb023, seed 4) the worst pin paths were
+7.35 ns out and 6.08 ns in, both under the run 4 figures used below.
 
 2.4.1 Beam links
 ~~~~~~~~~~~~~~~~

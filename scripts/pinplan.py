@@ -106,7 +106,8 @@ def spec_ports(path):
 def rtl_ports(path):
     with open(path) as handle:
         text = re.sub(r"//.*", "", handle.read())
-    header = re.search(r"module\s+cmdu_top\s*\((.*?)\);", text, re.S)
+    # an optional parameter list #( ... ) stands between the name and the ports
+    header = re.search(r"module\s+cmdu_top\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         raise SystemExit(f"pinplan: module cmdu_top not found in {path}")
     ports = {}

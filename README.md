@@ -71,8 +71,8 @@ Release 1.0 is commit d9eb023. Its release runs were made with `make
 release` in a clean clone of that commit, with an empty build folder and an
 empty HOME (runs/release-1.0.md). Every figure in the following table comes
 from those runs unless another commit is named. Later commits add records,
-documents and the field-upgrade flow and leave the shipping design as it
-was.
+documents, test fixes and the field-upgrade flow; the shipping bitstream
+rebuilt at fcb0bb3 is byte for byte the release run's (runs/upgrade.md).
 
 | Release bar | Figure | Run | Commit |
 |---|---|---|---|
@@ -204,7 +204,8 @@ belong in the specification and interface documents.
 17. **Field upgrade only partly closed.** The upgraded image met every
     clock on the committed seed with the shipping pins, clocks and
     floorplan, kept a tenth free in its regions, packed, and reproduced
-    the shipped packets in two top-level cases (runs/upgrade.md, 5aa3d7c).
-    Its other seeds, full-length scenes, gate-level run and flash image
-    (`make upgrade-flash`) were not run, and loading through the
-    fallback-protected boot path is not simulated.
+    the shipped packets in two top-level cases (runs/upgrade.md, 5aa3d7c),
+    and its dual-boot flash image with the shipping image as golden was
+    built (fcb0bb3). Its other seeds, full-length scenes and gate-level run
+    were not run, and loading through the fallback-protected boot path is
+    not simulated.

@@ -49,9 +49,24 @@ elevation (FZ_ELEV_MASK 0) and the rhoHV texture weight at zero. Both
 passed (1,945 and 1,539 checks), every moment and flag packet byte equal to
 the shipped model's.
 
+## Flash image
+
+`make upgrade-flash` on commit fcb0bb3 rebuilt the shipping image in the
+same build (its bitstream byte for byte the same as the release run's, so
+the UPGRADE parameter leaves the shipping netlist as it was) and laid out
+the dual-boot image with the upgrade as the working image and the shipping
+image as the golden one.
+
+```
+working             0x0   0x3fffff     2254819
+golden         0x400000   0x7fffff     2252501
+jump table     0xff0000   0xffffff          22
+jump command at 0xFFFF12 to 0x400000
+flash_image: build/upgrade/flash/cmdu_flash.bin.tmp, PASS
+```
+
 ## Not run
 
-The upgrade's other three seeds, its full-length scenes, the gate-level and
-four-state runs, and the flash image with the upgrade as the working image
-(`make upgrade-flash`) were not run. Loading through the fallback-protected
+The upgrade's other three seeds, its full-length scenes and its gate-level
+and four-state runs were not run. Loading through the fallback-protected
 boot path is not simulated, as for the shipping image.

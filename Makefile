@@ -23,6 +23,7 @@
 #   upgrade       field-upgrade image: synthesis, place and route, bitstream
 #   sim-upgrade   upgraded image in the top-level testbench, configured as shipped
 #   upgrade-flash flash image with the upgrade as working and the shipping image as golden
+#   upgrade-seeds upgraded image on every seed of constr/seeds.txt
 #   ci            the landing check
 #   ci-faults     planted-fault check
 #   model         protocol model check (Rumur), outside CI

@@ -2,7 +2,7 @@
 # upgrade.mk   Field-upgrade image on the shipping pins, clocks and floorplan
 # ==========================================================================
 
-.PHONY: upgrade sim-upgrade upgrade-flash
+.PHONY: upgrade sim-upgrade upgrade-flash upgrade-seeds
 
 UP        := build/upgrade
 UP_JSON   := $(UP)/$(TOP).json
@@ -74,3 +74,20 @@ $(UP_FLASH): $(UP_BIT) $(BIT)
 	$(PYTHON) scripts/flash_image.py --working $(UP_BIT) --golden $(BIT) \
 	    --multiboot $(UP)/flash/multiboot.bin --out $@.tmp
 	mv $@.tmp $@
+
+# The upgraded image on every seed of constr/seeds.txt
+UP_SEED_DIRS := $(addprefix $(UP)/seeds/,$(SEEDS))
+
+upgrade-seeds: $(addsuffix /timing.txt,$(UP_SEED_DIRS))
+	$(PYTHON) scripts/seed_table.py $(UP_SEED_DIRS) --committed $(SEED) > $(UP)/seeds/table.txt \
+	    || { cat $(UP)/seeds/table.txt; exit 1; }
+	cat $(UP)/seeds/table.txt
+
+$(UP)/seeds/%/timing.txt: $(STAMPS)/upgrade_pnr.hash $(UP_JSON)
+	mkdir -p $(@D)
+	rm -f $(@D)/report.json $(@D)/regions.json
+	FLOORPLAN_REPORT=$(@D)/regions.json \
+	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $* --json $(UP_JSON) \
+	    --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/status
+	$(PYTHON) scripts/region_report.py $(@D)/regions.json > $(@D)/regions.txt; \
+	$(PYTHON) scripts/seed_table.py $(@D) > $@

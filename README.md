@@ -110,10 +110,11 @@ belong in the specification and interface documents.
 
 1. **dsp_clk margin is thin.** Every seed of the release run meets every
    clock, but dsp_clk passes by only 0.1 to 4.7 MHz (120.1 to 124.7 MHz,
-   runs/pnr-full.md, run 7), and by 1.1 MHz in the upgraded image. The
-   worst paths are the packetizer's reset and drop decision, which runs
-   from the Ethernet unit's queues to the packetizer beside the converter,
-   and the frame parser's header logic. A small change can lose it.
+   runs/pnr-full.md, run 7), and the upgraded image misses it on one seed
+   of four (116.5 MHz, runs/upgrade.md). The worst paths are the
+   packetizer's reset and drop decision, which runs from the Ethernet
+   unit's queues to the packetizer beside the converter, and the frame
+   parser's header logic. Registering the drop decision is the next fix.
 2. **Logic is not held in its region.** The floorplan fixes every block RAM
    and multiplier and each reset copy, but not the logic: with the logic
    constrained, the legalisers of both nextpnr placers did not finish
@@ -206,6 +207,7 @@ belong in the specification and interface documents.
     floorplan, kept a tenth free in its regions, packed, and reproduced
     the shipped packets in two top-level cases (runs/upgrade.md, 5aa3d7c),
     and its dual-boot flash image with the shipping image as golden was
-    built (fcb0bb3). Its other seeds, full-length scenes and gate-level run
-    were not run, and loading through the fallback-protected boot path is
-    not simulated.
+    built (fcb0bb3). On all four seeds, three met every clock and seed 2
+    missed dsp_clk at 116.5 MHz on the packetizer path of known issue 1
+    (3d016e4). Its full-length scenes and gate-level run were not run, and
+    loading through the fallback-protected boot path is not simulated.

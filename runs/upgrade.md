@@ -65,8 +65,28 @@ jump command at 0xFFFF12 to 0x400000
 flash_image: build/upgrade/flash/cmdu_flash.bin.tmp, PASS
 ```
 
+## Four seeds
+
+`make upgrade-seeds` on commit 3d016e4 ran the upgraded image on all four
+seeds. Three of four met every clock, so the release bar (the committed
+seed and one other) holds for the upgrade too, and every region check
+passed. Seed 2 missed dsp_clk at 116.5 MHz on the packetizer path of known
+issue 1: the packetizer's reset (the DSP reset ORed with the synchronized
+transmit reset) through the flag queue's full flag and the drop decision
+to the buffer write enable, 6.85 ns of its 8.58 ns in routing between
+(42,6) and (79,37).
+
+| clock | target | seed 4 (committed) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| ctl_clk | 50 | 127.5 | 132.5 | 133.5 | 134.7 |
+| dsp_clk | 120 | 121.1 | 121.2 | **116.5** | 124.5 |
+| eth_tx_clk | 125 | 159.8 | 144.2 | 165.9 | 166.0 |
+| eth_rx_clk | 125 | 172.0 | 161.4 | 172.8 | 165.9 |
+| link_l_clk | 100 | 146.3 | 148.1 | 142.3 | 142.9 |
+| link_r_clk | 100 | 128.6 | 135.4 | 143.4 | 145.2 |
+
 ## Not run
 
-The upgrade's other three seeds, its full-length scenes and its gate-level
-and four-state runs were not run. Loading through the fallback-protected
+The upgrade's full-length scenes and its gate-level and four-state runs
+were not run. Loading through the fallback-protected
 boot path is not simulated, as for the shipping image.

@@ -98,7 +98,6 @@ module link_side (
         .q   (dsp_side_flush)
     );
 
-
     // Activity toggle, free running so that it also runs while the side is
     // held in reset
     reg [2:0] alive_count;
@@ -166,8 +165,6 @@ module link_side (
                 .truncated  (truncated)
             );
 
-            // Crossing into the DSP clock. Nothing is dropped at a commit
-            // in this mode, so the drop output stays low.
             // Each FIFO reader and its parser take the flush from flops of
             // their own, one cycle after the synchronizer, so the empty flag
             // and the parser's read enable start at flops beside the FIFO.
@@ -185,6 +182,8 @@ module link_side (
                     beam_flush  <= dsp_side_flush;
                 end
 
+            // Crossing into the DSP clock. Nothing is dropped at a commit
+            // in this mode, so the drop output stays low.
             wire writer_reset;
             /* verilator lint_off UNUSEDSIGNAL */
             wire fifo_dropped;

@@ -119,12 +119,8 @@ module EHXPLLL #(
         hook_lock         = 1'b0;
     end
 
-    assign CLKOP   = hook_clocks[0];
-    assign CLKOS   = hook_clocks[1];
-    assign CLKOS2  = hook_clocks[2];
-    assign CLKOS3  = hook_clocks[3];
-    assign LOCK    = hook_lock;
-    assign INTLOCK = hook_lock;
+    wire [3:0] clocks = hook_clocks;
+    wire       locked = hook_lock;
 
 `else
 
@@ -225,14 +221,14 @@ module EHXPLLL #(
     always @(posedge running)
         if (CLKOS3_ENABLE == "ENABLED") run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
 
+`endif
+
     assign CLKOP   = clocks[0];
     assign CLKOS   = clocks[1];
     assign CLKOS2  = clocks[2];
     assign CLKOS3  = clocks[3];
     assign LOCK    = locked;
     assign INTLOCK = locked;
-
-`endif
 
 endmodule
 

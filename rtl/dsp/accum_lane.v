@@ -233,7 +233,10 @@ module accum_lane #(
             r3_valid  <= 1'b0;
             r4_valid  <= 1'b0;
         end else begin
-            ro_active <= active_next;
+            if (ro_req && !ro_busy)
+                ro_active <= 1'b1;
+            else if (ro_read && (ro_next == 10'd1023))
+                ro_active <= 1'b0;
 
             if (ro_read)
                 ro_gap <= 3'd0;

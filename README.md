@@ -72,7 +72,8 @@ release` in a clean clone of that commit, with an empty build folder and an
 empty HOME (runs/release-1.0.md). Every figure in the following table comes
 from those runs unless another commit is named. Later commits add records,
 documents, test fixes and the field-upgrade flow; the shipping bitstream
-rebuilt at fcb0bb3 is byte for byte the release run's (runs/upgrade.md).
+rebuilt at fcb0bb3 and again at 31a80a9 is byte for byte the release run's
+(runs/upgrade.md, runs/ci-dry-runs.md).
 
 | Release bar | Figure | Run | Commit |
 |---|---|---|---|

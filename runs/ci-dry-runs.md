@@ -1,0 +1,27 @@
+# CI dry runs
+
+Each run cloned main into a folder under /var/cache and ran `.ci/run` with
+an empty HOME and only PATH set, so `.ci/run` linked `build/` to a new, empty
+folder of its own. The runs are given in the following table.
+
+| commit | result | time | note |
+|---|---|---|---|
+| d9eb023 | pass | 12.0 min | release commit |
+| f3b5313 | **fail** | 0.6 min | `make pins` and the pin-plan flow tests stopped with "pinplan: module cmdu_top not found" |
+| fcb0bb3 | pass | 10.6 min | pin-plan check reads past a parameter list |
+| 5ff1e2b | pass | 11.3 min | |
+
+The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
+in 5aa3d7c. The pin-plan check found the port list with a pattern that
+expected it right after the module name. Commit fcb0bb3 lets the pattern
+skip an optional parameter list; the port and clock counts (28 and 9) are
+unchanged.
+
+## Shipping bitstream after the release
+
+`make pack` at 31a80a9 (after the review commits) rebuilt the shipping
+bitstream on the committed seed, byte for byte the release run's. At the
+commit before it, 5819c41, a logically equal rewrite of the accumulator
+lane's read-out update gave a different netlist (45,670 LUTs against
+45,674) and bitstream, which still met every clock (dsp_clk 121.7 MHz) but
+no longer matched the release; that rewrite was reverted.

@@ -17,6 +17,7 @@ also carries the host's commands to the register bus.
 | doc/interface.rst | pins and banks, packets, command protocol, registers, concurrent requests |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/factory.rst | assumed flash part, its protection and the factory programming procedure |
+| doc/host.rst | host utility `cmdu`: design, installation, options, exit codes, configuration and sweep file formats |
 | runs/ | records of the runs that decided something, failed ones included |
 
 ## Layout

@@ -154,14 +154,17 @@ unless ``--skip-upgrade`` is given.
 
 The network words are compared with the unit's before they are written, and
 nothing is written when they agree. Otherwise all eight words (0x0200 to
-0x0207) go in one burst, because the unit applies them together once the
-reply has left (interface document, section 9.1). The reply still comes from
-the old address. The engine then sends to the file's unit address and command
-port, keeps its session and sequence, and reads the eight words back there.
-When no reply comes from the new address, the utility ends with exit status 4
-and says that the unit has taken the new addresses. The utility does not
-touch the host's ARP cache, so a new unit MAC address with an unchanged IP
-address can go unanswered until the cache entry expires.
+0x0207) go in one burst, because the unit applies them together once the reply
+has left (interface document, section 9.1). The reply still comes from the old
+address. The engine then sends to the file's unit address and command port,
+keeps its session and sequence, and reads the eight words back there. When the
+burst itself gets no reply, the read-back is still made at the new address,
+which shows whether the words were taken. When the new address does not
+answer, the utility ends with exit status 4, and it says whether the old
+address still answers a read in a new session, which would mean that the burst
+never arrived. The utility does not touch the host's ARP cache, so a new unit
+MAC address with an unchanged IP address can go unanswered until the cache
+entry expires.
 
 ``save`` refuses a DSP domain in reset in the same way, reads the same words
 as the read-back of ``configure``, network words included, and writes them in
@@ -346,9 +349,11 @@ The packet sequence number is expected to rise by one from packet to packet.
 With d the difference from the expected number modulo 2^32, a d below 2^31
 counts d packets lost on the wire, which includes the host's own socket
 losses. A larger d marks an older packet. It is taken as a restart of the
-sequence after a transmit reset when the number is below 1,024 and more than
-1,024 behind, which counts the packets numbered below it as lost, and as a
-reordered packet otherwise. The first packet sets the expected number.
+sequence after a transmit reset when its number is below 1,024 and more than
+1,024 behind, which counts the packets numbered below it as lost. Otherwise it
+is reordered, and unless it proves a duplicate below, it takes one back from
+the packets counted lost. The first packet, and every later one except a
+reordered packet, sets the expected number to its own number plus one.
 
 The drop count of the header is compared with the largest count seen so far,
 which the first packet sets. With e the count minus the largest modulo 2^32,

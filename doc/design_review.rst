@@ -494,3 +494,308 @@ The case now builds, and the faults are caught again.
        and names come from the owning instance.
      - Flow test ``test_review_case_passes`` (bits of the merged top count
        bit).
+
+2. Host Utility
+===============
+
+The host utility was reviewed in the same way from its design and user guide
+(Host Utility, sections 1 to 7) before any of its code was written. The
+reviewers had no part in that design. They sent every command through lost,
+delayed, duplicated and reordered replies and lost commands, cut the power at
+each step of the upgrade and ran it again, and tried two hosts, wrong images,
+configuration files and capture files. The findings carry the labels H-1 to
+H-22. A finding is high when the utility reports a checked result that is
+wrong or cannot do its normal job, medium when it leaves the unit unreachable,
+fallen back or wrongly configured, or loses a sweep, and low when an exit
+status, a count or a statement of the document is wrong.
+
+The following cases were worked without a fault:
+
+* the retransmission of every other command, CTL_RESET and BOOT_CONFIRM
+  included, which gets the stored reply,
+* the upgrade's REBOOT, which is never retransmitted, and its new session,
+* the rerun after a power cut at every other step, and BOOT_STATE 0, 4, 5
+  and 6 at the start,
+* predicted radials and the radial past a lost sweep end, which arrive
+  complete with the valid flag clear, and sweeps whose beams overlap by less
+  than a dwell.
+
+The design's figures were recomputed and agree, apart from the receive buffer
+of H-18. They are 35 sectors and 8,807 pages for the 2,254,577-byte upgrade
+image, the 64-byte sweep header and 22,560-byte radial record, 1.25 s for an
+unanswered command, and a CRC read-back of a 4 MB image in 3.2 s within its
+10 s time-out. Only the file write and the conversion time of H-18 were
+measured, in plain Python on one core. Every other case was worked
+on paper against the interface document and the specification. None of the
+host tests exists yet, so the cover column names the case that each must
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - Label
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H-1
+     - A monitor runs ``cmdu status`` once a second, 86,400 runs a day with a
+       random session number each. About one run in 65,536 draws the session
+       that the unit last executed, and unless its random sequence number is
+       that session's last or next, its commands are dropped as stale and a
+       healthy unit gives exit 4, about once a day. With the last number (one
+       run in 2^32) a ``write`` of the register written before gets the old
+       stored reply and is reported done without running.
+     - low
+     - Every run begins with a read of ID. When that read stays unanswered, the
+       run draws another session number and tries once more. ``read``,
+       ``write`` and ``dump`` begin in the same way.
+     - Host test ``session_collision`` (the unit's last command in the run's
+       session, numbered as the run's first, one before it, or otherwise).
+   * - H-2
+     - The sequence number rises by one after each reply, and the design does
+       not say that it wraps. An upgrade sends about 44,700 commands, so from a
+       random start it passes 65,535 in two runs of three, and an engine that
+       packs 65,536 into 16 bits stops there.
+     - low
+     - The number counts modulo 65,536 (interface section 5.2).
+     - Host test ``sequence_wrap`` (first sequence number 65,534).
+   * - H-3
+     - ``cmdu write 0x0310 0x5245424F`` whose reply is lost sends REBOOT again.
+       When the retransmissions (``--timeout`` x (``--retries`` + 1)) outlast
+       the reload, the reloaded unit executes it as its first command and cuts
+       the trial that a stopped upgrade had armed. A SOFT_RESET write with bit
+       3 whose reply is lost gets no reply to its retransmission, because the
+       transmit domain is then held in reset, so it ends with exit 4 although
+       it ran.
+     - low
+     - ``write`` refuses REBOOT, which only the upgrade's reload wait sends,
+       and a SOFT_RESET value with bit 3 set. A command of its own sets bit 3,
+       clears it and takes the clearing write's stored reply by retransmission.
+     - Host test ``write_self_reset`` (the reply of each write dropped).
+   * - H-4
+     - A second ``cmdu upgrade``, from another terminal or a script that
+       retries after exit 4, starts during the first one's step 5. It finds
+       BOOT_STATE 1 and begins at step 2. The first passes its CRC read-back
+       before the second's sector erases land and writes REBOOT, and the device
+       falls back to the golden image.
+     - medium
+     - An exclusive lock per unit address on the host. Before steps 6 and 8
+       COMMANDS (0x0214) is compared with the number of commands that this run
+       has had executed, and a difference stops the upgrade before the image is
+       made bootable or loaded.
+     - Host tests ``upgrade_second_instance`` (lock held) and
+       ``upgrade_foreign_commands`` (another session writes between steps 5 and
+       6).
+   * - H-5
+     - The network burst runs and its reply is lost. The retransmissions go to
+       the old address, which no longer answers, so the sequence number is not
+       advanced and the read-back at the new address carries the burst's own
+       number. The unit answers with the burst's stored reply (opcode 0x83),
+       which the engine ignores, so a unit that took every word ends with exit
+       4 and the note that neither address answers.
+     - medium
+     - After an unanswered burst, the read-back at the new address is the first
+       command of a new session.
+     - Host test ``network_reply_lost`` (burst reply dropped, new address
+       answers).
+   * - H-6
+     - A file saved from unit A (10.4.0.20) is loaded into a spare unit B at
+       the default address. B takes A's MAC and IP address, the read-back can
+       reach A, which holds the same eight words, and ``configure`` exits with
+       0 while two units share one address.
+     - high
+     - Before any write the utility reads ID at the file's unit address in a
+       new session and refuses with exit 7 when anything answers. A random word
+       is written to SCRATCH (0x0002) at the old address, and the read-back at
+       the new one must return it.
+     - Host test ``network_address_in_use`` (a second simulated unit at the
+       file's address).
+   * - H-7
+     - The file's unit IP address may be any dotted address. With
+       255.255.255.255, 0.0.0.0, 127.0.0.1 or a multicast address the burst is
+       written and the read-back fails (exit 4). The unit takes only unicast
+       frames and keeps the address until its next hard control reset, so no
+       host can reach it until it is power-cycled.
+     - medium
+     - The reader refuses a unit IP address that is not unicast, and a unit MAC
+       address with the group bit set, with exit 3 before any write.
+     - Host test ``network_unusable_address`` (each address refused, nothing
+       written).
+   * - H-8
+     - A file that changes only the unit MAC address leaves the host's ARP
+       entry for the unchanged IP address on the old MAC for up to about a
+       minute (Linux reachable time and probes). The read-back gives up after
+       1.25 s, so a change that was taken ends with exit 4.
+     - low
+     - When the unit MAC changes, the read-back is repeated for up to 60 s.
+     - Host test ``network_mac_only`` (simulated unit deaf to its old MAC for
+       45 s).
+   * - H-9
+     - ``save`` writes ``coefficients = "write-only"``, so its file loads only
+       with ``--keep-coefficients``. Loaded after a power cycle, when every
+       table is zero, it leaves the coefficients zero and every gate without
+       signal, and ``configure`` exits with 0 as checked.
+     - high
+     - ``save --coefficients FILE`` takes the arrays from the file that loaded
+       them. ``--keep-coefficients`` refuses with exit 7 when the range
+       correction and membership tables read all zero, the state after
+       configuration in which the coefficients are zero too.
+     - Host test ``keep_coefficients_after_power_up``.
+   * - H-10
+     - TIMEOUT 1 to 25,600 and SKEW 0 are inside the file's ranges and read
+       back as checked. A TIMEOUT below the shortest pulse interval (213.3 us)
+       closes every radial as invalid, and SKEW 0 closes every beam that lags
+       the first as invalid (DR-1).
+     - medium
+     - TIMEOUT is 0 or above both 25,600 and every INTERVALb that the unit has
+       measured, and SKEW is at least 6,000, the 50 us by which the links may
+       differ. Other values give exit 3.
+     - Host test ``config_ranges`` (each limit and its neighbour).
+   * - H-11
+     - A DSP reset during ``configure --hold`` (PLL A lock loss, or another
+       host's SOFT_RESET) ends the load with status 2 and exit 5. The reset has
+       set sequencer CTRL back to 1 and FZ_THRESHOLD to 0 while the weights
+       stay loaded, so the unit scans and flags every gate with signal, where
+       the design says that a failed load leaves CTRL at 0.
+     - medium
+     - On status 2 the utility waits for RESET_STATE bit 2 to clear, writes
+       CTRL 0 again under ``--hold`` and runs the load once more from step 2.
+       Otherwise it exits with 5 and says that the DSP registers hold their
+       reset values.
+     - Host test ``configure_dsp_reset`` (SOFT_RESET bit 2 pulsed in step 4).
+   * - H-12
+     - The example of the host utility's section 7 changes only the network
+       words with ``configure --keep-coefficients`` and no ``--hold``. Every
+       range correction, membership and weight word is written again in place
+       while streams read it, and a lookup in the cycle of its write reads an
+       undefined value (interface section 9.1), so some dBZ values and flag
+       words go wrong although no value changed.
+     - low
+     - Read-write words are read first and only those that differ are written,
+       as the network words are. A table write while sequencer STATUS shows an
+       open radial needs ``--hold``.
+     - Host test ``configure_same_values`` (no table write for a file equal to
+       the unit).
+   * - H-13
+     - Both flash regions hold the shipping image (0x434D0102). An upgrade to
+       another shipping release with the same BUILD_ID, or ``--force``, passes
+       steps 2 to 7, and after REBOOT the working image does not configure (the
+       B-1 case). The golden image loads and runs the trial that ARM starts.
+       Step 10 finds state 2, BUILD_ID equal to U and FZ_STATUS bit 8 clear,
+       confirms the golden image and reports ``installed``. Every rerun finds R
+       equal to U, W and state 3 and reports ``unchanged``.
+     - high
+     - An image whose USERCODE equals that of the golden image, read from the
+       golden region, is refused with exit 7, because a fall back cannot be
+       told from it. Each release steps its BUILD_ID.
+     - Host test ``upgrade_same_id_as_golden`` (refused before any write);
+       top-level case with a working image that does not load.
+   * - H-14
+     - The device check compares IDCODE only, which the LFE5U-85F has in every
+       package and speed grade. A CMDU build for another package carries the
+       signature, is written and loaded, and runs a trial with its pins on
+       other pads before it falls back.
+     - low
+     - The header's part line is compared with the device, speed grade and
+       package of the build (CABGA554).
+     - Host test ``upgrade_other_package`` (CABGA381 part line, refused).
+   * - H-15
+     - REBOOT counts as executed when UPTIME reads below its value before the
+       write. UPTIME wraps after 49.7 days and restarts at a PLL A lock loss,
+       so a lost REBOOT followed by either is taken as a reload. Step 9 finds
+       the old image and reports a fall back (exit 8) with the record still
+       armed, and the next power cycle runs a trial that no host confirms and
+       ends on the golden image.
+     - low
+     - The reload is also judged by BOOT_STATE, which is 1, 3 or 4 before
+       REBOOT and changes only at a new configuration.
+     - Host test ``reboot_lost_uptime_wrap`` (UPTIME near 2^32, REBOOT
+       dropped).
+   * - H-16
+     - A reloaded image whose command path never answers (PLL A unlocked, the
+       B-3 case) ends the run with exit 4 after the 60 s reload time-out,
+       before its 120 s trial falls back. A confirm that stops another image's
+       trial before step 2 and gets status 3 ends the run with exit 8, although
+       the unit then reloads into state 4, from which the full procedure would
+       run.
+     - low
+     - The reload wait goes on through the trial and a second reload and
+       reports the golden image with exit 8. Status 3 on the confirm before
+       step 2 waits for the reload and takes the row of state 4.
+     - Host tests ``reload_never_answers`` and ``confirm_before_step2_late``.
+   * - H-17
+     - For a power cut in step 2 the rerun table (host utility, section 1.6)
+       gives the old image with the record blank or as before. A cut erase can
+       leave any mix of the record's bits, so a confirmed record can come back
+       with ARM and START set and CONFIRM blank. The next start-up then falls
+       back at once and ends on the golden image in state 4. The rerun's row of
+       state 4 is right, but the table and the image-selection model, whose cut
+       erase clears from the first byte, do not show the case.
+     - low
+     - The table lists the golden image in state 4 and the old image in a trial
+       for that cut, and the model's cut erase takes random record bits.
+     - Host test ``power_cut_record_erase`` (every record left by a cut erase
+       of a confirmed one).
+   * - H-18
+     - ``receive`` asks for an 8 MB socket buffer, and stock Linux grants twice
+       net.core.rmem_max (212,992), which holds 46 ms of the 9.2 MB/s that four
+       beams send at 16 pulses and 3,000 Hz. A sweep of 1,440 radials is a 32.5
+       MB file, written at once by the thread that reads the socket. Measured
+       in plain Python on one core, writing it took 94 ms and converting one
+       moment packet 92 us (0.55 s per second of data), so every sweep end
+       loses packets of the next sweep at the host.
+     - high
+     - A reader thread moves datagrams into an unbounded queue, and another
+       thread or process converts them and writes the files. The granted buffer
+       is read back and reported when below 8 MB, and the installation sets
+       net.core.rmem_max.
+     - Host test ``receive_full_rate`` (two 1,440-radial sweeps replayed
+       through a socket at the line rate, no loss).
+   * - H-19
+     - The unit reloads during a ``receive`` (upgrade, fall back, power cycle)
+       and sends to the default host address until ``configure`` restores the
+       site's, so the first packet seen is numbered, say, 50,000 where
+       10,000,000 is expected. Not below 1,024, it is taken as reordered, and
+       the expected number holds until the new count passes it (22 minutes at
+       7,500 packets/s), while no loss is counted and every packet takes one
+       back.
+     - medium
+     - A packet more than 1,024 behind the expected number is a restart and
+       sets the expected number. The numbers below it count as lost only when
+       it is below 1,024, and the largest drop count is taken afresh.
+     - Host test ``receive_restart_after_reload``.
+   * - H-20
+     - A pcap from a mirror port holds every frame twice. The flag packet that
+       closes a sweep writes its file, and its copy, late for the closed sweep,
+       is not found as a duplicate because its radial is no longer held. It
+       takes one back from the loss count and can drive an open sweep's count
+       to -1 in an unsigned header field. A reordered packet whose loss was
+       counted in a sweep already written does the same.
+     - low
+     - Duplicates and take-backs go by sequence number, with the numbers seen
+       and those counted lost kept for the last 4,096 packets. A take-back
+       cancels only a number counted lost, in the sweeps that are still open.
+     - Host test ``receive_duplicates`` (every frame twice, and a packet
+       reordered across a sweep end).
+   * - H-21
+     - Only consecutive sweeps must differ in number, so sweeps A, B, A are
+       allowed. When the links are down during the second A's first radial, no
+       moment packet with the sweep start flag arrives, every packet of that
+       sweep is dropped as late for the first A, no file is written, and
+       ``--strict`` still exits with 0.
+     - medium
+     - A packet of a closed sweep opens a new sweep of that number unless it
+       arrives within 100 ms of that sweep's close, and ``--strict`` fails on
+       any late packet.
+     - Host test ``receive_sweep_number_reused`` (A, B, A, first radial of the
+       second A missing).
+   * - H-22
+     - With ``--unit`` left at its default after the unit has moved, or a pcap
+       whose frames carry an 802.1Q tag, every datagram is ignored, no sweep is
+       written and ``receive`` exits with 0 unless ``--strict`` is given.
+     - low
+     - ``receive`` exits with 9 when it accepted no data packet, with or
+       without ``--strict``, and reads frames with one 802.1Q tag.
+     - Host test ``receive_nothing_accepted``.

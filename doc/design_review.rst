@@ -571,8 +571,9 @@ hold.
        it ran.
      - low
      - ``write`` refuses REBOOT, which only the upgrade's reload wait sends,
-       and a SOFT_RESET value with bit 3 set. A command of its own sets bit 3,
-       clears it and takes the clearing write's stored reply by retransmission.
+       and a SOFT_RESET value with bit 3 set (exit 2). ``cmdu reset-transmit``
+       sets bit 3, clears it and takes the clearing write's stored reply by
+       retransmission.
      - Host test ``write_self_reset`` (the reply of each write dropped).
    * - H-4
      - A second ``cmdu upgrade``, from another terminal or a script that
@@ -581,10 +582,11 @@ hold.
        before the second's sector erases land and writes REBOOT, and the device
        falls back to the golden image.
      - medium
-     - An exclusive lock per unit address on the host. Before steps 6 and 8
-       COMMANDS (0x0214) is compared with the number of commands that this run
-       has had executed, and a difference stops the upgrade before the image is
-       made bootable or loaded.
+     - An exclusive lock per unit address on the host (``fcntl.flock``, exit 7
+       when held). Before steps 6 and 8 the rise of COMMANDS (0x0214) is
+       compared with the number of replies that this run has taken, and a
+       difference stops the upgrade with exit 6 before the image is made
+       bootable or loaded.
      - Host tests ``upgrade_second_instance`` (lock held) and
        ``upgrade_foreign_commands`` (another session writes between steps 5 and
        6).
@@ -651,7 +653,9 @@ hold.
      - medium
      - TIMEOUT is 0 or above both 25,600 and every INTERVALb that the unit has
        measured, and SKEW is at least 6,000, the 50 us by which the links may
-       differ. Other values give exit 3.
+       differ. A file outside these ranges gives exit 3. A TIMEOUT not above a
+       measured interval gives exit 7 instead, because the file is valid and
+       the unit's state refuses it before any write.
      - Host test ``config_ranges`` (each limit and its neighbour).
    * - H-11
      - A DSP reset during ``configure --hold`` (PLL A lock loss, or another
@@ -660,10 +664,10 @@ hold.
        stay loaded, so the unit scans and flags every gate with signal, where
        the design says that a failed load leaves CTRL at 0.
      - medium
-     - On status 2 the utility waits for RESET_STATE bit 2 to clear, writes
-       CTRL 0 again under ``--hold`` and runs the load once more from step 2.
-       Otherwise it exits with 5 and says that the DSP registers hold their
-       reset values.
+     - On status 2 the utility waits for RESET_STATE bit 2 to clear (within
+       ``configure --reset-timeout``), writes CTRL 0 again under ``--hold`` and
+       runs the load once more from step 2. A second status 2 exits with 5 and
+       says that the DSP registers may hold their reset values.
      - Host test ``configure_dsp_reset`` (SOFT_RESET bit 2 pulsed in step 4).
    * - H-12
      - The example of the host utility's section 7 changes only the network
@@ -689,7 +693,9 @@ hold.
      - high
      - An image whose USERCODE equals that of the golden image, read from the
        golden region, is refused with exit 7, because a fall back cannot be
-       told from it. Each release steps its BUILD_ID.
+       told from it. The golden image's commands are walked with flash reads
+       that step over the frame data, so a few pages are read. Each release
+       steps its BUILD_ID.
      - Host test ``upgrade_same_id_as_golden`` (refused before any write);
        top-level case with a working image that does not load.
    * - H-14
@@ -709,8 +715,10 @@ hold.
        armed, and the next power cycle runs a trial that no host confirms and
        ends on the golden image.
      - low
-     - The reload is also judged by BOOT_STATE, which is 1, 3 or 4 before
-       REBOOT and changes only at a new configuration.
+     - The reload is judged by BOOT_STATE, which is 1, 3 or 4 before REBOOT
+       and changes only at a new configuration, in place of UPTIME. When it is
+       unchanged, the boot record tells a reload that has fallen back already
+       (START set) from a REBOOT never executed (START blank).
      - Host test ``reboot_lost_uptime_wrap`` (UPTIME near 2^32, REBOOT
        dropped).
    * - H-16
@@ -722,8 +730,9 @@ hold.
        run.
      - low
      - The reload wait goes on through the trial and a second reload and
-       reports the golden image with exit 8. Status 3 on the confirm before
-       step 2 waits for the reload and takes the row of state 4.
+       reports the golden image with exit 8, and the default
+       ``--reload-timeout`` is 200 s to hold both. Status 3 on the confirm
+       before step 2 waits for the reload and takes the row of state 4.
      - Host tests ``reload_never_answers`` and ``confirm_before_step2_late``.
    * - H-17
      - For a power cut in step 2 the rerun table (host utility, section 1.6)
@@ -735,7 +744,8 @@ hold.
        erase clears from the first byte, do not show the case.
      - low
      - The table lists the golden image in state 4 and the old image in a trial
-       for that cut, and the model's cut erase takes random record bits.
+       for that cut. The model's cut erase takes random record bits when asked
+       (``scattered``), and its default, which the flow cases pin, is kept.
      - Host test ``power_cut_record_erase`` (every record left by a cut erase
        of a confirmed one).
    * - H-18

@@ -64,9 +64,16 @@ a session number and a first sequence number from the operating system's
 random source. It sends one command, waits ``--timeout`` for its reply and,
 when none comes, sends the same datagram again with the same sequence number,
 up to ``--retries`` more times. The sequence number rises by one after each
-reply taken, whatever its status. A command that stays unanswered ends the
-operation with exit status 4, except in the waits for a reload of section
-1.5, which go on sending until their own time-out.
+reply taken, whatever its status, and counts modulo 65,536. A command that
+stays unanswered ends the operation with exit status 4, except in the waits
+for a reload of section 1.5, which go on sending until their own time-out.
+
+Every command except ``receive`` begins with a read of ID (0x0000). A drawn
+session can be the one that the unit executed last, and the unit then drops
+the run's commands as stale. When the read of ID stays unanswered, the engine
+therefore draws a new session and first sequence number and sends it once
+more, with its retransmissions, before it gives up with exit status 4. A new
+session is drawn in the same way wherever this document calls for one.
 
 A datagram is taken as the reply only when every condition of the following
 table holds. Any other datagram, a stale or foreign reply included, is
@@ -96,37 +103,76 @@ device.
 1.3 Status and register access
 ------------------------------
 
-Every command except ``read``, ``write``, ``dump`` and ``receive`` first
-reads ID (0x0000) and stops with exit status 7 when it is not 0x434D4455.
+Every command except ``read``, ``write``, ``dump`` and ``receive`` stops
+with exit status 7 when its first read of ID does not give 0x434D4455.
 ``status`` then reads the blocks of section 4.1 in bursts that cover only
 listed words, because a hole of a control-domain block gives status 1. The
 build type comes from BUILD_ID bit 15. While RESET_STATE bit 2 reads 1, the
 DSP words are not read and their items are null. Until the flash port has
 left its power-on reset, every flash and boot item is null. ``read``,
-``write`` and ``dump`` pass their words through the engine unchanged.
+``write`` and ``dump`` pass their words through the engine unchanged, with
+two exceptions. ``write`` refuses with exit status 2 any write that reaches
+REBOOT (0x0310) or sets SOFT_RESET (0x0004) bit 3. A REBOOT whose reply was
+lost would be sent again and could reach the reloaded unit as its first
+command, which cuts a trial. The transmit reset abandons the replies to
+every command while it lasts, so a retransmitted write that set it would end
+with exit status 4 although it ran. ``cmdu reset-transmit`` sets bit 3 and
+then clears it, and it takes the reply of the clearing write by
+retransmission once the reset has ended, which returns the stored reply
+(interface document, section 9.2).
 
 1.4 Configuration load and save
 -------------------------------
 
 ``configure`` reads the whole file and checks every key and range of section 5
 before it sends anything. It reads ID, BUILD_ID and RESET_STATE and refuses
-with exit status 7 when the DSP domain is in reset. It then writes in the
-following order:
+with exit status 7 when the DSP domain is in reset. It then reads every word
+that the file sets and that can be read back (all but the coefficients),
+the network words, sequencer STATUS and INTERVAL0 to INTERVAL3. A word that
+already holds the file's value under its field mask is not written again,
+because a table write lands in place while streams read it, and a lookup in
+the cycle of its write reads an undefined value (interface document, section
+9.1). The utility refuses with exit status 7 before any write when one of the
+following holds:
+
+* the file's TIMEOUT is not 0 and not above every INTERVALb that shows bit 31
+  set, because every radial would then close as invalid,
+* ``--keep-coefficients`` is given and the range correction and the membership
+  tables of both banks read all zero, which is the state after configuration,
+  in which the coefficients are zero too,
+* a coefficient, range correction, membership or weight word is to be written,
+  sequencer STATUS bits 3:0 show an open radial, and ``--hold`` is not given,
+* the ``[upgrade]`` section is not neutral on the shipping build (below),
+* the network words move the unit to an address at which another unit
+  answers (below).
+
+The words that differ are then written in the following order:
 
 #. With ``--hold``, sequencer CTRL is written 0, so that the radials closed
    during the load are sent as invalid and none is computed from a half-loaded
    configuration. A load that stops on an error leaves CTRL at 0.
 #. The converter registers (0x0180 to 0x0185) and the range correction table.
 #. For compressors 0 to 7 in turn, the 96 coefficient words of bank 0, then
-   those of bank 1, then each compressor's CTRL.
+   those of bank 1, then each compressor's CTRL. The coefficients are written
+   in full unless ``--keep-coefficients`` is given.
 #. The decision shifts, the membership tables of bank 0 and then bank 1, the
    weights of both banks, the elevation masks, FZ_THRESHOLD, TX_SPIN_THR and
    FZ_BANK.
 #. SKEW, TIMEOUT and sequencer CTRL with the file's enable bit.
-#. A read of every word written in steps 2 to 5 except the coefficients,
-   compared with the file under each register's field mask. Negative values
-   are compared as their two's complement in the field's width.
+#. A read of every word of steps 2 to 5 except the coefficients, written or
+   not, compared with the file under each register's field mask. Negative
+   values are compared as their two's complement in the field's width.
 #. The network words (section 5), unless ``--skip-network`` is given.
+
+A DSP reset during steps 1 to 6 (a PLL A lock loss, or a SOFT_RESET from
+another host) gives status 2. It sets sequencer CTRL back to 1 and
+FZ_THRESHOLD to 0 while the tables and weights stay loaded. The utility then
+reads RESET_STATE every ``--poll`` until bit 2 is clear, within
+``--reset-timeout``, writes CTRL 0 again under ``--hold``, reads the words
+again and runs the load once more from step 2, without the refusals above.
+A second status 2, or a DSP domain still in reset at the end of the wait,
+ends the load with exit status 5 and the note that the DSP registers may
+hold their reset values.
 
 The coefficient table is write-only and reads as zero (interface document,
 section 7.1), so it cannot be read back. Each coefficient write is checked by
@@ -135,10 +181,11 @@ its ok status, which the unit gives only after the word has reached the table
 by status. Coefficient words of taps that the file leaves out are written as
 zero.
 
-The tables in use are overwritten in place, so ``configure`` is meant for a
-unit that is not scanning, after power-up or between scans. A stream in
-progress can otherwise mix old and new entries, and the two compressors of a
-beam can use different banks for one dwell (interface document, section 9.1).
+The tables in use are overwritten in place, so a load that changes them is
+meant for a unit that is not scanning, after power-up or between scans, or
+for one held by ``--hold``. A stream in progress can otherwise mix old and new
+entries, and the two compressors of a beam can use different banks for one
+dwell (interface document, section 9.1).
 
 The ``[upgrade]`` section holds the words that only the upgrade build has.
 The build is taken from BUILD_ID bit 15. On the upgrade build the section is
@@ -152,27 +199,40 @@ both banks), it is skipped with a note. Otherwise the decision would differ
 from the file, and the utility refuses with exit status 7 before any write,
 unless ``--skip-upgrade`` is given.
 
-The network words are compared with the unit's before they are written, and
-nothing is written when they agree. Otherwise all eight words (0x0200 to
-0x0207) go in one burst, because the unit applies them together once the reply
-has left (interface document, section 9.1). The reply still comes from the old
-address. The engine then sends to the file's unit address and command port,
-keeps its session and sequence, and reads the eight words back there. When the
-burst itself gets no reply, the read-back is still made at the new address,
-which shows whether the words were taken. When the new address does not
-answer, the utility ends with exit status 4, and it says whether the old
-address still answers a read in a new session, which would mean that the burst
-never arrived. The utility does not touch the host's ARP cache, so a new unit
-MAC address with an unchanged IP address can go unanswered until the cache
-entry expires.
+The network words are compared with the unit's, and nothing is written when
+they agree. When the file moves the unit to another IP address or command
+port, the utility first reads ID at the file's address in a new session. It
+refuses with exit status 7 before any write when anything answers there,
+because two units would then share one address. The network step writes a
+random word to SCRATCH (0x0002) at the old address and then all eight words
+(0x0200 to 0x0207) in one burst, because the unit applies them together once
+the reply has left (interface document, section 9.1). The reply still comes
+from the old address. The engine then sends to the file's unit address and
+command port and reads the eight words and SCRATCH back there, and both must
+agree with what was written, so that the read-back cannot come from another
+unit. After an answered burst the engine keeps its session and sequence.
+After a burst that stays unanswered the read-back is still made at the new
+address, which shows whether the words were taken, but as the first command
+of a new session, because the unit would answer the burst's own sequence
+number with the burst's stored reply.
+
+When the file changes the unit MAC address, the host's ARP entry for an
+unchanged IP address can point at the old MAC address for about a minute.
+The read-back is then sent again, with its retransmissions, until
+``--move-timeout`` has passed since the burst. The utility does not touch the
+host's ARP cache. When the new address does not answer, the utility ends with
+exit status 4, and it says whether the old address still answers a read in a
+new session, which would mean that the burst never arrived.
 
 ``save`` refuses a DSP domain in reset in the same way, reads the same words
 as the read-back of ``configure``, network words included, and writes them in
 the format of section 5. On the shipping build it writes no ``[upgrade]``
-section. In place of the four coefficient arrays of each compressor it writes
-``coefficients = "write-only"``. The file is written beside its target under a
-temporary name, parsed again with the utility's own reader and compared with
-the values read, and only then renamed to its name.
+section. The coefficients cannot be read, so with ``--coefficients FILE`` the
+four coefficient arrays of each compressor are taken from FILE, the
+configuration file that loaded them, and without it each compressor holds
+``coefficients = "write-only"`` in their place. The file is written beside its
+target under a temporary name, parsed again with the utility's own reader and
+compared with the values read, and only then renamed to its name.
 
 1.5 Upgrade procedure
 ---------------------
@@ -188,6 +248,8 @@ Check       Refused when
 size        the image is empty or longer than the working region (4,194,304
             bytes)
 header      bytes 0 and 1 are not 0xFF 0x00
+part        the header has no comment ``Part: LFE5U-85F-8CABGA554``, the
+            device, speed grade and package of the build
 signature   the 13 bytes ``Product: CMDU`` do not occur before the preamble
 preamble    0xFF 0xFF 0xBD 0xB3 does not end within the first 256 bytes
 device      the first command after the preamble, no-op bytes and
@@ -202,17 +264,27 @@ USERCODE    no ISC_PROGRAM_USERCODE (0xC2) comes before DONE, or its bits
 =========== ===================================================================
 
 The USERCODE found is the image's build identity U, which the running image
-reports as BUILD_ID after a good upgrade. The utility then reads BOOT_STATE
-and FLASH_STATE. While BOOT_STATE is 0 or 5 or FLASH_STATE bit 1 is set, the
+reports as BUILD_ID after a good upgrade. The utility then takes an exclusive
+lock for the unit's address and command port, the file
+``cmdu-upgrade-ADDRESS-PORT.lock`` in the folder named by ``XDG_RUNTIME_DIR``
+or else the system's temporary folder, held with ``fcntl.flock`` until the
+run ends. When another run holds it, the upgrade is refused with exit status
+7. It then reads BOOT_STATE and FLASH_STATE. While BOOT_STATE is 0 or 5 or FLASH_STATE bit 1 is set, the
 unit is starting or about to reload, and the utility reads both again every
 ``--poll``, no reply included, until BOOT_STATE is neither 0 nor 5 and bit 1
 is clear, within ``--reload-timeout`` (the start-up wait). It reads ID,
 BUILD_ID, VERSION, RESET_STATE and, while RESET_STATE bit 2 is clear,
 FZ_STATUS. It waits until FLASH_STATE bit 0 is clear and runs flash operation
 6, checks FLASH_ID and FLASH_PROTECT with the factory rule, and refuses with
-exit status 7 and the rule's fault texts when they fail. It then reads the
-boot record and, when BUILD_ID equals U, the CRC-32 of the working region
-over the image length. What it does next depends on the state it finds
+exit status 7 and the rule's fault texts when they fail. It reads the golden
+image's USERCODE by walking the commands of the golden region (0xC00000) with
+flash read operations, stepping over frame data without reading it, and
+refuses with exit status 7 when the walk finds no USERCODE or one equal to U.
+A fall back to the golden image could not be told from a good upgrade by its
+BUILD_ID, so such an image is never written. It then reads the boot record
+and, when BUILD_ID equals U, the CRC-32 of the working region over the image
+length. Last, it reads COMMANDS (0x0214) as the count from which foreign
+commands are found (below). What it does next depends on the state it finds
 (section 1.6). The full procedure is as follows, numbered as in the
 specification:
 
@@ -229,7 +301,7 @@ specification:
 7. Read the CRC-32 of the working region over the image length and compare
    it with ``zlib.crc32`` of the image. On a mismatch, erase sector 0 and
    start again at step 2.
-8. Read UPTIME, then write REBOOT once, without a retransmission (below).
+8. Note BOOT_STATE, then write REBOOT once, without a retransmission (below).
 9. Wait for the reload, then read BUILD_ID, VERSION, FZ_STATUS bit 8,
    BOOT_STATE, FLASH_ID and FLASH_PROTECT.
 10. Write U to BOOT_CONFIRM when BOOT_STATE is 2, BUILD_ID equals U, FZ_STATUS
@@ -238,7 +310,14 @@ specification:
 11. Read BOOT_STATE until it shows 3, within ``--confirm-timeout``.
 
 Steps 2 to 7 run at most ``--attempts`` times, and a further failure ends
-the upgrade with exit status 6. Every flash operation is run in the same
+the upgrade with exit status 6. Before steps 6 and 8 the utility reads
+COMMANDS again. Its rise since the first read must equal the number of
+replies that the run has taken since then, because a retransmission answered
+with the stored reply is not executed again. A larger rise means that another
+host, or a second run that does not share the lock, has had commands executed,
+and the upgrade stops with exit status 6 before the image is made bootable or
+loaded. A control reset clears COMMANDS, which stops the upgrade in the same
+way. Every flash operation is run in the same
 way. The utility reads FLASH_STATE until bit 0 is clear, writes PAGE_BUFFER
 for a program (one burst of 64 words), writes FLASH_ADDRESS and FLASH_LENGTH
 in one burst and then FLASH_COMMAND, and reads FLASH_STATE every ``--poll``
@@ -250,16 +329,23 @@ then waits for bit 0 again and repeats the write, three times at most.
 A REBOOT whose reply was lost must not be sent again with the same sequence
 number, because the reloaded unit would execute it as the first command after
 its hard reset and cut the trial. The reload wait therefore starts a new
-session and reads FLASH_STATE and UPTIME every ``--poll``. No reply, and
+session and reads FLASH_STATE and BOOT_STATE every ``--poll``. No reply, and
 status 3 from a flash port still in its power-on reset, mean that the reload
-is under way. A reply with FLASH_STATE bit 1 clear and UPTIME below its value
-before REBOOT shows the reloaded unit. A reply with bit 1 clear and UPTIME not
-below it shows that REBOOT was never executed, and REBOOT is written again.
-The wait then continues until BOOT_STATE is not 0, FLASH_STATE bit 0 is
-clear and, for the FZ_STATUS read, RESET_STATE bit 2 is clear. All of it must
-end within ``--reload-timeout``, or the utility ends with exit status 4. A
-BOOT_CONFIRM answered with status 3 came after the trial had begun its fall
-back (interface document, section 9.3), which is reported as a fall back.
+is under way. BOOT_STATE is 1, 3 or 4 before REBOOT and changes only at a new
+configuration, so a reply with FLASH_STATE bit 1 clear and BOOT_STATE other
+than its value before REBOOT shows the reloaded unit. When BOOT_STATE is
+unchanged, the boot record is read. START set shows a reload whose trial has
+already fallen back, and START blank shows that REBOOT was never executed, so
+REBOOT is written again. UPTIME is not used, because it wraps after 49.7 days
+and restarts at a PLL A lock loss. The wait then continues until BOOT_STATE is
+neither 0 nor 5, FLASH_STATE bits 0 and 1 are clear and, for the FZ_STATUS
+read, RESET_STATE bit 2 is clear. A reloaded image whose command path never
+answers falls back after its trial, so the wait goes on through the trial and
+a second reload, and the golden image that then answers is reported as a fall
+back with exit status 8. All of it must end within ``--reload-timeout``, or
+the utility ends with exit status 4. A BOOT_CONFIRM of step 10 answered with
+status 3 came after the trial had begun its fall back (interface document,
+section 9.3), which is reported as a fall back.
 
 Progress goes to the standard error as lines of the form ``upgrade: erase
 12/35`` or ``upgrade: program 4096/8807``, at most one a second and one at the
@@ -290,6 +376,9 @@ BOOT_STATE          Condition                   Action
                                                 ``confirmed``
 2 trial             otherwise                   BOOT_CONFIRM with R, BOOT_STATE
                                                 read until 3, full procedure
+2 trial             the confirm gets status 3   the fall back has begun, so the
+                                                start-up wait is run again and
+                                                the row of state 4 is taken
 4 failed            any                         the earlier fall back reported,
                                                 full procedure
 6 write refused     any                         refused with exit status 7
@@ -313,9 +402,15 @@ interface document, section 6.10. A rerun that comes after the trial time
 ============================= ================================ ==================
 Power cut                     Unit at the rerun                Rerun does
 ============================= ================================ ==================
-during the checks or step 2   old image, record blank (state   full procedure, or
-                              1) or as before                  the row of that
+during the checks             old image, record as before      the row of that
                                                                state
+in step 2                     a cut erase leaves any mix of    the row of that
+                              the record's bits: old image     state
+                              with the record blank (state 1),
+                              as before, or in a trial (state
+                              2), or, with START left set and
+                              CONFIRM blank, golden image in
+                              state 4
 after ARM, before sector 0 is old image in a trial (state 2,   confirms it, full
 erased                        R is not U)                      procedure
 in steps 4 to 6, before the   no preamble in the working       confirms it, full
@@ -346,17 +441,24 @@ count 512 and first gate 0 or 512. Other datagrams are counted as ignored or
 malformed.
 
 The packet sequence number is expected to rise by one from packet to packet.
-With d the difference from the expected number modulo 2^32, a d below 2^31
-counts d packets lost on the wire, which includes the host's own socket
-losses. A larger d marks an older packet. It is taken as a restart of the
-sequence after a transmit reset when its number is below 1,024 and more than
-1,024 behind, which counts the packets numbered below it as lost. Otherwise it
-is reordered, and unless it proves a duplicate below, it takes one back from
-the packets counted lost. The first packet, and every later one except a
-reordered packet, sets the expected number to its own number plus one.
+The numbers of the last 4,096 packets taken are kept, and so are the numbers
+counted lost among them, each with the sweeps in which its loss was counted.
+A packet whose number is among those taken is a duplicate, counted and
+dropped, as every second frame of a capture from a mirror port is. With d
+the difference of the number from the expected one modulo 2^32, a d below
+2^31 counts d packets lost on the wire, which includes the host's own socket
+losses. A larger d marks a packet behind the expected number. One more than
+1,024 behind shows that the sequence has restarted after a transmit reset or
+a reload. The kept numbers are then cleared, the packet's drop count becomes
+the largest (below), and the numbers below it count as lost only when it is
+below 1,024. A packet 1 to 1,024 behind is reordered. When its number was
+counted lost, it takes that loss back from the total and from each sweep still
+open in which it was counted, and otherwise it changes no count. The first
+packet, and every later one except a reordered packet, sets the expected
+number to its own number plus one.
 
 The drop count of the header is compared with the largest count seen so far,
-which the first packet sets. With e the count minus the largest modulo 2^32,
+which the first packet and a restart set. With e the count minus the largest modulo 2^32,
 an e from 1 to 2^31 - 1 counts e packets dropped in the unit (interface
 document, section 4.2), and the count becomes the largest. Otherwise, when
 the largest minus the count modulo 2^32 exceeds 256, a DSP reset has cleared
@@ -365,8 +467,8 @@ count is one of the packets built at the same time and changes nothing.
 
 Packets are gathered by sweep number, beam and radial number. A radial holds
 the descriptor of its first packet, the gates of its eight moment packets and
-its two flag packets. A packet whose first gate is already held is counted
-as a duplicate and dropped. A packet whose descriptor bytes 13 to 19 differ
+its two flag packets. A packet whose first gate is already held by its radial
+is counted as a duplicate and dropped. A packet whose descriptor bytes 13 to 19 differ
 from the radial's is counted as inconsistent and kept. A radial is complete
 with all ten packets, and invalid when its radial valid flag is clear. Lost
 packets are reported and never filled. Their gates hold NaN moments and zero
@@ -380,10 +482,17 @@ a packet of it has closed, and its file is written at once. A sweep is
 complete when every such beam has a radial with the sweep start flag and one
 with the sweep end flag, no radial number between its lowest and highest is
 missing, and every radial is complete. Invalid radials do not make a sweep
-incomplete. The numbers of the last four closed sweeps are remembered. A
-later packet of one of them is counted as late and dropped, unless it is a
-moment packet with the sweep start flag, which opens a new sweep of that
-number. Every other packet of a sweep number with no open sweep opens one.
+incomplete. The numbers of the last four closed sweeps are remembered with
+the time of their close. A later packet of one of them that comes within 100
+ms of that close is counted as late and dropped, unless it is a moment packet
+with the sweep start flag. Only consecutive sweeps must differ in number, so
+every other packet of a sweep number with no open sweep opens one, a later
+packet of a closed sweep included. Times are the pcap time stamps or the
+socket arrival times.
+
+A reader thread moves the datagrams from the socket into an unbounded queue,
+and the reassembly, conversion and file writes run in another thread, so a
+sweep file being written does not hold up the socket.
 
 The input ends at the end of the pcap file, after ``--count`` accepted data
 packets, after ``--duration``, or at Ctrl-C. Every sweep still open is then
@@ -399,7 +508,9 @@ checkout as ``PYTHONPATH=host python3 -m cmdu_host``. ``host/pyproject.toml``
 names the package ``cmdu-host`` with the console script ``cmdu =
 cmdu_host.cli:main``. The host needs a route to the unit's address, and the
 firewall must pass UDP from the unit to the bound command port and to the
-data port.
+data port. A host that receives at the full rate needs
+``net.core.rmem_max`` of at least 8,388,608, set with ``sysctl -w
+net.core.rmem_max=8388608`` and kept in a file under ``/etc/sysctl.d``.
 
 3. Common Options and Exit Codes
 ================================
@@ -451,21 +562,28 @@ Code Meaning
 ==== ==========================================================================
 0    completed and checked
 1    internal error, with a Python traceback
-2    usage error in an option or argument
+2    usage error in an option or argument, a ``write`` that reaches REBOOT or
+     sets SOFT_RESET bit 3
 3    input or output file error: unreadable, not TOML, unknown or missing key,
-     value out of range, not a pcap file, output not writable
+     value out of range or not usable as a unit address, not a pcap file,
+     output not writable
 4    no reply: a command unanswered after all its attempts, or no reloaded
      unit within ``--reload-timeout``
 5    unit refused: a reply status other than ok where ok was needed
 6    check failed: read-back or CRC mismatch, flash write refused (FLASH_STATE
      bit 2), first page not sent after all attempts, flash operation or
-     confirmation not ended in its time
+     confirmation not ended in its time, commands of another host during an
+     upgrade
 7    refused before any write: not a CMDU unit, DSP domain in reset, flash
-     identity or protection, image identity or size, BOOT_STATE 6, upgrade
-     settings for the shipping build
+     identity or protection, image identity or size, golden image with the
+     image's USERCODE, another upgrade of the unit running on this host,
+     BOOT_STATE 6, upgrade settings for the shipping build, TIMEOUT not above
+     a measured pulse interval, ``--keep-coefficients`` on unloaded tables, a
+     table write to a scanning unit without ``--hold``, a new unit address
+     already in use
 8    upgrade not confirmed: another image runs after the reload, or its trial
      falls back
-9    loss found by ``receive --strict``
+9    ``receive``: no data packet accepted, or a loss found with ``--strict``
 130  stopped by Ctrl-C (``receive`` excepted)
 ==== ==========================================================================
 
@@ -547,8 +665,8 @@ that disagrees with BUILD_ID bit 15 is reported as a note. ``status`` does not
 judge the health it shows, so a lost lock or a fault count leaves the exit
 status at 0.
 
-4.2 read, write and dump
-------------------------
+4.2 read, write, dump and reset-transmit
+----------------------------------------
 
 ``cmdu read ADDRESS`` reads one word with opcode 1 and prints ``0x0007
 0x434D0102`` (JSON ``{"address": 7, "value": 1129120002}``).
@@ -557,12 +675,19 @@ status at 0.
 to 64 consecutive words with opcode 3, and checks the ok status. With
 ``--verify`` it then reads the words back and compares all 32 bits, so it
 suits only registers that read back what was written. It prints nothing on
-success (JSON ``{"address": ..., "words": [...], "verified": false}``).
+success (JSON ``{"address": ..., "words": [...], "verified": false}``). A
+write that reaches REBOOT (0x0310), or that sets bit 3 of SOFT_RESET (0x0004),
+is refused with exit status 2 before anything is sent (section 1.3).
 
 ``cmdu dump ADDRESS COUNT`` reads COUNT words (1 to 65,536, ending at 0xFFFF at
 most) in bursts of up to 64 and prints one ``0xAAAA 0xVVVVVVVV`` line per word
 (JSON ``{"address": ..., "words": [...]}``). When a burst fails, the words of
 the earlier bursts are printed before the error.
+
+``cmdu reset-transmit`` reads SOFT_RESET, writes it with bit 3 set and then
+with bit 3 clear, keeping the other bits, and takes the clearing write's
+reply by retransmission after the reset. It prints nothing on success (JSON
+``{"soft_reset": ...}`` with the value read first).
 
 These commands exit with 0, 2, 4, 5 or, for ``write --verify``, 6.
 
@@ -572,16 +697,24 @@ These commands exit with 0, 2, 4, 5 or, for ``write --verify``, 6.
 ``cmdu configure FILE`` loads the file into the unit as section 1.4 gives. Its
 options are given in the following table.
 
-======================== ======================================================
-Option                   Meaning
-======================== ======================================================
-``--hold``               sequencer CTRL 0 during the load
-``--skip-network``       no network words written or compared
-``--skip-upgrade``       a non-neutral ``[upgrade]`` section is skipped on the
-                         shipping build, with a note, instead of refused
-``--keep-coefficients``  coefficients not written, which a file holding
-                         ``coefficients = "write-only"`` needs
-======================== ======================================================
+============================= ======== ==========================================
+Option                        Default  Meaning
+============================= ======== ==========================================
+``--hold``                    off      sequencer CTRL 0 during the load
+``--skip-network``            off      no network words written or compared
+``--skip-upgrade``            off      a non-neutral ``[upgrade]`` section is
+                                       skipped on the shipping build, with a
+                                       note, instead of refused
+``--keep-coefficients``       off      coefficients not written, which a file
+                                       holding ``coefficients = "write-only"``
+                                       needs
+``--reset-timeout SECONDS``   1        wait for the DSP domain to leave a reset
+                                       met during the load
+``--move-timeout SECONDS``    60       read-back at the new address after a
+                                       change of the unit MAC address
+============================= ======== ==========================================
+
+A time-out left at its default is multiplied by ``--time-scale``.
 
 A file with ``coefficients = "write-only"`` is refused with exit status 3
 without ``--keep-coefficients``. The text output gives the words written, the
@@ -597,9 +730,12 @@ the end). ``configure`` exits with 0, 3, 4, 5, 6 or 7.
 --------
 
 ``cmdu save FILE`` writes the unit's configuration to FILE as section 1.4
-gives, replacing an existing file, and exits with 0, 3, 4, 5 or 7. The first
-lines of the file are comments with the unit's BUILD_ID and VERSION. The JSON
-object gives ``file`` and ``words``.
+gives, replacing an existing file, and exits with 0, 3, 4, 5 or 7. With
+``--coefficients SOURCE`` the coefficient arrays are copied from the
+configuration file SOURCE, which is read and checked as ``configure`` reads a
+file, and a SOURCE that holds ``coefficients = "write-only"`` is refused with
+exit status 3. The first lines of the file are comments with the unit's
+BUILD_ID and VERSION. The JSON object gives ``file`` and ``words``.
 
 4.5 upgrade
 -----------
@@ -617,7 +753,8 @@ Option                        Default   Meaning
 ``--erase-timeout SECONDS``   3         one sector erase, or a boot operation
 ``--program-timeout SECONDS`` 0.1       one page program
 ``--crc-timeout SECONDS``     10        one CRC read-back
-``--reload-timeout SECONDS``  60        from REBOOT to the reloaded unit
+``--reload-timeout SECONDS``  200       from REBOOT to the reloaded unit, a
+                                        trial and its fall back included
 ``--confirm-timeout SECONDS`` 10        from BOOT_CONFIRM to state 3
 ============================= ========= ==========================================
 
@@ -657,13 +794,17 @@ Option                       Default        Meaning
 ``--strict``                 off            exit status 9 on any loss
 ============================ ============== ==================================
 
-The socket is given a receive buffer of 8 MB. A pcap file is searched for
+The socket asks for a receive buffer of 8 MB. When the size read back is
+smaller, a note gives it, because stock Linux grants twice
+``net.core.rmem_max`` (212,992 bytes by default), which holds about 46 ms of
+four beams at the highest rate (section 2). A pcap file is searched for
 datagrams to the port of ``--listen``, and ``--duration`` counts from its
-first frame's time stamp. The pcap file is the classic format
-(magic 0xA1B2C3D4 or 0xA1B23C4D in either byte order) with link type 1
-(Ethernet). Each frame starts at the destination MAC address, and a trailing
-FCS is allowed, because the payload is found from the IPv4 and UDP lengths.
-A pcapng file is refused with exit status 3. Only IPv4 frames without options
+first frame's time stamp. The pcap file is the classic format (magic
+0xA1B2C3D4 or 0xA1B23C4D in either byte order) with link type 1 (Ethernet).
+Each frame starts at the destination MAC address, and a trailing FCS is
+allowed, because the payload is found from the IPv4 and UDP lengths. A frame
+with one 802.1Q tag (EtherType 0x8100) is read as the frame inside the tag. A
+pcapng file is refused with exit status 3. Only IPv4 frames without options
 or fragments are read.
 
 A line is printed as each sweep is written, for example ``sweep 3 (number
@@ -679,9 +820,12 @@ last line is ``{"summary": {...}}`` with the counts ``packets``, ``moment``,
 ``duplicates``, ``late``, ``inconsistent`` and ``sweeps``.
 
 ``receive`` exits with 0 when the input has ended and every sweep file is
-written, Ctrl-C included. With ``--strict`` it exits with 9 when a packet was
-lost on the wire or dropped in the unit, a written sweep is incomplete, or no
-sweep was written. It exits with 2 or 3 on bad options or files.
+written, Ctrl-C included. It exits with 9 when it accepted no data packet,
+with or without ``--strict``, with a note that names the unit address and
+data port that it waited for, because a wrong ``--unit`` or data port would
+otherwise pass silently. With ``--strict`` it also exits with 9 when a packet
+was lost on the wire, dropped in the unit or late, or a written sweep is
+incomplete. It exits with 2 or 3 on bad options or files.
 
 5. Configuration File
 =====================
@@ -707,15 +851,16 @@ outside its range is a file error. In the keys, B is a beam (0 to 3), P is
 Key                                      Register                                Range
 ======================================== ======================================= ===================
 ``format``                               none                                    1
-``network.unit_mac``                     UNIT_MAC_HI, UNIT_MAC_LO 0x0200, 0x0201 MAC address
-``network.unit_ip``                      UNIT_IP 0x0202                          IPv4 address
+``network.unit_mac``                     UNIT_MAC_HI, UNIT_MAC_LO 0x0200, 0x0201 unicast MAC address
+``network.unit_ip``                      UNIT_IP 0x0202                          unicast IPv4 address
 ``network.command_port``                 CMD_PORT 0x0203                         1 to 65,535
 ``network.host_mac``                     HOST_MAC_HI, HOST_MAC_LO 0x0204, 0x0205 MAC address
 ``network.host_ip``                      HOST_IP 0x0206                          IPv4 address
 ``network.data_port``                    DATA_PORT 0x0207                        1 to 65,535
 ``sequencer.enable``                     CTRL 0x0102 bit 0                       boolean
-``sequencer.skew``                       SKEW 0x0100                             0 to 16,777,215
-``sequencer.timeout``                    TIMEOUT 0x0101                          0 to 16,777,215
+``sequencer.skew``                       SKEW 0x0100                             6,000 to 16,777,215
+``sequencer.timeout``                    TIMEOUT 0x0101                          0, or 25,601 to
+                                                                                 16,777,215
 ``converter.noise_h``, ``noise_v``,      0x0180 to 0x0182                        0 to 4,294,967,295
 ``sig_thr``
 ``converter.cal_dbz``, ``cal_zdr``       0x0183, 0x0184 (0.01 dB)                -32,768 to 32,767
@@ -743,16 +888,24 @@ Key                                      Register                               
 ======================================== ======================================= ===================
 
 A MAC address is a string of six two-digit hexadecimal octets joined by
-colons, and an IPv4 address a dotted string. The coefficient arrays hold taps
-from k = 0, and ``coefficients`` stands in place of all four arrays of a
+colons, and an IPv4 address a dotted string. The unit keeps its address until
+its next hard control reset and takes only frames sent to it alone, so a unit
+address that no host can send to is a file error. A unicast MAC address has
+bit 0 of its first octet (the group bit) clear and is not all zero, and a
+unicast IPv4 address lies outside 0.0.0.0/8, 127.0.0.0/8, 224.0.0.0/4
+(multicast) and 240.0.0.0/4 (reserved and broadcast). SKEW must cover the 50
+us (6,000 cycles) by which the links may differ. A TIMEOUT from 1 to 25,600
+is refused, because it would close every radial as invalid before the
+shortest pulse interval (213.3 us) has passed. The coefficient arrays hold
+taps from k = 0, and ``coefficients`` stands in place of all four arrays of a
 compressor in a saved file. The weights under ``decision`` are those of
 weight set 0.
 
 The writer puts the sections in the order of the table, writes arrays sixteen
 values to a line and the elevation masks in hexadecimal, and begins the file
 with comment lines. ``model/unit_config.py`` uses the same writer, so a file
-saved from an upgrade-build unit loaded with ``cfg/unit.toml`` differs from it
-only in its comments and coefficient lines. The SDRHO texture weight of the
+saved with ``--coefficients cfg/unit.toml`` from an upgrade-build unit loaded
+with ``cfg/unit.toml`` differs from it only in its comments. The SDRHO texture weight of the
 upgrade build is ``upgrade.bankK.sdrho_weight`` for weight set 0 and
 ``upgrade.bankK.weight_set1.sdrho`` for set 1.
 
@@ -849,10 +1002,11 @@ decision threshold is raised, and the result is saved:
    $ cmdu status
    $ cmdu configure --hold cfg/unit.toml
    $ cmdu write 0x01C1 110
-   $ cmdu save site.toml
+   $ cmdu save --coefficients cfg/unit.toml site.toml
 
 After its network section is edited, the saved file moves the unit to a new
-address, which later commands name:
+address, which later commands name. Every other word of the file equals the
+unit's and is not written again:
 
 .. code-block:: console
 

@@ -2,126 +2,47 @@
 # image_select.py   Configuration image selection and flash port models
 # ==========================================================================
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
+import os
+import sys
 import zlib
 
-FLASH_BYTES   = 0x1000000
-SECTOR        = 0x10000
-PAGE          = 0x100
+# The factory rule and the command walk are the host utility's, written once
+HOST = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "host")
+if HOST not in sys.path:
+    sys.path.insert(0, HOST)
+
+from cmdu_host.flash import (FLASH_BYTES, PAGE, PARTS, PROTECT_BASE, PROTECT_MASKS, RECORD_BASE,  # noqa: E402,F401
+                             SECTOR, SR1_BP, SR1_BUSY, SR1_SEC, SR1_SRP, SR1_TB, SR1_WEL, SR2_CMP, SR2_QE,
+                             SR2_SRL, SR3_WPS, W25Q128JV, FlashPart, protected_range)
+from cmdu_host.image import (CRC_TABLE, DEVICE_FRAMES, DEVICE_ID, EBR_ADDRESS, EBR_FRAME_BYTES,  # noqa: E402,F401
+                             EBR_WRITE, FRAME_BYTES, INIT_ADDRESS, JUMP, NOOP, PAYLOAD, PREAMBLE,
+                             PROG_CNTRL0, PROG_FRAMES, PROGRAM_DONE, RESET_CRC, SECURITY, SIGNATURE,
+                             SPI_MODE, SPI_READ, USERCODE, VERIFY_ID, WRITE_ADDRESS, WRITE_COMP, Walk,
+                             crc16, header_comments, walk)
+from cmdu_host.image import WalkError as LoadError  # noqa: E402,F401
+
 WORKING_BASE  = 0x000000
 WORKING_LIMIT = 0x400000
-RECORD_BASE   = 0x400000
 GOLDEN_BASE   = 0xC00000
 GOLDEN_LIMIT  = 0xFF0000
 JUMP_SECTOR   = 0xFF0000
 JUMP_TABLE    = 0xFFFF00
-PROTECT_BASE  = 0xC00000
-SIGNATURE     = b"Product: CMDU"
 
-DEVICE_ID        = 0x41113043
-DEVICE_FRAMES    = 13294
-FRAME_BYTES      = 142
-EBR_FRAME_BYTES  = 9
 IGNORED_BYTES    = 16
-PREAMBLE         = b"\xff\xff\xbd\xb3"
 PREAMBLE_WINDOW  = SECTOR
-SPI_READ         = 0x03
 JUMP_LIMIT       = 2
-
-RESET_CRC     = 0x3B
-VERIFY_ID     = 0xE2
-PROG_CNTRL0   = 0x22
-INIT_ADDRESS  = 0x46
-WRITE_ADDRESS = 0xB4
-WRITE_COMP    = 0x02
-USERCODE      = 0xC2
-SECURITY      = 0xCE
-PROGRAM_DONE  = 0x5E
-EBR_ADDRESS   = 0xF6
-SPI_MODE      = 0x79
-JUMP          = 0x7E
-PROG_FRAMES   = 0x82
-EBR_WRITE     = 0xB2
-NOOP          = 0xFF
-
-PAYLOAD = {RESET_CRC: 0, VERIFY_ID: 4, PROG_CNTRL0: 4, INIT_ADDRESS: 0, WRITE_ADDRESS: 4,
-           WRITE_COMP: 8, USERCODE: 4, SECURITY: 0, PROGRAM_DONE: 0, EBR_ADDRESS: 4,
-           SPI_MODE: 0, JUMP: 4}
-
-
-# ==========================================================================
-# CRC-16 of the command stream
-# ==========================================================================
-
-# Polynomial 0x8005, initial value zero, no reflection, no final XOR
-def _crc_table():
-    table = []
-    for index in range(256):
-        value = index << 8
-        for _ in range(8):
-            value = ((value << 1) ^ 0x8005) if value & 0x8000 else (value << 1)
-        table.append(value & 0xFFFF)
-    return table
-
-
-CRC_TABLE = _crc_table()
-
-
-def crc16(data, value=0):
-    for byte in data:
-        value = ((value << 8) & 0xFFFF) ^ CRC_TABLE[(value >> 8) ^ byte]
-    return value
 
 
 # ==========================================================================
 # Device load of one image
 # ==========================================================================
 
-class LoadError(Exception):
-    def __init__(self, address, reason):
-        super().__init__(f"{reason} at 0x{address:06X}")
-        self.address = address
-        self.reason = reason
-
-
 @dataclass
-class Load:
-    start: int
+class Load(Walk):
+    start: int = None
     ok: bool = False
-    preamble: int = None
-    frames: int = 0
-    ebr_writes: int = 0
-    crc_checks: int = 0
-    usercode: int = None
-    done: int = None
-    jumps: list = field(default_factory=list)
-    spi_modes: list = field(default_factory=list)
     error: str = None
-
-
-class _Stream:
-    def __init__(self, flash, address):
-        self.flash = flash
-        self.address = address
-        self.crc = 0
-
-    def take(self, count):
-        end = self.address + count
-        if end > len(self.flash):
-            raise LoadError(self.address, "read past the end of the flash")
-        data = bytes(self.flash[self.address:end])
-        self.crc = crc16(data, self.crc)
-        self.address = end
-        return data
-
-    def check(self, what):
-        stored = self.flash[self.address:self.address + 2]
-        if len(stored) < 2:
-            raise LoadError(self.address, "read past the end of the flash")
-        if int.from_bytes(stored, "big") != self.crc:
-            raise LoadError(self.address, f"CRC-16 error in {what}")
-        self.address += 2
-        self.crc = 0
 
 
 def _find_preamble(flash, address):
@@ -135,89 +56,20 @@ def _find_preamble(flash, address):
 def load_image(flash, start):
     """Load as the device does from `start`: preamble, commands, CRCs, jumps, DONE."""
     result = Load(start=start)
+
+    def jump(at, payload):
+        if payload[0] != SPI_READ:
+            raise LoadError(at, f"jump with read command 0x{payload[0]:02X}, not modelled")
+        if len(result.jumps) > JUMP_LIMIT:
+            raise LoadError(at, "more than two jumps")
+        return _find_preamble(flash, int.from_bytes(payload[1:], "big"))
+
     try:
-        _load(flash, start, result)
+        walk(flash, _find_preamble(flash, start), result, jump)
         result.ok = True
     except LoadError as error:
         result.error = str(error)
     return result
-
-
-def _load(flash, start, result):
-    stream = _Stream(flash, _find_preamble(flash, start))
-    result.preamble = stream.address - len(PREAMBLE)
-    device_id = None
-    crc_flag = 0x800000
-
-    while True:
-        if stream.address >= len(flash):
-            raise LoadError(stream.address, "end of the flash without DONE")
-
-        # No-op bytes are not part of any CRC
-        if flash[stream.address] == NOOP:
-            stream.address += 1
-            continue
-
-        at = stream.address
-        header = stream.take(4)
-        command = header[0]
-        info = int.from_bytes(header[1:], "big")
-
-        if command in (PROG_FRAMES, EBR_WRITE):
-            if device_id is None:
-                raise LoadError(at, "frame data before VERIFY_ID")
-            count = info & 0xFFFF
-            size = FRAME_BYTES if command == PROG_FRAMES else EBR_FRAME_BYTES
-            if command == PROG_FRAMES and not 1 <= count <= DEVICE_FRAMES:
-                raise LoadError(at, f"frame count {count} outside 1 to {DEVICE_FRAMES}")
-            if info & 0x200000:
-                raise LoadError(at, "dummy-bit framing not modelled")
-            pad = (info >> 16) & 0xF if info & 0x100000 else 1
-            check_each = bool(info & crc_flag) and not info & 0x400000
-            for index in range(count):
-                stream.take(size)
-                if check_each or (info & crc_flag and index == count - 1):
-                    stream.check(f"frame {index} of command 0x{command:02X}")
-                    result.crc_checks += 1
-                stream.take(pad)
-            if command == PROG_FRAMES:
-                result.frames += count
-            else:
-                result.ebr_writes += 1
-            continue
-
-        if command not in PAYLOAD:
-            raise LoadError(at, f"unknown command 0x{command:02X}")
-        payload = stream.take(PAYLOAD[command])
-        if info & crc_flag:
-            stream.check(f"command 0x{command:02X}")
-            result.crc_checks += 1
-
-        if command == RESET_CRC:
-            stream.crc = 0
-        elif command == VERIFY_ID:
-            device_id = int.from_bytes(payload, "big")
-            if device_id != DEVICE_ID:
-                raise LoadError(at, f"device ID 0x{device_id:08X}, not 0x{DEVICE_ID:08X}")
-        elif command == USERCODE:
-            result.usercode = int.from_bytes(payload, "big")
-        elif command == SPI_MODE:
-            result.spi_modes.append((at, header[1]))
-        elif command == PROGRAM_DONE:
-            if result.frames == 0:
-                raise LoadError(at, "DONE before any configuration frame")
-            result.done = at
-            return
-        elif command == JUMP:
-            if payload[0] != SPI_READ:
-                raise LoadError(at, f"jump with read command 0x{payload[0]:02X}, not modelled")
-            target = int.from_bytes(payload[1:], "big")
-            result.jumps.append(target)
-            if len(result.jumps) > JUMP_LIMIT:
-                raise LoadError(at, "more than two jumps")
-            stream = _Stream(flash, _find_preamble(flash, target))
-            result.preamble = stream.address - len(PREAMBLE)
-            device_id = None
 
 
 # ==========================================================================
@@ -276,17 +128,6 @@ def erase_sector(flash, address):
 # Bitstream header and read mode
 # ==========================================================================
 
-def header_comments(image):
-    """Comment strings of the bitstream header (0xFF 0x00, strings ended by
-    zero bytes, 0xFF)."""
-    if bytes(image[:2]) != b"\xff\x00":
-        return []
-    end = bytes(image).find(b"\xff", 2)
-    if end < 0:
-        return []
-    return [text.decode("ascii", "replace") for text in bytes(image[2:end]).split(b"\x00") if text]
-
-
 def single_bit_faults(load):
     """Reasons why a load does not read the flash with single-bit 0x03 reads."""
     faults = [f"SPI_MODE 0x{mode:02X} ({SPI_MODE_NAMES.get(mode, 'unknown')}) at 0x{at:06X}"
@@ -303,63 +144,9 @@ SPI_MODE_NAMES = {0x49: "fast read", 0x51: "dual read", 0x59: "quad read"}
 # Named flash part
 # ==========================================================================
 
-@dataclass(frozen=True)
-class FlashPart:
-    name: str
-    jedec_id: int
-    size: int
-    sr1: int
-    sr2: int
-    sr3: int
-
-
-# Factory status: SRP, upper quarter under BP2:0 = 101, SRL, QE, CMP and
-# WPS clear, output drive at the part's default of 25% (DRV1:0 = 11)
-W25Q128JV = FlashPart("W25Q128JV-IM", 0xEF7018, FLASH_BYTES, 0x94, 0x00, 0x60)
-PARTS = {part.jedec_id: part for part in (W25Q128JV,)}
-
-# Bits compared by the host check, SR1 to SR3: every bit that the factory
-# procedure writes or leaves at its default
-PROTECT_MASKS = (0xFC, 0x43, 0x64)
-
-SR1_BUSY = 0x01
-SR1_WEL  = 0x02
-SR1_BP   = 0x1C
-SR1_TB   = 0x20
-SR1_SEC  = 0x40
-SR1_SRP  = 0x80
-SR2_SRL  = 0x01
-SR2_QE   = 0x02
-SR2_CMP  = 0x40
-SR3_WPS  = 0x04
-
 # Bits that the write-status instructions change; LB3:1 are one-time bits
 WRITABLE = (0xFC, 0x43, 0x64)
 ONE_TIME = (0x00, 0x38, 0x00)
-
-
-def protected_range(sr1, sr2, sr3=0, size=FLASH_BYTES):
-    """Byte range (first, last) that the block protection covers, or None.
-    With WPS set the individual block locks apply, and they are all set at
-    power-up."""
-    if sr3 & SR3_WPS:
-        return (0, size - 1)
-    bp = (sr1 & SR1_BP) >> 2
-    if bp == 0:
-        span = 0
-    elif bp == 7:
-        span = size
-    elif sr1 & SR1_SEC:
-        span = 0x1000 << min(bp - 1, 3)
-    else:
-        span = 0x40000 << (bp - 1)
-    low = bool(sr1 & SR1_TB)
-    if sr2 & SR2_CMP:
-        span = size - span
-        low = not low
-    if span == 0:
-        return None
-    return (0, span - 1) if low else (size - span, size - 1)
 
 
 class SerialFlash:
@@ -565,12 +352,14 @@ class FlashPort:
 # Interrupted operations
 # ==========================================================================
 
-def cut_erase(flash, address, erased, rng):
+def cut_erase(flash, address, erased, rng, scattered=False):
     """Sector erase stopped by power loss: the first `erased` bytes reach
-    0xFF and the rest have a random subset of their bits set."""
+    0xFF and the rest have a random subset of their bits set. A scattered
+    cut sets a random subset of bits in every byte, so a boot record can
+    keep any mix of its words."""
     base = address - address % SECTOR
     for offset in range(SECTOR):
-        if offset < erased:
+        if offset < erased and not scattered:
             flash[base + offset] = 0xFF
         else:
             flash[base + offset] |= rng.getrandbits(8)

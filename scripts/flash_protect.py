@@ -7,22 +7,11 @@ import argparse
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "host"))
 
-from model.image_select import (PARTS, PROTECT_MASKS, SR1_SRP, SR2_QE, SR2_SRL,  # noqa: E402
-                                protected_range)
-
-FIELDS = (
-    (0, 0x80, "SRP (SR1 bit 7)"),
-    (0, 0x40, "SEC (SR1 bit 6)"),
-    (0, 0x20, "TB (SR1 bit 5)"),
-    (0, 0x1C, "BP2:0 (SR1 bits 4:2)"),
-    (1, 0x40, "CMP (SR2 bit 6)"),
-    (1, 0x02, "QE (SR2 bit 1)"),
-    (1, 0x01, "SRL (SR2 bit 0)"),
-    (2, 0x60, "DRV1:0 (SR3 bits 6:5)"),
-    (2, 0x04, "WPS (SR3 bit 2)"),
-)
+# The factory rule lives once, in the host utility
+from cmdu_host.flash import (FIELDS, PARTS, PROTECT_MASKS, describe_range,  # noqa: E402,F401
+                             protected_range, protection_faults)
 
 
 def byte(text):
@@ -37,34 +26,6 @@ def jedec(text):
     if not 0 <= value <= 0xFFFFFF:
         raise argparse.ArgumentTypeError(f"{text} is not a 24-bit JEDEC ID")
     return value
-
-
-def describe(covered):
-    if covered is None:
-        return "nothing"
-    return f"0x{covered[0]:06X} to 0x{covered[1]:06X}"
-
-
-def field_value(value, mask):
-    shift = (mask & -mask).bit_length() - 1
-    return (value & mask) >> shift
-
-
-def check(part, status):
-    factory = (part.sr1, part.sr2, part.sr3)
-    faults = []
-    for index, mask, name in FIELDS:
-        got, want = field_value(status[index], mask), field_value(factory[index], mask)
-        if got != want:
-            faults.append(f"{name} reads {got:b}, must be {want:b}")
-
-    # The two hazards named on their own, because each opens the status
-    # registers to any image whatever WP# does
-    if status[1] & SR2_QE:
-        faults.append("QE is set, so WP# acts as IO2 and the status registers stay writable")
-    if status[1] & SR2_SRL or not status[0] & SR1_SRP:
-        faults.append("SRP must be 1 and SRL 0, so that WP# low locks the status registers")
-    return faults
 
 
 def main():
@@ -86,7 +47,7 @@ def main():
         print(f"SR2      0x{part.sr2:02X}")
         print(f"SR3      0x{part.sr3:02X}")
         print(f"compared 0x{PROTECT_MASKS[0]:02X} 0x{PROTECT_MASKS[1]:02X} 0x{PROTECT_MASKS[2]:02X}")
-        print(f"protects {describe(protected_range(part.sr1, part.sr2, part.sr3, part.size))}")
+        print(f"protects {describe_range(protected_range(part.sr1, part.sr2, part.sr3, part.size))}")
         return 0
 
     try:
@@ -101,8 +62,8 @@ def main():
         print(f"flash_protect: FAIL JEDEC ID 0x{identity:06X} is not a known part, the upgrade must not start")
         return 1
     print(f"flash_protect: {part.name}, SR1 0x{status[0]:02X} SR2 0x{status[1]:02X} SR3 0x{status[2]:02X}, "
-          f"protects {describe(protected_range(*status, size=part.size))}")
-    faults = check(part, status)
+          f"protects {describe_range(protected_range(*status, size=part.size))}")
+    faults = protection_faults(part, status)
     for fault in faults:
         print(f"flash_protect: FAIL {fault}")
     if faults:

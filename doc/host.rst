@@ -443,13 +443,15 @@ malformed.
 The packet sequence number is expected to rise by one from packet to packet.
 The numbers of the last 4,096 packets taken are kept, and so are the numbers
 counted lost among them, each with the sweeps in which its loss was counted.
-A packet whose number is among those taken is a duplicate, counted and
+A packet whose number is among those taken and whose type, sweep, radial,
+beam and first gate repeat that packet's is a duplicate, counted and
 dropped, as every second frame of a capture from a mirror port is. With d
 the difference of the number from the expected one modulo 2^32, a d below
 2^31 counts d packets lost on the wire, which includes the host's own socket
 losses. A larger d marks a packet behind the expected number. One more than
-1,024 behind shows that the sequence has restarted after a transmit reset or
-a reload. The kept numbers are then cleared, the packet's drop count becomes
+1,024 behind, or a number taken before by another packet, shows that the
+sequence has restarted after a transmit reset or a reload, the second within
+its first 1,024 numbers. The kept numbers are then cleared, the packet's drop count becomes
 the largest (below), and the numbers below it count as lost only when it is
 below 1,024. A packet 1 to 1,024 behind is reordered. When its number was
 counted lost, it takes that loss back from the total and from each sweep still
@@ -458,8 +460,8 @@ packet, and every later one except a reordered packet, sets the expected
 number to its own number plus one.
 
 The drop count of the header is compared with the largest count seen so far,
-which the first packet and a restart set. With e the count minus the largest modulo 2^32,
-an e from 1 to 2^31 - 1 counts e packets dropped in the unit (interface
+which the first packet and a restart set. With e the count minus the largest
+modulo 2^32, an e from 1 to 2^31 - 1 counts e packets dropped in the unit (interface
 document, section 4.2), and the count becomes the largest. Otherwise, when
 the largest minus the count modulo 2^32 exceeds 256, a DSP reset has cleared
 the counter, and the count becomes the largest without a loss. Any other
@@ -598,8 +600,9 @@ items are given in the following table under their JSON keys, where ``S`` is
 ``left`` or ``right``, ``beams`` is a list of four and ``compressors`` a list
 of eight (c = 2 x beam + polarization). The text form prints one ``key
 value`` line per item in the order of the table, list items as
-``beams.2.state``, identities and FLASH_PROTECT in hexadecimal, and ``null``
-for an item that could not be read.
+``beams.2.state``, identities and FLASH_PROTECT in hexadecimal, booleans as
+``true`` or ``false``, lists of names joined by commas or ``none`` when
+empty, and ``null`` for an item that could not be read.
 
 =========================================== ================================ ===========
 Key                                         Register and bits                Value
@@ -717,10 +720,11 @@ Option                        Default  Meaning
 A time-out left at its default is multiplied by ``--time-scale``.
 
 A file with ``coefficients = "write-only"`` is refused with exit status 3
-without ``--keep-coefficients``. The text output gives the words written, the
-words compared, the words checked by status only, and the sections skipped.
-Each mismatch is printed as ``0x2005 wrote 0x0000FDF6 read 0x00000000`` on the
-standard error, twenty at most and then their count. The JSON object has the
+without ``--keep-coefficients``. The text output has the lines ``written``,
+``compared``, ``status_only``, ``skipped`` (``none`` when no section was
+skipped) and ``unit``, each followed by its value as in the JSON object.
+Each mismatch is printed as ``cmdu: 0x2005 wrote 0x0000FDF6 read 0x00000000``
+on the standard error, twenty at most and then their count. The JSON object has the
 keys ``written``, ``compared``, ``status_only``, ``skipped`` (list of
 ``network``, ``upgrade``, ``coefficients``), ``mismatches`` (list of objects
 with ``address``, ``wrote`` and ``read``) and ``unit`` (the address used at
@@ -735,7 +739,8 @@ gives, replacing an existing file, and exits with 0, 3, 4, 5 or 7. With
 configuration file SOURCE, which is read and checked as ``configure`` reads a
 file, and a SOURCE that holds ``coefficients = "write-only"`` is refused with
 exit status 3. The first lines of the file are comments with the unit's
-BUILD_ID and VERSION. The JSON object gives ``file`` and ``words``.
+BUILD_ID and VERSION. The text output is the lines ``file`` and ``words`` (the
+words read), and the JSON object gives ``file`` and ``words``.
 
 4.5 upgrade
 -----------
@@ -810,7 +815,7 @@ or fragments are read.
 A line is printed as each sweep is written, for example ``sweep 3 (number
 17): 1440 radials, 2 incomplete, 12 invalid, 0 missing, 0 lost on the wire, 0
 dropped in the unit, complete, out/sweep-0003-00017.bin``. The totals follow
-at the end. With ``--json`` each sweep gives one JSON line with the header
+at the end on one line that begins with ``receive:``. With ``--json`` each sweep gives one JSON line with the header
 fields of section 6 under the keys ``index``, ``sweep``, ``radials``,
 ``complete``, ``end_of_input``, ``by_later_sweep``, ``wire_lost``,
 ``unit_dropped``, ``incomplete``, ``invalid``, ``missing`` and ``file``. The
@@ -838,7 +843,11 @@ model.unit_config`` from the model's shipped values (specification, section
 converter registers, the range correction, the decision set of
 ``cfg/shipped.json`` in both banks of every table, the model's skew allowance
 and time-out, and the unit's default addresses. Its ``[upgrade]`` section is
-neutral. The first comment line of the file names its generator.
+neutral. ``python3 -m model.unit_config --decision upgrade`` writes
+``cfg/upgrade.toml`` in the same way with the upgrade decision set of
+``cfg/upgrade.json`` (specification, section 18.3) in both banks, its
+threshold and its elevation mask included, for a unit that runs the field
+upgrade. The comment line after each file's banner names its generator.
 
 Every key of the following table is required, except that the ``[upgrade]``
 section may be left out as a whole. An unknown key, a missing key or a value
@@ -897,7 +906,8 @@ unicast IPv4 address lies outside 0.0.0.0/8, 127.0.0.0/8, 224.0.0.0/4
 us (6,000 cycles) by which the links may differ. A TIMEOUT from 1 to 25,600
 is refused, because it would close every radial as invalid before the
 shortest pulse interval (213.3 us) has passed. The coefficient arrays hold
-taps from k = 0, and ``coefficients`` stands in place of all four arrays of a
+taps from k = 0, the real and imaginary arrays of a bank have the same
+length, and ``coefficients`` stands in place of all four arrays of a
 compressor in a saved file. The weights under ``decision`` are those of
 weight set 0.
 
@@ -913,7 +923,7 @@ upgrade build is ``upgrade.bankK.sdrho_weight`` for weight set 0 and
 =============
 
 A sweep file is named ``sweep-IIII-SSSSS.bin``, with I the running index of
-the sweep in this run and S its sweep number, both decimal with leading
+the sweep in this run, from 1, and S its sweep number, both decimal with leading
 zeros. It holds a 64-byte header and one record of 22,560 bytes per radial
 received, ordered by beam and then by radial number. Every field is
 little-endian. The header is given in the following table.
@@ -940,7 +950,8 @@ Offset Bytes  Field
 60     4      zero
 ====== ====== ================================================================
 
-A loss counts in every sweep that was open when it was found. Each radial
+A loss counts in every sweep that was open when it was found, the sweep of
+the packet that showed it included. Each radial
 record holds a 32-byte header and six arrays of 1,024 gates, dBZ, ZDR,
 PhiDP, rhoHV and CPA as float32 and the flag words as uint16, at the offsets
 of the following table.

@@ -207,10 +207,11 @@ because two units would then share one address. The network step writes a
 random word to SCRATCH (0x0002) at the old address and then all eight words
 (0x0200 to 0x0207) in one burst, because the unit applies them together once
 the reply has left (interface document, section 9.1). The reply still comes
-from the old address. The engine then sends to the file's unit address and
-command port and reads the eight words and SCRATCH back there, and both must
-agree with what was written, so that the read-back cannot come from another
-unit. After an answered burst the engine keeps its session and sequence.
+from the old address. When the file changes the unit IP address or command
+port, the engine then sends to the file's address, and otherwise it keeps the
+address that it used. It reads the eight words and SCRATCH back there, and
+both must agree with what was written, so that the read-back cannot come from
+another unit. After an answered burst the engine keeps its session and sequence.
 After a burst that stays unanswered the read-back is still made at the new
 address, which shows whether the words were taken, but as the first command
 of a new session, because the unit would answer the burst's own sequence

@@ -662,7 +662,9 @@ class Load:
             answered = False
         self.report["written"] += len(network) + 1
         old = self.engine.unit
-        self.engine.unit = (ip_text(self.config["network"]["unit_ip"]), self.config["network"]["command_port"])
+        moved = self.differs(network[2], current) or self.differs(network[3], current)
+        if moved:
+            self.engine.unit = (ip_text(self.config["network"]["unit_ip"]), self.config["network"]["command_port"])
         if not answered:
             self.engine.new_session()
         mac_changed = self.differs(network[0], current) or self.differs(network[1], current)

@@ -9,143 +9,24 @@
 #include <cstring>
 
 #include "phy.h"
-#include "verilated.h"
-#include "verilated_sym_props.h"
-#include "verilated_syms.h"
 
 // ==========================================================================
-// Set-up and monitors
+// Set-up and restarts
 // ==========================================================================
-
-bool BootCase::setup() {
-    initial = flash.memory;
-    programn = find_probe("cmdu_top.reboot");
-    if (!programn.ok()) results.fail("boot: reboot net not found, PROGRAMN cannot be seen");
-
-    for (const auto& entry : *Verilated::threadContextp()->scopeNameMap()) {
-        const VerilatedScope* scope = entry.second;
-        if (!scope->varsp()) continue;
-        VerilatedVar* lock = scope->varFind("hook_lock");
-        if (lock) {
-            locks.push_back(static_cast<uint8_t*>(lock->datap()));
-            if (std::string(scope->name()).find("pll_a") != std::string::npos) lock_a = locks.back();
-        }
-        VerilatedVar* count = scope->varFind("count");
-        VerilatedVar* hold = scope->varFind("hold");
-        if (count && hold)
-            for (VerilatedVar* var : {count, hold})
-                power_on.push_back({std::string(scope->name()) + "." + var->name(),
-                                    static_cast<uint8_t*>(var->datap()), var->entSize(), {}});
-    }
-    if (locks.size() != 2 || !lock_a) results.fail("boot: %zu PLL lock hooks found, expected 2 with PLL A", locks.size());
-    if (power_on.empty()) results.fail("boot: power-on reset generator of the boot domain not found");
-    for (const Hook& h : power_on) note("power-on reset hook %s, %u bytes", h.name.c_str(), h.size);
-    return programn.ok() && locks.size() == 2 && lock_a && !power_on.empty();
-}
-
-// The generator's registers right after the initial block are their
-// values from configuration
-void BootCase::initial_values() {
-    for (Hook& h : power_on) h.initial.assign(h.data, h.data + h.size);
-}
-
-// PROGRAMN low starts a reload: the flash is written out at once, and the
-// start-up reset follows when the pulse ends, so that its width is seen.
-void BootCase::after_eval(Time now) {
-    if (!programn.ok()) return;
-    bool low = programn.get() & 1;
-    if (low && pulse_start == NEVER) {
-        pulse_start = now;
-        pulses.push_back(now);
-        restart("PROGRAMN");
-        Time started = now;
-        wheel.at(now + 10 * US, [this, started] {
-            if (pulse_start != started) return;
-            results.fail("PROGRAMN still low 10 us after it fell");
-            pulse_start = NEVER;
-            hold_reset(results.now + NS);
-        });
-    } else if (!low && pulse_start != NEVER) {
-        Time width = now - pulse_start;
-        results.check(width + BOOT_CYCLE >= PULSE_TIME && width <= PULSE_TIME + BOOT_CYCLE,
-                      "PROGRAMN low for %.3f us, expected 32 boot_clk cycles (%.2f us)", width / 1e6,
-                      PULSE_TIME / 1e6);
-        pulse_start = NEVER;
-        hold_reset(now + NS);
-    }
-}
 
 void BootCase::finish() {
-    results.check(restarts == (int)expected.size(), "%d restarts, the case expects %zu", restarts, expected.size());
-    results.check(pulse_start == NEVER, "PROGRAMN low at the end of the case");
-    results.check(flash.status_writes == 0, "the unit sent %ld status register writes", flash.status_writes);
-    results.check(flash.pin_violations == 0, "flash pins wrong at %ld SCK edges", flash.pin_violations);
+    results.check(device.restarts == (int)expected.size(), "%d restarts, the case expects %zu", device.restarts,
+                  expected.size());
+    device.finish();
     if (end_dump) {
-        std::string path = dump_dir + "/end.bin";
-        results.check(!dump_dir.empty() && flash.dump(path), "flash contents not written to %s", path.c_str());
+        std::string path = device.dump_dir + "/end.bin";
+        results.check(!device.dump_dir.empty() && flash.dump(path), "flash contents not written to %s", path.c_str());
     }
-}
-
-// ==========================================================================
-// Restarts
-// ==========================================================================
-
-// The flash keeps its contents through a restart. They are written out for
-// the image-selection model, which decides what the device would load.
-void BootCase::restart(const char* cause) {
-    restarts++;
-    in_reset = true;
-    char file[32];
-    snprintf(file, sizeof file, "reload_%d.bin", restarts);
-    std::string path = dump_dir + "/" + file;
-    bool written = !dump_dir.empty() && flash.dump(path);
-    results.check(written, "restart %d: flash contents not written to %s", restarts, path.c_str());
-    note("restart %d by %s, flash contents written to %s", restarts, cause, file);
-}
-
-void BootCase::restart_power_on() {
-    for (Hook& h : power_on)
-        if (h.initial.size() == h.size) memcpy(h.data, h.initial.data(), h.size);
-}
-
-// The boot domain's power-on reset starts again, and both PLLs report no
-// lock, which is the start-up reset of every other domain. Flip-flops
-// without a reset and the RAMs keep their values, unlike a real reload.
-void BootCase::hold_reset(Time at) {
-    wheel.at(at, [this] {
-        restart_power_on();
-        for (uint8_t* lock : locks) *lock = 0;
-        bool keep = hold_pll_a;
-        wheel.at(results.now + RESTART_HOLD, [this, keep] {
-            for (uint8_t* lock : locks)
-                if (!(keep && lock == lock_a)) *lock = 1;
-            in_reset = false;
-            released = results.now;
-            note(keep ? "start-up reset released, PLL A held unlocked" : "start-up reset released");
-        });
-    });
-}
-
-void BootCase::release_pll_a() {
-    hold_pll_a = false;
-    if (lock_a) *lock_a = 1;
-    note("PLL A locks");
 }
 
 void BootCase::power_cycle() {
     results.check(host.active.empty(), "power cycle with a command in flight");
-    restart("power cycle");
-    flash.power_cycle(results.now);
-    hold_reset(results.now + NS);
-}
-
-Task BootCase::wait_restart(int count, Time limit) {
-    while ((restarts < count || in_reset) && results.now < limit) co_await Delay{wheel, 2 * US};
-    if (restarts < count || in_reset) {
-        results.fail("restart %d did not come by %.1f us", count, limit / 1e6);
-        co_return;
-    }
-    co_await Delay{wheel, 20 * US};
+    device.power_cycle();
 }
 
 // ==========================================================================
@@ -540,9 +421,9 @@ Task BootCase::trial_confirm() {
     ticks = state >> 8;
     ticks_at = reply_at;
     Time lost = results.now;
-    *lock_a = 0;
+    *device.lock_a = 0;
     co_await Delay{wheel, RESTART_HOLD};
-    *lock_a = 1;
+    *device.lock_a = 1;
     co_await Delay{wheel, 30 * US};
     co_await read_register(BOOT_STATE, state, status);
     fell = (long)ticks - (long)(state >> 8);
@@ -624,7 +505,7 @@ Task BootCase::trial_confirm() {
     results.check((state & 0xF) == CONFIRMED, "after the trial time: state %u, expected 3", state & 0xF);
     w = writes_since(confirm_sent);
     results.check(w.size() == 1, "flash writes after the confirmation: %s", describe(w).c_str());
-    results.check(pulses.empty(), "PROGRAMN pulled after the confirmation");
+    results.check(device.pulses.empty(), "PROGRAMN pulled after the confirmation");
     results.check(unchanged(0, RECORD) && unchanged(RECORD + 16, FlashModel::SIZE),
                   "flash outside the boot record words changed");
 }
@@ -641,7 +522,8 @@ Task BootCase::fallback(Time from, const char* when, bool after_trial) {
     results.check(order, "%s: flash writes %s, expected the erase of sector 0 then FAIL", when, describe(w).c_str());
     if (order) {
         results.check(w[0].done <= w[1].at, "%s: FAIL written before the erase of sector 0 ended", when);
-        results.check(!pulses.empty() && w[1].done <= pulses.back(), "%s: PROGRAMN before FAIL was written", when);
+        results.check(!device.pulses.empty() && w[1].done <= device.pulses.back(),
+                      "%s: PROGRAMN before FAIL was written", when);
         double delay = (double)(w[0].at - from) / 1e6;
         if (after_trial)
             results.check(delay >= (TRIAL_TIME - 2 * TICK_TIME) / 1e6 && delay <= (TRIAL_TIME + 2 * TICK_TIME + 100 * US) / 1e6,
@@ -649,13 +531,13 @@ Task BootCase::fallback(Time from, const char* when, bool after_trial) {
         else
             results.check(delay <= 100.0, "%s: sector 0 erased %.1f us after the start-up", when, delay);
         note("%s: sector 0 erased at +%.1f us, FAIL at +%.1f us, PROGRAMN at +%.1f us", when, delay,
-             (w[1].at - from) / 1e6, pulses.empty() ? 0.0 : (pulses.back() - from) / 1e6);
+             (w[1].at - from) / 1e6, device.pulses.empty() ? 0.0 : (device.pulses.back() - from) / 1e6);
     }
 
     uint32_t state = 0;
     int status = 0;
-    size_t pulses_before = pulses.size();
-    Time up = released;
+    size_t pulses_before = device.pulses.size();
+    Time up = device.released;
     co_await settle_in(FAILED, "start-up after the fall back", state);
     co_await write_register(BOOT_CONFIRM, own_build, status);
     results.check(status == ST_PROTECTED, "BOOT_CONFIRM in the failed state: status %d, expected 3", status);
@@ -666,7 +548,7 @@ Task BootCase::fallback(Time from, const char* when, bool after_trial) {
     results.check((state & 0xF) == FAILED, "after the fall back: state %u, expected 4", state & 0xF);
     w = writes_since(up);
     results.check(w.empty(), "after the fall back: flash writes %s", describe(w).c_str());
-    results.check(pulses.size() == pulses_before, "PROGRAMN pulled again after the fall back");
+    results.check(device.pulses.size() == pulses_before, "PROGRAMN pulled again after the fall back");
 
     results.check(erased(0, SECTOR), "sector 0 not erased by the fall back");
     results.check(unchanged(SECTOR, RECORD), "flash between sector 0 and the boot record changed");
@@ -683,7 +565,7 @@ Task BootCase::fallback(Time from, const char* when, bool after_trial) {
 // A trial that started at start and is never confirmed ends in restart
 // number restart, after the fall back's writes
 Task BootCase::run_out(int restart, Time start, const char* when) {
-    co_await wait_restart(restart, start + TRIAL_TIME + 1 * MS);
+    co_await device.wait_restart(restart, start + TRIAL_TIME + 1 * MS);
     check_record("after the fall back", ARM, START, BLANK, FAIL);
     co_await fallback(start + 1, when, true);
 }
@@ -718,8 +600,8 @@ Task BootCase::trial_power_cycle() {
     // protection
     uint32_t protect = flash.protect_word();
     power_cycle();
-    co_await wait_restart(1, results.now + 1 * MS);
-    Time up = released;
+    co_await device.wait_restart(1, results.now + 1 * MS);
+    Time up = device.released;
     check_startup_reads(up - RESTART_HOLD, "power cycle after the confirmation");
     results.check(flash.protect_word() == protect, "power cycle: status registers %06x, were %06x",
                   flash.protect_word(), protect);
@@ -731,8 +613,8 @@ Task BootCase::trial_power_cycle() {
     results.check((state & 0xF) == CONFIRMED, "power cycle after the confirmation, one trial time on: state %u",
                   state & 0xF);
     std::vector<FlashModel::Write> w = writes_since(up);
-    results.check(w.empty() && pulses.empty(), "power cycle after the confirmation: flash writes %s, %zu pulses",
-                  describe(w).c_str(), pulses.size());
+    results.check(w.empty() && device.pulses.empty(), "power cycle after the confirmation: flash writes %s, %zu pulses",
+                  describe(w).c_str(), device.pulses.size());
 
     // Armed again by the host
     co_await port.erase(RECORD, status);
@@ -743,9 +625,9 @@ Task BootCase::trial_power_cycle() {
     check_record("armed again", ARM, BLANK, BLANK, BLANK);
 
     power_cycle();
-    co_await wait_restart(2, results.now + 1 * MS);
+    co_await device.wait_restart(2, results.now + 1 * MS);
     co_await settle_in(TRIAL, "armed again", state);
-    co_await wait_start(released - RESTART_HOLD);
+    co_await wait_start(device.released - RESTART_HOLD);
     check_record("second trial", ARM, START, BLANK, BLANK);
 
     // Power lost in the trial: the next start-up falls back at once
@@ -754,14 +636,14 @@ Task BootCase::trial_power_cycle() {
     results.check((state & 0xF) == TRIAL, "second trial before the power cycle: state %u", state & 0xF);
     power_cycle();
     Time cycled = results.now;
-    co_await wait_restart(3, results.now + 1 * MS);
+    co_await device.wait_restart(3, results.now + 1 * MS);
     co_await settle(state);
     results.check((state & 0xF) == FALLING_BACK, "start-up after a power cycle in the trial: state %u, expected 5",
                   state & 0xF);
     co_await write_register(FlashClient::COMMAND, FlashClient::READ, status);
     results.check(status == ST_PROTECTED, "host flash read while falling back: status %d, expected 3", status);
 
-    co_await wait_restart(4, results.now + 2 * MS);
+    co_await device.wait_restart(4, results.now + 2 * MS);
     check_record("after the fall back", ARM, START, BLANK, FAIL);
     co_await fallback(cycled, "start-up after a power cycle in the trial", false);
 }
@@ -789,16 +671,16 @@ Task BootCase::upgrade_load() {
 
     // Reboot into the new image
     co_await write_register(FlashClient::REBOOT, REBOOT_KEY, status);
-    results.check(status == ST_OK && pulses.empty(), "REBOOT: status %d, %zu pulses before its reply", status,
-                  pulses.size());
-    co_await wait_restart(1, results.now + 1 * MS);
-    check_startup_reads(released - RESTART_HOLD, "reload");
+    results.check(status == ST_OK && device.pulses.empty(), "REBOOT: status %d, %zu pulses before its reply", status,
+                  device.pulses.size());
+    co_await device.wait_restart(1, results.now + 1 * MS);
+    check_startup_reads(device.released - RESTART_HOLD, "reload");
 
     co_await after_reload(state);
     results.check(own_build == image_build, "the image sent carries USERCODE %08x, the unit runs BUILD_ID %08x",
                   image_build, own_build);
     results.check((state & 0xF) == TRIAL, "after the reload: state %u, expected 2 (trial)", state & 0xF);
-    co_await wait_start(released - RESTART_HOLD);
+    co_await wait_start(device.released - RESTART_HOLD);
     check_record("in the trial", ARM, START, BLANK, BLANK);
     Time start = start_written();
 
@@ -816,7 +698,7 @@ Task BootCase::upgrade_load() {
                   "flash past the image in the working region changed");
     results.check(erased(RECORD + 16, RECORD + SECTOR) && unchanged(RECORD + SECTOR, FlashModel::SIZE),
                   "flash after the boot record words changed");
-    results.check(pulses.size() == 1, "%zu PROGRAMN pulses, expected the reboot's alone", pulses.size());
+    results.check(device.pulses.size() == 1, "%zu PROGRAMN pulses, expected the reboot's alone", device.pulses.size());
 }
 
 // --------------------------------------------------------------------------
@@ -850,7 +732,7 @@ Task BootCase::golden_trial() {
     // The confirmation again as the first command after the reload, as a
     // delayed duplicate would arrive. The unit has forgotten the session, so
     // it is executed, and the host then opens a new session.
-    co_await wait_restart(1, start + TRIAL_TIME + 1 * MS);
+    co_await device.wait_restart(1, start + TRIAL_TIME + 1 * MS);
     Time again = results.now;
     Reply repeat = co_await host.transact(confirm);
     results.check(repeat.got && repeat.status == ST_MALFORMED,
@@ -883,8 +765,8 @@ Task BootCase::golden_confirm() {
 
     co_await write_register(FlashClient::REBOOT, REBOOT_KEY, status);
     results.check(status == ST_OK, "REBOOT: status %d", status);
-    co_await wait_restart(1, results.now + 1 * MS);
-    Time up = released - RESTART_HOLD;
+    co_await device.wait_restart(1, results.now + 1 * MS);
+    Time up = device.released - RESTART_HOLD;
     check_startup_reads(up, "reload");
     Reply repeat = co_await host.transact(confirm);
     results.check(repeat.got && repeat.status == ST_OK,
@@ -895,8 +777,9 @@ Task BootCase::golden_confirm() {
     co_await Delay{wheel, TRIAL_TIME + 200 * US};
     co_await read_register(BOOT_STATE, state, status);
     results.check((state & 0xF) == CONFIRMED, "one trial time after the reload: state %u, expected 3", state & 0xF);
-    results.check(writes_since(up).empty() && pulses.size() == 1, "after the reload: flash writes %s, %zu pulses",
-                  describe(writes_since(up)).c_str(), pulses.size());
+    results.check(writes_since(up).empty() && device.pulses.size() == 1,
+                  "after the reload: flash writes %s, %zu pulses", describe(writes_since(up)).c_str(),
+                  device.pulses.size());
     check_record("after the repeated confirmation", ARM, START, CONFIRM, BLANK);
 }
 
@@ -965,8 +848,8 @@ Task BootCase::power_cut_upload() {
     initial = flash.memory;
 
     power_cycle();
-    co_await wait_restart(1, results.now + 1 * MS);
-    Time up = released - RESTART_HOLD;
+    co_await device.wait_restart(1, results.now + 1 * MS);
+    Time up = device.released - RESTART_HOLD;
     check_startup_reads(up, "power-up after the upload");
     co_await wait_start(up);
     Time start = start_written();
@@ -992,12 +875,12 @@ Task BootCase::pll_hold_trial() {
     results.check(status == ST_OK, "ARM program: status %d", status);
     check_record("armed", ARM, BLANK, BLANK, BLANK);
 
-    hold_pll_a = true;
+    device.hold_pll_a = true;
     co_await write_register(FlashClient::REBOOT, REBOOT_KEY, status);
     results.check(status == ST_OK, "REBOOT: status %d", status);
-    co_await wait_restart(1, results.now + 1 * MS);
-    hold_pll_a = false;
-    Time up = released - RESTART_HOLD;
+    co_await device.wait_restart(1, results.now + 1 * MS);
+    device.hold_pll_a = false;
+    Time up = device.released - RESTART_HOLD;
 
     Probe control_reset = find_probe("cmdu_top.ctl_rst");
     results.check(control_reset.ok() && control_reset.bit(), "PLL A held unlocked: ctl_rst %s",
@@ -1055,8 +938,10 @@ Task BootCase::unsigned_upload() {
     uint32_t build = 0;
     co_await read_register(BUILD_ID, build, status);
     co_await read_register(BOOT_STATE, state, status);
-    results.check(build == own_build && (state & 0xF) == CONFIRMED && pulses.empty() && restarts == 0,
-                  "after the refused upload: BUILD_ID %08x, state %u, %zu pulses", build, state & 0xF, pulses.size());
+    results.check(build == own_build && (state & 0xF) == CONFIRMED && device.pulses.empty() &&
+                      device.restarts == 0,
+                  "after the refused upload: BUILD_ID %08x, state %u, %zu pulses", build, state & 0xF,
+                  device.pulses.size());
 }
 
 // --------------------------------------------------------------------------
@@ -1112,7 +997,7 @@ Task BootCase::first_page() {
     results.check(status == FlashClient::NOT_ARMED, "first page with START set: status %d, expected bit 3", status);
     results.check(writes_since(from).empty(), "first page with START set reached the flash");
     co_await read_register(BOOT_STATE, state, status);
-    results.check((state & 0xF) == NONE && pulses.empty(), "after the first-page cases: state %u", state & 0xF);
+    results.check((state & 0xF) == NONE && device.pulses.empty(), "after the first-page cases: state %u", state & 0xF);
 }
 
 // --------------------------------------------------------------------------

@@ -10,6 +10,7 @@
 
 #include "flash.h"
 #include "host.h"
+#include "restart.h"
 #include "sim.h"
 
 // Trial timer of the model as built (tb/top/Makefile passes both)
@@ -43,19 +44,14 @@ struct BootCase {
     };
     enum State { READING = 0, NONE = 1, TRIAL = 2, CONFIRMED = 3, FAILED = 4, FALLING_BACK = 5, REFUSED = 6 };
 
-    // The trial timer and the reboot pulse count boot_clk, the 25 MHz
-    // oscillator
-    static constexpr Time BOOT_CYCLE = 40 * NS;
+    // The trial timer counts boot_clk, the 25 MHz oscillator
+    static constexpr Time BOOT_CYCLE = RestartModel::BOOT_CYCLE;
     static constexpr Time TICK_TIME = (Time)TICK_CYCLES * BOOT_CYCLE;
     static constexpr Time TRIAL_TIME = (Time)TRIAL_TICKS * TICK_TIME;
-    static constexpr Time PULSE_TIME = 32 * BOOT_CYCLE;
-
-    // A restart holds the PLL lock low this long
-    static constexpr Time RESTART_HOLD = 20 * US;
+    static constexpr Time RESTART_HOLD = RestartModel::RESTART_HOLD;
 
     std::string name;
     std::string image_path;
-    std::string dump_dir;
     std::vector<std::string> expected;  // image to be loaded at each restart
     bool end_dump = false;
     uint32_t image_build = 0;  // USERCODE of the image that the host loads
@@ -64,47 +60,18 @@ struct BootCase {
     Wheel& wheel;
     Host& host;
     FlashModel& flash;
+    RestartModel& device;
     FlashClient port;
 
-    Probe programn;  // the reboot net, high while PROGRAMN is pulled low
-    std::vector<uint8_t*> locks;
-    uint8_t* lock_a = nullptr;  // PLL A: dsp_clk, ctl_clk and the receive domain
-
-    // Power-on reset generator of the boot domain: its registers and the
-    // values they had from configuration
-    struct Hook {
-        std::string name;
-        uint8_t* data;
-        uint32_t size;
-        std::vector<uint8_t> initial;
-    };
-    std::vector<Hook> power_on;
-
     std::vector<uint8_t> initial;
+    Time reply_at = 0;  // arrival of the last register reply
 
-    int restarts = 0;
-    bool in_reset = false;
-    bool hold_pll_a = false;  // the next restart leaves PLL A unlocked
-    Time released = 0;
-    Time pulse_start = NEVER;
-    std::vector<Time> pulses;  // PROGRAMN falling edges
-    Time reply_at = 0;         // arrival of the last register reply
+    BootCase(Wheel& w, Host& h, FlashModel& f, RestartModel& d)
+        : wheel(w), host(h), flash(f), device(d), port(h, w), initial(f.memory) {}
 
-    BootCase(Wheel& w, Host& h, FlashModel& f) : wheel(w), host(h), flash(f), port(h, w) {}
-
-    bool setup();
-    void initial_values();
-    void after_eval(Time now);
     void finish();
     Task run();
-
-    // Restarts
-    void restart(const char* cause);
-    void restart_power_on();
-    void hold_reset(Time at);
     void power_cycle();
-    void release_pll_a();
-    Task wait_restart(int count, Time limit);
 
     // Register access
     Task read_register(uint32_t address, uint32_t& value, int& status);

@@ -26,6 +26,7 @@
 #include "flash.h"
 #include "host.h"
 #include "phy.h"
+#include "restart.h"
 #include "sim.h"
 
 Results results;
@@ -280,6 +281,7 @@ struct Bench {
     std::unique_ptr<FlashModel> flash;
     std::unique_ptr<MdioPhy> phy;
     std::unique_ptr<Host> host;
+    std::unique_ptr<RestartModel> device;
     std::unique_ptr<BootCase> boot;
     Checker checker;
     Addresses addr;
@@ -494,14 +496,15 @@ void Bench::build_models() {
     if (opt.flash_status >= 0)
         for (int i = 0; i < 3; i++) flash->status[i] = (uint8_t)(opt.flash_status >> (8 * i));
     if (!opt.boot.empty()) {
-        boot = std::make_unique<BootCase>(wheel, *host, *flash);
+        device = std::make_unique<RestartModel>(wheel, *flash);
+        device->dump_dir = opt.dump_dir;
+        if (!device->setup()) stop = true;
+        boot = std::make_unique<BootCase>(wheel, *host, *flash, *device);
         boot->name = opt.boot;
         boot->image_path = opt.upgrade_image;
-        boot->dump_dir = opt.dump_dir;
         boot->expected = opt.reloads;
         boot->end_dump = !opt.end_image.empty();
         boot->image_build = opt.build_id;
-        if (!boot->setup()) stop = true;
     }
 
     cp_valid = find_probe("cmdu_top.cp_valid");
@@ -609,7 +612,7 @@ void Bench::after_eval(Time now) {
     tx->after_eval(now);
     flash->after_eval(now);
     phy->after_eval(now);
-    if (boot) boot->after_eval(now);
+    if (device) device->after_eval(now);
     if (monitors_armed)
         for (DomainMonitor& d : domains)
             if (d.usable) d.after_eval(now);
@@ -1948,7 +1951,7 @@ int Bench::run() {
     top = new Vcmdu_top(context, "TOP");
     build_models();
     top->eval();
-    if (boot) boot->initial_values();
+    if (device) device->initial_values();
     start_plls();
     note("clocks: link L %+.0f ppm, link R %+.0f ppm, RXC %+.0f ppm, clk25 %+.0f ppm", opt.ppm_left,
          opt.ppm_right, opt.ppm_rxc, opt.ppm_clk25);

@@ -39,6 +39,16 @@ public_flat_rd -module "reg_bus"    -var "dsp_rst"
 
 public_flat_rd -module "eth_top"   -var "tx_en"
 
+// Unit addresses as the receiver and the transmitter hold them, which the
+// bridge mode follows when the host changes them
+public_flat_rd -module "eth_top"   -var "rx_unit_mac"
+public_flat_rd -module "eth_top"   -var "rx_unit_ip"
+public_flat_rd -module "eth_top"   -var "rx_unit_port"
+public_flat_rd -module "eth_top"   -var "tx_unit_mac"
+public_flat_rd -module "eth_top"   -var "tx_unit_ip"
+public_flat_rd -module "eth_top"   -var "tx_unit_port"
+public_flat_rd -module "eth_top"   -var "tx_host_port"
+
 // The PROGRAMN pulse, as the open-drain pin reads low in the model
 public_flat_rd -module "cmdu_top"  -var "reboot"
 

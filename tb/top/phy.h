@@ -71,8 +71,7 @@ struct RgmiiSource : Source {
 
     // Preamble, SFD and the frame go out after at least 12 idle bytes
     void send(const Bytes& frame) {
-        Bytes wire(7, 0x55);
-        wire.push_back(0xD5);
+        Bytes wire = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
         wire.insert(wire.end(), frame.begin(), frame.end());
         queue.push_back(std::move(wire));
     }

@@ -21,10 +21,12 @@
 
 #include "beamformer.h"
 #include "boot.h"
+#include "bridge.h"
 #include "checker.h"
 #include "exchange.h"
 #include "flash.h"
 #include "host.h"
+#include "pcap.h"
 #include "phy.h"
 #include "restart.h"
 #include "sim.h"
@@ -108,7 +110,43 @@ struct Options {
     std::vector<std::string> reloads;
     uint32_t build_id = 0;
     long flash_status = -1;
+    std::string pcap, received;
+
+    // Bridge mode
+    bool bridge = false;
+    int bridge_port = 0;
+    std::string bridge_info, bridge_data_to;
+    double bridge_idle_s = 120;
+    std::string drop_to_unit, drop_from_unit, power_cut_at;
+    double drop_rate_to_unit = 0, drop_rate_from_unit = 0;
+    unsigned long drop_seed = 1;
+    double power_off_us = 100;
+    std::string host_mac, host_ip;
 };
+
+// The host utility configures the unit in bridge mode, so the bench's own
+// scripts and the scene traffic are refused with it
+static bool bridge_options(const Options& o) {
+    const char* refused = !o.exchange.empty() ? "--exchange" : !o.boot.empty() ? "--boot"
+                          : !o.reset_domain.empty() ? "--reset" : o.protocol ? "--protocol" : o.flash ? "--flash"
+                          : o.mdio ? "--mdio" : o.bank_first ? "--bank-first" : !o.loopback.empty() ? "--loopback"
+                          : nullptr;
+    if (refused) {
+        fprintf(stderr, "--bridge does not run with %s\n", refused);
+        return false;
+    }
+    for (const std::string* list : {&o.drop_to_unit, &o.drop_from_unit, &o.power_cut_at})
+        if (!list->empty() && !Ordinals().parse(*list)) {
+            fprintf(stderr, "bad datagram numbers %s, expected a list such as 5,9-12\n", list->c_str());
+            return false;
+        }
+    uint8_t mac[6], ip[4];
+    bool ok = o.bridge_port >= 0 && o.bridge_port <= 65535 && o.power_off_us > 0 && o.drop_rate_to_unit >= 0 &&
+              o.drop_rate_to_unit <= 1 && o.drop_rate_from_unit >= 0 && o.drop_rate_from_unit <= 1 &&
+              (o.host_mac.empty() || mac_from_text(o.host_mac, mac)) && (o.host_ip.empty() || ip_from_text(o.host_ip, ip));
+    if (!ok) fprintf(stderr, "bad bridge port, power-off time, drop rate or host address\n");
+    return ok;
+}
 
 static bool parse_options(int argc, char** argv, Options& o) {
     for (int i = 1; i < argc; i++) {
@@ -170,6 +208,22 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--random-init") o.random_init = true;
         else if (a == "--seed") o.seed = atoi(value("a number").c_str());
         else if (a == "--image") o.image = value("shipping or upgrade");
+        else if (a == "--pcap") o.pcap = value("a file");
+        else if (a == "--received") o.received = value("a file");
+        else if (a == "--bridge") o.bridge = true;
+        else if (a == "--bridge-port") o.bridge_port = atoi(value("a port").c_str());
+        else if (a == "--bridge-info") o.bridge_info = value("a file");
+        else if (a == "--bridge-data-to") o.bridge_data_to = value("HOST:PORT");
+        else if (a == "--bridge-idle-s") o.bridge_idle_s = atof(value("seconds").c_str());
+        else if (a == "--drop-to-unit") o.drop_to_unit = value("numbers such as 5,9-12");
+        else if (a == "--drop-from-unit") o.drop_from_unit = value("numbers such as 5,9-12");
+        else if (a == "--drop-rate-to-unit") o.drop_rate_to_unit = atof(value("a rate").c_str());
+        else if (a == "--drop-rate-from-unit") o.drop_rate_from_unit = atof(value("a rate").c_str());
+        else if (a == "--drop-seed") o.drop_seed = strtoul(value("a number").c_str(), nullptr, 0);
+        else if (a == "--power-cut-at") o.power_cut_at = value("numbers such as 7");
+        else if (a == "--power-off-us") o.power_off_us = atof(value("microseconds").c_str());
+        else if (a == "--host-mac") o.host_mac = value("a MAC address");
+        else if (a == "--host-ip") o.host_ip = value("an IPv4 address");
         else {
             fprintf(stderr, "unknown option %s\n", a.c_str());
             return false;
@@ -188,7 +242,15 @@ static bool parse_options(int argc, char** argv, Options& o) {
         fprintf(stderr, "--reset needs the reset monitors, drop --no-reset-monitors\n");
         return false;
     }
-    return true;
+    bool bridge_only = o.bridge_port || !o.bridge_info.empty() || !o.bridge_data_to.empty() ||
+                       !o.drop_to_unit.empty() || !o.drop_from_unit.empty() || !o.power_cut_at.empty() ||
+                       o.drop_rate_to_unit > 0 || o.drop_rate_from_unit > 0 || !o.host_mac.empty() ||
+                       !o.host_ip.empty();
+    if (bridge_only && !o.bridge) {
+        fprintf(stderr, "bridge options need --bridge\n");
+        return false;
+    }
+    return o.bridge ? bridge_options(o) : true;
 }
 
 // ==========================================================================
@@ -283,6 +345,9 @@ struct Bench {
     std::unique_ptr<Host> host;
     std::unique_ptr<RestartModel> device;
     std::unique_ptr<BootCase> boot;
+    std::unique_ptr<Bridge> bridge;
+    PcapWriter pcap;
+    long pcap_errors = 0, frames_seen = 0;
     Checker checker;
     Addresses addr;
 
@@ -418,6 +483,7 @@ struct Bench {
                       std::map<int, int>& last_closed);
     void report_buffer();
     void check_sweep_end();
+    bool write_received();
     int run();
 
     Task configure();
@@ -449,6 +515,8 @@ void Bench::setup_addresses() {
     memcpy(addr.host_mac, host_mac, 6);
     memcpy(addr.unit_ip, unit_ip, 4);
     memcpy(addr.host_ip, host_ip, 4);
+    if (!opt.host_mac.empty()) mac_from_text(opt.host_mac, addr.host_mac);
+    if (!opt.host_ip.empty()) ip_from_text(opt.host_ip, addr.host_ip);
     if (have_exchange) {
         const Json& m = ex.meta;
         bool ok = mac_from_text(m["unit"]["mac"].text, addr.unit_mac) && ip_from_text(m["unit"]["ip"].text, addr.unit_ip) &&
@@ -484,10 +552,7 @@ void Bench::build_models() {
 
     phy = std::make_unique<MdioPhy>(&top->mdc, &top->mdio__out, &top->mdio__en, &top->mdio, &top->phy_rst_n);
 
-    host = std::make_unique<Host>(wheel, *rx, addr);
-    host->verbose = opt.verbose;
-
-    // Flash contents and the trial boot cases
+    // Flash contents and restarts
     std::string error;
     if (!opt.flash_image.empty() && !flash->load(opt.flash_image, error)) {
         results.fail("%s", error.c_str());
@@ -495,10 +560,43 @@ void Bench::build_models() {
     }
     if (opt.flash_status >= 0)
         for (int i = 0; i < 3; i++) flash->status[i] = (uint8_t)(opt.flash_status >> (8 * i));
-    if (!opt.boot.empty()) {
+    if (!opt.boot.empty() || opt.bridge) {
         device = std::make_unique<RestartModel>(wheel, *flash);
         device->dump_dir = opt.dump_dir;
+        device->dump_optional = device->cut_in_write = opt.bridge;
         if (!device->setup()) stop = true;
+    }
+
+    // The bench's own commands come from the bridge's port, which no other
+    // sender on the host can use
+    if (opt.bridge) {
+        bridge = std::make_unique<Bridge>(wheel, *rx, addr, *device);
+        bridge->requested_port = opt.bridge_port;
+        bridge->info_path = opt.bridge_info;
+        bridge->idle_limit = opt.bridge_idle_s;
+        bridge->power_off = (Time)(opt.power_off_us * US);
+        bridge->to_unit.rate = opt.drop_rate_to_unit;
+        bridge->from_unit.rate = opt.drop_rate_from_unit;
+        bridge->to_unit.random.seed(opt.drop_seed);
+        bridge->from_unit.random.seed(opt.drop_seed + 1);
+        if (!opt.drop_to_unit.empty()) bridge->to_unit.chosen.parse(opt.drop_to_unit);
+        if (!opt.drop_from_unit.empty()) bridge->from_unit.chosen.parse(opt.drop_from_unit);
+        if (!opt.power_cut_at.empty()) bridge->power_cuts.parse(opt.power_cut_at);
+        if (!opt.bridge_data_to.empty() && !bridge->set_data_to(opt.bridge_data_to)) {
+            results.fail("bridge: --bridge-data-to %s is not an IPv4 HOST:PORT", opt.bridge_data_to.c_str());
+            stop = true;
+        }
+        bridge->find_addresses();
+        if (!bridge->open(error)) {
+            results.fail("%s", error.c_str());
+            stop = true;
+        }
+        addr.host_command_port = bridge->port;
+    }
+
+    host = std::make_unique<Host>(wheel, *rx, addr);
+    host->verbose = opt.verbose;
+    if (!opt.boot.empty()) {
         boot = std::make_unique<BootCase>(wheel, *host, *flash, *device);
         boot->name = opt.boot;
         boot->image_path = opt.upgrade_image;
@@ -686,6 +784,8 @@ void Bench::start_plls() {
 
 // Unit frames as the PHY and the host see them
 void Bench::deliver(TxFrame& f) {
+    frames_seen++;
+    if (bridge) bridge->transmit_addresses();
     const Bytes& w = f.bytes;
     static const uint8_t preamble[8] = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
     if (w.size() < 8 || memcmp(w.data(), preamble, 8) != 0) {
@@ -711,6 +811,9 @@ void Bench::deliver(TxFrame& f) {
     }
     results.pass();
 
+    // A frame with TX_ER never reaches a host, so it is left out
+    if (pcap.file && !f.error && !pcap.write(Bytes(frame.begin(), frame.end() - 4), f.end)) pcap_errors++;
+
     unsigned type = (frame[12] << 8) | frame[13];
     if (type != 0x0800) {
         results.fail("unexpected frame, ethertype %04x", type);
@@ -733,8 +836,16 @@ void Bench::deliver(TxFrame& f) {
     unsigned src_port = (frame[34] << 8) | frame[35], dst_port = (frame[36] << 8) | frame[37];
     Bytes payload(frame.begin() + 42, frame.begin() + 34 + udp_length);
 
-    if (dst_port == addr.data_port && memcmp(&frame[0], addr.host_mac, 6) == 0 &&
-        memcmp(&frame[30], addr.host_ip, 4) == 0) {
+    // Bridge mode forwards all but the replies to the bench's own commands
+    bool to_host = memcmp(&frame[0], addr.host_mac, 6) == 0 && memcmp(&frame[30], addr.host_ip, 4) == 0;
+    if (bridge && !(to_host && dst_port == addr.host_command_port)) {
+        results.check(src_port == addr.command_port, "frame from source port %u, the command port is %u", src_port,
+                      addr.command_port);
+        bridge->from_unit_frame(payload, (uint16_t)dst_port, to_host, to_host && dst_port == addr.data_port, f.end);
+        return;
+    }
+
+    if (dst_port == addr.data_port && to_host) {
         if (src_port != addr.source_port && wrong_source_ports++ == 0)
             note("data packet from source port %u, expected %u", src_port, addr.source_port);
         PacketKey key;
@@ -900,6 +1011,10 @@ Task Bench::configure() {
         origin = results.now;
     }
     config_done = true;
+    if (bridge && !bridge->announce()) {
+        results.fail("bridge: information file %s not written", opt.bridge_info.c_str());
+        stop = true;
+    }
 
     if (!opt.reset_domain.empty()) spawn(reset_case());
     if (opt.protocol) spawn(protocol_case());
@@ -1957,11 +2072,15 @@ int Bench::run() {
          opt.ppm_right, opt.ppm_rxc, opt.ppm_clk25);
 
     spawn(configure());
+    if (!opt.pcap.empty() && !pcap.open(opt.pcap)) {
+        results.fail("pcap file %s cannot be written", opt.pcap.c_str());
+        stop = true;
+    }
 
     double run_ms = have_exchange ? ex.meta["run_ns"].number / 1e6 : 0;
-    Time limit = opt.limit_ms > 0 ? (Time)(opt.limit_ms * MS) : (Time)((run_ms + 40) * MS);
-    time_t wall_start = time(nullptr);
-    Time next_check = 0;
+    Time limit = opt.limit_ms > 0 ? (Time)(opt.limit_ms * MS) : bridge ? NEVER - 1 : (Time)((run_ms + 40) * MS);
+    double wall_start = wall_seconds();
+    Time next_check = 0, next_poll = 0;
     long evals = 0;
 
     while (!stop) {
@@ -1976,7 +2095,11 @@ int Bench::run() {
             after_eval(t);
         }
 
-        if (t < next_check) continue;
+        if (bridge && t >= next_poll) {
+            next_poll = t + bridge->poll_interval;
+            if (!bridge->poll(t)) break;
+        }
+        if (t < next_check || bridge) continue;
         next_check = t + 10 * US;
         bool busy = false;
         for (const auto& task : tasks) busy |= !task->done();
@@ -1994,7 +2117,8 @@ int Bench::run() {
             spawn(epilogue());
         }
     }
-    if (results.now >= limit) results.fail("simulation limit of %.1f ms reached", limit / 1e9);
+    if (results.now >= limit && bridge) note("bridge: simulation limit of %.1f ms reached", limit / 1e9);
+    else if (results.now >= limit) results.fail("simulation limit of %.1f ms reached", limit / 1e9);
 
     // Final checks
     for (const auto& task : tasks)
@@ -2002,6 +2126,10 @@ int Bench::run() {
     results.check(wrong_source_ports == 0, "%ld data packets from a source port other than %u", wrong_source_ports,
                   addr.source_port);
     if (boot) boot->finish();
+    if (bridge) {
+        bridge->finish();
+        device->finish();
+    }
     if (traffic) {
         checker.finish();
         report_rates();
@@ -2018,14 +2146,37 @@ int Bench::run() {
         note("side %s: %ld and %ld frames sent", s.name, s.pairs[0].sent, s.pairs[1].sent);
     }
 
-    double wall = difftime(time(nullptr), wall_start);
-    note("simulated %.3f ms in %.0f s (%ld evaluations)", results.now / 1e9, wall, evals);
+    if (pcap.file) {
+        bool closed = pcap.close();
+        results.check(closed && pcap_errors == 0, "pcap file %s: %ld frames not written", opt.pcap.c_str(),
+                      pcap_errors);
+        note("pcap: %ld frames of %ld written to %s, %ld bytes", pcap.frames, frames_seen, opt.pcap.c_str(),
+             pcap.bytes);
+    }
+    if (!opt.received.empty()) results.check(write_received(), "received payloads not written to %s",
+                                             opt.received.c_str());
+
+    double wall = wall_seconds() - wall_start;
+    note("simulated %.3f ms in %.0f s (%ld evaluations, %.2f ms a second)", results.now / 1e9, wall, evals,
+         wall > 0 ? results.now / 1e9 / wall : 0.0);
     top->final();
 #if VM_COVERAGE
     if (!opt.coverage_file.empty()) context->coveragep()->write(opt.coverage_file.c_str());
 #endif
     printf("%s: %ld passed, %ld failed\n", opt.name.c_str(), results.passed, results.failed);
     return results.failed ? 1 : 0;
+}
+
+// Data payloads in the order the checker took them, for the pcap check
+bool Bench::write_received() {
+    FILE* file = fopen(opt.received.c_str(), "w");
+    if (!file) return false;
+    for (const Checker::Arrival& a : checker.arrivals) {
+        fprintf(file, "%llu ", (unsigned long long)a.at);
+        for (uint8_t byte : a.payload) fprintf(file, "%02x", byte);
+        fputc('\n', file);
+    }
+    return fclose(file) == 0;
 }
 
 // Checker self-test without the unit: the payloads of another exchange

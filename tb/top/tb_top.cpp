@@ -7,7 +7,6 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
-#include <ctime>
 #include <map>
 #include <memory>
 #include <set>
@@ -124,13 +123,12 @@ struct Options {
     std::string host_mac, host_ip;
 };
 
-// The host utility configures the unit in bridge mode, so the bench's own
-// scripts and the scene traffic are refused with it
+// The host program configures the unit in bridge mode, so the bench's own
+// scripts are refused with it
 static bool bridge_options(const Options& o) {
-    const char* refused = !o.exchange.empty() ? "--exchange" : !o.boot.empty() ? "--boot"
-                          : !o.reset_domain.empty() ? "--reset" : o.protocol ? "--protocol" : o.flash ? "--flash"
-                          : o.mdio ? "--mdio" : o.bank_first ? "--bank-first" : !o.loopback.empty() ? "--loopback"
-                          : nullptr;
+    const char* refused = !o.boot.empty() ? "--boot" : !o.reset_domain.empty() ? "--reset"
+                          : o.protocol ? "--protocol" : o.flash ? "--flash" : o.mdio ? "--mdio"
+                          : o.bank_first ? "--bank-first" : !o.loopback.empty() ? "--loopback" : nullptr;
     if (refused) {
         fprintf(stderr, "--bridge does not run with %s\n", refused);
         return false;
@@ -515,8 +513,6 @@ void Bench::setup_addresses() {
     memcpy(addr.host_mac, host_mac, 6);
     memcpy(addr.unit_ip, unit_ip, 4);
     memcpy(addr.host_ip, host_ip, 4);
-    if (!opt.host_mac.empty()) mac_from_text(opt.host_mac, addr.host_mac);
-    if (!opt.host_ip.empty()) ip_from_text(opt.host_ip, addr.host_ip);
     if (have_exchange) {
         const Json& m = ex.meta;
         bool ok = mac_from_text(m["unit"]["mac"].text, addr.unit_mac) && ip_from_text(m["unit"]["ip"].text, addr.unit_ip) &&
@@ -526,6 +522,8 @@ void Bench::setup_addresses() {
         addr.data_port = (uint16_t)m["host"]["data_port"].integer();
         addr.source_port = (uint16_t)m["source_port"].integer();
     }
+    if (!opt.host_mac.empty()) mac_from_text(opt.host_mac, addr.host_mac);
+    if (!opt.host_ip.empty()) ip_from_text(opt.host_ip, addr.host_ip);
 }
 
 void Bench::build_models() {
@@ -980,8 +978,10 @@ Task Bench::configure() {
     results.check(id.status == ST_OK && id.data.size() == 1 && id.data[0] == 0x434D4455,
                   "identity register: status %d value %08x", id.status, id.data.empty() ? 0 : id.data[0]);
 
+    // In bridge mode the scene's frames start without the configuration,
+    // which is the host program's, and its packets are not compared
     if (have_exchange) {
-        co_await write_config(false);
+        if (!bridge) co_await write_config(false);
         if (stop) co_return;
         for (int tries = 0;; tries++) {
             Reply s = co_await host->read(0x0010);
@@ -1005,7 +1005,7 @@ Task Bench::configure() {
         }
         co_await image_check();
         start_traffic();
-        if (ex.meta.has("register_steps")) spawn(register_steps());
+        if (ex.meta.has("register_steps") && !bridge) spawn(register_steps());
     } else {
         co_await image_check();
         origin = results.now;
@@ -2053,7 +2053,7 @@ int Bench::run() {
             return 1;
         }
         have_exchange = true;
-        checker.load(ex.expect);
+        if (!opt.bridge) checker.load(ex.expect);
     }
 
     if (!opt.loopback.empty()) return loopback();
@@ -2130,7 +2130,7 @@ int Bench::run() {
         bridge->finish();
         device->finish();
     }
-    if (traffic) {
+    if (traffic && !bridge) {
         checker.finish();
         report_rates();
         report_buffer();

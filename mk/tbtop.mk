@@ -5,7 +5,7 @@
 # sim-top and sim-top-short (check.mk) run the CI cases of the same
 # testbench through tb/top/Makefile.
 
-.PHONY: sim-top-full sim-x coverage sim-top-plant sim-upgrade-load
+.PHONY: sim-top-full sim-x coverage sim-top-plant sim-top-pcap sim-top-bridge sim-upgrade-load
 
 sim-top-full:
 	$(MAKE) -C tb/top full
@@ -18,6 +18,12 @@ coverage:
 
 sim-top-plant:
 	$(MAKE) -C tb/top plant
+
+sim-top-pcap:
+	$(MAKE) -C tb/top pcap-check
+
+sim-top-bridge:
+	$(MAKE) -C tb/top bridge-smoke
 
 # ==========================================================================
 # Upgrade load at full size

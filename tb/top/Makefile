@@ -4,11 +4,13 @@
 
 # Targets
 #   test, short   CI cases of tests/cases/top/cases.txt, two at a time
-#   full          full-size scenes with the rate report
+#   full          full-size scenes with the rate report, each with its pcap
 #   x             four-state Icarus run of the control outputs after reset
 #   coverage      line coverage of rtl/ over the CI cases, with UPGRADE=1 the upgrade cases too (bar 90%)
 #   plant         a planted wrong byte, in the checker alone and in the mixed case
 #   build         the Verilator model only
+#   pcap-check    the mixed case's pcap against the packets the checker received
+#   bridge-smoke  bridge mode with raw command datagrams
 #   upgrade-ci    with UPGRADE=1, the upgrade cases of CI
 #   upgrade       with UPGRADE=1, every short upgrade case
 #   upgrade-full  with UPGRADE=1, full-size scenes and short cases under each decision set
@@ -47,7 +49,7 @@ VERILATOR_FLAGS := --cc --exe --build --no-timing -j $(JOBS) --top-module cmdu_t
     -GTICK_CYCLES=$(TICK_CYCLES) -GTRIAL_TICKS=$(TRIAL_TICKS) \
     -CFLAGS "-DTICK_CYCLES=$(TICK_CYCLES) -DTRIAL_TICKS=$(TRIAL_TICKS)"
 
-.PHONY: test short ci full upgrade-ci upgrade upgrade-full x coverage plant build
+.PHONY: test short ci full upgrade-ci upgrade upgrade-full x coverage plant build pcap-check bridge-smoke
 
 RUN := $(PYTHON) run_cases.py --bin $(BIN) --image $(IMAGE) --jobs $(JOBS)
 
@@ -55,7 +57,8 @@ test short ci: $(BIN)
 	$(RUN) --out $(OUT)/cases --set ci
 
 full: $(BIN)
-	$(RUN) --out $(OUT)/full --set full
+	$(RUN) --out $(OUT)/full --set full --pcap
+	ls -l $(OUT)/full/*/unit.pcap
 
 # ==========================================================================
 # Upgrade image (UPGRADE=1)
@@ -144,3 +147,25 @@ plant: $(BIN)
 	grep -m3 'mismatch\|FAIL' $(OUT)/plant/planted.log
 	tail -1 $(OUT)/plant/planted.log
 	$(PYTHON) run_cases.py --bin $(BIN) --out $(OUT)/plant --plant mixed --jobs 1
+
+# ==========================================================================
+# Capture file and bridge mode
+# ==========================================================================
+
+# The check must also fail on a received list with two packets swapped and
+# on one with a payload digit changed.
+PCAP_DIR := $(OUT)/pcap/mixed
+
+pcap-check: $(BIN)
+	$(RUN) --out $(OUT)/pcap --case mixed --pcap
+	$(PYTHON) pcap_check.py $(PCAP_DIR)/unit.pcap $(PCAP_DIR)/received.txt
+	awk 'NR == 1 { first = $$0; next } { print } NR == 2 { print first }' $(PCAP_DIR)/received.txt \
+	    > $(PCAP_DIR)/swapped.txt
+	! $(PYTHON) pcap_check.py $(PCAP_DIR)/unit.pcap $(PCAP_DIR)/swapped.txt
+	awk 'NR == 3 { digit = substr($$2, 100, 1) == "0" ? "1" : "0"; $$2 = substr($$2, 1, 99) digit substr($$2, 101) } \
+	    { print }' $(PCAP_DIR)/received.txt > $(PCAP_DIR)/changed.txt
+	! cmp -s $(PCAP_DIR)/received.txt $(PCAP_DIR)/changed.txt
+	! $(PYTHON) pcap_check.py $(PCAP_DIR)/unit.pcap $(PCAP_DIR)/changed.txt
+
+bridge-smoke: $(BIN)
+	$(PYTHON) bridge_smoke.py --bin $(BIN) --out $(OUT)/bridge_smoke

@@ -11,20 +11,16 @@ order, must equal the lines of received.txt, and each capture time must be
 the checker's arrival time in whole nanoseconds."""
 
 import argparse
+import os
 import struct
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+
+from model import packets  # noqa: E402
+
 MAGIC_NS = 0xA1B23C4D
 ETHERNET = 1
-
-
-def ones_sum(data):
-    total = 0
-    for i in range(0, len(data), 2):
-        total += (data[i] << 8) | data[i + 1]
-    while total >> 16:
-        total = (total & 0xFFFF) + (total >> 16)
-    return total
 
 
 def read_pcap(path):
@@ -55,7 +51,7 @@ def udp_of(frame):
     """(destination port, payload) of an IPv4 UDP frame; raises ValueError."""
     if len(frame) < 60 or frame[12:14] != b"\x08\x00" or frame[14] != 0x45 or frame[23] != 17:
         raise ValueError(f"not an IPv4 UDP frame of at least 60 bytes ({len(frame)} bytes)")
-    if ones_sum(frame[14:34]) != 0xFFFF:
+    if packets.ipv4_checksum(frame[14:34]) != 0:
         raise ValueError("bad IPv4 header checksum")
     ip_length = (frame[16] << 8) | frame[17]
     udp_length = (frame[38] << 8) | frame[39]

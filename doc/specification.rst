@@ -3884,7 +3884,10 @@ sim-top-full     the full form of every scene (weather, stationary_clutter,
                  moving_clutter, mixed, noise_only, dropped_link, dwell_change),
                  with a report of the compressor output spacing, the backlog drained
                  after each frame, the packets per radial and beam and the flag-map
-                 latency of every radial
+                 latency of every radial, and a capture file of each scene
+sim-top-pcap     the mixed case with its capture file, checked against the packets
+                 that the checker received
+sim-top-bridge   the bridge mode smoke test of section 19.10
 sim-x            four-state Icarus run with the behavioural PLL model, IDLE words on
                  every pair and no commands. From 100 ns after the domain resets
                  are released until 60 us, prog_n_out, flash_csn, rgmii_tx_ctl,
@@ -3913,6 +3916,23 @@ byte comparison failing once. It flips bit 0 of the dBZ of gate 5 in the
 first expected moment payload. The model's payloads, framed and fed back to
 the checker, pass against the clean expectation and fail at that gate
 against the planted one, and the mixed case must report the same mismatch.
+
+With ``--pcap FILE`` the testbench writes the frames that the unit sends to
+a capture file in the nanosecond pcap format with link type 1 (Ethernet).
+A frame is written without its FCS and stamped with the simulated time of
+its last byte, counted from the start of the run. Frames that carry TX_ER or
+fail the FCS check are not written, because the far end discards them, and
+the log gives the number written against the number seen. ``run_cases.py
+--pcap`` writes ``unit.pcap`` into the folder of each case and beside it
+``received.txt``, the data payloads in the order in which the checker took
+them, with their arrival times. ``make sim-top-full`` passes it for every
+scene. ``make sim-top-pcap`` runs the mixed case so and
+``tb/top/pcap_check.py``, which requires a well-formed capture in time
+order, a valid IPv4 header and matching lengths in every frame, and the
+payloads to the data port equal to ``received.txt`` in number, order,
+content and time. The target then makes the check fail twice, on a copy of
+``received.txt`` with its first two lines swapped and on one with a hex
+digit of the third payload changed.
 
 19.6 Build and check flow
 -------------------------
@@ -4270,3 +4290,140 @@ planted to fire on every write stops the ``mixed`` case of the top-level
 testbench at its first slot write, with no summary line and exit status 1.
 The checks do not run in the gate-level smoke test (section 19.8), because
 the netlist has none.
+
+19.10 Bridge mode
+-----------------
+
+In bridge mode the top-level testbench presents the simulated unit on a UDP
+socket of the local machine, so that a host program can be run against the
+RTL. The testbench binds the socket on 127.0.0.1 and starts the unit as in
+every case. Once the PLLs have locked and the unit has answered a read of ID
+from the testbench's own host model, it prints the line ``bridge: command
+127.0.0.1:PORT`` and, with ``--bridge-info``, writes the port to a small
+JSON file (``host``, ``port``, ``pid``, ``ready_us``) under a temporary name
+that is then renamed. The testbench makes no configuration writes of its
+own, and the links carry IDLE words unless a scene is given. The options
+are given in the following table.
+
+======================== ========== ==========================================================
+Option                   Default    Effect
+======================== ========== ==========================================================
+--bridge                 off        bridge mode. It refuses --boot, --reset, --protocol,
+                                    --flash, --mdio, --bank-first and --loopback.
+--bridge-port N          0          port of the socket, 0 for one chosen by the system
+--bridge-info FILE       none       JSON file with the port, written when the unit is ready
+--bridge-data-to H:P     none       IPv4 address and port that receive the data packets
+--bridge-idle-s S        120        end of the run after S wall seconds without a datagram,
+                                    0 for never
+--drop-to-unit LIST      none       datagrams to the unit that are dropped, by number from 1,
+                                    for example 5,9-12
+--drop-from-unit LIST    none       datagrams from the unit that are dropped, by number
+--drop-rate-to-unit R    0          share of the datagrams to the unit dropped at random
+--drop-rate-from-unit R  0          share of the datagrams from the unit dropped at random
+--drop-seed N            1          seed of both random drops
+--power-cut-at LIST      none       power cut when a datagram of the list arrives, before it
+                                    reaches the unit
+--power-off-us T         100        simulated time without power at each cut
+--host-mac MAC           reset      the bench's host MAC address
+                         default
+--host-ip IP             reset      the bench's host IP address
+                         default
+--flash-image FILE       erased     starting flash contents, as in the boot cases
+--flash-status HEX       factory    starting status registers SR3, SR2 and SR1
+--dump-dir DIR           none       folder of the flash contents at each restart
+--pcap FILE              none       capture file of the frames sent (section 19.5)
+--limit-ms T             none       end of the run at T ms of simulated time
+--image NAME             none       FZ_STATUS bit 8 must show the named image before the
+                                    port is announced
+--exchange DIR           none       scene whose link frames start once the links have locked,
+                                    without its configuration writes and register steps, and
+                                    whose packets are forwarded and not compared
+======================== ========== ==========================================================
+
+A datagram from 127.0.0.1, port P, enters the PHY model as an Ethernet,
+IPv4 and UDP frame from the bench's host MAC and IP address (by default the
+reset values of HOST_MAC and HOST_IP, interface section 6.8) and port P, to
+the unit's MAC address, IP address and command port. The testbench reads
+these from the receive side's copy of the address registers at that moment,
+and the frame checks read the transmit side's copy, so a host program that
+changes UNIT_MAC, UNIT_IP or CMD_PORT is followed once its reply has left.
+A payload of more than 1,472 bytes does not fit one frame, and it is dropped
+and noted.
+
+Every frame that the unit sends is checked as in every case (section 19.5),
+and each UDP frame must come from the command port. A frame to the bench's
+host MAC and IP address leaves the socket as a datagram to 127.0.0.1 at its
+destination port. A data packet, to DATA_PORT, goes to the address of
+``--bridge-data-to`` instead, or is only counted without it. Frames to any
+other address are counted and not forwarded. The testbench's own ID read
+is sent from the socket's port number, which no other program can use, so
+its reply is never forwarded. The host program reaches the unit over the
+loopback interface, which needs no ARP. The testbench sends no ARP request
+and forwards no ARP frame, so the unit's ARP responder is not used in
+bridge mode, and a host program has no way to change the bench's host MAC
+address.
+
+The datagrams of each direction are numbered from 1 in the order of arrival
+at the socket or at the PHY model. The numbers to the unit count every
+datagram but the stop datagram, and those from the unit count every
+datagram that would be forwarded, data packets included when they are
+forwarded. Every drop is noted in the log with its number, size and port.
+
+A power cut comes at the datagram given by ``--power-cut-at``, which is
+dropped, or at once on SIGUSR1. The flash contents are written to
+``reload_N.bin`` in the dump folder, the flash model is power cycled
+(volatile status bits, the write enable latch and any command in flight
+lost), both PLLs report no lock and the boot domain's power-on reset
+generator is written back to its values from configuration every 8
+``boot_clk`` cycles, so that every domain stays in reset. Frames that wait
+in the PHY model are lost, and datagrams that arrive in the off time are
+dropped. After the off time the restart of a power cycle follows as in the
+boot cases (section 15.3): the power-on reset runs from its start and the
+PLLs report no lock for 20 us more. A reload by PROGRAMN is the one of
+section 15.3, with the flash contents written out at the pulse and the same
+RTL running after it. The testbench does not run the image-selection model,
+whose input is the written file.
+
+The run ends cleanly on SIGTERM or SIGINT, on the 11-byte datagram ``BRIDGE
+STOP`` (a trailing newline is accepted) from any port, at ``--limit-ms`` or
+after ``--bridge-idle-s``. The final checks follow: no task left, PROGRAMN
+released, no status register write to the flash and correct flash pins, no
+transfer accepted in reset by any monitored port, and the TXC period. The
+capture file is closed, coverage is written when asked, and a line of
+counts (datagrams to and from the unit, drops, power cuts, restarts and the
+cause of the end) comes before the usual summary line.
+
+The socket is polled without blocking at every microsecond of simulated
+time. In the smoke test below the testbench's own ID read was answered
+2.09 us after it was sent, as in the boot cases, and the 13 bridged commands
+2.0 to 2.2 us after they entered the PHY model, to which the wait for the
+next poll adds up to 1 us. The simulation ran 0.63 to 0.79 ms of device time
+per wall second with idle links, depending on the load of the machine, and
+0.65 to 0.74 ms in the full-size scenes, so a command took 2.5 to 3.5 ms of
+wall time. A host program's time-outs must allow for this, and the trial
+time of the testbench build (1 ms, section 15.3) lasts 1.3 to 1.6 s of wall
+time.
+
+The following are not modelled. The clocks run on through a power cut, so
+the unit is held in reset rather than without power, and flip-flops without
+a reset and the block RAMs keep their contents, as at a modelled reload. A
+flash write cycle that a power cut interrupts is completed in the flash
+model, where a real part leaves its page or sector undefined, and the cut is
+noted. The PHY model keeps its link through a power cut. Datagrams are not
+fragmented.
+
+``make sim-top-bridge`` (``make -C tb/top bridge-smoke``) runs
+``tb/top/bridge_smoke.py`` on the shipping build. It starts the testbench
+with the reply to datagram 6 dropped and a power cut at datagram 10, and
+sends command datagrams that it builds itself. It reads ID, VERSION and
+BUILD_ID, which must be the shipping value that VERSION gives, writes
+SCRATCH and reads it back, and reads REPLAYS with the reply dropped, so
+that the same datagram sent again must return the stored reply with the
+old count while a new read shows one replay more. After the cut it sends
+its datagram again until the unit answers, and SCRATCH must read 0 and
+COMMANDS at most 3, as after a hard control reset. The same holds after a
+cut by SIGUSR1. It then sends the stop datagram, and the testbench must
+exit with status 0, no failed check, the counts of datagrams, dropped
+replies, power cuts and restarts that the script expects, and every reply
+that the script received in the capture file. The script fails when the
+testbench does not announce its port within 300 s or ends before it.

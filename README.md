@@ -69,6 +69,13 @@ core and runs beside a release.
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
 
+The top-level testbench can also present the simulated unit on a local UDP
+port, so that a host program can be run against the RTL, and it writes the
+frames that the unit sends to a pcap file on request (specification
+sections 19.5 and 19.10). `make sim-top-bridge` runs a smoke test of the
+bridge mode and `make sim-top-pcap` checks the capture of the mixed case.
+Both run outside CI.
+
 ## Hand-off documents
 
 The documents that go with the release are listed in the following table.

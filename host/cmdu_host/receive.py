@@ -5,6 +5,7 @@
 from array import array
 import collections
 import math
+import operator
 import os
 import queue
 import socket
@@ -37,20 +38,24 @@ FLAG_VALID, FLAG_START, FLAG_END = 1, 2, 4
 PCAP_MAGICS = {b"\xd4\xc3\xb2\xa1": ("<", 1000), b"\xa1\xb2\xc3\xd4": (">", 1000),
                b"\x4d\x3c\xb2\xa1": ("<", 1), b"\xa1\xb2\x3c\x4d": (">", 1)}
 PCAPNG_MAGIC = b"\x0a\x0d\x0d\x0a"
+NAN_BLOCK    = struct.pack("<f", math.nan) * MOMENT_GATES
 
 
 # ==========================================================================
-# Conversion tables, one float32 per raw 16-bit word
+# Conversion tables
 # ==========================================================================
 
+# One little-endian float32 per raw 16-bit word, so that a radial's column
+# is a join of table entries and the conversion loop runs in C
 def _tables():
-    nan = math.nan
-
     def signed(raw):
         return raw - 0x10000 if raw & 0x8000 else raw
-    hundredths = array("f", (nan if raw == 0x8000 else signed(raw) / 100 for raw in range(0x10000)))
-    angle = array("f", (raw * 360 / 65536 for raw in range(0x10000)))
-    ratio = array("f", (raw / 32768 for raw in range(0x10000)))
+
+    def packed(values):
+        return [struct.pack("<f", value) for value in values]
+    hundredths = packed(math.nan if raw == 0x8000 else signed(raw) / 100 for raw in range(0x10000))
+    angle = packed(raw * 360 / 65536 for raw in range(0x10000))
+    ratio = packed(raw / 32768 for raw in range(0x10000))
     return (hundredths, hundredths, angle, ratio, ratio)
 
 
@@ -70,11 +75,12 @@ def big_endian_words(data):
     return words
 
 
-def little_endian(values):
-    if sys.byteorder == "big":
-        values = array(values.typecode, values)
-        values.byteswap()
-    return values.tobytes()
+def swapped_pairs(data):
+    """Big-endian 16-bit words as little-endian bytes."""
+    out = bytearray(len(data))
+    out[0::2] = data[1::2]
+    out[1::2] = data[0::2]
+    return bytes(out)
 
 
 # ==========================================================================
@@ -209,18 +215,14 @@ class Radial:
         out = [RADIAL_HEADER.pack(self.beam, self.flags, dwell, elevation_index, self.number, azimuth, elevation,
                                   moment_mask, flag_mask, self.window or 0, status, 0,
                                   azimuth * 360 / 65536, elevation * 360 / 65536)]
-        columns = [array("f", [math.nan]) * GATES for _ in range(5)]
         conversion = tables()
-        for index, words in self.moments.items():
-            first = index * MOMENT_GATES
-            for moment in range(5):
-                columns[moment][first:first + MOMENT_GATES] = array(
-                    "f", map(conversion[moment].__getitem__, words[moment::5]))
-        flags = array("H", bytes(2 * GATES))
-        for index, words in self.flag_words.items():
-            flags[index * FLAG_GATES:(index + 1) * FLAG_GATES] = words
-        out += [little_endian(column) for column in columns]
-        out.append(little_endian(flags))
+        for moment in range(5):
+            for index in range(GATES // MOMENT_GATES):
+                words = self.moments.get(index)
+                out.append(NAN_BLOCK if words is None
+                           else b"".join(operator.itemgetter(*words[moment::5])(conversion[moment])))
+        for index in range(GATES // FLAG_GATES):
+            out.append(self.flag_words.get(index, bytes(2 * FLAG_GATES)))
         return b"".join(out)
 
 
@@ -230,15 +232,12 @@ class Sweep:
         self.index = index
         self.first = self.last = when
         self.radials = {}
+        self.beams = set()
         self.closed_beams = set()
         self.wire_lost = 0
         self.unit_dropped = 0
         self.by_later_sweep = False
         self.end_of_input = False
-
-    @property
-    def beams(self):
-        return {beam for beam, _ in self.radials}
 
     def counts(self):
         incomplete = sum(1 for radial in self.radials.values() if not radial.complete)
@@ -450,6 +449,7 @@ class Reassembly:
         radial = sweep.radials.get(key)
         if radial is None:
             radial = sweep.radials[key] = Radial(header)
+            sweep.beams.add(header["beam"])
         elif header["descriptor"] != radial.descriptor:
             self.counts["inconsistent"] += 1
         if header["type"] == MOMENT:
@@ -461,7 +461,7 @@ class Reassembly:
         if index in held:
             self.counts["duplicates"] += 1
             return
-        held[index] = big_endian_words(payload[32:])
+        held[index] = big_endian_words(payload[32:]) if header["type"] == MOMENT else swapped_pairs(payload[32:])
         if header["type"] == FLAG:
             radial.window = header["window"]
             if radial.flags & FLAG_END and len(radial.flag_words) == 2:

@@ -757,9 +757,12 @@ hold.
        moment packet 92 us (0.55 s per second of data), so every sweep end
        loses packets of the next sweep at the host.
      - high
-     - A reader thread moves datagrams into an unbounded queue, and another
-       thread or process converts them and writes the files. The granted buffer
-       is read back and reported when below 8 MB, and the installation sets
+     - A reader process holds the datagrams in an unbounded buffer, and the
+       utility's own process converts them and writes the files. A reader
+       thread was tried first and lost 6,450 of 115,200 packets replayed at
+       the line rate, because it waited for the interpreter lock while a
+       130 MB sweep file was written. The granted buffer is read back and
+       reported when below 8 MB, and the installation sets
        net.core.rmem_max.
      - Host test ``receive_full_rate`` (two 1,440-radial sweeps replayed
        through a socket at the line rate, no loss).

@@ -493,9 +493,11 @@ every other packet of a sweep number with no open sweep opens one, a later
 packet of a closed sweep included. Times are the pcap time stamps or the
 socket arrival times.
 
-A reader thread moves the datagrams from the socket into an unbounded queue,
-and the reassembly, conversion and file writes run in another thread, so a
-sweep file being written does not hold up the socket.
+The socket is read by a process of its own, which holds the datagrams in an
+unbounded buffer until a pipe takes them to the reassembly, conversion and
+file writes. A reader thread would wait for the interpreter lock while a
+sweep file is converted and written, and the socket buffer would overflow.
+A pcap file is read by a thread.
 
 The input ends at the end of the pcap file, after ``--count`` accepted data
 packets, after ``--duration``, or at Ctrl-C. Every sweep still open is then

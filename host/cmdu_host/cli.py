@@ -5,7 +5,6 @@
 import argparse
 import json
 import os
-import queue
 import time
 import traceback
 
@@ -264,7 +263,7 @@ def run_receive(args):
               f"{sweep['wire_lost']} lost on the wire, {sweep['unit_dropped']} dropped in the unit, "
               f"{'complete' if sweep['complete'] else 'incomplete'}, {sweep['file']}", flush=True)
 
-    reader = receive.Reader(listen=listen, pcap=args.pcap)
+    reader = receive.CaptureReader(args.pcap, listen[1]) if args.pcap else receive.SocketReader(listen)
     if reader.granted is not None and reader.granted < receive.RECEIVE_BUFFER:
         note(f"receive buffer of {reader.granted} bytes granted, {receive.RECEIVE_BUFFER} asked for; "
              f"raise net.core.rmem_max")
@@ -274,10 +273,7 @@ def run_receive(args):
     last = time.time_ns()
     try:
         while True:
-            try:
-                item = reader.queue.get(timeout=0.1)
-            except queue.Empty:
-                item = False
+            item = reader.next(0.1)
             if item is None:
                 break
             if isinstance(item, Exception):

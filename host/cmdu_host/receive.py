@@ -5,9 +5,12 @@
 from array import array
 import collections
 import math
+import multiprocessing
 import operator
 import os
 import queue
+import select
+import signal
 import socket
 import struct
 import sys
@@ -141,48 +144,129 @@ def udp_in_frame(frame, port):
     return socket.inet_ntoa(frame[ip + 12:ip + 16]), bytes(frame[udp + 8:udp + length])
 
 
-class Reader(threading.Thread):
-    """Moves datagrams from a socket or a capture into an unbounded queue,
-    so that a sweep file being written never holds up the socket. The
-    queue ends with None, or with the exception that stopped the reader."""
+class CaptureReader(threading.Thread):
+    """Datagrams of a capture file, through a queue that ends with None or
+    with the exception that stopped the reader."""
 
-    def __init__(self, listen=None, pcap=None):
+    granted = None
+
+    def __init__(self, path, port):
         super().__init__(daemon=True)
+        self.path = path
+        self.port = port
         self.queue = queue.SimpleQueue()
         self.stopping = threading.Event()
-        self.pcap = pcap
-        self.listen = listen
-        self.granted = None
-        if pcap is None:
-            self.socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-            self.socket.setsockopt(socket.SOL_SOCKET, socket.SO_RCVBUF, RECEIVE_BUFFER)
-            self.granted = self.socket.getsockopt(socket.SOL_SOCKET, socket.SO_RCVBUF)
-            try:
-                self.socket.bind(listen)
-            except OSError as error:
-                raise FileError(f"cannot listen on {listen[0]}:{listen[1]}: {error.strerror}") from None
-            self.socket.settimeout(0.1)
 
     def run(self):
         try:
-            if self.pcap is not None:
-                for datagram in pcap_datagrams(self.pcap, self.listen[1]):
-                    if self.stopping.is_set():
-                        break
-                    self.queue.put(datagram)
-            else:
-                while not self.stopping.is_set():
-                    try:
-                        payload, source = self.socket.recvfrom(65536)
-                    except socket.timeout:
-                        continue
-                    self.queue.put((time.time_ns(), source[0], payload))
+            for datagram in pcap_datagrams(self.path, self.port):
+                if self.stopping.is_set():
+                    break
+                self.queue.put(datagram)
             self.queue.put(None)
-        except Exception as error:  # handed to the reassembly thread
+        except Exception as error:  # handed to the reassembly
             self.queue.put(error)
+
+    def next(self, timeout):
+        try:
+            return self.queue.get(timeout=timeout)
+        except queue.Empty:
+            return False
 
     def stop(self):
         self.stopping.set()
+
+
+RECORD = struct.Struct("<qIH")
+PIPE_CHUNK = 1 << 16
+
+
+# The socket is read in a process of its own, which holds every datagram
+# until the pipe takes it. A reader thread would wait for the interpreter
+# lock while a sweep file is converted and written, and the socket buffer
+# overflows at the full rate.
+def _read_socket(sock, pipe, control):
+    signal.signal(signal.SIGINT, signal.SIG_IGN)
+    sock.setblocking(False)
+    os.set_blocking(pipe, False)
+    records = collections.deque()
+    out, offset = b"", 0
+    while True:
+        waiting = records or offset < len(out)
+        readable, writable, _ = select.select([sock, control], [pipe] if waiting else [], [], 0.1)
+        if control in readable:
+            return
+        if sock in readable:
+            for _ in range(256):
+                try:
+                    payload, source = sock.recvfrom(65536)
+                except BlockingIOError:
+                    break
+                address = int.from_bytes(socket.inet_aton(source[0]), "big")
+                records.append(RECORD.pack(time.time_ns(), address, len(payload)) + payload)
+        if writable:
+            if offset == len(out):
+                parts, size = [], 0
+                while records and size < PIPE_CHUNK:
+                    parts.append(records.popleft())
+                    size += len(parts[-1])
+                out, offset = b"".join(parts), 0
+            try:
+                offset += os.write(pipe, memoryview(out)[offset:])
+            except BlockingIOError:
+                pass
+
+
+class SocketReader:
+    """Datagrams of the socket, taken from the reader process's pipe."""
+
+    def __init__(self, listen):
+        self.socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        self.socket.setsockopt(socket.SOL_SOCKET, socket.SO_RCVBUF, RECEIVE_BUFFER)
+        self.granted = self.socket.getsockopt(socket.SOL_SOCKET, socket.SO_RCVBUF)
+        try:
+            self.socket.bind(listen)
+        except OSError as error:
+            raise FileError(f"cannot listen on {listen[0]}:{listen[1]}: {error.strerror}") from None
+        self.pipe, pipe_end = os.pipe()
+        control_end, self.control = os.pipe()
+        self.process = multiprocessing.get_context("fork").Process(
+            target=_read_socket, args=(self.socket, pipe_end, control_end), daemon=True)
+        self.ends = (pipe_end, control_end)
+        self.buffer = bytearray()
+        self.ready = collections.deque()
+
+    def start(self):
+        self.process.start()
+        self.socket.close()
+        for end in self.ends:
+            os.close(end)
+
+    def next(self, timeout):
+        if not self.ready:
+            if not select.select([self.pipe], [], [], timeout)[0]:
+                return False
+            data = os.read(self.pipe, 1 << 20)
+            if not data:
+                return None
+            self.buffer += data
+            position = 0
+            while len(self.buffer) - position >= RECORD.size:
+                when, address, length = RECORD.unpack_from(self.buffer, position)
+                end = position + RECORD.size + length
+                if end > len(self.buffer):
+                    break
+                self.ready.append((when, socket.inet_ntoa(address.to_bytes(4, "big")),
+                                   bytes(self.buffer[position + RECORD.size:end])))
+                position = end
+            del self.buffer[:position]
+        return self.ready.popleft() if self.ready else False
+
+    def stop(self):
+        os.close(self.control)
+        self.process.join(2)
+        if self.process.is_alive():
+            self.process.terminate()
 
 
 # ==========================================================================

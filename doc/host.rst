@@ -20,8 +20,11 @@ registers are those of the interface document, sections 4 to 7, and the flash
 layout and the upgrade procedure those of the design specification, section
 15.
 
-The utility is specified here ahead of its code. Nothing in this document
-has been run against the unit or the top-level testbench.
+Every command has been run against the top-level testbench in its bridge
+mode, on both builds, with lost datagrams and power cuts, and ``receive`` on
+captures of its cases (runs/host-bridge.md). A move of the unit to another
+IP address, the session collision of section 1.2 and the delayed ARP entry of
+section 1.4 were not run, and nothing has been run on a device.
 
 1.1 Modules
 -----------
@@ -604,7 +607,7 @@ items are given in the following table under their JSON keys, where ``S`` is
 of eight (c = 2 x beam + polarization). The text form prints one ``key
 value`` line per item in the order of the table, list items as
 ``beams.2.state``, identities and FLASH_PROTECT in hexadecimal, booleans as
-``true`` or ``false``, lists of names joined by commas or ``none`` when
+``true`` or ``false``, lists joined by ``;`` and a space or ``none`` when
 empty, and ``null`` for an item that could not be read.
 
 =========================================== ================================ ===========

@@ -5,6 +5,7 @@
 import argparse
 import json
 import os
+import sys
 import time
 import traceback
 
@@ -221,6 +222,8 @@ def run_save(args, engine):
 
 
 def run_upgrade(args, engine):
+    if args.attempts < 1:
+        raise UsageError("--attempts must be at least 1")
     try:
         with open(args.image, "rb") as handle:
             data = handle.read()
@@ -245,6 +248,8 @@ def upgrade_line(args, result):
 
 
 def run_receive(args):
+    if args.count is not None and args.count < 1:
+        raise UsageError("--count must be at least 1")
     unit_ip = parse_address(args.unit, 7000)[0]
     listen = parse_address(args.listen, 7001)
     if args.pcap is not None and not os.path.isfile(args.pcap):
@@ -333,6 +338,9 @@ def main(argv=None):
     except KeyboardInterrupt:
         note("stopped")
         return 130
+    except BrokenPipeError:
+        os.dup2(os.open(os.devnull, os.O_WRONLY), sys.stdout.fileno())
+        return 1
     except Exception:
         traceback.print_exc()
         return 1

@@ -128,8 +128,8 @@ def check_document(document):
                            "skew": sequencer.integer("skew", SKEW_RANGE),
                            "timeout": sequencer.integer("timeout", (0, CYCLES_24))}
     if 0 < config["sequencer"]["timeout"] < TIMEOUT_LOW:
-        raise FileError(f"sequencer.timeout = {config['sequencer']['timeout']} is below {TIMEOUT_LOW}, "
-                        f"the shortest pulse interval, and not 0")
+        raise FileError(f"sequencer.timeout = {config['sequencer']['timeout']} is not 0 and does not exceed "
+                        f"the shortest pulse interval ({TIMEOUT_LOW - 1} cycles)")
     sequencer.done()
 
     converter = root.sub("converter")

@@ -137,7 +137,7 @@ def text_lines(value, prefix=""):
     elif isinstance(value, bool):
         shown = "true" if value else "false"
     elif isinstance(value, list):
-        shown = ", ".join(value) if value else "none"
+        shown = "; ".join(value) if value else "none"
     else:
         shown = str(value)
     return [f"{key} {shown}"]

@@ -511,7 +511,8 @@ closed, marked as closed at the end of input, and written.
 
 The utility needs Python 3.11 or later and no other package. It is installed
 from the checkout with ``python3 -m pip install ./host``, which puts the
-console script ``cmdu`` on the path. Without installation, it runs from the
+console script ``cmdu`` on the path and takes setuptools from the package
+index to build it. Without installation, it runs from the
 checkout as ``PYTHONPATH=host python3 -m cmdu_host``. ``host/pyproject.toml``
 names the package ``cmdu-host`` with the console script ``cmdu =
 cmdu_host.cli:main``. The host needs a route to the unit's address, and the

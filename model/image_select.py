@@ -13,13 +13,11 @@ if HOST not in sys.path:
     sys.path.insert(0, HOST)
 
 from cmdu_host.flash import (FLASH_BYTES, PAGE, PARTS, PROTECT_BASE, PROTECT_MASKS, RECORD_BASE,  # noqa: E402,F401
-                             SECTOR, SR1_BP, SR1_BUSY, SR1_SEC, SR1_SRP, SR1_TB, SR1_WEL, SR2_CMP, SR2_QE,
-                             SR2_SRL, SR3_WPS, W25Q128JV, FlashPart, protected_range)
-from cmdu_host.image import (CRC_TABLE, DEVICE_FRAMES, DEVICE_ID, EBR_ADDRESS, EBR_FRAME_BYTES,  # noqa: E402,F401
-                             EBR_WRITE, FRAME_BYTES, INIT_ADDRESS, JUMP, NOOP, PAYLOAD, PREAMBLE,
-                             PROG_CNTRL0, PROG_FRAMES, PROGRAM_DONE, RESET_CRC, SECURITY, SIGNATURE,
-                             SPI_MODE, SPI_READ, USERCODE, VERIFY_ID, WRITE_ADDRESS, WRITE_COMP, Walk,
-                             crc16, header_comments, walk)
+                             SECTOR, SR1_SRP, SR1_WEL, SR2_QE, SR2_SRL, W25Q128JV, protected_range)
+from cmdu_host.image import (DEVICE_FRAMES, DEVICE_ID, EBR_ADDRESS, EBR_FRAME_BYTES, EBR_WRITE,  # noqa: E402,F401
+                             FRAME_BYTES, INIT_ADDRESS, JUMP, NOOP, PAYLOAD, PREAMBLE, PROG_CNTRL0,
+                             PROG_FRAMES, PROGRAM_DONE, RESET_CRC, SIGNATURE, SPI_MODE, SPI_READ, USERCODE,
+                             VERIFY_ID, Walk, crc16, header_comments, walk)
 from cmdu_host.image import WalkError as LoadError  # noqa: E402,F401
 
 WORKING_BASE  = 0x000000

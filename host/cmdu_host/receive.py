@@ -17,7 +17,7 @@ import sys
 import threading
 import time
 
-from .link import FileError, note
+from .link import FileError
 
 MOMENT, FLAG      = 1, 2
 MOMENT_BYTES      = 1312

@@ -184,7 +184,7 @@ def run_dump(args, engine):
 
 
 def run_reset_transmit(args, engine):
-    engine.start()
+    checked_start(engine)
     value = engine.read_word(reg.SOFT_RESET)
     engine.write(reg.SOFT_RESET, value | reg.SOFT_TRANSMIT)
 

@@ -3917,11 +3917,22 @@ against the planted one, and the mixed case must report the same mismatch.
 19.6 Build and check flow
 -------------------------
 
-Every stage runs from committed files through ``make``. A stage is redone when
-the content of its inputs changes, because ``scripts/stamp.py`` hashes the
-inputs, the tool version and the settings into a stamp that is rewritten only
-when the hash changes. The results go to ``build/``. The targets are given in
-the following table.
+Every stage runs from committed files through ``make``, and its results go to
+``build/``. A stage is redone when the content of any of its inputs changes,
+never on a date alone. ``scripts/stamp.py`` hashes the stage's key, which is
+made of the text of its make rules with the settings expanded, every file of
+the checkout that this text names (scripts, constraints and sources), its
+further inputs from ``build/`` (a netlist, a routed configuration or a
+bitstream) and the version output of its tools. The stamp is rewritten only
+when the key changes. A complete output is recorded with the key and its own
+hash, and an output that is not recorded under the current key is removed
+and made again. A bitstream that another flow left in a shared build folder
+is therefore packed again, even where that flow did not touch the stamp.
+Synthesis, place and route, each seed, packing, the packing check, the flash
+images, lint and the control testbenches have such keys, for both images
+where there are two. The unit testbenches, the top-level testbench and the
+gate-level netlist are still remade by date. The targets are given in the
+following table.
 
 ============== ==========================================================================
 Target         Work

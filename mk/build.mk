@@ -24,18 +24,24 @@ NEXTPNR_OPTS := $(DEVICE) --lpf $(LPF) --placer static --threads 2 \
 
 synth: $(JSON)
 
-$(STAMPS)/synth.hash: FORCE
-	@$(call stamp,$@,$(RTL) $(INCLUDES) --tool "yosys -V" --text "$(YOSYS_READ)")
+# $(1) stage, $(2) image directory, $(3) UPGRADE
+define synth_rules
+$(STAMPS)/$(1).hash: FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/$(TOP).json,$(INCLUDES) --tool "yosys -V")
 
-$(JSON): $(STAMPS)/synth.hash
-	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log \
-	    -p "$(YOSYS_READ)" \
-	    -p "synth_ecp5 -top $(TOP) -json $@.tmp" \
-	    -p "tee -q -o $(BUILD)/synth_stat.txt stat"
-	$(PYTHON) scripts/utilization.py $(BUILD)/synth_stat.txt
-	$(PYTHON) scripts/synth_log_check.py $(BUILD)/synth.log
-	mv $@.tmp $@
+$(2)/$(TOP).json: $(STAMPS)/$(1).hash
+	mkdir -p $(2)
+	yosys -q -l $(2)/synth.log \
+	    -p "$(YOSYS_READ)" $(if $(filter 1,$(3)),-p "chparam -set UPGRADE 1 $(TOP)") \
+	    -p "synth_ecp5 -top $(TOP) -json $$@.tmp" \
+	    -p "tee -q -o $(2)/synth_stat.txt stat"
+	$(PYTHON) scripts/utilization.py $(2)/synth_stat.txt
+	$(PYTHON) scripts/synth_log_check.py $(2)/synth.log
+	mv $$@.tmp $$@
+	@$$(call stage_done,$$<,$$@)
+endef
+
+$(call stage,synth_rules,synth,$(BUILD),0)
 
 # ==========================================================================
 # Place and route
@@ -56,30 +62,37 @@ pnr: $(ROUTED)
 	    --config $(ROUTED) > $(BUILD)/pnr/input_delays.txt || { cat $(BUILD)/pnr/input_delays.txt; exit 1; }
 	cat $(BUILD)/pnr/input_delays.txt
 
-$(STAMPS)/pnr.hash: $(JSON) FORCE
-	@$(call stamp,$@,$(JSON) $(LPF) $(FLOORPLAN) constr/seed.txt --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
-
 # The timing table, the region report and the placement picture are written
 # on a failing run too, and the run then fails. The crossing and region
-# checks run again on every call, because their lists live in other files.
-$(ROUTED): $(STAMPS)/pnr.hash $(JSON)
-	mkdir -p $(BUILD)/pnr
-	rm -f $@ $(BUILD)/pnr/report.json $(BUILD)/pnr/routed.json $(BUILD)/pnr/regions.json
-	$(PYTHON) scripts/pinplan.py $(LPF) --top rtl/top/$(TOP).v --rst $(BUILD)/pnr/pins.rst \
-	    > $(BUILD)/pnr/pins.txt || { cat $(BUILD)/pnr/pins.txt; exit 1; }
+# checks of pnr and upgrade run again on every call, because their lists
+# live in other files.
+# $(1) stage, $(2) image directory, $(3) synthesized design
+define pnr_rules
+$(STAMPS)/$(1).hash: $(3) FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/pnr/$(TOP).config,$(3) --tool "nextpnr-ecp5 --version")
+
+$(2)/pnr/$(TOP).config: $(STAMPS)/$(1).hash
+	mkdir -p $(2)/pnr
+	rm -f $$@ $(2)/pnr/report.json $(2)/pnr/routed.json $(2)/pnr/regions.json
+	$(PYTHON) scripts/pinplan.py $(LPF) --top rtl/top/$(TOP).v --rst $(2)/pnr/pins.rst \
+	    > $(2)/pnr/pins.txt || { cat $(2)/pnr/pins.txt; exit 1; }
 	status=0; \
-	FLOORPLAN_REPORT=$(BUILD)/pnr/regions.json \
-	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(JSON) \
-	    --textcfg $@.tmp --report $(BUILD)/pnr/report.json --write $(BUILD)/pnr/routed.json \
-	    -l $(BUILD)/pnr/pnr.log > /dev/null 2>&1 || status=$$?; \
-	grep -E '^(ERROR|Info: Max frequency)' $(BUILD)/pnr/pnr.log | tail -12; \
-	$(PYTHON) scripts/pnr_log_check.py $(BUILD)/pnr/pnr.log || status=1; \
-	$(PYTHON) scripts/timing_check.py $(BUILD)/pnr/report.json > $(BUILD)/pnr/timing.txt || status=1; \
-	cat $(BUILD)/pnr/timing.txt; \
-	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png \
+	FLOORPLAN_REPORT=$(2)/pnr/regions.json \
+	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(3) \
+	    --textcfg $$@.tmp --report $(2)/pnr/report.json --write $(2)/pnr/routed.json \
+	    -l $(2)/pnr/pnr.log > /dev/null 2>&1 || status=$$$$?; \
+	grep -E '^(ERROR|Info: Max frequency)' $(2)/pnr/pnr.log | tail -12; \
+	$(PYTHON) scripts/pnr_log_check.py $(2)/pnr/pnr.log || status=1; \
+	$(PYTHON) scripts/timing_check.py $(2)/pnr/report.json > $(2)/pnr/timing.txt || status=1; \
+	cat $(2)/pnr/timing.txt; \
+	$(PYTHON) scripts/placement_png.py $(2)/pnr/routed.json $(2)/pnr/placement.png \
 	    --regions $(FLOORPLAN) || status=1; \
-	test $$status -eq 0
-	mv $@.tmp $@
+	test $$$$status -eq 0
+	mv $$@.tmp $$@
+	@$$(call stage_done,$$<,$$@)
+endef
+
+$(call stage,pnr_rules,pnr,$(BUILD),$(JSON))
 
 # ==========================================================================
 # Packing check of CI
@@ -91,7 +104,12 @@ $(ROUTED): $(STAMPS)/pnr.hash $(JSON)
 # netlist and in the packed I/O logic.
 pack-check: $(BUILD)/pack/packed.ok
 
-$(BUILD)/pack/packed.ok: $(JSON) $(LPF) scripts/input_delay_check.py doc/interface.rst
+# $(1) stage
+define pack_check_rules
+$(STAMPS)/$(1).hash: $(JSON) FORCE
+	@$$(call stage_key,$(1),$$@,$(BUILD)/pack/packed.ok,$(JSON) doc/interface.rst --tool "nextpnr-ecp5 --version")
+
+$(BUILD)/pack/packed.ok: $(STAMPS)/$(1).hash
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --pack-only --json $(JSON) --write $(BUILD)/pack/packed.json \
 	    -l $(BUILD)/pack/pack.log > /dev/null 2>&1 || { grep -E '^ERROR' $(BUILD)/pack/pack.log; tail -5 $(BUILD)/pack/pack.log; exit 1; }
@@ -99,7 +117,11 @@ $(BUILD)/pack/packed.ok: $(JSON) $(LPF) scripts/input_delay_check.py doc/interfa
 	$(PYTHON) scripts/input_delay_check.py --netlist $(JSON) --placed $(BUILD)/pack/packed.json \
 	    > $(BUILD)/pack/packed_delays.txt || { cat $(BUILD)/pack/packed_delays.txt; exit 1; }
 	tail -1 $(BUILD)/pack/packed_delays.txt
-	touch $@
+	touch $$@
+	@$$(call stage_done,$$<,$$@)
+endef
+
+$(call stage,pack_check_rules,pack_check)
 
 # ==========================================================================
 # Bitstream and flash image
@@ -114,25 +136,26 @@ $(BUILD)/pack/packed.ok: $(JSON) $(LPF) scripts/input_delay_check.py doc/interfa
 SIGNATURE := Product: CMDU
 BUILD_ID  := 0x434D0102
 
-# $(1) image directory, $(2) BUILD_ID, $(3) stamp name
+# $(1) stage, $(2) image directory, $(3) BUILD_ID
 define pack_rules
-$(STAMPS)/$(3).hash: FORCE
-	@$$(call stamp,$$@,--tool "ecppack --help" --text "$(SIGNATURE) $(2)")
+$(STAMPS)/$(1).hash: $(2)/pnr/$(TOP).config FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/$(TOP).bit,$(2)/pnr/$(TOP).config --tool "ecppack --help")
 
-$(1)/$(TOP).bit: $(1)/pnr/$(TOP).config $(STAMPS)/$(3).hash
-	mkdir -p $(1)/pack
-	sed '/^\.comment Part:/a .comment $(SIGNATURE)' $$< > $(1)/pack/signed.config
-	test "$$$$(grep -c '^\.comment $(SIGNATURE)$$$$' $(1)/pack/signed.config)" = 1
-	ecppack --usercode $$$$(($(2))) --input $(1)/pack/signed.config --bit $$@.tmp
-	rm $(1)/pack/signed.config
+$(2)/$(TOP).bit: $(STAMPS)/$(1).hash
+	mkdir -p $(2)/pack
+	sed '/^\.comment Part:/a .comment $(SIGNATURE)' $(2)/pnr/$(TOP).config > $(2)/pack/signed.config
+	test "$$$$(grep -c '^\.comment $(SIGNATURE)$$$$' $(2)/pack/signed.config)" = 1
+	ecppack --usercode $$$$(($(3))) --input $(2)/pack/signed.config --bit $$@.tmp
+	rm $(2)/pack/signed.config
+	mv $$@.tmp $$@
+	@$$(call stage_done,$$<,$$@)
+
+$(2)/pack/unpacked.config: $(2)/$(TOP).bit
+	ecpunpack $$< $$@.tmp > $(2)/pack/unpack.log 2>&1 || { tail -5 $(2)/pack/unpack.log; exit 1; }
 	mv $$@.tmp $$@
 
-$(1)/pack/unpacked.config: $(1)/$(TOP).bit
-	ecpunpack $$< $$@.tmp > $(1)/pack/unpack.log 2>&1 || { tail -5 $(1)/pack/unpack.log; exit 1; }
-	mv $$@.tmp $$@
-
-$(1)/pack/input_delays.txt: $(1)/pack/unpacked.config FORCE
-	$(PYTHON) scripts/input_delay_check.py --netlist $(1)/$(TOP).json --placed $(1)/pnr/routed.json \
+$(2)/pack/input_delays.txt: $(2)/pack/unpacked.config FORCE
+	$(PYTHON) scripts/input_delay_check.py --netlist $(2)/$(TOP).json --placed $(2)/pnr/routed.json \
 	    --config $$< > $$@.tmp || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 endef
@@ -142,22 +165,23 @@ endef
 # goes to 0xFF0000, above any golden image, and runs past the 16 MB, so the
 # tool is given a 32 MB flash. The jump table in its last 256 bytes is the
 # same as for a 16 MB flash.
-# $(1) image directory, $(2) working bitstream, $(3) golden bitstream, $(4) stamp name
+# $(1) stage, $(2) image directory, $(3) working bitstream, $(4) golden bitstream
 define flash_rules
-$(STAMPS)/$(4).hash: $(2) $(3) FORCE
-	@$$(call stamp,$$@,$(2) $(3) scripts/flash_image.py model/image_select.py --tool "ecpmulti --help" --text "$(3)")
+$(STAMPS)/$(1).hash: $(3) $(4) FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/flash/cmdu_flash.bin,$(3) $(4) model/image_select.py --tool "ecpmulti --help")
 
-$(1)/flash/cmdu_flash.bin: $(2) $(3) $(STAMPS)/$(4).hash
-	mkdir -p $(1)/flash
-	ecpmulti --input $(2) --input $(2) --address 0xFF0000 \
-	    --golden $(3) --goldenaddr 0xC00000 --flashsize 256 $(1)/flash/multiboot.bin
-	$(PYTHON) scripts/flash_image.py --working $(2) --golden $(3) \
-	    --multiboot $(1)/flash/multiboot.bin --out $$@.tmp
+$(2)/flash/cmdu_flash.bin: $(STAMPS)/$(1).hash
+	mkdir -p $(2)/flash
+	ecpmulti --input $(3) --input $(3) --address 0xFF0000 \
+	    --golden $(4) --goldenaddr 0xC00000 --flashsize 256 $(2)/flash/multiboot.bin
+	$(PYTHON) scripts/flash_image.py --working $(3) --golden $(4) \
+	    --multiboot $(2)/flash/multiboot.bin --out $$@.tmp
 	mv $$@.tmp $$@
+	@$$(call stage_done,$$<,$$@)
 endef
 
-$(eval $(call pack_rules,$(BUILD),$(BUILD_ID),pack))
-$(eval $(call flash_rules,$(BUILD),$(BIT),$(GOLDEN),flash))
+$(call stage,pack_rules,pack,$(BUILD),$(BUILD_ID))
+$(call stage,flash_rules,flash,$(BUILD),$(BIT),$(GOLDEN))
 
 pack: $(BUILD)/pack/input_delays.txt
 	cat $<
@@ -208,15 +232,22 @@ seeds: $(addsuffix /timing.txt,$(SEED_DIRS))
 	test $$status -eq 0
 
 # Every seed runs to its end, a failing one included, and the table shows
-# each seed's figures and exit status.
-$(STAMPS)/seeds.hash: $(JSON) FORCE
-	@$(call stamp,$@,$(JSON) $(LPF) $(FLOORPLAN) --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
+# each seed's figures and exit status. Each seed has a key of its own.
+# $(1) stage, $(2) image directory, $(3) synthesized design
+define seed_rules
+$(STAMPS)/$(1)_%.hash: $(3) FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/seeds/$$*/timing.txt,$(3) --text "seed $$*" --tool "nextpnr-ecp5 --version")
 
-$(BUILD)/seeds/%/timing.txt: $(STAMPS)/seeds.hash $(JSON)
-	mkdir -p $(@D)
-	rm -f $(@D)/report.json $(@D)/regions.json $(@D)/routed.json $(@D)/delays.tsv
-	FLOORPLAN_REPORT=$(@D)/regions.json \
-	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $* --json $(JSON) --write $(@D)/routed.json \
-	    --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/status
-	test ! -f $(@D)/routed.json || $(call net_delays,$(@D)) || rm -f $(@D)/delays.tsv
-	$(PYTHON) scripts/seed_table.py $(@D) > $@
+$(2)/seeds/%/timing.txt: $(STAMPS)/$(1)_%.hash
+	mkdir -p $$(@D)
+	rm -f $$(@D)/report.json $$(@D)/regions.json $$(@D)/routed.json $$(@D)/delays.tsv
+	FLOORPLAN_REPORT=$$(@D)/regions.json \
+	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $$* --json $(3) --write $$(@D)/routed.json \
+	    --report $$(@D)/report.json -l $$(@D)/pnr.log > /dev/null 2>&1; echo $$$$? > $$(@D)/status
+	test ! -f $$(@D)/routed.json || $(call net_delays,$$(@D)) || rm -f $$(@D)/delays.tsv
+	$(PYTHON) scripts/region_report.py $$(@D)/regions.json > $$(@D)/regions.txt; \
+	$(PYTHON) scripts/seed_table.py $$(@D) > $$@
+	@$$(call stage_done,$$<,$$@)
+endef
+
+$(call stage,seed_rules,seeds,$(BUILD),$(JSON))

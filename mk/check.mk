@@ -11,15 +11,21 @@
 # The primitives are linted as port-only stubs made from tb/prims.
 lint: $(STAMPS)/lint.ok
 
-$(STAMPS)/lint.hash: FORCE
-	@$(call stamp,$@,scripts/lint.vlt scripts/lint_stubs.py $(RTL) $(INCLUDES) $(PRIMS) --tool "verilator --version")
+# $(1) stage
+define lint_rules
+$(STAMPS)/$(1).hash: FORCE
+	@$$(call stage_key,$(1),$$@,$(STAMPS)/lint.ok,$(INCLUDES) $(PRIMS) --tool "verilator --version")
 
-$(STAMPS)/lint.ok: $(STAMPS)/lint.hash
+$(STAMPS)/lint.ok: $(STAMPS)/$(1).hash
 	mkdir -p $(BUILD)/lint
 	$(PYTHON) scripts/lint_stubs.py $(BUILD)/lint/prims_stubs.v $(PRIMS)
 	verilator --lint-only -Wall --top-module $(TOP) $(addprefix -I,$(INCLUDE_DIRS)) \
 	    scripts/lint.vlt $(BUILD)/lint/prims_stubs.v $(RTL)
-	touch $@
+	touch $$@
+	@$$(call stage_done,$$<,$$@)
+endef
+
+$(call stage,lint_rules,lint)
 
 # ==========================================================================
 # Pin plan
@@ -72,34 +78,41 @@ files_tb_flash_port := tb/ctl/tb_flash_port.v tb/ctl/spi_flash_model.v rtl/ctl/b
 files_tb_reg_bus    := tb/ctl/tb_reg_bus.v rtl/ctl/reg_bus.v rtl/ctl/cfg_bridge.v rtl/common/reset_sync.v rtl/common/sync_bit.v
 files_tb_mdio_master := tb/ctl/tb_mdio_master.v rtl/ctl/mdio_master.v
 
+# The planted fault is a copy of the flash port without its protected-range
+# check: the testbench must miss status 3 on the golden program, and the
+# flash model must refuse the write and keep the golden range.
+FAULT_DIR := $(BUILD)/tb/protect_fault
+IVERILOG  := iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array
+
+# $(1) stage
+define ctl_rules
 $(STAMPS)/%.tb.hash: FORCE
-	@$(call stamp,$@,$(files_$*) --tool "iverilog -V")
+	@$$(call stage_key,$(1),$$@,$(BUILD)/tb/$$*.pass,$$(files_$$*) --tool "iverilog -V")
 
 $(BUILD)/tb/%.pass: $(STAMPS)/%.tb.hash
 	mkdir -p $(BUILD)/tb
-	iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s $* -o $(BUILD)/tb/$*.vvp $(files_$*)
-	vvp -n $(BUILD)/tb/$*.vvp > $(BUILD)/tb/$*.log
-	grep -q '^$*: [0-9]* passed, 0 failed$$' $(BUILD)/tb/$*.log
-	grep '^$*: ' $(BUILD)/tb/$*.log
-	touch $@
-
-# Planted fault: a copy of the flash port without its protected-range
-# check. The testbench must miss status 3 on the golden program, and the
-# flash model must refuse the write and keep the golden range.
-FAULT_DIR := $(BUILD)/tb/protect_fault
+	$(IVERILOG) -s $$* -o $(BUILD)/tb/$$*.vvp $$(files_$$*)
+	vvp -n $(BUILD)/tb/$$*.vvp > $(BUILD)/tb/$$*.log
+	grep -q '^$$*: [0-9]* passed, 0 failed$$$$' $(BUILD)/tb/$$*.log
+	grep '^$$*: ' $(BUILD)/tb/$$*.log
+	touch $$@
+	@$$(call stage_done,$$<,$$@)
 
 $(BUILD)/tb/protect_fault.pass: $(STAMPS)/tb_flash_port.tb.hash
 	mkdir -p $(FAULT_DIR)
 	sed "s/wire        protected_at = .*;/wire        protected_at = 1'b0;/" rtl/ctl/flash_port.v > $(FAULT_DIR)/flash_port.v
 	! cmp -s rtl/ctl/flash_port.v $(FAULT_DIR)/flash_port.v
-	iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_flash_port -o $(FAULT_DIR)/tb.vvp \
+	$(IVERILOG) -s tb_flash_port -o $(FAULT_DIR)/tb.vvp \
 	    $(filter-out rtl/ctl/flash_port.v,$(files_tb_flash_port)) $(FAULT_DIR)/flash_port.v
 	vvp -n $(FAULT_DIR)/tb.vvp > $(FAULT_DIR)/log.txt || true
-	grep -q '^tb_flash_port: [0-9]* passed, [1-9][0-9]* failed$$' $(FAULT_DIR)/log.txt
-	grep '^FAIL program golden: got 00000000, want 00000003$$' $(FAULT_DIR)/log.txt
+	grep -q '^tb_flash_port: [0-9]* passed, [1-9][0-9]* failed$$$$' $(FAULT_DIR)/log.txt
+	grep '^FAIL program golden: got 00000000, want 00000003$$$$' $(FAULT_DIR)/log.txt
 	grep '^tb_flash_port: protected writes from the port refused by the flash model: [1-9]' $(FAULT_DIR)/log.txt
-	grep '^tb_flash_port: golden range unchanged$$' $(FAULT_DIR)/log.txt
-	touch $@
+	grep '^tb_flash_port: golden range unchanged$$$$' $(FAULT_DIR)/log.txt
+	touch $$@
+endef
+
+$(call stage,ctl_rules,ctl)
 
 # Every unit folder under tb/unit brings its own Makefile with a test
 # target. A folder without one fails here instead of being skipped.

@@ -22,8 +22,30 @@ PYTHON      := python3
 
 export TMPDIR := /tmp
 
+# ==========================================================================
+# Stage keys
+# ==========================================================================
+
 # Stamp helper: hash the listed inputs, rewrite the stamp only on change
 stamp = $(PYTHON) scripts/stamp.py $(1) $(2)
+
+# A stage's rules come from a define evaluated by stage, which keeps their
+# expanded text, recipes and settings included, in rules_NAME. The stage key
+# hashes that text, every checkout file it names, the further inputs and the
+# tool versions, and is bound to the stage's output by stage_done.
+# $(1) define, $(2) stage name, $(3) to $(5) further arguments of the define
+stage = $(eval rules_$(2) := $$(call $(1),$(2),$(3),$(4),$(5)))$(eval $(rules_$(2)))
+
+# $(1) stage name, $(2) stamp, $(3) output, $(4) further inputs and options
+stage_key = $(file > $(basename $(2)).rules,$(rules_$(1)))$(PYTHON) scripts/stamp.py $(2) \
+            --rules $(basename $(2)).rules --output $(3) $(4)
+
+# $(1) stamp, $(2) output, once it is complete
+stage_done = $(PYTHON) scripts/stamp.py $(1) --record $(2)
+
+# The rules text is written before any recipe runs, so the folder is made
+# when the makefiles are read.
+$(shell mkdir -p $(STAMPS))
 
 .PHONY: FORCE
 FORCE:

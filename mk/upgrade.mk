@@ -19,46 +19,14 @@ upgrade: $(UP_BIT) $(UP)/pack/input_delays.txt
 	cat $(UP)/pnr/regions.txt
 	tail -1 $(UP)/pack/input_delays.txt
 
-$(STAMPS)/upgrade_synth.hash: FORCE
-	@mkdir -p $(STAMPS)
-	@$(call stamp,$@,$(RTL) $(INCLUDES) --tool "yosys -V" --text "$(YOSYS_READ) UPGRADE=1")
+$(call stage,synth_rules,upgrade_synth,$(UP),1)
 
-$(UP_JSON): $(STAMPS)/upgrade_synth.hash
-	mkdir -p $(UP)
-	yosys -q -l $(UP)/synth.log \
-	    -p "$(YOSYS_READ)" \
-	    -p "chparam -set UPGRADE 1 $(TOP)" \
-	    -p "synth_ecp5 -top $(TOP) -json $@.tmp" \
-	    -p "tee -q -o $(UP)/synth_stat.txt stat"
-	$(PYTHON) scripts/utilization.py $(UP)/synth_stat.txt
-	$(PYTHON) scripts/synth_log_check.py $(UP)/synth.log
-	mv $@.tmp $@
-
-$(STAMPS)/upgrade_pnr.hash: $(UP_JSON) FORCE
-	@$(call stamp,$@,$(UP_JSON) $(LPF) $(FLOORPLAN) constr/seed.txt --tool "nextpnr-ecp5 --version" --text "$(NEXTPNR_OPTS)")
-
-# Same seed, constraints and floorplan as the shipping image
-$(UP_ROUTED): $(STAMPS)/upgrade_pnr.hash $(UP_JSON)
-	mkdir -p $(UP)/pnr
-	rm -f $@ $(UP)/pnr/report.json $(UP)/pnr/routed.json $(UP)/pnr/regions.json
-	status=0; \
-	FLOORPLAN_REPORT=$(UP)/pnr/regions.json \
-	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(UP_JSON) \
-	    --textcfg $@.tmp --report $(UP)/pnr/report.json --write $(UP)/pnr/routed.json \
-	    -l $(UP)/pnr/pnr.log > /dev/null 2>&1 || status=$$?; \
-	grep -E '^(ERROR|Info: Max frequency)' $(UP)/pnr/pnr.log | tail -12; \
-	$(PYTHON) scripts/pnr_log_check.py $(UP)/pnr/pnr.log || status=1; \
-	$(PYTHON) scripts/timing_check.py $(UP)/pnr/report.json > $(UP)/pnr/timing.txt || status=1; \
-	cat $(UP)/pnr/timing.txt; \
-	$(PYTHON) scripts/placement_png.py $(UP)/pnr/routed.json $(UP)/pnr/placement.png \
-	    --regions $(FLOORPLAN) || status=1; \
-	test $$status -eq 0
-	mv $@.tmp $@
-
-# Packed as the shipping image, with the upgrade's BUILD_ID
+# Same seed, constraints and floorplan as the shipping image, packed as the
+# shipping image with the upgrade's BUILD_ID
 UP_BUILD_ID := 0x434D8102
 
-$(eval $(call pack_rules,$(UP),$(UP_BUILD_ID),upgrade_pack))
+$(call stage,pnr_rules,upgrade_pnr,$(UP),$(UP_JSON))
+$(call stage,pack_rules,upgrade_pack,$(UP),$(UP_BUILD_ID))
 
 # The upgraded image in the top-level testbench: the short upgrade cases,
 # those of CI, and the full-length runs under each decision set (outside CI,
@@ -83,7 +51,7 @@ upgrade-sim-x:
 # shipping image as the golden one, the layout a field upgrade writes
 UP_FLASH := $(UP)/flash/cmdu_flash.bin
 
-$(eval $(call flash_rules,$(UP),$(UP_BIT),$(BIT),upgrade_flash))
+$(call stage,flash_rules,upgrade_flash,$(UP),$(UP_BIT),$(BIT))
 
 upgrade-flash: $(UP_FLASH)
 
@@ -103,15 +71,7 @@ upgrade-seeds: $(addsuffix /timing.txt,$(UP_SEED_DIRS))
 	cat $(UP)/seeds/table.txt; \
 	test $$status -eq 0
 
-$(UP)/seeds/%/timing.txt: $(STAMPS)/upgrade_pnr.hash $(UP_JSON)
-	mkdir -p $(@D)
-	rm -f $(@D)/report.json $(@D)/regions.json $(@D)/routed.json $(@D)/delays.tsv
-	FLOORPLAN_REPORT=$(@D)/regions.json \
-	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $* --json $(UP_JSON) --write $(@D)/routed.json \
-	    --report $(@D)/report.json -l $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/status
-	test ! -f $(@D)/routed.json || $(call net_delays,$(@D)) || rm -f $(@D)/delays.tsv
-	$(PYTHON) scripts/region_report.py $(@D)/regions.json > $(@D)/regions.txt; \
-	$(PYTHON) scripts/seed_table.py $(@D) > $@
+$(call stage,seed_rules,upgrade_seeds,$(UP),$(UP_JSON))
 
 # In a release run the image check waits for both flash images
 ifneq ($(filter release all,$(MAKECMDGOALS)),)

@@ -13,8 +13,10 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 from model import image_select as device  # noqa: E402
+from stamp import recorded  # noqa: E402
 
 CASES = json.loads((ROOT / "tests" / "cases" / "flash" / "image_select.json").read_text())
 BUILT = {"shipping": ROOT / "build" / "top" / "flash" / "cmdu_flash.bin",
@@ -822,13 +824,21 @@ def test_bitstream_check_passes_and_fails(tmp_path):
     assert bitstream_script(tmp_path / "missing.bit").returncode == 1
 
 
+# A bitstream is judged only when the pack stage recorded it under its key.
+# One that another flow left in the build folder is not this flow's product
+# and counts as not built.
 def test_bitstream_check_on_built_images():
-    bitstreams = {ROOT / "build" / "top" / "cmdu_top.bit": 0x434D0102,
-                  ROOT / "build" / "upgrade" / "cmdu_top.bit": 0x434D8102}
+    bitstreams = {ROOT / "build" / "top" / "cmdu_top.bit": (0x434D0102, "pack"),
+                  ROOT / "build" / "upgrade" / "cmdu_top.bit": (0x434D8102, "upgrade_pack")}
     missing = [str(path.relative_to(ROOT)) for path in bitstreams if not path.exists()]
     if missing:
         pytest.skip(f"{', '.join(missing)} not built; make image-select checks them")
-    result = bitstream_script(*(f"{path}=0x{code:08X}" for path, code in bitstreams.items()))
+    stamps = ROOT / "build" / "top" / "stamps"
+    foreign = [str(path.relative_to(ROOT)) for path, (_, stage) in bitstreams.items()
+               if not recorded(stamps / f"{stage}.hash", path)]
+    if foreign:
+        pytest.skip(f"{', '.join(foreign)} not packed by this flow; make pack upgrade packs them again")
+    result = bitstream_script(*(f"{path}=0x{code:08X}" for path, (code, _) in bitstreams.items()))
     assert result.returncode == 0, result.stdout
 
 

@@ -48,6 +48,72 @@ def test_stamp_fails_on_missing_input_or_tool(tmp_path):
     assert script("stamp.py", tmp_path / "y.hash", "--tool", "no-such-tool --version").returncode != 0
 
 
+def test_stamp_hashes_the_rules_and_the_files_they_name(tmp_path):
+    (tmp_path / "scripts").mkdir()
+    (tmp_path / "build").mkdir()
+    tool = tmp_path / "scripts" / "pack.py"
+    result = tmp_path / "build" / "design.json"
+    rules = tmp_path / "pack.rules"
+    tool.write_text("print(1)\n")
+    result.write_text("{}\n")
+    rules.write_text("out.bit: build/design.json\n\tpython3 scripts/pack.py build/design.json > $@\n")
+    stamp = tmp_path / "pack.hash"
+
+    def key():
+        assert script("stamp.py", stamp, "--rules", rules, cwd=tmp_path).returncode == 0
+        return stamp.read_text()
+
+    first = key()
+    result.write_text('{"other": 1}\n')
+    assert key() == first
+    tool.write_text("print(2)\n")
+    second = key()
+    assert second != first
+    rules.write_text(rules.read_text().replace("> $@", "--sign > $@"))
+    assert key() not in (first, second)
+    assert script("stamp.py", stamp, "--rules", tmp_path / "missing.rules", cwd=tmp_path).returncode != 0
+
+
+def test_stamp_makes_an_unrecorded_output_again(tmp_path):
+    source = tmp_path / "a.v"
+    output = tmp_path / "a.bit"
+    stamp = tmp_path / "a.hash"
+    source.write_text("module a; endmodule\n")
+
+    def key():
+        result = script("stamp.py", stamp, source, "--output", output)
+        assert result.returncode == 0
+        return result.stdout
+
+    # An output left by another flow, without a record
+    output.write_bytes(b"older flow")
+    assert "made again" in key() and not output.exists()
+
+    output.write_bytes(b"this flow")
+    assert script("stamp.py", stamp, "--record", output).returncode == 0
+    written = stamp.stat().st_mtime_ns
+    time.sleep(0.05)
+    assert key() == "" and output.exists() and stamp.stat().st_mtime_ns == written
+
+    # Replaced under an unchanged stamp, with a later date
+    output.write_bytes(b"older flow")
+    assert "made again" in key() and not output.exists()
+    assert stamp.stat().st_mtime_ns > written
+
+    # Another flow rewrote the stamp alone: the output is kept
+    output.write_bytes(b"this flow")
+    assert script("stamp.py", stamp, "--record", output).returncode == 0
+    time.sleep(0.05)
+    stamp.write_text("key of another flow\n")
+    assert key() == "" and output.exists()
+    assert stamp.stat().st_mtime_ns == output.stat().st_mtime_ns
+
+    # Recorded under a key that has since changed
+    source.write_text("module a; wire w; endmodule\n")
+    assert "made again" in key() and not output.exists()
+    assert script("stamp.py", stamp, "--record", output).returncode != 0
+
+
 # ==========================================================================
 # Timing report check
 # ==========================================================================

@@ -2249,8 +2249,8 @@ so the first page of the working region (0x000000 to 0x0000FF) holds the
 bitstream header and the preamble. The header carries the comment line
 ``Product: CMDU`` after the part line, and the 13 bytes of that string are
 the product signature that the flash port looks for in a first-page program
-(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0102
-shipped, 0x434D8102 for the field upgrade). Every bitstream and both flash
+(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0104
+shipped, 0x434D8104 for the field upgrade). Every bitstream and both flash
 images read the flash with the single-bit command 0x03 only. No SPI_MODE
 command is present, and the jump uses 0x03.
 
@@ -2361,7 +2361,7 @@ before, is armed with START, CONFIRM and FAIL blank (interface, section
 6.10). An image without the header line, or one written outside the upgrade
 order, therefore never becomes bootable, while an erase of sector 0 is always
 served because an unbootable working image is always safe. BOOT_CONFIRM
-takes only the running image's BUILD_ID (0x434D0102 shipping, 0x434D8102
+takes only the running image's BUILD_ID (0x434D0104 shipping, 0x434D8104
 upgrade), so a host that confirms without checking which image runs is
 refused with status 4.
 
@@ -2445,7 +2445,22 @@ slot lane and a wider range-window word, one block RAM more), the second
 weight set and an elevation mask per bank. With ``UPGRADE`` = 0 none of that
 logic is built and ``tx_f5`` is zero. The record format does not change. The
 register map gains the mask of bank 1 (0x01C6) and FZ_STATUS bits 7:4, which
-read as zero in the shipped build. The two builds of each unit, placed out
+read as zero in the shipped build.
+
+Both builds carry the identity of one release number, which is kept in
+``cfg/release.txt`` and nowhere else. VERSION holds its major and minor
+number, and BUILD_ID adds the product code and, in the upgrade, bit 15
+(interface section 6.2). Synthesis, the pack rules, the testbenches and the
+image checks all take the number from that file, and a flow test fails when
+one of them keeps a value of its own or when the register table of the
+interface document disagrees. The number is stepped for every release.
+``make release`` stops before any run when the release, its VERSION or
+either BUILD_ID is that of an earlier release in ``runs/releases.csv``, and
+the new release is added to that table once its run is recorded. Releases
+1.2 and 1.3 share their identities, so a unit can tell every release apart
+by its registers only from release 1.4 on.
+
+The two builds of each unit, placed out
 of context as in section 17.1 (seed 1), are compared in the following
 table. The window engine figures come from the run of commit 27d08ee and
 the fuzzy decision figures from the run of commit a8f24a6, both recorded in
@@ -3770,7 +3785,7 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - none
      - none
      - armed record on the upgrade build, so the upgrade image runs the
-       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0102) gets
+       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0104) gets
        status 4 twice, BOOT_STATE stays 2 with the ticks falling and nothing
        is written, then the trial ends in the fall back (sector 0 erased,
        FAIL, PROGRAMN) and the golden image is selected
@@ -3849,7 +3864,7 @@ bitstreams from the first byte of the working and golden regions, the jump
 table as ecpmulti writes it at 0xFFFF00, and the boot record of the case. A
 synthetic bitstream has the header with the product line, the format and
 CRC-16s of an LFE5U-85 bitstream and the BUILD_ID of the build under test
-as USERCODE (0x434D0102 for the golden image), but 24 frames (48 for the
+as USERCODE (0x434D0104 for the golden image), but 24 frames (48 for the
 image that the host loads) instead of 13,294. A broken image has one
 frame bit flipped after its CRC-16, and an unsigned one lacks the product
 line. The host's expected BUILD_ID is the USERCODE of the image it loads,
@@ -3966,7 +3981,8 @@ ci             lint, pins, flow and model tests, unit and short top testbenches,
                with the input delay check, crossing check, planted faults
 all            every result from committed files, with sim-top-full, sim-x, sim-gate,
                coverage, both netlist checks on both images, pnr, flash, seeds and model
-release        all, six steps side by side, run from a clean checkout
+release        identity check against runs/releases.csv, then all, eight steps side by
+               side, run from a clean checkout
 upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and
                floorplan, with the same checks but the input delay check, and its
                bitstream

@@ -134,7 +134,7 @@ $(call stage,pack_check_rules,pack_check)
 # read back by ecpunpack, and the input delay check runs on its
 # configuration on every call.
 SIGNATURE := Product: CMDU
-BUILD_ID  := 0x434D0102
+BUILD_ID  := $(RELEASE_BUILD_ID)
 
 # $(1) stage, $(2) image directory, $(3) BUILD_ID
 define pack_rules

@@ -19,7 +19,7 @@ $(STAMPS)/$(1).hash: FORCE
 $(STAMPS)/lint.ok: $(STAMPS)/$(1).hash
 	mkdir -p $(BUILD)/lint
 	$(PYTHON) scripts/lint_stubs.py $(BUILD)/lint/prims_stubs.v $(PRIMS)
-	verilator --lint-only -Wall --top-module $(TOP) $(addprefix -I,$(INCLUDE_DIRS)) \
+	verilator --lint-only -Wall $(RELEASE_DEFINES) --top-module $(TOP) $(addprefix -I,$(INCLUDE_DIRS)) \
 	    scripts/lint.vlt $(BUILD)/lint/prims_stubs.v $(RTL)
 	touch $$@
 	@$$(call stage_done,$$<,$$@)
@@ -78,11 +78,12 @@ files_tb_flash_port := tb/ctl/tb_flash_port.v tb/ctl/spi_flash_model.v rtl/ctl/b
 files_tb_reg_bus    := tb/ctl/tb_reg_bus.v rtl/ctl/reg_bus.v rtl/ctl/cfg_bridge.v rtl/common/reset_sync.v rtl/common/sync_bit.v
 files_tb_mdio_master := tb/ctl/tb_mdio_master.v rtl/ctl/mdio_master.v
 
-# The planted fault is a copy of the flash port without its protected-range
+# The control testbenches take the release identity as reg_bus does. The
+# planted fault is a copy of the flash port without its protected-range
 # check: the testbench must miss status 3 on the golden program, and the
 # flash model must refuse the write and keep the golden range.
 FAULT_DIR := $(BUILD)/tb/protect_fault
-IVERILOG  := iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array
+IVERILOG  := iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array $(RELEASE_DEFINES)
 
 # $(1) stage
 define ctl_rules

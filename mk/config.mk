@@ -16,7 +16,9 @@ INCLUDES    := $(sort $(wildcard rtl/*/tables/*.vh))
 INCLUDE_DIRS := $(sort $(dir $(INCLUDES)))
 PRIMS       := $(sort $(wildcard tb/prims/*.v))
 
-YOSYS_READ  := read_verilog -defer $(addprefix -I,$(INCLUDE_DIRS)) $(RTL)
+include mk/release.mk
+
+YOSYS_READ  := read_verilog -defer $(RELEASE_DEFINES) $(addprefix -I,$(INCLUDE_DIRS)) $(RTL)
 
 PYTHON      := python3
 

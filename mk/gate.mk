@@ -23,7 +23,7 @@ GATE_MODELS  := tb/gate/DP16KD.v tb/prims/MULT18X18D.v
 GATE_PRIMS   := $(filter-out tb/prims/MULT18X18D.v,$(PRIMS))
 # Every C++ file of tb/top, as in its own Makefile
 TB_TOP_SRC   := $(sort $(wildcard tb/top/*.cpp))
-TB_TOP_DEPS  := $(TB_TOP_SRC) $(wildcard tb/top/*.h) tb/top/harness.vlt tb/gate/gate.vlt
+TB_TOP_DEPS  := $(TB_TOP_SRC) $(wildcard tb/top/*.h) tb/top/harness.vlt tb/gate/gate.vlt $(RELEASE_FILE)
 
 # Synthesized design of each netlist folder
 .SECONDEXPANSION:
@@ -49,7 +49,7 @@ build/%/$(TOP)_gate.v: $$(gate_json_$$*)
 GATE_FLAGS := --cc --exe --build --no-timing -j 4 --threads 4 --top-module $(TOP) +define+PLL_HOOKS \
     --pins-inout-enables --x-assign unique --x-initial unique \
     -Wno-lint -Wno-style -Wno-STMTDLY -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-INITIALDLY \
-    -DNO_INCLUDES -I$(dir $(CELLS_SIM)) -CFLAGS -std=c++20 \
+    -DNO_INCLUDES -I$(dir $(CELLS_SIM)) -CFLAGS "-std=c++20 $(RELEASE_CFLAGS)" \
     -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O2
 
 build/%/obj/cmdu_tb: build/%/$(TOP)_gate.v $(GATE_MODELS) $(GATE_PRIMS) $(TB_TOP_DEPS)

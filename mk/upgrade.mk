@@ -23,7 +23,7 @@ $(call stage,synth_rules,upgrade_synth,$(UP),1)
 
 # Same seed, constraints and floorplan as the shipping image, packed as the
 # shipping image with the upgrade's BUILD_ID
-UP_BUILD_ID := 0x434D8102
+UP_BUILD_ID := $(RELEASE_UP_BUILD_ID)
 
 $(call stage,pnr_rules,upgrade_pnr,$(UP),$(UP_JSON))
 $(call stage,pack_rules,upgrade_pack,$(UP),$(UP_BUILD_ID))

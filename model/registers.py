@@ -4,7 +4,6 @@
 
 ID             = 0x0000
 VERSION        = 0x0001
-RELEASE        = 0x00010001
 
 SEQ_SKEW_ALLOW = 0x0100
 SEQ_TIMEOUT    = 0x0101

@@ -5,7 +5,8 @@
 `default_nettype none
 
 module reg_bus #(
-    parameter [31:0] VERSION   = 32'h0001_0002,
+    // RELEASE_MAJOR and RELEASE_MINOR come from the build (cfg/release.txt)
+    parameter [31:0] VERSION   = (`RELEASE_MAJOR << 16) | `RELEASE_MINOR,
     parameter        UPGRADE   = 0,
     parameter        CFG_UNITS = 8
 ) (

@@ -9,7 +9,7 @@ module tb_flash_port;
     localparam TICK_CYCLES = 200;
     localparam TRIAL_TICKS = 150;
 
-    localparam [31:0] BUILD_ID = 32'h434D_0102;
+    localparam [31:0] BUILD_ID = 32'h434D_0000 | (`RELEASE_MAJOR << 8) | `RELEASE_MINOR;
 
     // ctl_clk at 50 MHz, boot_clk at 25 MHz with an unrelated phase
     reg clk = 1'b0;

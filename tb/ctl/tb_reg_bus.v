@@ -6,6 +6,10 @@
 
 module tb_reg_bus;
 
+    // Identity of the release built
+    localparam [31:0] VERSION  = (`RELEASE_MAJOR << 16) | `RELEASE_MINOR;
+    localparam [31:0] BUILD_ID = 32'h434D_0000 | (`RELEASE_MAJOR << 8) | `RELEASE_MINOR;
+
     reg clk = 1'b0;
     reg dsp_clk = 1'b0;
     always #10 clk = !clk;
@@ -208,10 +212,10 @@ module tb_reg_bus;
 
         // identity and scratch
         read_expect("id", 16'h0000, 32'h434D_4455, 3'd0);
-        read_expect("version", 16'h0001, 32'h0001_0002, 3'd0);
-        read_expect("build id", 16'h0007, 32'h434D_0102, 3'd0);
+        read_expect("version", 16'h0001, VERSION, 3'd0);
+        read_expect("build id", 16'h0007, BUILD_ID, 3'd0);
         write_expect("build id is read-only", 16'h0007, 32'd0, 3'd1);
-        expect_equal("build id to the flash port", bus.build_id, 32'h434D_0102);
+        expect_equal("build id to the flash port", bus.build_id, BUILD_ID);
         write_expect("scratch write", 16'h0002, 32'hA5A5_0F0F, 3'd0);
         read_expect("scratch read", 16'h0002, 32'hA5A5_0F0F, 3'd0);
         write_expect("write read-only", 16'h0000, 32'd1, 3'd1);

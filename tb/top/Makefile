@@ -28,7 +28,9 @@ RTL      := $(sort $(wildcard $(ROOT)/rtl/*/*.v))
 INCLUDES := $(sort $(wildcard $(ROOT)/rtl/*/tables/*.vh))
 PRIMS    := $(sort $(wildcard $(ROOT)/tb/prims/*.v))
 TB_SRC   := $(sort $(wildcard *.cpp))
-TB_DEPS  := $(TB_SRC) $(wildcard *.h) harness.vlt
+TB_DEPS  := $(TB_SRC) $(wildcard *.h) harness.vlt $(ROOT)/cfg/release.txt
+
+include $(ROOT)/mk/release.mk
 
 # The harness drives the PLL outputs (PLL_HOOKS in the PLL model), so the
 # model needs no --timing, which makes it 1.7 times faster. Top-level
@@ -44,8 +46,8 @@ VERILATOR_FLAGS := --cc --exe --build --no-timing -j $(JOBS) --top-module cmdu_t
     --pins-inout-enables --x-assign unique --x-initial unique -O3 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -Wno-MULTIDRIVEN \
     $(addprefix -I,$(sort $(dir $(INCLUDES)))) -CFLAGS "-O2 -std=c++20" -GUPGRADE=$(UPGRADE) \
-    -GTICK_CYCLES=$(TICK_CYCLES) -GTRIAL_TICKS=$(TRIAL_TICKS) \
-    -CFLAGS "-DTICK_CYCLES=$(TICK_CYCLES) -DTRIAL_TICKS=$(TRIAL_TICKS)"
+    -GTICK_CYCLES=$(TICK_CYCLES) -GTRIAL_TICKS=$(TRIAL_TICKS) $(RELEASE_DEFINES) \
+    -CFLAGS "-DTICK_CYCLES=$(TICK_CYCLES) -DTRIAL_TICKS=$(TRIAL_TICKS) $(RELEASE_CFLAGS)"
 
 .PHONY: test short ci full upgrade-ci upgrade upgrade-full x coverage plant build
 
@@ -107,7 +109,8 @@ $(COV_BIN): $(RTL) $(INCLUDES) $(PRIMS) $(TB_DEPS)
 x:
 	mkdir -p $(OUT)/x
 	iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -Wno-implicit-dimensions \
-	    -s tb_x -P tb_x.UPGRADE=$(UPGRADE) $(addprefix -I,$(sort $(dir $(INCLUDES)))) -o $(OUT)/x/tb_x.vvp $(PRIMS) $(RTL) tb_x.v
+	    -s tb_x -P tb_x.UPGRADE=$(UPGRADE) $(RELEASE_DEFINES) $(addprefix -I,$(sort $(dir $(INCLUDES)))) \
+	    -o $(OUT)/x/tb_x.vvp $(PRIMS) $(RTL) tb_x.v
 	vvp -n $(OUT)/x/tb_x.vvp > $(OUT)/x/log.txt
 	tail -4 $(OUT)/x/log.txt
 	grep -q '^tb_x: [1-9][0-9]* passed, 0 failed$$' $(OUT)/x/log.txt

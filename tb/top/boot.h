@@ -30,8 +30,8 @@ struct BootCase {
     static const uint32_t PROTECT_BASE = 0xC00000, GOLDEN_LIMIT = 0xFF0000, JUMP_SECTOR = 0xFF0000;
     static const uint32_t ARM = 0x41524D44, START = 0x53545254, CONFIRM = 0x434F4E46, FAIL = 0x4641494C;
     static const uint32_t BLANK = 0xFFFFFFFFu;
-    static const uint32_t VERSION_VALUE = 0x00010002;
-    static const uint32_t SHIPPING_BUILD = 0x434D0102, UPGRADE_BIT = 0x8000;
+    static const uint32_t VERSION_VALUE = RELEASE_VERSION;
+    static const uint32_t SHIPPING_BUILD = RELEASE_BUILD_ID, UPGRADE_BIT = 0x8000;
     static const uint32_t OLD_CONFIRM_KEY = 0x434F4E46;
     static const uint32_t CTL_RESET_KEY = 0x43544C52, REBOOT_KEY = 0x5245424F;
     static const uint32_t JEDEC_ID = 0xEF7018;

@@ -14,6 +14,10 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import release  # noqa: E402
+
 IMAGE_SELECT = os.path.join(ROOT, "scripts", "image_select.py")
 FLASH_PROTECT = os.path.join(ROOT, "scripts", "flash_protect.py")
 
@@ -28,9 +32,8 @@ DEVICE_ID = 0x41113043
 FRAME_BYTES = 142
 PREAMBLE = b"\xff\xff\xbd\xb3"
 SIGNATURE = b"Product: CMDU"
-SHIPPING_BUILD = 0x434D0102
-UPGRADE_BIT    = 0x8000
-UPGRADE_BUILD  = SHIPPING_BUILD | UPGRADE_BIT
+SHIPPING_BUILD = release.SHIPPING_BUILD
+UPGRADE_BUILD  = release.UPGRADE_BUILD
 
 RECORDS = {
     "blank": [],

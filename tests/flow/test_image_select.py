@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import release  # noqa: E402
 from model import image_select as device  # noqa: E402
 from stamp import recorded  # noqa: E402
 
@@ -799,24 +800,25 @@ def bitstream_script(*items):
 
 
 def test_bitstream_check_passes_and_fails(tmp_path):
+    shipping, upgrade = release.SHIPPING_BUILD, release.UPGRADE_BUILD
     good = tmp_path / "good.bit"
-    good.write_bytes(synthetic_bitstream(5, 0x434D0102, frames=20))
-    result = bitstream_script(f"{good}=0x434D0102")
+    good.write_bytes(synthetic_bitstream(5, shipping, frames=20))
+    result = bitstream_script(f"{good}=0x{shipping:08X}")
     assert result.returncode == 0, result.stdout
     assert result.stdout.splitlines()[-1] == "image_select: PASS"
 
-    result = bitstream_script(f"{good}=0x434D8102")
+    result = bitstream_script(f"{good}=0x{upgrade:08X}")
     assert result.returncode == 1
-    assert "has USERCODE 0x434D0102, expected 0x434D8102" in result.stdout
+    assert f"has USERCODE 0x{shipping:08X}, expected 0x{upgrade:08X}" in result.stdout
 
     quad = tmp_path / "quad.bit"
-    quad.write_bytes(synthetic_bitstream(5, 0x434D0102, frames=20, spi_mode=0x59))
+    quad.write_bytes(synthetic_bitstream(5, shipping, frames=20, spi_mode=0x59))
     result = bitstream_script(quad)
     assert result.returncode == 1
     assert "SPI_MODE 0x59 (quad read)" in result.stdout
 
     plain = tmp_path / "plain.bit"
-    plain.write_bytes(synthetic_bitstream(5, 0x434D0102, frames=20, signature=False))
+    plain.write_bytes(synthetic_bitstream(5, shipping, frames=20, signature=False))
     result = bitstream_script(plain)
     assert result.returncode == 1
     assert 'has no "Product: CMDU" header line' in result.stdout
@@ -828,8 +830,8 @@ def test_bitstream_check_passes_and_fails(tmp_path):
 # One that another flow left in the build folder is not this flow's product
 # and counts as not built.
 def test_bitstream_check_on_built_images():
-    bitstreams = {ROOT / "build" / "top" / "cmdu_top.bit": (0x434D0102, "pack"),
-                  ROOT / "build" / "upgrade" / "cmdu_top.bit": (0x434D8102, "upgrade_pack")}
+    bitstreams = {ROOT / "build" / "top" / "cmdu_top.bit": (release.SHIPPING_BUILD, "pack"),
+                  ROOT / "build" / "upgrade" / "cmdu_top.bit": (release.UPGRADE_BUILD, "upgrade_pack")}
     missing = [str(path.relative_to(ROOT)) for path in bitstreams if not path.exists()]
     if missing:
         pytest.skip(f"{', '.join(missing)} not built; make image-select checks them")

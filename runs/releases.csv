@@ -1,0 +1,5 @@
+release,commit,version,shipping_build_id,upgrade_build_id,shipping_usercode,upgrade_usercode,source
+1.0,d9eb023,0x00010000,-,-,0x00000000,-,"VERSION from the reg_bus parameter and the interface register table at d9eb023, which has no BUILD_ID register and no upgrade image; its pack rule gives ecppack no --usercode, and a bitstream packed by that rule reads USERCODE 0x00000000 in scripts/image_select.py"
+1.1,a856184,0x00010001,-,-,0x00000000,0x00000000,"VERSION from the reg_bus parameter and the interface register table at a856184, the same in both images, no BUILD_ID register; both pack rules give ecppack no --usercode (runs/release-1.1.md, bitstreams of 2,252,245 and 2,254,563 bytes)"
+1.2,e571e7a,0x00010002,0x434D0102,0x434D8102,0x434D0102,0x434D8102,"runs/release-1.2.md: USERCODE of both bitstreams, VERSION and BUILD_ID read after the reload of the upgrade load; reg_bus and the pack rules at e571e7a"
+1.3,a790642,0x00010002,0x434D0102,0x434D8102,0x434D0102,0x434D8102,"runs/release-1.3.md: USERCODE of both bitstreams, VERSION and BUILD_ID read after the reload of the upgrade load; identities of release 1.2 kept (README known issue 20)"

@@ -28,9 +28,6 @@ export TMPDIR := /tmp
 # Stage keys
 # ==========================================================================
 
-# Stamp helper: hash the listed inputs, rewrite the stamp only on change
-stamp = $(PYTHON) scripts/stamp.py $(1) $(2)
-
 # A stage's rules come from a define evaluated by stage, which keeps their
 # expanded text, recipes and settings included, in rules_NAME. The stage key
 # hashes that text, every checkout file it names, the further inputs and the

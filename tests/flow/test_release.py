@@ -2,6 +2,7 @@
 # test_release.py   Release identity and its consumers
 # ==========================================================================
 
+import os
 import re
 import subprocess
 import sys
@@ -23,8 +24,12 @@ SHIPPING = release.SHIPPING_BUILD
 UPGRADE = release.UPGRADE_BUILD
 
 
+# Without the settings of a calling make, such as its job server
+CLEAN_ENV = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+
+
 def run(command, cwd=ROOT, check=True):
-    result = subprocess.run(command, cwd=cwd, capture_output=True, text=True, timeout=300)
+    result = subprocess.run(command, cwd=cwd, capture_output=True, text=True, timeout=300, env=CLEAN_ENV)
     if check:
         assert result.returncode == 0, f"{' '.join(map(str, command))}\n{result.stdout}{result.stderr}"
     return result

@@ -363,3 +363,12 @@ belong in the specification and interface documents.
     cfg/release.txt alone and is 1.4 (VERSION 0x00010004, BUILD_ID
     0x434D0104 and 0x434D8104), and `make release` refuses an identity of
     an earlier release. Release 1.4 has not been run yet.
+21. **Testbench builds are remade by date.** The stage keys of
+    specification section 19.6 cover synthesis, place and route, the seeds,
+    packing, the packing check, the flash images, lint and the control
+    testbenches. The unit testbenches, the Verilator models of the top-level
+    and gate-level testbenches and the gate-level netlist are still remade
+    by date, so a file copied in with an older date is not seen there. In a
+    build folder whose outputs carry no record, every keyed stage asked for
+    runs once more, which took 37 minutes for synthesis, place and route and
+    packing of both images (runs/stage-keys.md).

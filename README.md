@@ -17,6 +17,7 @@ also carries the host's commands to the register bus.
 | doc/interface.rst | pins and banks, packets, command protocol, registers, concurrent requests |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/factory.rst | assumed flash part, its protection and the factory programming procedure |
+| doc/host.rst | host utility `cmdu`: design, installation, options, exit codes, configuration and sweep file formats |
 | runs/ | records of the runs that decided something, failed ones included |
 
 ## Layout
@@ -71,6 +72,13 @@ The exception is `make sim-upgrade-load`, which takes 80 to 110 minutes on one
 core and runs beside a release.
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
+
+The top-level testbench can also present the simulated unit on a local UDP
+port, so that a host program can be run against the RTL, and it writes the
+frames that the unit sends to a pcap file on request (specification
+sections 19.5 and 19.10). `make sim-top-bridge` runs a smoke test of the
+bridge mode and `make sim-top-pcap` checks the capture of the mixed case.
+Both run outside CI.
 
 ## Hand-off documents
 

@@ -679,7 +679,7 @@ hold.
      - Host test ``configure_same_values`` (no table write for a file equal to
        the unit).
    * - H-13
-     - Both flash regions hold the shipping image (0x434D0102). An upgrade to
+     - Both flash regions hold the shipping image (0x434D0104). An upgrade to
        another shipping release with the same BUILD_ID, or ``--force``, passes
        steps 2 to 7, and after REBOOT the working image does not configure (the
        B-1 case). The golden image loads and runs the trial that ARM starts.

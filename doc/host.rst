@@ -268,8 +268,9 @@ USERCODE    no ISC_PROGRAM_USERCODE (0xC2) comes before DONE, or its bits
 =========== ===================================================================
 
 The USERCODE found is the image's build identity U, which the running image
-reports as BUILD_ID after a good upgrade. The utility then takes an exclusive
-lock for the unit's address and command port, the file
+reports as BUILD_ID after a good upgrade. Before its first command the utility takes an exclusive
+lock for the unit's address and command port, so that a refused second run
+sends nothing that the first run's command count would see. The lock is the file
 ``cmdu-upgrade-ADDRESS-PORT.lock`` in the folder named by ``XDG_RUNTIME_DIR``
 or else the system's temporary folder, held with ``fcntl.flock`` until the
 run ends. When another run holds it, the upgrade is refused with exit status
@@ -325,7 +326,9 @@ way. Every flash operation is run in the same
 way. The utility reads FLASH_STATE until bit 0 is clear, writes PAGE_BUFFER
 for a program (one burst of 64 words), writes FLASH_ADDRESS and FLASH_LENGTH
 in one burst and then FLASH_COMMAND, and reads FLASH_STATE every ``--poll``
-until bit 0 is clear. A program or erase with bit 2 set at its end has been
+until bit 0 is clear. The time-out of the operation does not count the time
+spent retransmitting a poll whose reply was lost. A program or erase with
+bit 2 set at its end has been
 refused by the flash and ends the upgrade with exit status 6. A status 3 on
 one of these writes means that a boot operation began in between. The utility
 then waits for bit 0 again and repeats the write, three times at most.
@@ -696,10 +699,13 @@ the earlier bursts are printed before the error.
 
 ``cmdu reset-transmit`` reads SOFT_RESET, writes it with bit 3 set and then
 with bit 3 clear, keeping the other bits, and takes the clearing write's
-reply by retransmission after the reset. It prints nothing on success (JSON
+reply by retransmission after the reset. The setting write is sent once,
+because while bit 3 is set no replay can leave, and a missing reply to it
+only gives a note. SOFT_RESET is read again at the end, and bit 3 still set
+gives exit status 6. It prints nothing on success (JSON
 ``{"soft_reset": ...}`` with the value read first).
 
-These commands exit with 0, 2, 4, 5 or, for ``write --verify``, 6.
+These commands exit with 0, 2, 4, 5 or, for ``write --verify`` and ``reset-transmit``, 6.
 
 4.3 configure
 -------------
@@ -735,7 +741,8 @@ on the standard error, twenty at most and then their count. The JSON object has 
 keys ``written``, ``compared``, ``status_only``, ``skipped`` (list of
 ``network``, ``upgrade``, ``coefficients``), ``mismatches`` (list of objects
 with ``address``, ``wrote`` and ``read``) and ``unit`` (the address used at
-the end). ``configure`` exits with 0, 3, 4, 5, 6 or 7.
+the end). The text lines and the JSON object are printed when the load stops on an
+error too, with the counts reached. ``configure`` exits with 0, 3, 4, 5, 6 or 7.
 
 4.4 save
 --------

@@ -10,7 +10,8 @@ import time
 import traceback
 
 from . import config, receive, registers as reg, status
-from .link import CheckFailed, Engine, FileError, HostError, Loss, Refused, UsageError, note, parse_address
+from .link import (CheckFailed, Engine, FileError, HostError, Loss, NoReply, Refused, UnitRefused, UsageError, note,
+                   parse_address)
 from .upgrade import Upgrade
 
 DEFAULT_UNIT = "192.0.2.10:7000"
@@ -186,11 +187,22 @@ def run_dump(args, engine):
 def run_reset_transmit(args, engine):
     checked_start(engine)
     value = engine.read_word(reg.SOFT_RESET)
-    engine.write(reg.SOFT_RESET, value | reg.SOFT_TRANSMIT)
+
+    # Sent once: with its reply lost the reset holds every replay back, so
+    # a retransmission could never be answered
+    try:
+        status = engine.write_burst(reg.SOFT_RESET, [value | reg.SOFT_TRANSMIT], attempts=1)
+    except NoReply:
+        note("no reply to the write that sets the transmit reset, clearing it")
+    else:
+        if status != reg.OK:
+            raise UnitRefused(status, "write", reg.SOFT_RESET)
 
     # The clearing write's reply can be abandoned while the reset lasts,
     # and a retransmission after it gets the stored reply
     engine.write(reg.SOFT_RESET, value & ~reg.SOFT_TRANSMIT)
+    if engine.read_word(reg.SOFT_RESET) & reg.SOFT_TRANSMIT:
+        raise CheckFailed("SOFT_RESET bit 3 reads set after the clearing write")
     emit(args, "", {"soft_reset": value})
 
 
@@ -202,13 +214,17 @@ def run_configure(args, engine):
     checked_start(engine)
     load = config.Load(engine, loaded, args)
     try:
-        report = load.run()
+        load.run()
     finally:
-        mismatches = load.report["mismatches"]
-        for item in mismatches[:20]:
-            note(f"0x{item['address']:04X} wrote 0x{item['wrote']:08X} read 0x{item['read']:08X}")
-        if len(mismatches) > 20:
-            note(f"{len(mismatches)} mismatches in all")
+        configure_report(args, load.report)
+
+
+def configure_report(args, report):
+    mismatches = report["mismatches"]
+    for item in mismatches[:20]:
+        note(f"0x{item['address']:04X} wrote 0x{item['wrote']:08X} read 0x{item['read']:08X}")
+    if len(mismatches) > 20:
+        note(f"{len(mismatches)} mismatches in all")
     text = "\n".join(f"{key} {value}" for key, value in (
         ("written", report["written"]), ("compared", report["compared"]), ("status_only", report["status_only"]),
         ("skipped", ", ".join(report["skipped"]) or "none"), ("unit", report["unit"])))

@@ -147,7 +147,13 @@ class FlashPort:
     def wait_idle(self, timeout, what):
         end = time.monotonic() + timeout
         while True:
+            asked = time.monotonic()
             state = self.state()
+
+            # Time spent retransmitting a lost poll is not the port's
+            taken = time.monotonic() - asked
+            if taken > self.engine.timeout:
+                end += taken
             if not state & registers.FLASH_BUSY:
                 return state
             if time.monotonic() > end:

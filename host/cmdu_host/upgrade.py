@@ -175,10 +175,13 @@ class Upgrade:
         except image.ImageRefused as error:
             raise Refused(str(error)) from None
         self.result["image_build_id"] = self.usercode
-        if self.engine.start() != reg.ID_VALUE:
-            raise Refused("ID does not read 0x434D4455, not a CMDU unit")
+
+        # Locked before the first command, which another run's foreign
+        # command check would count
         lock = take_lock(self.engine.unit)
         try:
+            if self.engine.start() != reg.ID_VALUE:
+                raise Refused("ID does not read 0x434D4455, not a CMDU unit")
             return self.decide()
         finally:
             lock.close()

@@ -68,8 +68,11 @@ random source. It sends one command, waits ``--timeout`` for its reply and,
 when none comes, sends the same datagram again with the same sequence number,
 up to ``--retries`` more times. The sequence number rises by one after each
 reply taken, whatever its status, and counts modulo 65,536. A command that
-stays unanswered ends the operation with exit status 4, except in the waits
-for a reload of section 1.5, which go on sending until their own time-out.
+stays unanswered may or may not have been executed, and the next number
+would be dropped as stale if it was not, so the engine draws a new session
+before the next command. Such a command ends the operation with exit status
+4, except in the waits for a reload of section 1.5 and the setting write of
+``reset-transmit``, which go on.
 
 Every command except ``receive`` begins with a read of ID (0x0000). A drawn
 session can be the one that the unit executed last, and the unit then drops

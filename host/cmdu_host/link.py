@@ -130,6 +130,9 @@ class Engine:
                 self.sequence = (self.sequence + 1) & 0xFFFF
                 self.replies += 1
                 return reply
+
+        # Executed or not, the next number could be stale, so a new session
+        self.new_session()
         raise NoReply(f"no reply from {self.target()} to {self.operation(opcode)} 0x{address:04X} "
                       f"after {attempts} attempts")
 

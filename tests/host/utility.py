@@ -1,0 +1,79 @@
+# ==========================================================================
+# utility.py   Runs the host utility as a user would
+# ==========================================================================
+
+from dataclasses import dataclass
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PACKAGE = os.path.join(ROOT, "host", "cmdu_host")
+
+
+class Missing(Exception):
+    pass
+
+
+@dataclass
+class Result:
+    args: list
+    code: int
+    out: str
+    err: str
+    wall: float
+
+    def json(self):
+        return json.loads(self.out)
+
+    def json_lines(self):
+        return [json.loads(line) for line in self.out.splitlines() if line.strip()]
+
+    def describe(self):
+        return (f"cmdu {' '.join(self.args)}\nexit {self.code} after {self.wall:.2f} s\n"
+                f"--- stdout\n{self.out[-3000:]}\n--- stderr\n{self.err[-3000:]}")
+
+
+def command(args):
+    if not os.path.isfile(os.path.join(PACKAGE, "__main__.py")):
+        raise Missing(f"the host utility is missing: {os.path.relpath(PACKAGE, ROOT)}/__main__.py not found")
+    return [sys.executable, "-m", "cmdu_host"] + [str(a) for a in args]
+
+
+def environment():
+    env = dict(os.environ)
+    env["PYTHONPATH"] = os.path.join(ROOT, "host") + (os.pathsep + env["PYTHONPATH"] if env.get("PYTHONPATH") else "")
+    env["PYTHONDONTWRITEBYTECODE"] = "1"
+    return env
+
+
+def run(args, timeout=120, cwd=None):
+    started = time.monotonic()
+    try:
+        done = subprocess.run(command(args), capture_output=True, text=True, timeout=timeout, env=environment(),
+                              cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
+    except subprocess.TimeoutExpired as error:
+        out = error.stdout.decode() if isinstance(error.stdout, bytes) else error.stdout or ""
+        err = error.stderr.decode() if isinstance(error.stderr, bytes) else error.stderr or ""
+        return Result([str(a) for a in args], -9, out, err + f"\n(killed after {timeout} s)",
+                      time.monotonic() - started)
+    return Result([str(a) for a in args], done.returncode, done.stdout, done.stderr, time.monotonic() - started)
+
+
+def start(args, cwd=None):
+    """A run in the background, for two hosts at once or a receive."""
+    return subprocess.Popen(command(args), stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                            env=environment(), cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
+
+
+def finish(process, args, started, timeout=120):
+    try:
+        out, err = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        out, err = process.communicate()
+        err += f"\n(killed after {timeout} s)"
+        return Result([str(a) for a in args], -9, out, err, time.monotonic() - started)
+    return Result([str(a) for a in args], process.returncode, out, err, time.monotonic() - started)

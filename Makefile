@@ -29,6 +29,11 @@
 #   upgrade-flash flash image with the upgrade as working and the shipping image as golden
 #   upgrade-seeds upgraded image on every seed of constr/seeds.txt
 #   sim-upgrade-load  upgrade bitstream loaded through the command port, trial and confirmation
+#   host-test     host utility against the fake unit (pytest)
+#   host-test-plant  the same with a planted fault in each test, each must be caught
+#   sim-host-ci   host utility against the RTL through the bridge, and a short capture received
+#   host-receive-full  receive of the full-size captures against the model
+#   host-upgrade-load  upgrade bitstream loaded by the host utility through the bridge
 #   ci            the landing check
 #   ci-faults     planted-fault check
 #   model         protocol model check (Rumur), outside CI
@@ -45,3 +50,4 @@ include mk/ci.mk
 include mk/gate.mk
 include mk/upgrade.mk
 include mk/cdc.mk
+include mk/host.mk

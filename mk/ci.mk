@@ -9,7 +9,8 @@
 ci:
 	$(MAKE) -j4 -O ci-steps
 
-ci-steps: lint pins flow-test model-test units sim-top-short sim-upgrade-ci pack-check cdc boundary ci-faults
+ci-steps: lint pins flow-test model-test units sim-top-short sim-upgrade-ci pack-check cdc boundary ci-faults \
+    host-test sim-host-ci
 
 # Every active row of the planted-fault table must be caught by its check.
 ci-faults:
@@ -20,7 +21,8 @@ ci-faults:
 # image and the field upgrade
 all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage cdc boundary pnr pack flash \
     seeds model upgrade upgrade-cdc upgrade-boundary upgrade-seeds upgrade-flash image-select \
-    sim-upgrade-full upgrade-coverage upgrade-sim-x upgrade-sim-gate
+    sim-upgrade-full upgrade-coverage upgrade-sim-x upgrade-sim-gate host-test host-test-plant \
+    host-receive-full host-upgrade-load
 
 # Release runs, side by side, from a clean checkout of the release commit,
 # after the tool check. Place and route takes four seeds of each image and

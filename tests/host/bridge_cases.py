@@ -32,6 +32,7 @@ for folder in (HERE, ROOT, os.path.join(ROOT, "tb", "top")):
         sys.path.insert(0, folder)
 
 import boot_cases  # noqa: E402
+import config_files  # noqa: E402
 from protocol import Client, NoReply, decode_command, boot_record  # noqa: E402
 import protocol as p  # noqa: E402
 import utility  # noqa: E402
@@ -281,59 +282,6 @@ def unit_state(unit, length):
 # Status, configure and save
 # ==========================================================================
 
-def field_of(config, key):
-    value = config
-    for part in key.split("."):
-        value = value[part]
-    return value
-
-
-def twos(value, bits):
-    return value & ((1 << bits) - 1)
-
-
-def configured_words(config, upgrade):
-    """Register words that the file sets and that read back."""
-    words = {0x0100: config["sequencer"]["skew"], 0x0101: config["sequencer"]["timeout"],
-             0x0102: int(config["sequencer"]["enable"])}
-    converter = config["converter"]
-    for offset, key in enumerate(("noise_h", "noise_v", "sig_thr")):
-        words[0x0180 + offset] = converter[key]
-    words[0x0183] = twos(converter["cal_dbz"], 16)
-    words[0x0184] = twos(converter["cal_zdr"], 16)
-    words[0x0185] = converter["phi_offset"]
-    for gate, value in enumerate(converter["range_correction"]):
-        words[0x2000 + gate] = twos(value, 16)
-    features = ("tdbz", "spin", "sdzdr", "sdphi", "cpa")
-    decision = config["decision"]
-    words[0x01C0] = decision["spin_threshold"]
-    words[0x01C1] = decision["threshold"]
-    words[0x01C2] = decision["bank"]
-    for f, name in enumerate(features):
-        words[0x01C8 + f] = decision["shift"][name]
-        for bank in range(2):
-            for i, value in enumerate(decision[f"bank{bank}"]["membership"][name]):
-                words[0x3000 + 0x800 * bank + 0x100 * f + i] = value
-            words[0x01D0 + 0x10 * bank + f] = decision[f"bank{bank}"]["weight"][name]
-    for beam in range(4):
-        for polarization, c in (("h", 2 * beam), ("v", 2 * beam + 1)):
-            entry = config["compressor"][f"beam{beam}"][polarization]
-            words[0x0140 + 4 * c] = entry["bank"] | (entry["shift"] << 8)
-    if upgrade and "upgrade" in config:
-        section = config["upgrade"]
-        words[0x01CD] = section["sdrho_shift"]
-        words[0x01C3] = section["bank0"]["elevation_mask"]
-        words[0x01C6] = section["bank1"]["elevation_mask"]
-        for bank in range(2):
-            part = section[f"bank{bank}"]
-            for i, value in enumerate(part["sdrho_membership"]):
-                words[0x3000 + 0x800 * bank + 0x500 + i] = value
-            words[0x01D5 + 0x10 * bank] = part["sdrho_weight"]
-            for f, name in enumerate(features + ("sdrho",)):
-                words[0x01D8 + 0x10 * bank + f] = part["weight_set1"][name]
-    return words
-
-
 def read_words(host, addresses):
     out = {}
     ordered = sorted(addresses)
@@ -406,7 +354,7 @@ def case_status_config(case, bench_binary, build):
         # Configure, then every word that reads back against the file
         result = case.json_of(case.cmdu(unit, "configure", "--hold", CONFIG, expect=0))
         require(result.get("mismatches") == [], f"configure mismatches {result.get('mismatches')}")
-        words = configured_words(config, bool(build & 0x8000))
+        words = config_files.readable_words(config, bool(build & 0x8000))
         with client(unit) as host:
             read = read_words(host, words)
         wrong = [a for a in sorted(words) if read[a] != words[a]]

@@ -115,30 +115,32 @@ class Runner:
     def __init__(self):
         self.results = []
 
-    def __call__(self, *args, unit=DEFAULT_UNIT, timeout=120, json=True, cwd=None):
-        options = []
+    def __call__(self, *args, unit=DEFAULT_UNIT, timeout=120, json=True, cwd=None, options=(), env=None):
+        options = list(options)
         if unit is not None:
             options += ["--unit", f"{unit[0]}:{unit[1]}"]
         if json:
             options.append("--json")
         try:
-            result = utility.run(options + list(args), timeout=timeout, cwd=cwd)
+            result = utility.run(options + list(args), timeout=timeout, cwd=cwd, env=env)
         except utility.Missing as error:
             pytest.fail(str(error))
         self.results.append(result)
         return result
 
-    def start(self, *args, unit=DEFAULT_UNIT, json=True):
-        options = (["--unit", f"{unit[0]}:{unit[1]}"] if unit else []) + (["--json"] if json else [])
+    def start(self, *args, unit=DEFAULT_UNIT, json=True, options=(), env=None):
+        options = list(options) + (["--unit", f"{unit[0]}:{unit[1]}"] if unit else []) + (["--json"] if json else [])
         try:
-            return utility.start(options + list(args)), options + list(args)
+            return utility.start(options + list(args), env=env), options + list(args)
         except utility.Missing as error:
             pytest.fail(str(error))
 
 
-# Every run is printed, and pytest shows the print of a failed test only
+# Every run is printed, and pytest shows the print of a failed test only.
+# The upgrade lock of each test lies in its own folder.
 @pytest.fixture
-def cmdu():
+def cmdu(tmp_path_factory, monkeypatch):
+    monkeypatch.setenv("XDG_RUNTIME_DIR", str(tmp_path_factory.mktemp("runtime")))
     runner = Runner()
     yield runner
     for result in runner.results:

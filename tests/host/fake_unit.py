@@ -158,6 +158,24 @@ class CorruptReply(Fault):
             wrong[0:2] = b"\x43\x44"
         elif self.kind == "short":
             wrong = wrong[:12]
+        # Read data is inverted too, so that a taken reply shows in the value
+        for at in range(16, len(wrong)):
+            wrong[at] ^= 0xFF
+        return [(0.0, bytes(wrong))]
+
+
+class StatusReply(Fault):
+    """The real reply with another status code, stored as the unit's."""
+
+    def __init__(self, match, status, remaining=None):
+        super().__init__(match, remaining)
+        self.status = status
+
+    def on_reply(self, unit, command, payload):
+        if not self._take(command):
+            return None
+        wrong = bytearray(payload[:16])
+        wrong[12] = self.status
         return [(0.0, bytes(wrong))]
 
 
@@ -293,6 +311,10 @@ class FakeUnit:
         self.silent_reloads = 0          # reloads after which no command is answered
         self.mac_deaf = 0.0              # a new MAC with an unchanged IP goes unanswered this long
         self.uptime_base = 0             # UPTIME at the last control reset, in ms
+        self.readonly = {}               # DSP words that the unit measures (INTERVALb, STATUS)
+        self.status_bits = 0xF3          # STATUS bits 7:0: both PLLs, no clock lost, beams locked
+        self.reset_bits = 0              # RESET_STATE bits held from elsewhere (link sides)
+        self.stuck = {}                  # words that read this value whatever was written
 
         # Observation
         self.log = []
@@ -671,7 +693,7 @@ class FakeUnit:
         return self.soft_dsp or self.now() < self.dsp_reset_until
 
     def reset_state(self):
-        value = 0
+        value = self.reset_bits
         if self.dsp_in_reset():
             value |= 4
         if self.tx_reset:
@@ -689,6 +711,8 @@ class FakeUnit:
             self.uptime_start = self.now()
 
     def read_word(self, address):
+        if address in self.stuck:
+            return OK, self.stuck[address]
         domain = self.domain(address)
         if domain == "ctl":
             return self._read_ctl(address)
@@ -724,7 +748,7 @@ class FakeUnit:
         if address == 0x0006:
             return OK, self.reset_state()
         if address == 0x0010:
-            return OK, 0xF3 | (self.reset_state() << 8)
+            return OK, (self.status_bits & 0xFF) | (self.reset_state() << 8)
         if address == 0x0012:
             return OK, self.uptime()
         if address == 0x0040:
@@ -800,6 +824,8 @@ class FakeUnit:
                 return 0 if upgrade_only and not upgrade else self.dsp[address]
             if address in WEIGHTS:
                 return 0 if WEIGHTS[address] and not upgrade else self.weights[address]
+            if address in self.readonly:
+                return self.readonly[address]
             if 0x0141 <= address < 0x0160 and (address - 0x0140) % 4 == 1:
                 return self.dsp[address - 1] & 0x1F01
             if address == 0x01C4:

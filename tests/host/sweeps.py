@@ -4,7 +4,6 @@
 
 from dataclasses import dataclass, field
 import glob
-import math
 import os
 import re
 import struct
@@ -262,15 +261,18 @@ def signed(word):
     return word - 0x10000 if word & 0x8000 else word
 
 
-def moment_values(kind, word):
-    """Value of one packet word in double precision, as the file's table
-    gives it; the caller rounds to float32."""
+def converted(kind, words):
+    """Packet words as the sweep file's table converts them, in double
+    precision and then rounded to float32."""
     if kind in ("dbz", "zdr"):
-        value = signed(word)
-        return math.nan if value == NO_SIGNAL else value / 100
-    if kind == "phidp":
-        return word * 360 / 65536
-    return word / 32768
+        value = np.where(words >= 0x8000, words - 0x10000, words).astype(np.float64)
+        out = value / 100
+        out[value == NO_SIGNAL] = np.nan
+    elif kind == "phidp":
+        out = words.astype(np.float64) * 360 / 65536
+    else:
+        out = words.astype(np.float64) / 32768
+    return out.astype(np.float32)
 
 
 def angle(word):
@@ -305,8 +307,7 @@ def radials_of(packets):
             words = np.array(packet.words, dtype=np.int64).reshape(MOMENT_GATES, 5)
             span = slice(packet.first_gate, packet.first_gate + MOMENT_GATES)
             for k, name in enumerate(ARRAYS):
-                values = [moment_values(name, int(w)) for w in words[:, k]]
-                radial.arrays[name][span] = np.array(values, dtype=np.float64).astype(np.float32)
+                radial.arrays[name][span] = converted(name, words[:, k])
             radial.moment_mask |= 1 << (packet.first_gate // MOMENT_GATES)
         else:
             span = slice(packet.first_gate, packet.first_gate + FLAG_GATES)
@@ -378,3 +379,74 @@ def compare(packets, files, limit=20):
             problems.append(f"sweep {key[0]} beam {key[1]} radial {key[2]}: {line}")
     return problems[:limit] + ([f"({len(problems) - limit} more)"] if len(problems) > limit else []), compared, \
         compared * GATES
+
+
+# ==========================================================================
+# Synthetic sweeps
+# ==========================================================================
+
+def radial_packets(rng, sweep, beam, radial, flags, elevation_index=None):
+    """The eight moment and two flag packets of one radial and beam, the
+    moment words drawn with some gates without signal."""
+    descriptor = dict(sweep=sweep, radial=radial, beam=beam, flags=flags, dwell=16,
+                      elevation_index=beam if elevation_index is None else elevation_index,
+                      azimuth=(radial * 182) & 0xFFFF, elevation=0x0100 + 0x40 * beam)
+    words = rng.integers(0, 0x10000, size=(8, MOMENT_GATES, 5), dtype=np.int64)
+    words[:, ::17, 0:2] = 0x8000
+    moments = [DataPacket(MOMENT, first_gate=MOMENT_GATES * k, words=words[k].ravel().tolist(), **descriptor)
+               for k in range(8)]
+    flag_words = rng.integers(0, 0x10000, size=(2, FLAG_GATES), dtype=np.int64)
+    flags_out = [DataPacket(FLAG, first_gate=FLAG_GATES * k, window_mask=0x1F if flags & 1 else 0x1B,
+                            words=flag_words[k].tolist(), **descriptor) for k in range(2)]
+    return moments, flags_out
+
+
+def synthetic(sweeps, beams=4, seed=1, invalid=()):
+    """Packets in the order the unit sends them: the moment packets of
+    radial k on every beam, then the flag packets of radial k-2, and the
+    last two radials' flags after the sweep's last radial. sweeps is a list
+    of (sweep number, radial numbers); invalid holds (sweep, beam, radial)."""
+    rng = np.random.default_rng(seed)
+    out = []
+    for number, radials in sweeps:
+        pending = []
+        for position, radial in enumerate(radials):
+            for beam in range(beams):
+                flags = 0 if (number, beam, radial) in invalid else 1
+                flags |= 2 if position == 0 else 0
+                flags |= 4 if position == len(radials) - 1 else 0
+                moments, flag_packets = radial_packets(rng, number, beam, radial, flags)
+                out += moments
+                pending.append(flag_packets)
+            if position >= 2:
+                for _ in range(beams):
+                    out += pending.pop(0)
+        for group in pending:
+            out += group
+    return out
+
+
+def number_packets(packets, first=0, drops=0):
+    for index, packet in enumerate(packets):
+        packet.sequence = (first + index) & 0xFFFFFFFF
+        packet.drop_count = drops
+    return packets
+
+
+def write_capture(path, packets, unit=("192.0.2.10", 7000), host=("192.0.2.1", 7001), start_ns=None,
+                  spacing_ns=100_000, times=None, **form):
+    """A classic pcap of the packets; form gives nanoseconds, swapped, vlan
+    and fcs. Returns the time stamp of each packet."""
+    options = {k: form.pop(k) for k in ("vlan", "fcs") if k in form}
+    writer = PcapWriter(path, **form)
+    start_ns = 1_700_000_000_000_000_000 if start_ns is None else start_ns
+    stamps = []
+    for index, packet in enumerate(packets):
+        ns = times[index] if times is not None else start_ns + index * spacing_ns
+        if not form.get("nanoseconds", True):
+            ns -= ns % 1000
+        payload = packet if isinstance(packet, (bytes, bytearray)) else packet.encode()
+        writer.write(udp_frame(payload, unit, host, **options), ns)
+        stamps.append(ns)
+    writer.close()
+    return stamps

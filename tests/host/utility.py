@@ -42,17 +42,18 @@ def command(args):
     return [sys.executable, "-m", "cmdu_host"] + [str(a) for a in args]
 
 
-def environment():
+def environment(extra=None):
     env = dict(os.environ)
+    env.update(extra or {})
     env["PYTHONPATH"] = os.path.join(ROOT, "host") + (os.pathsep + env["PYTHONPATH"] if env.get("PYTHONPATH") else "")
     env["PYTHONDONTWRITEBYTECODE"] = "1"
     return env
 
 
-def run(args, timeout=120, cwd=None):
+def run(args, timeout=120, cwd=None, env=None):
     started = time.monotonic()
     try:
-        done = subprocess.run(command(args), capture_output=True, text=True, timeout=timeout, env=environment(),
+        done = subprocess.run(command(args), capture_output=True, text=True, timeout=timeout, env=environment(env),
                               cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
     except subprocess.TimeoutExpired as error:
         out = error.stdout.decode() if isinstance(error.stdout, bytes) else error.stdout or ""
@@ -62,10 +63,10 @@ def run(args, timeout=120, cwd=None):
     return Result([str(a) for a in args], done.returncode, done.stdout, done.stderr, time.monotonic() - started)
 
 
-def start(args, cwd=None):
+def start(args, cwd=None, env=None):
     """A run in the background, for two hosts at once or a receive."""
     return subprocess.Popen(command(args), stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
-                            env=environment(), cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
+                            env=environment(env), cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
 
 
 def finish(process, args, started, timeout=120):

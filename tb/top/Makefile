@@ -4,7 +4,7 @@
 
 # Targets
 #   test, short   CI cases of tests/cases/top/cases.txt, two at a time
-#   full          full-size scenes with the rate report and a capture of each
+#   full          full-size scenes with the rate report
 #   x             four-state Icarus run of the control outputs after reset
 #   coverage      line coverage of rtl/ over the CI cases, with UPGRADE=1 the upgrade cases too (bar 90%)
 #   plant         a planted wrong byte, in the checker alone and in the mixed case
@@ -54,9 +54,8 @@ RUN := $(PYTHON) run_cases.py --bin $(BIN) --image $(IMAGE) --jobs $(JOBS)
 test short ci: $(BIN)
 	$(RUN) --out $(OUT)/cases --set ci
 
-# The captures of the full-size scenes are the input of make host-receive-full
 full: $(BIN)
-	$(RUN) --out $(OUT)/full --set full --pcap
+	$(RUN) --out $(OUT)/full --set full
 
 # ==========================================================================
 # Upgrade image (UPGRADE=1)

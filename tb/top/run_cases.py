@@ -5,7 +5,7 @@
 """python3 tb/top/run_cases.py --bin BINARY --out DIR [--set NAME ...] [--jobs N]
                                 [--case NAME ...] [--plant NAME] [--coverage]
                                 [--no-reset-monitors | --netlist] [--image shipping|upgrade]
-                                [--decision D] [--pcap]
+                                [--decision D]
 
 --no-reset-monitors runs the cases without the monitors of internal reset
 and port nets, for a netlist that does not keep their names. The reset
@@ -16,9 +16,7 @@ ports whose strobes synthesis removes left unchecked.
 --image makes every case read FZ_STATUS bit 8 and fail unless the image
 that runs is the one named. --decision loads decision set D (see
 model/decision.py) in every case that does not name its own; a case names
-its own with --decision=D among its options. --pcap keeps the frames that
-each case's unit sends in frames.pcap of its folder, for the host utility's
-receive."""
+its own with --decision=D among its options."""
 
 import argparse
 import concurrent.futures
@@ -134,8 +132,6 @@ def run_case(case, args):
         command += ["--exchange", exchange]
     if args.coverage:
         command += ["--coverage-file", os.path.join(directory, "coverage.dat")]
-    if args.pcap:
-        command += ["--pcap", os.path.join(directory, "frames.pcap")]
     # Messages of the design's own checks fail the case as well. Only the
     # first of them are kept in the log, the rest are counted.
     lines = []
@@ -195,7 +191,6 @@ def main(argv=None):
     parser.add_argument("--netlist", action="store_true")
     parser.add_argument("--image", choices=("shipping", "upgrade"))
     parser.add_argument("--decision")
-    parser.add_argument("--pcap", action="store_true")
     args = parser.parse_args(argv)
     args.out = os.path.abspath(args.out)
     args.bin = os.path.abspath(args.bin)

@@ -5,7 +5,7 @@
 """python3 tests/host/receive_check.py CASE_FOLDER [CASE_FOLDER ...]
 
 Each folder is a top-level testbench case run with --pcap: it holds
-exchange/ (expect.txt and meta.json from the model) and frames.pcap. The
+exchange/ (expect.txt and meta.json from the model) and unit.pcap. The
 utility's receive writes the sweep files into sweeps/ beside them, and every
 gate of every radial must equal the model's packet, decoded here from the
 interface document and converted as the sweep file's table gives."""
@@ -27,7 +27,7 @@ import utility  # noqa: E402
 def check(folder):
     started = time.monotonic()
     exchange = os.path.join(folder, "exchange")
-    capture = os.path.join(folder, "frames.pcap")
+    capture = os.path.join(folder, "unit.pcap")
     for path in (os.path.join(exchange, "expect.txt"), os.path.join(exchange, "meta.json"), capture):
         if not os.path.isfile(path):
             return False, f"{path} is missing", 0.0

@@ -3951,10 +3951,15 @@ cdc            structural crossing check of the netlist against the crossing lis
                side alone
 boundary       dsp_clk unit boundaries of the netlist (section 14.8), upgrade-boundary
                on the upgrade netlist
+host-test      host utility against the fake unit (section 19.10), host-test-plant the
+               same with every planted fault
+sim-host-ci    host utility against the RTL through the bridge, and the receive of a
+               short capture (section 19.10)
 ci             lint, pins, flow and model tests, unit and short top testbenches, pack
-               with the input delay check, crossing check, planted faults
+               with the input delay check, crossing check, planted faults, host tests
 all            every result from committed files, with sim-top-full, sim-x, sim-gate,
-               coverage, both netlist checks on both images, pnr, flash, seeds and model
+               coverage, both netlist checks on both images, pnr, flash, seeds, model,
+               host-receive-full and host-upgrade-load
 release        all, six steps side by side, run from a clean checkout
 upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and
                floorplan, with the same checks but the input delay check, and its
@@ -4270,3 +4275,112 @@ planted to fire on every write stops the ``mixed`` case of the top-level
 testbench at its first slot write, with no summary line and exit status 1.
 The checks do not run in the gate-level smoke test (section 19.8), because
 the netlist has none.
+
+19.10 Host utility tests
+------------------------
+
+The host utility (Host Utility, sections 1 to 7) is tested from its user
+guide, as a user runs it: ``python3 -m cmdu_host`` in a process of its own,
+judged by its exit status, its JSON output and the files that it writes.
+Two kinds of unit stand on the other side. A fake unit in Python answers the
+command protocol of interface section 5 over UDP with the registers of
+sections 6 and 7, a 16 MB flash behind the flash port of section 6.10 and the
+trial boot, and it can be told to lose, repeat, delay or corrupt a reply,
+lose a command, give a wrong CRC, refuse a write enable, cut the power or
+take a command of another host. The top-level testbench in bridge mode (section
+19.5) is the RTL itself. Every check reads the unit with a client of the
+tests' own, so a result is never taken from the utility's word alone.
+
+The fake unit takes the image that the device would configure from its
+flash with the image-selection model (section 15.5) at every start, and its
+BUILD_ID is that image's USERCODE. Its durations are far shorter than the
+device's (an erase 10 ms, a trial 4 s), and it answers on the documentation
+addresses 192.0.2.0/24, 198.51.100.0/24 and 203.0.113.0/24. The test run
+therefore puts itself into a network namespace of its own, with those
+networks on its loopback device, so it needs root and sends nothing
+outside the namespace.
+
+The test groups are given in the following table, with the review findings
+of the host utility (design review, section 2) that their tests cover.
+
+=================== ===================================================================
+File                Tests
+=================== ===================================================================
+test_fake_unit.py   the fake unit against the interface document: sessions, status
+                    codes, DSP reset, upgrade-only words, address change, flash rules,
+                    trial, fall back and power cut
+test_engine.py      read, write, dump, reset-transmit, every wrong reply, lost command
+                    and reply, repeated and late reply, no reply, session collision
+                    (H-1), sequence wrap (H-2), writes that reset their own path (H-3)
+test_status.py      every item of status against the registers, text form, DSP reset,
+                    flash port in its power-on reset, foreign unit, build bit note
+test_configure.py   configure of every word, read-back mismatch, upgrade section on the
+                    shipping build, file errors and address rules (H-7), limits and
+                    their neighbours (H-10), DSP reset in the load (H-11), equal words
+                    not written (H-12), coefficients after power-up (H-9), save, and
+                    the address change with a lost reply (H-5), an address in use
+                    (H-6) and a MAC change (H-8)
+test_upgrade.py     order of the procedure, dry run, unchanged and forced, every image
+                    check (H-14), golden identity (H-13), flash identity and
+                    protection, BOOT_STATE 6, lost replies, CRC errors, refused
+                    write enable, first page not sent, two hosts (H-4), lost REBOOT
+                    with UPTIME wrapping (H-15), silent reload and late confirm (H-16),
+                    the rerun after a power cut at every step of section 1.6, and
+                    every record left by a cut erase (H-17)
+test_receive.py     two sweeps from a capture and from a socket, capture forms (H-22),
+                    ignored and malformed datagrams, losses, restarts (H-19),
+                    duplicates and reordering (H-20), reused sweep numbers (H-21),
+                    nothing accepted (H-22), two 1,440-radial sweeps at the full rate
+                    (H-18)
+=================== ===================================================================
+
+Each test has a planted fault of its own, which is a wrong value in the fake
+unit, a bad input, a fault taken away, or a wrong expectation. ``make
+host-test-plant`` runs every test with its plant, a test that fails counts
+as caught, and the target fails unless every plant is caught. The reason
+that caught each one is listed in ``build/host/plant.txt``.
+
+The cases through the bridge are given in the following table. Each starts
+the testbench in bridge mode with a flash image made by
+``tb/top/boot_cases.py``, runs the utility with ``--time-scale 1000`` and a
+reply time-out of 1.5 s, and checks the unit afterwards through the command
+port: registers, boot record, CRC of the working region, and the image that
+the image-selection model finds in each flash dump of a restart. A relay
+between the utility and the bridge loses chosen replies or cuts the power at
+a chosen command.
+
+======================== ========= ======================================================
+Case                     Build     Check
+======================== ========= ======================================================
+status_config_shipping   shipping  status against the registers, ``configure --hold``
+                                   of ``cfg/unit.toml`` read back word by word, ``save``
+                                   equal to the file but for the coefficients and the
+                                   upgrade section
+status_config_upgrade    upgrade   the same with the upgrade section
+upgrade_installed        upgrade   a 7 KB synthetic image: installed, record ARM START
+                                   CONFIRM, CRC, the working image loaded at the reload
+upgrade_unprotected      upgrade   flash status registers 0x600000: refused, nothing
+                                   written, no restart
+upgrade_foreign_identity upgrade   USERCODE 0x12348102: refused, nothing written
+upgrade_power_cut        upgrade   power cut at the tenth page program: exit 4, then the
+                                   rerun installs, golden image at every restart but the
+                                   last
+upgrade_lost_replies     upgrade   replies lost to the first erase, two programs, a page
+                                   buffer burst and an erase poll: installed
+upgrade_load_full        upgrade   the bitstream of ``make upgrade`` into the flash of
+                                   ``make upgrade-flash`` (release)
+======================== ========= ======================================================
+
+The receive case runs ``sweep_lost_end`` with ``--pcap`` and gives the
+capture to ``cmdu receive``. Every expected payload of the model is decoded
+from the interface document, converted as the sweep file's table gives, and
+each gate of each radial must equal the record of the sweep file bit for bit,
+with the record's descriptor, masks and status. ``make host-receive-full``
+does the same on the captures of the seven full-size scenes that ``make
+sim-top-full`` leaves.
+
+A missing utility, testbench binary, bridge mode, configuration file,
+capture or model file fails the case. The bridge cases run the same RTL
+after every restart (known issue 14), so the image that a device would load
+is judged by the image-selection model, and BUILD_ID after the reload is
+the build under test.

@@ -46,7 +46,9 @@ command. It lints the whole design, checks the pin plan, runs the flow and
 model tests, every unit testbench, the 34 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
 review cases, the flash protection checks and MDIO included) and three cases
-of the upgrade image, synthesizes the whole design and packs it with the
+of the upgrade image, runs the host utility's tests against a fake unit and
+against the RTL through the testbench's bridge mode (specification section
+19.10), synthesizes the whole design and packs it with the
 LPF, checks the input delay cells in the packed design, runs the
 structural clock-crossing check and the unit-boundary check on the
 synthesized netlist, and runs the planted-fault check (eight planted faults). A run from a clean clone of
@@ -61,7 +63,10 @@ the field upgrade `make upgrade`, `make upgrade-seeds`, `make upgrade-cdc`,
 `make upgrade-boundary`, `make upgrade-flash`, `make
 sim-upgrade-full`, `make upgrade-coverage`, `make upgrade-sim-x`, `make
 upgrade-sim-gate` and `make sim-upgrade-load`; for both `make
-image-select` and `make model` (protocol model check). `make release`
+image-select`, `make model` (protocol model check), `make host-test-plant`,
+`make host-receive-full` (the host utility's receive on the full-size
+captures) and `make host-upgrade-load` (the upgrade bitstream loaded by the
+host utility through the bridge). `make release`
 checks and installs what they need with `scripts/tools.sh release` (the
 Debian package rumur through apt-get where it is missing) and runs all of
 them side by side from a clean checkout, and `make all` is the same list.

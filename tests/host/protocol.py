@@ -44,6 +44,14 @@ OP_READ, OP_PROGRAM, OP_ERASE, OP_STATUS, OP_CRC, OP_ID = 1, 2, 3, 4, 5, 6
 # Codec
 # ==========================================================================
 
+def pack_words(words):
+    return b"".join(struct.pack(">I", word & 0xFFFFFFFF) for word in words)
+
+
+def unpack_words(body):
+    return [struct.unpack(">I", body[4 * i:4 * i + 4])[0] for i in range(len(body) // 4)]
+
+
 @dataclass
 class Command:
     session: int
@@ -57,7 +65,7 @@ class Command:
 
     def encode(self):
         head = struct.pack(">HHHBBI", self.magic, self.session, self.sequence, self.opcode, self.count, self.address)
-        return head + b"".join(struct.pack(">I", word & 0xFFFFFFFF) for word in self.data)
+        return head + pack_words(self.data)
 
     @property
     def writes(self):
@@ -77,9 +85,7 @@ def decode_command(payload):
     magic, session, sequence, opcode, count, address = struct.unpack(">HHHBBI", payload[:12])
     if magic != MAGIC:
         return None
-    body = payload[12:]
-    data = [struct.unpack(">I", body[4 * i:4 * i + 4])[0] for i in range(len(body) // 4)]
-    return Command(session, sequence, opcode, count, address, data, magic, bytes(payload))
+    return Command(session, sequence, opcode, count, address, unpack_words(payload[12:]), magic, bytes(payload))
 
 
 @dataclass
@@ -96,7 +102,7 @@ class Reply:
     def encode(self):
         head = struct.pack(">HHHBBIB3x", self.magic, self.session, self.sequence, self.opcode, self.count,
                            self.address, self.status)
-        return head + b"".join(struct.pack(">I", word & 0xFFFFFFFF) for word in self.data)
+        return head + pack_words(self.data)
 
 
 def reply_to(command, status, data=()):
@@ -109,9 +115,7 @@ def decode_reply(payload):
     if len(payload) < 16:
         return None
     magic, session, sequence, opcode, count, address, status = struct.unpack(">HHHBBIB3x", payload[:16])
-    body = payload[16:]
-    data = [struct.unpack(">I", body[4 * i:4 * i + 4])[0] for i in range(len(body) // 4)]
-    return Reply(session, sequence, opcode, count, address, status, data, magic)
+    return Reply(session, sequence, opcode, count, address, status, unpack_words(payload[16:]), magic)
 
 
 # ==========================================================================
@@ -231,7 +235,7 @@ class Client:
             step = min(length, 256)
             self.flash_operation(OP_READ, address, step)
             words = self.words(PAGE_BUFFER, (step + 3) // 4)
-            out += b"".join(struct.pack(">I", word) for word in words)[:step]
+            out += pack_words(words)[:step]
             address += step
             length -= step
         return bytes(out)

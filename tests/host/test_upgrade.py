@@ -2,6 +2,7 @@
 # test_upgrade.py   upgrade, its checks and its reruns, on the fake unit
 # ==========================================================================
 
+import itertools
 import random
 import time
 import zlib
@@ -421,14 +422,32 @@ def test_rerun_after_power_cut(unit, cmdu, plant, tmp_path, cut):
 # H-17: every record that a cut erase of a confirmed one can leave
 # ==========================================================================
 
-@pytest.mark.parametrize("erased,seed", [(0, 1), (0, 2), (0, 3), (3, 1), (6, 2), (9, 3), (12, 1), (16, 1)])
-def test_power_cut_record_erase(units, cmdu, plant, tmp_path, erased, seed):
+def cut_record(kept, seed):
+    """A confirmed record after an erase cut short: an erase only sets bits,
+    so each of ARM, START and CONFIRM comes back blank or with some of its
+    bits set, and FAIL stays blank."""
     flash = boot_cases.synthetic_flash("confirmed")
-    image_select.cut_erase(flash, RECORD, erased, random.Random(seed))
+    rng = random.Random(seed)
+    for index, keep in enumerate(kept):
+        at = RECORD + 4 * index
+        word = int.from_bytes(flash[at:at + 4], "big")
+        if keep:
+            zero = rng.choice([bit for bit in range(32) if not word >> bit & 1])
+            word = (word | rng.getrandbits(32)) & ~(1 << zero)
+        else:
+            word = BLANK
+        flash[at:at + 4] = word.to_bytes(4, "big")
+    return flash
+
+
+@pytest.mark.parametrize("kept", list(itertools.product((0, 1), repeat=3)),
+                         ids=lambda kept: "".join(name if k else "-" for k, name in zip(kept, "ASC")))
+def test_power_cut_record_erase(units, cmdu, plant, tmp_path, kept):
+    flash = cut_record(kept, seed=sum(k << i for i, k in enumerate(kept)))
     state = image_select.boot_state(flash)
     unit = units(flash=flash)
     unit.refuse_write_enable = plant
-    time.sleep(0.3 if state == 5 else 0.1)
+    time.sleep(0.4 if state == 5 else 0.1)
     result = cmdu("upgrade", image_file(tmp_path))
     check_installed(unit, result)
     if state == 5:

@@ -17,7 +17,7 @@ tb-build:
 tb-build-upgrade:
 	$(MAKE) -C tb/top build UPGRADE=1
 
-sim-top sim-top-short sim-top-full: tb-build
+sim-top sim-top-short sim-top-full sim-top-plant sim-top-pcap sim-top-bridge: tb-build
 sim-upgrade sim-upgrade-ci sim-upgrade-full sim-upgrade-load: tb-build-upgrade
 
 # ==========================================================================

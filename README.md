@@ -48,7 +48,7 @@ top-level testbench against the model (trial boot, upgrade load, the boot
 review cases, the flash protection checks and MDIO included) and three cases
 of the upgrade image, runs the host utility's tests against a fake unit and
 against the RTL through the testbench's bridge mode (specification section
-19.10), synthesizes the whole design and packs it with the
+19.11), synthesizes the whole design and packs it with the
 LPF, checks the input delay cells in the packed design, runs the
 structural clock-crossing check and the unit-boundary check on the
 synthesized netlist, and runs the planted-fault check (eight planted faults). A run from a clean clone of
@@ -74,6 +74,13 @@ The exception is `make sim-upgrade-load`, which takes 80 to 110 minutes on one
 core and runs beside a release.
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
+
+The top-level testbench can also present the simulated unit on a local UDP
+port, so that a host program can be run against the RTL, and it writes the
+frames that the unit sends to a pcap file on request (specification
+sections 19.5 and 19.10). `make sim-top-bridge` runs a smoke test of the
+bridge mode and `make sim-top-pcap` checks the capture of the mixed case.
+Both run outside CI.
 
 ## Hand-off documents
 

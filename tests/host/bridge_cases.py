@@ -45,8 +45,8 @@ SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
 # The simulated unit runs about 1,350 times slower than the device. Times
 # left at their defaults are stretched; the reply time-out is set on its own
 # so that a lost reply costs seconds, not minutes.
-TIMES = ["--time-scale", "1000", "--timeout", "1.5", "--retries", "4", "--poll", "0.02",
-         "--reload-timeout", "300", "--confirm-timeout", "120"]
+TIMES = ["--time-scale", "1000", "--timeout", "1.5", "--retries", "4", "--poll", "0.02"]
+WAITS = ["--reload-timeout", "300", "--confirm-timeout", "120"]
 
 ARM, START, CONFIRM, FAIL, BLANK = 0x41524D44, 0x53545254, 0x434F4E46, 0x4641494C, 0xFFFFFFFF
 
@@ -65,8 +65,9 @@ def require(condition, text):
 # ==========================================================================
 
 class Bench:
-    def __init__(self, binary, folder, name, options):
+    def __init__(self, binary, folder, name, options, image="upgrade"):
         self.binary = binary
+        self.image = image
         self.folder = folder
         self.name = name
         self.options = options
@@ -82,7 +83,7 @@ class Bench:
             if re.fullmatch(r"reload_\d+\.bin", name):
                 os.remove(os.path.join(self.folder, name))
         command = [self.binary, "--name", self.name, "--bridge", "--bridge-info", info, "--dump-dir", self.folder,
-                   "--bridge-idle-s", "600"] + self.options
+                   "--bridge-idle-s", "600", "--image", self.image] + self.options
         self.log = open(os.path.join(self.folder, "bench.txt"), "w")
         self.log.write(" ".join(command) + "\n")
         self.log.flush()
@@ -327,7 +328,8 @@ def case_status_config(case, bench_binary, build):
     flash = os.path.join(case.folder, "flash_start.bin")
     with open(flash, "wb") as handle:
         handle.write(boot_cases.synthetic_flash("blank", build=build))
-    bench = Bench(bench_binary, case.folder, case.name, ["--flash-image", flash])
+    bench = Bench(bench_binary, case.folder, case.name, ["--flash-image", flash],
+                  "upgrade" if build & 0x8000 else "shipping")
     try:
         unit = bench.start()
         with client(unit) as host:
@@ -423,7 +425,7 @@ def case_upgrade_installed(case, binary, rule=None, expect_lost=False):
         if rule:
             relay = Relay(unit, rule)
             target = relay.address
-        result = case.cmdu(target, "upgrade", image, expect=0)
+        result = case.cmdu(target, "upgrade", *WAITS, image, expect=0)
         if relay:
             require(not expect_lost or relay.dropped > 0, "no reply was lost")
             case.note(f"relay: {relay.dropped} replies lost, commands seen {relay.seen}")
@@ -456,7 +458,7 @@ def case_upgrade_refused(case, binary, options, image_data, reason):
     try:
         unit = bench.start()
         before = unit_state(unit, len(data))
-        result = case.cmdu(unit, "upgrade", image, expect=7)
+        result = case.cmdu(unit, "upgrade", *WAITS, image, expect=7)
         outcome = case.json_of(result)
         require(outcome.get("outcome") == "refused", f"outcome {outcome.get('outcome')!r}, want 'refused'")
         text = (outcome.get("reason") or "") + result.err
@@ -486,7 +488,8 @@ def case_upgrade_power_cut(case, binary):
         unit = bench.start()
         relay = Relay(unit, rule)
         relay.on_cut = bench.power_cut
-        first = case.cmdu(relay.address, "upgrade", image, options=["--timeout", "0.5", "--retries", "2"])
+        first = case.cmdu(relay.address, "upgrade", "--reload-timeout", "10", image,
+                          options=["--timeout", "0.5", "--retries", "2"])
         require(relay.cuts == 1, "the power was not cut")
         require(first.code == 4, f"first run exit {first.code} after the power cut, want 4 (no reply)")
         relay.release()
@@ -494,7 +497,7 @@ def case_upgrade_power_cut(case, binary):
             host.wait_flash()
             case.note(f"after the cut: BOOT_STATE {host.value(p.BOOT_STATE) & 0xF}, "
                       f"BUILD_ID 0x{host.value(p.BUILD_ID):08X}")
-        result = case.cmdu(relay.address, "upgrade", image, expect=0)
+        result = case.cmdu(relay.address, "upgrade", *WAITS, image, expect=0)
         check_installed(case, unit, data, result)
         case.note(bench.stop())
 
@@ -523,7 +526,7 @@ def case_upgrade_load(case, binary):
     bench = Bench(binary, case.folder, case.name, ["--flash-image", flash])
     try:
         unit = bench.start()
-        result = case.cmdu(unit, "upgrade", image_path, expect=0, timeout=4 * 3600)
+        result = case.cmdu(unit, "upgrade", *WAITS, image_path, expect=0, timeout=4 * 3600)
         check_installed(case, unit, data, result)
         case.note(bench.stop())
         check_reloads(case, ["working"])

@@ -76,14 +76,19 @@ class Executed:
 class Fault:
     """A fault looks at each command before the unit sees it and at each
     reply before it leaves. It can drop the command, or replace the reply by
-    a list of (delay, payload) pairs. `remaining` limits how often it acts."""
+    a list of (delay, payload) pairs. `remaining` limits how often it acts,
+    and a reply fault leaves the stored reply sent again to a retransmission
+    alone unless `replays` is set."""
 
-    def __init__(self, match, remaining=None):
+    def __init__(self, match, remaining=None, replays=False):
         self.match = match
         self.remaining = remaining
+        self.replays = replays
         self.acted = 0
 
-    def _take(self, command):
+    def _take(self, command, replay=False):
+        if replay and not self.replays:
+            return False
         if self.remaining is not None and self.remaining <= 0:
             return False
         if not self.match(command):
@@ -96,7 +101,7 @@ class Fault:
     def on_command(self, unit, command, sender):
         return False
 
-    def on_reply(self, unit, command, payload):
+    def on_reply(self, unit, command, payload, replay=False):
         return None
 
 
@@ -106,13 +111,13 @@ class LoseCommand(Fault):
 
 
 class LoseReply(Fault):
-    def on_reply(self, unit, command, payload):
-        return [] if self._take(command) else None
+    def on_reply(self, unit, command, payload, replay=False):
+        return [] if self._take(command, replay) else None
 
 
 class RepeatReply(Fault):
-    def on_reply(self, unit, command, payload):
-        return [(0.0, payload), (0.001, payload)] if self._take(command) else None
+    def on_reply(self, unit, command, payload, replay=False):
+        return [(0.0, payload), (0.001, payload)] if self._take(command, replay) else None
 
 
 class DelayReply(Fault):
@@ -120,8 +125,8 @@ class DelayReply(Fault):
         super().__init__(match, remaining)
         self.delay = delay
 
-    def on_reply(self, unit, command, payload):
-        return [(self.delay, payload)] if self._take(command) else None
+    def on_reply(self, unit, command, payload, replay=False):
+        return [(self.delay, payload)] if self._take(command, replay) else None
 
 
 class CorruptReply(Fault):
@@ -138,8 +143,8 @@ class CorruptReply(Fault):
             raise ValueError(kind)
         self.kind = kind
 
-    def on_reply(self, unit, command, payload):
-        if not self._take(command):
+    def on_reply(self, unit, command, payload, replay=False):
+        if not self._take(command, replay):
             return None
         wrong = bytearray(payload)
         if self.kind == "sequence":
@@ -171,8 +176,8 @@ class StatusReply(Fault):
         super().__init__(match, remaining)
         self.status = status
 
-    def on_reply(self, unit, command, payload):
-        if not self._take(command):
+    def on_reply(self, unit, command, payload, replay=False):
+        if not self._take(command, replay):
             return None
         wrong = bytearray(payload[:16])
         wrong[12] = self.status
@@ -375,13 +380,16 @@ class FakeUnit:
         self.socket = sock
         self.address = address
 
+    def _run_timers(self):
+        while self.timers and self.timers[0][0] <= time.monotonic():
+            _, _, action = heapq.heappop(self.timers)
+            action()
+
     def _serve(self):
         while self.running:
-            now = time.monotonic()
             with self.lock:
-                while self.timers and self.timers[0][0] <= now:
-                    _, _, action = heapq.heappop(self.timers)
-                    action()
+                self._run_timers()
+                now = time.monotonic()
                 wait = min(0.002, max(0.0, self.timers[0][0] - now)) if self.timers else 0.002
                 sock = self.socket
             if sock is None:
@@ -399,8 +407,11 @@ class FakeUnit:
                 self._datagram(datagram, sender)
 
     def after(self, delay, action):
+        self.at(time.monotonic() + delay, action)
+
+    def at(self, when, action):
         self.timer_id += 1
-        heapq.heappush(self.timers, (time.monotonic() + delay, self.timer_id, action))
+        heapq.heappush(self.timers, (when, self.timer_id, action))
 
     def now(self):
         return time.monotonic()
@@ -530,7 +541,7 @@ class FakeUnit:
             effect()
             self.boot_ops -= 1
             then()
-        self.after(self.flash_busy_until - self.now(), done)
+        self.at(self.flash_busy_until, done)
 
     def reload(self, cause="REBOOT"):
         """PROGRAMN: the unit goes silent and configures again."""
@@ -572,6 +583,9 @@ class FakeUnit:
     # ----------------------------------------------------------------------
 
     def _datagram(self, datagram, sender):
+        # Events that fell due while the socket was read come first, so that
+        # an operation shown as ended has taken its effect
+        self._run_timers()
         if self.off or self.dead or self.silent:
             return
         now = self.now()
@@ -589,7 +603,7 @@ class FakeUnit:
             if command.sequence == self.last_sequence:
                 self.ctl[0x0215] += 1
                 if self.stored is not None:
-                    self._send(self.stored[0], self.stored[1], sender)
+                    self._send(self.stored[0], self.stored[1], sender, replay=True)
                 return
             if command.sequence != (self.last_sequence + 1) & 0xFFFF:
                 self.ctl[0x0216] += 1
@@ -610,12 +624,12 @@ class FakeUnit:
             if isinstance(fault, Hook):
                 fault.after(self, command)
 
-    def _send(self, command, payload, sender):
+    def _send(self, command, payload, sender, replay=False):
         if self.tx_reset:
             return
         sends = None
         for fault in self.faults:
-            sends = fault.on_reply(self, command, payload)
+            sends = fault.on_reply(self, command, payload, replay)
             if sends is not None:
                 break
         if sends is None:
@@ -987,7 +1001,7 @@ class FakeUnit:
         def done():
             if generation == self.reloads and not self.off:
                 self._finish_operation(operation, address, length, data)
-        self.after(duration, done)
+        self.at(self.flash_busy_until, done)
         return OK
 
     def _finish_operation(self, operation, address, length, data):

@@ -68,7 +68,8 @@ def check(folder):
     summary = next((line["summary"] for line in lines if "summary" in line), None)
     if summary is None:
         problems.append("no summary line in the JSON output")
-    elif summary.get("packets") != len(expected) or summary.get("wire_lost") or summary.get("unit_dropped"):
+    elif summary.get("moment", 0) + summary.get("flag", 0) != len(expected) or summary.get("wire_lost") \
+            or summary.get("unit_dropped"):
         problems.append(f"summary {summary}")
     detail = (f"{len(files)} sweep files, {radials} radials, {gates} gates of {len(expected)} packets compared, "
               f"receive {result.wall:.1f} s")

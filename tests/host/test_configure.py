@@ -227,9 +227,10 @@ def test_keep_coefficients_after_power_up(unit, cmdu, plant, tmp_path):
     time.sleep(0.1)
     if plant:
         unit.range_correction[5] = 1
+    before = len(unit.executed())
     result = cmdu("configure", "--keep-coefficients", "--hold", tmp_path / "saved.toml")
     assert result.code == 7, result.describe()
-    assert not writes_in(unit)
+    assert not writes_in(unit, before)
     assert cmdu("configure", "--hold", tmp_path / "saved.toml").code == 3
 
     # The arrays taken from the file that loaded them make a complete file
@@ -240,7 +241,9 @@ def test_keep_coefficients_after_power_up(unit, cmdu, plant, tmp_path):
 @pytest.mark.parametrize("resets", [1, 2])
 def test_configure_dsp_reset(unit, cmdu, plant, tmp_path, resets):
     config = cf.sample(seed=12)
-    membership = lambda c: c.writes and 0x3000 <= c.address < 0x4000  # noqa: E731
+    # Looked at once a command has run, so a write refused in the reset does
+    # not pulse it again
+    membership = lambda c: c.writes and 0x3000 <= c.address < 0x4000 and not unit.dsp_in_reset()  # noqa: E731
     unit.faults = [Hook(membership, lambda fake, command: fake.pulse_dsp_reset(0.05), remaining=resets)]
     if plant:
         unit.faults = []

@@ -69,9 +69,11 @@ def test_dump_stops_at_the_first_failing_burst(unit, cmdu, plant):
 
 
 def test_dump_limits(unit, cmdu, plant):
-    assert cmdu("dump", "0xFFFF", "1").code == 0
-    assert cmdu("dump", "0xFFFF", "2" if not plant else "1").code == 2
-    assert cmdu("dump", "0x0000", "0").code == 2
+    assert cmdu("dump", "0x2000", "1").code == (2 if plant else 0)
+    for address, count in (("0xFFFF", "2"), ("0x0000", "0"), ("0x0000", "65537"), ("0x10000", "1")):
+        result = cmdu("dump", address, count)
+        assert result.code == 2, result.describe()
+    assert not unit.executed(lambda c: c.address != 0x2000 and c.address != p.ID)
 
 
 def test_reply_status_names(unit, cmdu, plant):
@@ -105,7 +107,7 @@ def test_wrong_reply_is_ignored(unit, cmdu, plant, kind):
 def test_wrong_reply_to_a_write_is_ignored(unit, cmdu, plant):
     # A wrong-sequence reply with status 1 would fail the write if taken
     class WrongSequence(Fault):
-        def on_reply(self, fake, command, payload):
+        def on_reply(self, fake, command, payload, replay=False):
             if not self._take(command):
                 return None
             other = reply_to(Command(command.session, (command.sequence + 1) & 0xFFFF, command.opcode,
@@ -124,7 +126,7 @@ def test_lost_repeated_and_late_replies(unit, cmdu, plant, fault):
     match = lambda c: c.opcode == BURST_READ and c.address == 0x2000  # noqa: E731
     unit.faults = {
         "lost command": [LoseCommand(match, remaining=2)],
-        "lost reply": [LoseReply(match, remaining=2)],
+        "lost reply": [LoseReply(match, remaining=2, replays=True)],
         "repeated reply": [RepeatReply(any_command)],
         "late reply": [DelayReply(match, 0.45, remaining=1),
                        DelayReply(lambda c: c.opcode == BURST_READ and c.address == 0x2040, 0.35, remaining=1)],
@@ -188,14 +190,21 @@ def test_session_collision(unit, cmdu, plant, offset):
 # H-2: sequence numbers wrap
 # ==========================================================================
 
-# The operating system's random source gives 0xFF bytes in the utility's
-# process, so every number drawn from it is 65,535.
+# Every number that the utility's process draws from the operating system's
+# random source is the largest of its range, 65,535 for a 16-bit draw,
+# whichever of os.urandom, random.SystemRandom and secrets it uses.
 SITE = """import os
+import random
+import secrets
 def _urandom(count):
     return b"\\xff" * count
 os.urandom = _urandom
-if hasattr(os, "getrandom"):
-    os.getrandom = lambda count, flags=0: b"\\xff" * count
+random._urandom = _urandom
+random.SystemRandom.getrandbits = lambda self, k: (1 << k) - 1
+random.SystemRandom.randrange = lambda self, start, stop=None, step=1: start - 1 if stop is None else stop - 1
+random.SystemRandom.randint = lambda self, a, b: b
+secrets.randbits = lambda k: (1 << k) - 1
+secrets.randbelow = lambda n: n - 1
 """
 
 

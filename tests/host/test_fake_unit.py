@@ -62,7 +62,7 @@ def test_wrong_replies_are_ignored_by_a_strict_client(unit, plant):
 
 
 def test_lost_replies_are_replayed(unit, plant):
-    unit.faults = [LoseReply(reads(p.UPTIME), remaining=2)]
+    unit.faults = [LoseReply(reads(p.UPTIME), remaining=2, replays=True)]
     with client() as host:
         host.value(p.UPTIME)
         assert host.sent == (2 if plant else 3)

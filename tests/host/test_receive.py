@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import copy
+import os
 import socket
 import struct
 import threading
@@ -51,9 +52,12 @@ def test_receive_two_sweeps(cmdu, plant, tmp_path):
     assert result.code == 0, result.describe()
     files = check_files(expected, tmp_path / "sweeps", [3, 4])
 
+    # The guide does not say whether the running index starts at 0 or 1
     lines, summary = summary_of(result)
+    assert files[0].index in (0, 1)
     for index, (sweep_file, line) in enumerate(zip(files, lines)):
-        assert sweep_file.index == line["index"] == index
+        assert sweep_file.index == line["index"] == files[0].index + index
+        assert line["file"].endswith(os.path.basename(sweep_file.path))
         assert sweep_file.complete and line["complete"] and not line["end_of_input"]
         assert sweep_file.wire_lost == sweep_file.unit_dropped == sweep_file.missing == 0
         assert sweep_file.incomplete == 0 and sweep_file.invalid == line["invalid"] == 1
@@ -113,7 +117,8 @@ def test_receive_ignored_and_malformed(cmdu, plant, tmp_path):
     assert result.code == 0, result.describe()
     check_files(packets, tmp_path / "sweeps", [3, 4])
     _, summary = summary_of(result)
-    assert summary["ignored"] == 2 and summary["malformed"] == 2 and summary["packets"] == 480
+    assert summary["ignored"] == 2 and summary["malformed"] == 2
+    assert summary["moment"] + summary["flag"] == 480 and summary["packets"] in (480, 484)
 
 
 def test_receive_sweep_closed_at_end_of_input(cmdu, plant, tmp_path):
@@ -297,14 +302,16 @@ def test_receive_full_rate(cmdu, plant, tmp_path):
     payloads = [bytes(pl) for pl in payloads]
     rate = 7500 if not plant else 200000
 
-    process, args = cmdu.start("receive", "--out", tmp_path / "sweeps", "--count", str(len(payloads)), unit=UNIT)
+    # --duration ends a run that lost packets and so never reaches the count
+    process, args = cmdu.start("receive", "--out", tmp_path / "sweeps", "--count", str(len(payloads)),
+                               "--duration", "60", unit=UNIT)
     started = time.monotonic()
     assert wait_listening(7001), "receive does not listen on port 7001"
     sending = {}
     thread = threading.Thread(target=lambda: sending.update(wall=send_paced(payloads, rate)))
     thread.start()
     thread.join()
-    result = utility.finish(process, args, started, timeout=600)
+    result = utility.finish(process, args, started, timeout=180)
     cmdu.results.append(result)
     print(f"sent {len(payloads)} packets in {sending['wall']:.1f} s, receive ended {result.wall:.1f} s after start")
     assert result.code == 0, result.describe()

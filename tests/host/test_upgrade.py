@@ -18,7 +18,8 @@ import utility
 
 BLANK = 0xFFFFFFFF
 IMAGE = boot_cases.bitstream(3, 48, usercode=p.UPGRADE_BUILD)
-QUICK = ["--timeout", "0.1", "--retries", "1", "--reload-timeout", "3", "--confirm-timeout", "3"]
+QUICK = ["--timeout", "0.1", "--retries", "1"]
+QUICK_WAITS = ["--reload-timeout", "3", "--confirm-timeout", "3"]
 
 
 def image_file(tmp_path, data=IMAGE, name="upgrade.bit"):
@@ -42,8 +43,17 @@ def flash_ops(unit):
     return out
 
 
-def writes_in(unit):
-    return [e for e in unit.executed() if e.command.writes and e.status == 0]
+def changes(unit):
+    """Everything that can change the unit: flash programs and erases,
+    REBOOT, BOOT_CONFIRM and writes outside the flash port. Flash reads, CRC
+    and identification operations change nothing."""
+    out = [(op, a) for op, a, _ in flash_ops(unit) if op in (p.OP_PROGRAM, p.OP_ERASE)]
+    for entry in unit.executed():
+        command = entry.command
+        if command.writes and entry.status == 0 and not 0x0300 <= command.address < 0x0310 \
+                and not 0x0380 <= command.address < 0x03C0:
+            out.append(("write", command.address))
+    return out
 
 
 def check_installed(unit, result, data=IMAGE, attempts=1):
@@ -88,7 +98,7 @@ def test_upgrade_dry_run(unit, cmdu, plant, tmp_path):
     result = cmdu("upgrade", *([] if plant else ["--dry-run"]), image_file(tmp_path))
     assert result.code == 0, result.describe()
     assert result.json()["outcome"] == "would-write"
-    assert not [e for e in writes_in(unit) if e.command.address >= 0x0300]
+    assert not changes(unit)
 
 
 def test_upgrade_unchanged_and_force(unit, cmdu, plant, tmp_path):
@@ -97,11 +107,11 @@ def test_upgrade_unchanged_and_force(unit, cmdu, plant, tmp_path):
     if plant:
         with unit.lock:
             unit.flash[0x1000] ^= 0x01
-    before = len(unit.executed())
+    before = changes(unit)
     result = cmdu("upgrade", path)
     assert result.code == 0, result.describe()
     assert result.json()["outcome"] == "unchanged"
-    assert not [e for e in unit.executed()[before:] if e.command.writes]
+    assert changes(unit) == before
     check_installed(unit, cmdu("upgrade", "--force", path))
     assert unit.reloads == 2
 
@@ -142,7 +152,7 @@ def test_image_refused(unit, cmdu, plant, tmp_path, name):
     assert result.code == 7, result.describe()
     report = result.json()
     assert report["outcome"] == "refused" and report["reason"]
-    assert not writes_in(unit)
+    assert not changes(unit)
 
 
 def test_missing_image_file(unit, cmdu, plant, tmp_path):
@@ -156,7 +166,7 @@ def test_upgrade_same_id_as_golden(unit, cmdu, plant, tmp_path):
     result = cmdu("upgrade", image_file(tmp_path, data))
     assert result.code == 7, result.describe()
     assert result.json()["outcome"] == "refused"
-    assert not writes_in(unit)
+    assert not changes(unit)
 
     # The golden USERCODE came from flash reads of the golden region
     reads = [a for op, a, _ in flash_ops(unit) if op == p.OP_READ]
@@ -174,7 +184,7 @@ def test_flash_identity_or_protection_refused(units, cmdu, plant, tmp_path, prot
     result = cmdu("upgrade", image_file(tmp_path))
     assert result.code == 7, result.describe()
     assert result.json()["reason"]
-    assert not writes_in(unit)
+    assert not changes(unit)
 
 
 def test_boot_state_6_refused(units, cmdu, plant, tmp_path):
@@ -186,7 +196,7 @@ def test_boot_state_6_refused(units, cmdu, plant, tmp_path):
     result = cmdu("upgrade", image_file(tmp_path))
     assert result.code == 7, result.describe()
     assert result.json()["boot_state"] == 6
-    assert not writes_in(unit)
+    assert not changes(unit)
 
 
 # ==========================================================================
@@ -197,14 +207,26 @@ def test_lost_replies_in_erase_and_program(unit, cmdu, plant, tmp_path):
     unit.faults = [LoseReply(flash_command(p.OP_ERASE), remaining=2),
                    LoseReply(flash_command(p.OP_PROGRAM), remaining=5),
                    LoseReply(lambda c: c.writes and c.covers(p.PAGE_BUFFER), remaining=3),
-                   LoseReply(lambda c: c.opcode == 1 and c.address == p.FLASH_STATE, remaining=4)]
+                   LoseReply(lambda c: c.writes and c.covers(p.FLASH_ADDRESS), remaining=3)]
     if plant:
-        unit.faults.append(LoseReply(flash_command(p.OP_CRC)))
+        unit.faults.append(LoseReply(flash_command(p.OP_CRC), replays=True))
     result = cmdu("upgrade", image_file(tmp_path))
     check_installed(unit, result)
     programs = [a for op, a, _ in flash_ops(unit) if op == p.OP_PROGRAM]
     assert len(programs) == len(set(programs))
-    assert unit.ctl[p.REPLAYS] >= 10
+    assert [f.acted for f in unit.faults] == [2, 5, 3, 3]
+
+
+@pytest.mark.parametrize("operation", [p.OP_ERASE, p.OP_PROGRAM, p.OP_ID], ids=["erase", "program", "identification"])
+def test_lost_poll_replies(unit, cmdu, plant, tmp_path, operation):
+    """Two replies lost to FLASH_STATE reads while the operation runs; each
+    costs the utility one reply time-out."""
+    poll = lambda c: c.opcode == 1 and c.address == p.FLASH_STATE and unit.flash_busy() \
+        and unit.flash_command == operation  # noqa: E731
+    unit.faults = [LoseReply(poll, remaining=2 if not plant else 0)]
+    result = cmdu("upgrade", image_file(tmp_path))
+    check_installed(unit, result)
+    assert unit.faults[0].acted == 2
 
 
 @pytest.mark.parametrize("errors", [1, 99])
@@ -294,7 +316,7 @@ class RebootLostWithWrap(Fault):
 def test_reboot_lost_uptime_wrap(unit, cmdu, plant, tmp_path):
     unit.set_uptime(0xFFFFFFFF - 3000)
     unit.faults = [RebootLostWithWrap(lambda c: True, remaining=None if plant else 1)]
-    result = cmdu("upgrade", image_file(tmp_path), options=["--reload-timeout", "5"])
+    result = cmdu("upgrade", "--reload-timeout", "5", image_file(tmp_path))
     check_installed(unit, result)
     assert len(unit.executed(writes(p.REBOOT))) == 1
     assert unit.reloads == 1
@@ -303,7 +325,7 @@ def test_reboot_lost_uptime_wrap(unit, cmdu, plant, tmp_path):
 def test_reload_never_answers(unit, cmdu, plant, tmp_path):
     unit.timing.trial = 1.5
     unit.silent_reloads = 0 if plant else 1
-    result = cmdu("upgrade", image_file(tmp_path), options=["--reload-timeout", "20"])
+    result = cmdu("upgrade", "--reload-timeout", "20", image_file(tmp_path))
     assert result.code == 8, result.describe()
     report = result.json()
     assert report["outcome"] == "fallback"
@@ -404,7 +426,7 @@ def test_rerun_after_power_cut(unit, cmdu, plant, tmp_path, cut):
     fault = PowerCut(when)
     unit.faults = [fault]
     path = image_file(tmp_path)
-    first = cmdu("upgrade", path, options=QUICK)
+    first = cmdu("upgrade", *QUICK_WAITS, path, options=QUICK)
     assert fault.acted == 1, "the power was not cut"
     assert first.code in (4, 6), first.describe()
     unit.power_on()

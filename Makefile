@@ -32,6 +32,7 @@
 #   host-test     host utility against the fake unit (pytest)
 #   host-test-plant  the same with a planted fault in each test, each must be caught
 #   sim-host-ci   host utility against the RTL through the bridge, and a short capture received
+#   sim-host-plant  the same with a planted fault in each case, each must be caught
 #   host-receive-full  receive of the full-size captures against the model
 #   host-upgrade-load  upgrade bitstream loaded by the host utility through the bridge
 #   ci            the landing check

@@ -22,7 +22,7 @@ ci-faults:
 all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage cdc boundary pnr pack flash \
     seeds model upgrade upgrade-cdc upgrade-boundary upgrade-seeds upgrade-flash image-select \
     sim-upgrade-full upgrade-coverage upgrade-sim-x upgrade-sim-gate host-test host-test-plant \
-    host-receive-full host-upgrade-load
+    sim-host-plant host-receive-full host-upgrade-load
 
 # Release runs, side by side, from a clean checkout of the release commit,
 # after the tool check. Place and route takes four seeds of each image and

@@ -2,8 +2,8 @@
 # host.mk   Host utility tests: fake unit, bridge cases and captures
 # ==========================================================================
 
-.PHONY: host-test host-test-plant sim-host-ci sim-host-receive sim-host-bridge host-receive-full \
-        host-upgrade-load tb-build tb-build-upgrade
+.PHONY: host-test host-test-plant sim-host-ci sim-host-receive sim-host-bridge sim-host-plant \
+        host-receive-full host-upgrade-load tb-build tb-build-upgrade
 
 HOST_OUT    := build/host
 TB_SHIPPING := build/tbtop/obj/cmdu_tb
@@ -53,6 +53,13 @@ sim-host-bridge: tb-build tb-build-upgrade
 	    --out $(HOST_OUT)/bridge --set ci --jobs 2
 
 sim-host-ci: sim-host-receive sim-host-bridge
+
+# The same cases with a planted fault each, which every check must catch:
+# a word, a CRC or a gate of the model changed, or a refusal's cause removed
+sim-host-plant: sim-host-receive
+	$(PYTHON) tests/host/bridge_cases.py --shipping $(TB_SHIPPING) --upgrade $(TB_UPGRADE) \
+	    --out $(HOST_OUT)/bridge-plant --set ci --jobs 2 --plant
+	$(PYTHON) tests/host/receive_check.py --plant $(HOST_OUT)/receive/sweep_lost_end
 
 # ==========================================================================
 # Release runs

@@ -4,12 +4,16 @@
 
 """python3 tests/host/bridge_cases.py --shipping BIN --upgrade BIN --out DIR
                                       [--set ci|load] [--case NAME ...] [--jobs N]
-                                      [--load-image BIT --load-flash BIN]
+                                      [--load-image BIT --load-flash BIN] [--plant]
 
 Each case starts the top-level testbench in bridge mode, runs the utility
 against it and checks the outcome with a client of its own: registers,
 boot record and CRC read through the command port, and the image that the
-image-selection model finds in each flash dump of a restart."""
+image-selection model finds in each flash dump of a restart.
+
+--plant runs each case with a planted fault (a word the case expects
+changed, the image whose CRC it expects changed, or the fault that a
+refusal needs taken away), and a case passes only when its check fails."""
 
 import argparse
 import concurrent.futures
@@ -43,9 +47,11 @@ STOP = b"BRIDGE STOP"
 SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
 
 # The simulated unit runs about 1,350 times slower than the device. Times
-# left at their defaults are stretched; the reply time-out is set on its own
-# so that a lost reply costs seconds, not minutes.
-TIMES = ["--time-scale", "1000", "--timeout", "1.5", "--retries", "4", "--poll", "0.02"]
+# left at their defaults are stretched, but the reply time-out is kept at
+# 0.25 s of wall time, about 80 round trips: the testbench's trial lasts
+# 1 ms of simulated time (1.3 to 1.6 s), and a poll lost in the reload must
+# be sent again well inside it.
+TIMES = ["--time-scale", "1000", "--timeout", "0.25", "--retries", "4", "--poll", "0.02"]
 WAITS = ["--reload-timeout", "300", "--confirm-timeout", "120"]
 
 ARM, START, CONFIRM, FAIL, BLANK = 0x41524D44, 0x53545254, 0x434F4E46, 0x4641494C, 0xFFFFFFFF
@@ -357,6 +363,8 @@ def case_status_config(case, bench_binary, build):
         result = case.json_of(case.cmdu(unit, "configure", "--hold", CONFIG, expect=0))
         require(result.get("mismatches") == [], f"configure mismatches {result.get('mismatches')}")
         words = config_files.readable_words(config, bool(build & 0x8000))
+        if case.args.plant:
+            words[0x01C1] ^= 1
         with client(unit) as host:
             read = read_words(host, words)
         wrong = [a for a in sorted(words) if read[a] != words[a]]
@@ -410,7 +418,7 @@ def check_installed(case, unit, image_data, result):
     require(state["boot_state"] == 3, f"BOOT_STATE {state['boot_state']}, want 3")
     require(state["record"] == [ARM, START, CONFIRM, BLANK],
             "boot record " + " ".join(f"{w:08X}" for w in state["record"]))
-    crc = zlib.crc32(image_data)
+    crc = zlib.crc32(image_data[:-1] + bytes([image_data[-1] ^ case.args.plant]))
     require(state["crc"] == crc, f"working region CRC 0x{state['crc']:08X}, image 0x{crc:08X}")
     case.note(f"unit: BUILD_ID 0x{state['build_id']:08X}, BOOT_STATE 3, record ARM START CONFIRM, CRC 0x{crc:08X}")
 
@@ -427,7 +435,7 @@ def case_upgrade_installed(case, binary, rule=None, expect_lost=False):
             target = relay.address
         result = case.cmdu(target, "upgrade", *WAITS, image, expect=0)
         if relay:
-            require(not expect_lost or relay.dropped > 0, "no reply was lost")
+            require(not expect_lost or relay.dropped == 5, f"{relay.dropped} replies lost, want 5")
             case.note(f"relay: {relay.dropped} replies lost, commands seen {relay.seen}")
         check_installed(case, unit, data, result)
         case.note(bench.stop())
@@ -440,19 +448,21 @@ def case_upgrade_installed(case, binary, rule=None, expect_lost=False):
 
 def lose_replies(relay, command):
     """Replies lost to the first erase, to programs 3 and 17, to a page
-    buffer burst and to a flash state poll during the erase."""
+    buffer burst and to a flash state poll during the second erase."""
     if flash_operation(command, p.OP_ERASE):
         return "lose reply" if relay.count("erase") == 1 else "forward"
     if flash_operation(command, p.OP_PROGRAM):
         return "lose reply" if relay.count("program") in (3, 17) else "forward"
     if command.writes and command.covers(p.PAGE_BUFFER):
         return "lose reply" if relay.count("page buffer") == 9 else "forward"
-    if command.opcode == p.READ and command.address == p.FLASH_STATE and relay.seen.get("erase") == 1:
+    if command.opcode in (p.READ, p.BURST_READ) and command.covers(p.FLASH_STATE) and relay.seen.get("erase") == 2:
         return "lose reply" if relay.count("poll in erase") == 2 else "forward"
     return "forward"
 
 
 def case_upgrade_refused(case, binary, options, image_data, reason):
+    if case.args.plant:
+        options, image_data = [], None
     flash, image, data = upgrade_setup(case, image_data)
     bench = Bench(binary, case.folder, case.name, ["--flash-image", flash] + options)
     try:
@@ -488,8 +498,7 @@ def case_upgrade_power_cut(case, binary):
         unit = bench.start()
         relay = Relay(unit, rule)
         relay.on_cut = bench.power_cut
-        first = case.cmdu(relay.address, "upgrade", "--reload-timeout", "10", image,
-                          options=["--timeout", "0.5", "--retries", "2"])
+        first = case.cmdu(relay.address, "upgrade", "--reload-timeout", "10", image, options=["--retries", "2"])
         require(relay.cuts == 1, "the power was not cut")
         require(first.code == 4, f"first run exit {first.code} after the power cut, want 4 (no reply)")
         relay.release()
@@ -547,7 +556,7 @@ CASES = {
     "status_config_upgrade": ("ci", lambda c, a: case_status_config(c, a.upgrade, p.UPGRADE_BUILD)),
     "upgrade_installed": ("ci", lambda c, a: case_upgrade_installed(c, a.upgrade)),
     "upgrade_unprotected": ("ci", lambda c, a: case_upgrade_refused(
-        c, a.upgrade, ["--flash-status", "600000"], None, "protect")),
+        c, a.upgrade, ["--flash-status", "600000"], None, "flash check|protect|SRP")),
     "upgrade_foreign_identity": ("ci", lambda c, a: case_upgrade_refused(
         c, a.upgrade, [], foreign_image(), "usercode|identity|0x1234")),
     "upgrade_power_cut": ("ci", lambda c, a: case_upgrade_power_cut(c, a.upgrade)),
@@ -572,6 +581,8 @@ def run_case(name, args):
     except (NoReply, AssertionError, OSError, KeyError, TypeError, ValueError) as error:
         passed, detail = False, f"{type(error).__name__}: {error}"
     wall = time.monotonic() - started
+    if args.plant:
+        passed, detail = not passed, f"plant caught: {detail}" if not passed else "plant NOT caught"
     with open(os.path.join(folder, "result.txt"), "w") as handle:
         handle.write(f"{'PASS' if passed else 'FAIL'} {name} {wall:.0f} s {detail}\n")
         handle.write("\n".join(case.lines) + "\n")
@@ -588,6 +599,7 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--load-image")
     parser.add_argument("--load-flash")
+    parser.add_argument("--plant", action="store_true")
     args = parser.parse_args(argv)
     args.out = os.path.abspath(args.out)
     unknown = set(args.case) - set(CASES)

@@ -2249,8 +2249,8 @@ so the first page of the working region (0x000000 to 0x0000FF) holds the
 bitstream header and the preamble. The header carries the comment line
 ``Product: CMDU`` after the part line, and the 13 bytes of that string are
 the product signature that the flash port looks for in a first-page program
-(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0102
-shipped, 0x434D8102 for the field upgrade). Every bitstream and both flash
+(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0104
+shipped, 0x434D8104 for the field upgrade). Every bitstream and both flash
 images read the flash with the single-bit command 0x03 only. No SPI_MODE
 command is present, and the jump uses 0x03.
 
@@ -2361,7 +2361,7 @@ before, is armed with START, CONFIRM and FAIL blank (interface, section
 6.10). An image without the header line, or one written outside the upgrade
 order, therefore never becomes bootable, while an erase of sector 0 is always
 served because an unbootable working image is always safe. BOOT_CONFIRM
-takes only the running image's BUILD_ID (0x434D0102 shipping, 0x434D8102
+takes only the running image's BUILD_ID (0x434D0104 shipping, 0x434D8104
 upgrade), so a host that confirms without checking which image runs is
 refused with status 4.
 
@@ -2445,7 +2445,22 @@ slot lane and a wider range-window word, one block RAM more), the second
 weight set and an elevation mask per bank. With ``UPGRADE`` = 0 none of that
 logic is built and ``tx_f5`` is zero. The record format does not change. The
 register map gains the mask of bank 1 (0x01C6) and FZ_STATUS bits 7:4, which
-read as zero in the shipped build. The two builds of each unit, placed out
+read as zero in the shipped build.
+
+Both builds carry the identity of one release number, which is kept in
+``cfg/release.txt`` and nowhere else. VERSION holds its major and minor
+number, and BUILD_ID adds the product code and, in the upgrade, bit 15
+(interface section 6.2). Synthesis, the pack rules, the testbenches and the
+image checks all take the number from that file, and a flow test fails when
+one of them keeps a value of its own or when the register table of the
+interface document disagrees. The number is stepped for every release.
+``make release`` stops before any run when the release, its VERSION or
+either BUILD_ID is that of an earlier release in ``runs/releases.csv``, and
+the new release is added to that table once its run is recorded. Releases
+1.2 and 1.3 share their identities, so a unit can tell every release apart
+by its registers only from release 1.4 on.
+
+The two builds of each unit, placed out
 of context as in section 17.1 (seed 1), are compared in the following
 table. The window engine figures come from the run of commit 27d08ee and
 the fuzzy decision figures from the run of commit a8f24a6, both recorded in
@@ -3770,7 +3785,7 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - none
      - none
      - armed record on the upgrade build, so the upgrade image runs the
-       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0102) gets
+       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0104) gets
        status 4 twice, BOOT_STATE stays 2 with the ticks falling and nothing
        is written, then the trial ends in the fall back (sector 0 erased,
        FAIL, PROGRAMN) and the golden image is selected
@@ -3849,7 +3864,7 @@ bitstreams from the first byte of the working and golden regions, the jump
 table as ecpmulti writes it at 0xFFFF00, and the boot record of the case. A
 synthetic bitstream has the header with the product line, the format and
 CRC-16s of an LFE5U-85 bitstream and the BUILD_ID of the build under test
-as USERCODE (0x434D0102 for the golden image), but 24 frames (48 for the
+as USERCODE (0x434D0104 for the golden image), but 24 frames (48 for the
 image that the host loads) instead of 13,294. A broken image has one
 frame bit flipped after its CRC-16, and an unsigned one lacks the product
 line. The host's expected BUILD_ID is the USERCODE of the image it loads,
@@ -3937,11 +3952,22 @@ digit of the third payload changed.
 19.6 Build and check flow
 -------------------------
 
-Every stage runs from committed files through ``make``. A stage is redone when
-the content of its inputs changes, because ``scripts/stamp.py`` hashes the
-inputs, the tool version and the settings into a stamp that is rewritten only
-when the hash changes. The results go to ``build/``. The targets are given in
-the following table.
+Every stage runs from committed files through ``make``, and its results go to
+``build/``. A stage is redone when the content of any of its inputs changes,
+never on a date alone. ``scripts/stamp.py`` hashes the stage's key, which is
+made of the text of its make rules with the settings expanded, every file of
+the checkout that this text names (scripts, constraints and sources), its
+further inputs from ``build/`` (a netlist, a routed configuration or a
+bitstream) and the version output of its tools. The stamp is rewritten only
+when the key changes. A complete output is recorded with the key and its own
+hash, and an output that is not recorded under the current key is removed
+and made again. A bitstream that another flow left in a shared build folder
+is therefore packed again, even where that flow did not touch the stamp.
+Synthesis, place and route, each seed, packing, the packing check, the flash
+images, lint and the control testbenches have such keys, for both images
+where there are two. The unit testbenches, the top-level testbench and the
+gate-level netlist are still remade by date. The targets are given in the
+following table.
 
 ============== ==========================================================================
 Target         Work
@@ -3974,13 +4000,15 @@ boundary       dsp_clk unit boundaries of the netlist (section 14.8), upgrade-bo
 host-test      host utility against the fake unit (section 19.11), host-test-plant the
                same with every planted fault
 sim-host-ci    host utility against the RTL through the bridge, and the receive of a
-               short capture (section 19.11)
+               short capture (section 19.11), sim-host-plant the same with every planted
+               fault
 ci             lint, pins, flow and model tests, unit and short top testbenches, pack
                with the input delay check, crossing check, planted faults, host tests
 all            every result from committed files, with sim-top-full, sim-x, sim-gate,
                coverage, both netlist checks on both images, pnr, flash, seeds, model,
-               host-receive-full and host-upgrade-load
-release        all, six steps side by side, run from a clean checkout
+               the host plants, host-receive-full and host-upgrade-load
+release        identity check against runs/releases.csv, then all, eight steps side by
+               side, run from a clean checkout
 upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and
                floorplan, with the same checks but the input delay check, and its
                bitstream
@@ -4296,87 +4324,6 @@ testbench at its first slot write, with no summary line and exit status 1.
 The checks do not run in the gate-level smoke test (section 19.8), because
 the netlist has none.
 
-File                Tests
-=================== ===================================================================
-test_fake_unit.py   the fake unit against the interface document: sessions, status
-                    codes, DSP reset, upgrade-only words, address change, flash rules,
-                    trial, fall back and power cut
-test_engine.py      read, write, dump, reset-transmit, every wrong reply, lost command
-                    and reply, repeated and late reply, no reply, session collision
-                    (H-1), sequence wrap (H-2), writes that reset their own path (H-3)
-test_status.py      every item of status against the registers, text form, DSP reset,
-                    flash port in its power-on reset, foreign unit, build bit note
-test_configure.py   configure of every word, read-back mismatch, upgrade section on the
-                    shipping build, file errors and address rules (H-7), limits and
-                    their neighbours (H-10), DSP reset in the load (H-11), equal words
-                    not written (H-12), coefficients after power-up (H-9), save, and
-                    the address change with a lost reply (H-5), an address in use
-                    (H-6) and a MAC change (H-8)
-test_upgrade.py     order of the procedure, dry run, unchanged and forced, every image
-                    check (H-14), golden identity (H-13), flash identity and
-                    protection, BOOT_STATE 6, lost replies, CRC errors, refused
-                    write enable, first page not sent, two hosts (H-4), lost REBOOT
-                    with UPTIME wrapping (H-15), silent reload and late confirm (H-16),
-                    the rerun after a power cut at every step of section 1.6, and
-                    every record left by a cut erase (H-17)
-test_receive.py     two sweeps from a capture and from a socket, capture forms (H-22),
-                    ignored and malformed datagrams, losses, restarts (H-19),
-                    duplicates and reordering (H-20), reused sweep numbers (H-21),
-                    nothing accepted (H-22), two 1,440-radial sweeps at the full rate
-                    (H-18)
-=================== ===================================================================
-
-Each test has a planted fault of its own, which is a wrong value in the fake
-unit, a bad input, a fault taken away, or a wrong expectation. ``make
-host-test-plant`` runs every test with its plant, a test that fails counts
-as caught, and the target fails unless every plant is caught. The reason
-that caught each one is listed in ``build/host/plant.txt``.
-
-The cases through the bridge are given in the following table. Each starts
-the testbench in bridge mode with a flash image made by
-``tb/top/boot_cases.py``, runs the utility with ``--time-scale 1000`` and a
-reply time-out of 1.5 s, and checks the unit afterwards through the command
-port: registers, boot record, CRC of the working region, and the image that
-the image-selection model finds in each flash dump of a restart. A relay
-between the utility and the bridge loses chosen replies or cuts the power at
-a chosen command.
-
-======================== ========= ======================================================
-Case                     Build     Check
-======================== ========= ======================================================
-status_config_shipping   shipping  status against the registers, ``configure --hold``
-                                   of ``cfg/unit.toml`` read back word by word, ``save``
-                                   equal to the file but for the coefficients and the
-                                   upgrade section
-status_config_upgrade    upgrade   the same with the upgrade section
-upgrade_installed        upgrade   a 7 KB synthetic image: installed, record ARM START
-                                   CONFIRM, CRC, the working image loaded at the reload
-upgrade_unprotected      upgrade   flash status registers 0x600000: refused, nothing
-                                   written, no restart
-upgrade_foreign_identity upgrade   USERCODE 0x12348102: refused, nothing written
-upgrade_power_cut        upgrade   power cut at the tenth page program: exit 4, then the
-                                   rerun installs, golden image at every restart but the
-                                   last
-upgrade_lost_replies     upgrade   replies lost to the first erase, two programs, a page
-                                   buffer burst and an erase poll: installed
-upgrade_load_full        upgrade   the bitstream of ``make upgrade`` into the flash of
-                                   ``make upgrade-flash`` (release)
-======================== ========= ======================================================
-
-The receive case runs ``sweep_lost_end`` with ``--pcap`` and gives the
-capture to ``cmdu receive``. Every expected payload of the model is decoded
-from the interface document, converted as the sweep file's table gives, and
-each gate of each radial must equal the record of the sweep file bit for bit,
-with the record's descriptor, masks and status. ``make host-receive-full``
-does the same on the captures of the seven full-size scenes that ``make
-sim-top-full`` leaves.
-
-A missing utility, testbench binary, bridge mode, configuration file,
-capture or model file fails the case. The bridge cases run the same RTL
-after every restart (known issue 14), so the image that a device would load
-is judged by the image-selection model, and BUILD_ID after the reload is
-the build under test.
-=======
 19.10 Bridge mode
 -----------------
 
@@ -4541,4 +4488,90 @@ outside the namespace.
 The test groups are given in the following table, with the review findings
 of the host utility (design review, section 2) that their tests cover.
 
-=================== ============================================================
+=================== ===================================================================
+File                Tests
+=================== ===================================================================
+test_fake_unit.py   the fake unit against the interface document: sessions, status
+                    codes, DSP reset, upgrade-only words, address change, flash rules,
+                    trial, fall back and power cut
+test_engine.py      read, write, dump, reset-transmit, every wrong reply, lost command
+                    and reply, repeated and late reply, no reply, session collision
+                    (H-1), sequence wrap (H-2), writes that reset their own path (H-3)
+test_status.py      every item of status against the registers, text form, DSP reset,
+                    flash port in its power-on reset, foreign unit, build bit note
+test_configure.py   configure of every word, read-back mismatch, upgrade section on the
+                    shipping build, file errors and address rules (H-7), limits and
+                    their neighbours (H-10), DSP reset in the load (H-11), equal words
+                    not written (H-12), coefficients after power-up (H-9), save, and
+                    the address change with a lost reply (H-5), an address in use
+                    (H-6) and a MAC change (H-8)
+test_upgrade.py     order of the procedure, dry run, unchanged and forced, every image
+                    check (H-14), golden identity (H-13), flash identity and
+                    protection, BOOT_STATE 6, lost replies, CRC errors, refused
+                    write enable, first page not sent, two hosts (H-4), lost REBOOT
+                    with UPTIME wrapping (H-15), silent reload and late confirm (H-16),
+                    the rerun after a power cut at every step of section 1.6, and
+                    every record left by a cut erase (H-17)
+test_receive.py     two sweeps from a capture and from a socket, capture forms (H-22),
+                    ignored and malformed datagrams, losses, restarts (H-19),
+                    duplicates and reordering (H-20), reused sweep numbers (H-21),
+                    nothing accepted (H-22), two 1,440-radial sweeps at the full rate
+                    (H-18)
+=================== ===================================================================
+
+Each test has a planted fault of its own, which is a wrong value in the fake
+unit, a bad input, a fault taken away, or a wrong expectation. ``make
+host-test-plant`` runs every test with its plant, a test that fails counts
+as caught, and the target fails unless every plant is caught. The reason
+that caught each one is listed in ``build/host/plant.txt``.
+
+The cases through the bridge are given in the following table. Each starts
+the testbench in bridge mode with a flash image made by
+``tb/top/boot_cases.py``, runs the utility with ``--time-scale 1000`` and a
+reply time-out of 0.25 s, and checks the unit afterwards through the command
+port: registers, boot record, CRC of the working region, and the image that
+the image-selection model finds in each flash dump of a restart. A relay
+between the utility and the bridge loses chosen replies or cuts the power at
+a chosen command.
+
+======================== ========= ======================================================
+Case                     Build     Check
+======================== ========= ======================================================
+status_config_shipping   shipping  status against the registers, ``configure --hold``
+                                   of ``cfg/unit.toml`` read back word by word, ``save``
+                                   equal to the file but for the coefficients and the
+                                   upgrade section
+status_config_upgrade    upgrade   the same with the upgrade section
+upgrade_installed        upgrade   a 7 KB synthetic image: installed, record ARM START
+                                   CONFIRM, CRC, the working image loaded at the reload
+upgrade_unprotected      upgrade   flash status registers 0x600000: refused, nothing
+                                   written, no restart
+upgrade_foreign_identity upgrade   USERCODE 0x12348102: refused, nothing written
+upgrade_power_cut        upgrade   power cut at the tenth page program: exit 4, then the
+                                   rerun installs, golden image at every restart but the
+                                   last
+upgrade_lost_replies     upgrade   replies lost to the first erase, two programs, a page
+                                   buffer burst and an erase poll: installed
+upgrade_load_full        upgrade   the bitstream of ``make upgrade`` into the flash of
+                                   ``make upgrade-flash`` (release)
+======================== ========= ======================================================
+
+The receive case runs ``sweep_lost_end`` with ``--pcap`` and gives the
+capture to ``cmdu receive``. Every expected payload of the model is decoded
+from the interface document, converted as the sweep file's table gives, and
+each gate of each radial must equal the record of the sweep file bit for bit,
+with the record's descriptor, masks and status. ``make host-receive-full``
+does the same on the captures of the seven full-size scenes that ``make
+sim-top-full`` leaves.
+
+``make sim-host-plant`` runs the bridge cases and the receive check with a
+planted fault each: a word that the case expects after ``configure``
+changed, the image whose CRC it expects changed, the cause of a refusal
+taken away, or bit 0 of the dBZ word of one gate of the model flipped. Each
+must then fail, and the receive check must name the planted gate.
+
+A missing utility, testbench binary, bridge mode, configuration file,
+capture or model file fails the case. The bridge cases run the same RTL
+after every restart (known issue 14), so the image that a device would load
+is judged by the image-selection model, and BUILD_ID after the reload is
+the build under test.

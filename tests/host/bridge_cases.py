@@ -346,7 +346,8 @@ def case_status_config(case, bench_binary, build):
 
         # Status
         status = case.json_of(case.cmdu(unit, "status", expect=0))
-        want = {"build_id": build, "build": "upgrade" if build & 0x8000 else "shipping", "version": "1.2"}
+        want = {"build_id": build, "build": "upgrade" if build & 0x8000 else "shipping",
+                "version": p.VERSION_TEXT}
         for key, value in want.items():
             require(status.get(key) == value, f"status {key} {status.get(key)!r}, want {value!r}")
         require(status["flash"]["id"] == truth["flash_id"] and status["flash"]["protect"] == truth["protect"],

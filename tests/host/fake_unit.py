@@ -27,7 +27,6 @@ from model import image_select  # noqa: E402
 DEFAULT_UNIT = ("192.0.2.10", 7000)
 FACTORY_PROTECT = 0x600094
 JEDEC_ID = 0xEF7018
-VERSION_VALUE = 0x00010002
 
 FLASH_BYTES = 1 << 24
 SECTOR = 0x10000
@@ -223,7 +222,7 @@ def any_command(command):
 # Control-domain registers: address -> (access, mask, reset)
 CTL_REGISTERS = {
     0x0000: ("RO", 0xFFFFFFFF, p.ID_VALUE),
-    0x0001: ("RO", 0xFFFFFFFF, VERSION_VALUE),
+    0x0001: ("RO", 0xFFFFFFFF, p.VERSION_VALUE),
     0x0002: ("RW", 0xFFFFFFFF, 0),
     0x0003: ("RO", 0xFFFFFFFF, 0x04080400),
     0x0004: ("RW", 0x1F, 0),

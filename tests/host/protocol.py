@@ -3,10 +3,18 @@
 # ==========================================================================
 
 from dataclasses import dataclass, field
+import os
 import random
 import socket
 import struct
+import sys
 import time
+
+SCRIPTS = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "scripts")
+if SCRIPTS not in sys.path:
+    sys.path.insert(0, SCRIPTS)
+
+import release  # noqa: E402
 
 MAGIC = 0x4343
 READ, WRITE, BURST_WRITE, BURST_READ = 1, 2, 3, 4
@@ -34,8 +42,10 @@ REBOOT, BOOT_CONFIRM, BOOT_STATE, BOOT_RECORD, PAGE_BUFFER = 0x0310, 0x0311, 0x0
 ID_VALUE = 0x434D4455
 REBOOT_KEY = 0x5245424F
 CTL_RESET_KEY = 0x43544C52
-SHIPPING_BUILD = 0x434D0102
-UPGRADE_BUILD = 0x434D8102
+SHIPPING_BUILD = release.SHIPPING_BUILD
+UPGRADE_BUILD = release.UPGRADE_BUILD
+VERSION_VALUE = release.VERSION
+VERSION_TEXT = f"{release.MAJOR}.{release.MINOR}"
 
 OP_READ, OP_PROGRAM, OP_ERASE, OP_STATUS, OP_CRC, OP_ID = 1, 2, 3, 4, 5, 6
 

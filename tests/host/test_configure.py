@@ -286,7 +286,7 @@ def test_save_round_trip(units, cmdu, plant, tmp_path, build):
     text = (folder / "saved.toml").read_text()
     head = [line for line in text.splitlines()[:6] if line.startswith("#")]
     assert any(re.search(f"{build:08X}", line, re.I) for line in head), head
-    assert any(re.search("00010002|1\\.2", line) for line in head), head
+    assert any(re.search(f"{p.VERSION_VALUE:08X}|{re.escape(p.VERSION_TEXT)}", line, re.I) for line in head), head
     saved = tomllib.loads(text)
     for beam in saved["compressor"].values():
         for entry in beam.values():

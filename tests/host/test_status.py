@@ -55,7 +55,7 @@ def expected(unit):
             "bank": 0b0110 >> b & 1, "weight_set": None,
         })
     return {
-        "build_id": p.SHIPPING_BUILD, "build": "shipping", "version": "1.2", "pll_a_locked": True,
+        "build_id": p.SHIPPING_BUILD, "build": "shipping", "version": p.VERSION_TEXT, "pll_a_locked": True,
         "pll_b_locked": False, "pll_b_losses": 3, "in_reset": ["link_left"],
         "sides": {"left": {"clock_lost": True, "losses": 7}, "right": {"clock_lost": False, "losses": 0}},
         "beams": beams,
@@ -110,7 +110,7 @@ def test_status_text_form(unit, cmdu, plant):
     assert result.code == 0, result.describe()
     lines = result.out.splitlines()
     keys = [line.split(" ", 1)[0] for line in lines]
-    for pattern in (r"build_id 0x434d0102", r"beams\.2\.state unlocked", r"beams\.1\.lane_fault true",
+    for pattern in (rf"build_id 0x{p.SHIPPING_BUILD:08x}", r"beams\.2\.state unlocked", r"beams\.1\.lane_fault true",
                     r"flash\.protect 0x0*600094", r"flash\.id 0x0*ef7018", r"beams\.2\.interval null",
                     r"beams\.0\.interval 25600"):
         if plant and pattern.startswith("beams\\.2"):

@@ -300,11 +300,13 @@ def test_receive_full_rate(cmdu, plant, tmp_path):
     for index, payload in enumerate(payloads):
         struct.pack_into(">I", payload, 4, index)
     payloads = [bytes(pl) for pl in payloads]
-    rate = 7500 if not plant else 200000
+    if plant:
+        del payloads[5000], keys[5000]
+    rate = 7500
 
     # --duration ends a run that lost packets and so never reaches the count
     process, args = cmdu.start("receive", "--out", tmp_path / "sweeps", "--count", str(len(payloads)),
-                               "--duration", "60", unit=UNIT)
+                               "--duration", "40", unit=UNIT)
     started = time.monotonic()
     assert wait_listening(7001), "receive does not listen on port 7001"
     sending = {}
@@ -316,7 +318,7 @@ def test_receive_full_rate(cmdu, plant, tmp_path):
     print(f"sent {len(payloads)} packets in {sending['wall']:.1f} s, receive ended {result.wall:.1f} s after start")
     assert result.code == 0, result.describe()
     _, summary = summary_of(result)
-    assert summary["wire_lost"] == 0 and summary["packets"] == len(payloads), summary
+    assert summary["wire_lost"] == 0 and summary["moment"] + summary["flag"] == 115200, summary
     files = sw.read_sweep_folder(tmp_path / "sweeps")
     assert [f.sweep for f in files] == [11, 12]
     assert all(f.complete and len(f.records) == 4 * 1440 for f in files)

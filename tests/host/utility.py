@@ -5,6 +5,7 @@
 from dataclasses import dataclass
 import json
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -52,29 +53,33 @@ def environment(extra=None):
 
 def run(args, timeout=120, cwd=None, env=None):
     started = time.monotonic()
-    try:
-        done = subprocess.run(command(args), capture_output=True, text=True, timeout=timeout, env=environment(env),
-                              cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
-    except subprocess.TimeoutExpired as error:
-        out = error.stdout.decode() if isinstance(error.stdout, bytes) else error.stdout or ""
-        err = error.stderr.decode() if isinstance(error.stderr, bytes) else error.stderr or ""
-        return Result([str(a) for a in args], -9, out, err + f"\n(killed after {timeout} s)",
-                      time.monotonic() - started)
-    return Result([str(a) for a in args], done.returncode, done.stdout, done.stderr, time.monotonic() - started)
+    return finish(start(args, cwd, env), args, started, timeout)
 
 
 def start(args, cwd=None, env=None):
-    """A run in the background, for two hosts at once or a receive."""
+    """A run in the background, for two hosts at once or a receive. It gets
+    a process group of its own, so that a worker process that the utility
+    starts goes down with it at a time-out."""
     return subprocess.Popen(command(args), stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
-                            env=environment(env), cwd=cwd or ROOT, stdin=subprocess.DEVNULL)
+                            env=environment(env), cwd=cwd or ROOT, stdin=subprocess.DEVNULL, start_new_session=True)
 
 
 def finish(process, args, started, timeout=120):
     try:
         out, err = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
-        process.kill()
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
         out, err = process.communicate()
         err += f"\n(killed after {timeout} s)"
         return Result([str(a) for a in args], -9, out, err, time.monotonic() - started)
+
+    # A process of the run still alive after its end is noted and stopped
+    try:
+        os.killpg(process.pid, signal.SIGKILL)
+        err += "\n(processes of the run were left running)"
+    except ProcessLookupError:
+        pass
     return Result([str(a) for a in args], process.returncode, out, err, time.monotonic() - started)

@@ -1,6 +1,6 @@
 # Host utility tests
 
-Tree: the host test branch at e6e7d23, with the host utility of main at
+Tree: the host test branch at 1bd9097, with the host utility of main at
 94a4b42 merged in (release 1.4 identities, BUILD_ID 0x434D0104 and
 0x434D8104). Python 3.11.7, Verilator 5.046. The tests were written from the
 user guide (Host Utility, sections 1 to 7) and run the utility as a black
@@ -8,11 +8,12 @@ box. Every run shared the machine with a place and route run.
 
 ## Fake unit
 
-`make host-test` ran 173 tests in 143 s: 168 passed and 5 failed. The
-slowest test is the full-rate receive (21 s); every other one takes 5 s or
-less. `make host-test-plant` ran every test with its planted fault, and all
-173 were caught (205 s). A test that fails without its plant counts as
-caught too, so the plant run shows the check of the 168 passing tests.
+`make host-test` ran 173 tests in 130 s: 168 passed and 5 failed, the
+same five in each of three runs. The slowest test is the full-rate receive
+(21 s); every other one takes 5 s or less. `make host-test-plant` ran every
+test with its planted fault, and all 173 were caught (157 s). A test that
+fails without its plant counts as caught too, so the plant run shows the
+check of the 168 passing tests.
 
 The failing tests are given in the following table. Each stays in and is
 listed as a known issue of the utility.
@@ -36,7 +37,14 @@ Two faults of the fake unit were found by the first runs and fixed: an
 operation's effect came a few microseconds after the port showed it idle,
 so a poll could see the port idle before a read had filled the page buffer,
 and a lost-reply fault also lost the stored reply sent again to the
-retransmission.
+retransmission. The first plant run hung for 30 minutes in the socket
+receive whose count is never reached: the test killed the utility at its
+time-out, but the utility's worker process, left with parent 1, kept the
+output pipes open. The tests now run the utility in a process group of its
+own and kill the group. A receive that is killed leaves its worker running,
+which is listed as a weakness of the utility. The full-rate plant first
+sent faster (200,000 packets a second asked, fewer reached), which the
+utility took without a loss, so it now drops one packet instead.
 
 ## Through the bridge
 

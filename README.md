@@ -47,7 +47,9 @@ command. It lints the whole design, checks the pin plan, runs the flow and
 model tests, every unit testbench, the 34 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
 review cases, the flash protection checks and MDIO included) and three cases
-of the upgrade image, synthesizes the whole design and packs it with the
+of the upgrade image, runs the host utility's tests against a fake unit and
+against the RTL through the testbench's bridge mode (specification section
+19.11), synthesizes the whole design and packs it with the
 LPF, checks the input delay cells in the packed design, runs the
 structural clock-crossing check and the unit-boundary check on the
 synthesized netlist, and runs the planted-fault check (eight planted faults). A run from a clean clone of
@@ -62,7 +64,11 @@ the field upgrade `make upgrade`, `make upgrade-seeds`, `make upgrade-cdc`,
 `make upgrade-boundary`, `make upgrade-flash`, `make
 sim-upgrade-full`, `make upgrade-coverage`, `make upgrade-sim-x`, `make
 upgrade-sim-gate` and `make sim-upgrade-load`; for both `make
-image-select` and `make model` (protocol model check). `make release`
+image-select`, `make model` (protocol model check), `make host-test-plant`
+and `make sim-host-plant` (the host tests with planted faults), `make
+host-receive-full` (the host utility's receive on the full-size captures)
+and `make host-upgrade-load` (the upgrade bitstream loaded by the host
+utility through the bridge). `make release`
 first stops if the release number of cfg/release.txt, or the VERSION or a
 BUILD_ID made from it, is that of an earlier release in runs/releases.csv.
 It then checks and installs what the runs need with `scripts/tools.sh

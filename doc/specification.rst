@@ -4006,7 +4006,8 @@ ci             lint, pins, flow and model tests, unit and short top testbenches,
                with the input delay check, crossing check, planted faults, host tests
 all            every result from committed files, with sim-top-full, sim-x, sim-gate,
                coverage, both netlist checks on both images, pnr, flash, seeds, model,
-               the host plants, host-receive-full and host-upgrade-load
+               the host plants and host-receive-full (sim-upgrade-load and
+               host-upgrade-load run beside it, each from a clone of its own)
 release        identity check against runs/releases.csv, then all, eight steps side by
                side, run from a clean checkout
 upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and

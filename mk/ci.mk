@@ -7,7 +7,7 @@
 # Each landing: about twenty minutes. Synthesis and the packing check run
 # beside the test steps. Place and route is a release step (make pnr seeds).
 ci:
-	$(MAKE) -j4 -O ci-steps
+	$(MAKE) -j5 -O ci-steps
 
 ci-steps: lint pins flow-test model-test units sim-top-short sim-upgrade-ci pack-check cdc boundary ci-faults \
     host-test sim-host-ci
@@ -22,7 +22,7 @@ ci-faults:
 all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage cdc boundary pnr pack flash \
     seeds model upgrade upgrade-cdc upgrade-boundary upgrade-seeds upgrade-flash image-select \
     sim-upgrade-full upgrade-coverage upgrade-sim-x upgrade-sim-gate host-test host-test-plant \
-    sim-host-plant host-receive-full host-upgrade-load
+    sim-host-plant host-receive-full
 
 # Release runs, side by side, from a clean checkout of the release commit,
 # after the tool check. Place and route takes four seeds of each image and

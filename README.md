@@ -66,17 +66,18 @@ sim-upgrade-full`, `make upgrade-coverage`, `make upgrade-sim-x`, `make
 upgrade-sim-gate` and `make sim-upgrade-load`; for both `make
 image-select`, `make model` (protocol model check), `make host-test-plant`
 and `make sim-host-plant` (the host tests with planted faults), `make
-host-receive-full` (the host utility's receive on the full-size captures)
-and `make host-upgrade-load` (the upgrade bitstream loaded by the host
-utility through the bridge). `make release`
+host-receive-full` (the host utility's receive on the full-size captures).
+`make release`
 first stops if the release number of cfg/release.txt, or the VERSION or a
 BUILD_ID made from it, is that of an earlier release in runs/releases.csv.
 It then checks and installs what the runs need with `scripts/tools.sh
 release` (the Debian package rumur through apt-get where it is missing) and
 runs all of them side by side from a clean checkout, and `make all` is the
 same list.
-The exception is `make sim-upgrade-load`, which takes 80 to 110 minutes on one
-core and runs beside a release.
+The exceptions are `make sim-upgrade-load` and `make host-upgrade-load`
+(the upgrade bitstream loaded by the host utility through the bridge),
+which take 80 to 110 minutes each on one core and run beside a release,
+each from a clone of its own.
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
 

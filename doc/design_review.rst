@@ -526,9 +526,9 @@ image, the 64-byte sweep header and 22,560-byte radial record, 1.25 s for an
 unanswered command, and a CRC read-back of a 4 MB image in 3.2 s within its
 10 s time-out. Only the file write and the conversion time of H-18 were
 measured, in plain Python on one core. Every other case was worked
-on paper against the interface document and the specification. None of the
-host tests exists yet, so the cover column names the case that each must
-hold.
+on paper against the interface document and the specification. The cover column
+names the test of tests/host, written afterwards from the user guide
+(specification section 19.11), that holds each case.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +551,9 @@ hold.
      - Every run begins with a read of ID. When that read stays unanswered, the
        run draws another session number and tries once more. ``read``,
        ``write`` and ``dump`` begin in the same way.
-     - Host test ``session_collision`` (the unit's last command in the run's
-       session, numbered as the run's first, one before it, or otherwise).
+     - ``test_engine.py::test_session_collision`` (the unit's last command in the
+       run's session, numbered as the run's first, one before it, or
+       otherwise).
    * - H-2
      - The sequence number rises by one after each reply, and the design does
        not say that it wraps. An upgrade sends about 44,700 commands, so from a
@@ -560,7 +561,7 @@ hold.
        packs 65,536 into 16 bits stops there.
      - low
      - The number counts modulo 65,536 (interface section 5.2).
-     - Host test ``sequence_wrap`` (first sequence number 65,534).
+     - ``test_engine.py::test_sequence_wrap`` (first sequence number 65,534).
    * - H-3
      - ``cmdu write 0x0310 0x5245424F`` whose reply is lost sends REBOOT again.
        When the retransmissions (``--timeout`` x (``--retries`` + 1)) outlast
@@ -574,7 +575,8 @@ hold.
        and a SOFT_RESET value with bit 3 set (exit 2). ``cmdu reset-transmit``
        sets bit 3, clears it and takes the clearing write's stored reply by
        retransmission.
-     - Host test ``write_self_reset`` (the reply of each write dropped).
+     - ``test_engine.py::test_write_refuses_reboot_and_transmit_reset`` and
+       ``test_reset_transmit_with_every_reply_lost``.
    * - H-4
      - A second ``cmdu upgrade``, from another terminal or a script that
        retries after exit 4, starts during the first one's step 5. It finds
@@ -587,9 +589,9 @@ hold.
        compared with the number of replies that this run has taken, and a
        difference stops the upgrade with exit 6 before the image is made
        bootable or loaded.
-     - Host tests ``upgrade_second_instance`` (lock held) and
-       ``upgrade_foreign_commands`` (another session writes between steps 5 and
-       6).
+     - ``test_upgrade.py::test_upgrade_second_instance`` (lock held) and
+       ``test_upgrade_foreign_commands`` (another session writes between steps
+       5 and 6).
    * - H-5
      - The network burst runs and its reply is lost. The retransmissions go to
        the old address, which no longer answers, so the sequence number is not
@@ -600,8 +602,7 @@ hold.
      - medium
      - After an unanswered burst, the read-back at the new address is the first
        command of a new session.
-     - Host test ``network_reply_lost`` (burst reply dropped, new address
-       answers).
+     - ``test_configure.py::test_network_reply_lost``.
    * - H-6
      - A file saved from unit A (10.4.0.20) is loaded into a spare unit B at
        the default address. B takes A's MAC and IP address, the read-back can
@@ -612,7 +613,7 @@ hold.
        new session and refuses with exit 7 when anything answers. A random word
        is written to SCRATCH (0x0002) at the old address, and the read-back at
        the new one must return it.
-     - Host test ``network_address_in_use`` (a second simulated unit at the
+     - ``test_configure.py::test_network_address_in_use`` (a second fake unit at the
        file's address).
    * - H-7
      - The file's unit IP address may be any dotted address. With
@@ -623,8 +624,8 @@ hold.
      - medium
      - The reader refuses a unit IP address that is not unicast, and a unit MAC
        address with the group bit set, with exit 3 before any write.
-     - Host test ``network_unusable_address`` (each address refused, nothing
-       written).
+     - ``test_configure.py::test_configure_file_error`` (each unusable unit address
+       refused, nothing written).
    * - H-8
      - A file that changes only the unit MAC address leaves the host's ARP
        entry for the unchanged IP address on the old MAC for up to about a
@@ -632,8 +633,8 @@ hold.
        1.25 s, so a change that was taken ends with exit 4.
      - low
      - When the unit MAC changes, the read-back is repeated for up to 60 s.
-     - Host test ``network_mac_only`` (simulated unit deaf to its old MAC for
-       45 s).
+     - ``test_configure.py::test_network_mac_only`` (fake unit deaf to its old MAC for
+       4 s, not 45 s).
    * - H-9
      - ``save`` writes ``coefficients = "write-only"``, so its file loads only
        with ``--keep-coefficients``. Loaded after a power cycle, when every
@@ -644,7 +645,7 @@ hold.
        them. ``--keep-coefficients`` refuses with exit 7 when the range
        correction and membership tables read all zero, the state after
        configuration in which the coefficients are zero too.
-     - Host test ``keep_coefficients_after_power_up``.
+     - ``test_configure.py::test_keep_coefficients_after_power_up``.
    * - H-10
      - TIMEOUT 1 to 25,600 and SKEW 0 are inside the file's ranges and read
        back as checked. A TIMEOUT below the shortest pulse interval (213.3 us)
@@ -656,7 +657,9 @@ hold.
        differ. A file outside these ranges gives exit 3. A TIMEOUT not above a
        measured interval gives exit 7 instead, because the file is valid and
        the unit's state refuses it before any write.
-     - Host test ``config_ranges`` (each limit and its neighbour).
+     - ``test_configure.py::test_configure_file_error``,
+       ``test_configure_limit_neighbours_accepted`` and
+       ``test_configure_timeout_against_measured_interval``.
    * - H-11
      - A DSP reset during ``configure --hold`` (PLL A lock loss, or another
        host's SOFT_RESET) ends the load with status 2 and exit 5. The reset has
@@ -668,7 +671,8 @@ hold.
        ``configure --reset-timeout``), writes CTRL 0 again under ``--hold`` and
        runs the load once more from step 2. A second status 2 exits with 5 and
        says that the DSP registers may hold their reset values.
-     - Host test ``configure_dsp_reset`` (SOFT_RESET bit 2 pulsed in step 4).
+     - ``test_configure.py::test_configure_dsp_reset`` (SOFT_RESET bit 2 pulsed during
+       the load).
    * - H-12
      - The example of the host utility's section 7 changes only the network
        words with ``configure --keep-coefficients`` and no ``--hold``. Every
@@ -680,8 +684,7 @@ hold.
      - Read-write words are read first and only those that differ are written,
        as the network words are. A table write while sequencer STATUS shows an
        open radial needs ``--hold``.
-     - Host test ``configure_same_values`` (no table write for a file equal to
-       the unit).
+     - ``test_configure.py::test_configure_same_values``.
    * - H-13
      - Both flash regions hold the shipping image (0x434D0104). An upgrade to
        another shipping release with the same BUILD_ID, or ``--force``, passes
@@ -696,8 +699,8 @@ hold.
        told from it. The golden image's commands are walked with flash reads
        that step over the frame data, so a few pages are read. Each release
        steps its BUILD_ID.
-     - Host test ``upgrade_same_id_as_golden`` (refused before any write);
-       top-level case with a working image that does not load.
+     - ``test_upgrade.py::test_upgrade_same_id_as_golden`` (refused before any write).
+       A top-level case with a working image that does not load is not written.
    * - H-14
      - The device check compares IDCODE only, which the LFE5U-85F has in every
        package and speed grade. A CMDU build for another package carries the
@@ -706,7 +709,7 @@ hold.
      - low
      - The header's part line is compared with the device, speed grade and
        package of the build (CABGA554).
-     - Host test ``upgrade_other_package`` (CABGA381 part line, refused).
+     - ``test_upgrade.py::test_image_refused`` (part line of another package).
    * - H-15
      - REBOOT counts as executed when UPTIME reads below its value before the
        write. UPTIME wraps after 49.7 days and restarts at a PLL A lock loss,
@@ -719,8 +722,7 @@ hold.
        and changes only at a new configuration, in place of UPTIME. When it is
        unchanged, the boot record tells a reload that has fallen back already
        (START set) from a REBOOT never executed (START blank).
-     - Host test ``reboot_lost_uptime_wrap`` (UPTIME near 2^32, REBOOT
-       dropped).
+     - ``test_upgrade.py::test_reboot_lost_uptime_wrap``.
    * - H-16
      - A reloaded image whose command path never answers (PLL A unlocked, the
        B-3 case) ends the run with exit 4 after the 60 s reload time-out,
@@ -733,7 +735,8 @@ hold.
        reports the golden image with exit 8, and the default
        ``--reload-timeout`` is 200 s to hold both. Status 3 on the confirm
        before step 2 waits for the reload and takes the row of state 4.
-     - Host tests ``reload_never_answers`` and ``confirm_before_step2_late``.
+     - ``test_upgrade.py::test_reload_never_answers`` and
+       ``test_confirm_before_step2_late``.
    * - H-17
      - For a power cut in step 2 the rerun table (host utility, section 1.6)
        gives the old image with the record blank or as before. A cut erase can
@@ -746,8 +749,8 @@ hold.
      - The table lists the golden image in state 4 and the old image in a trial
        for that cut. The model's cut erase takes random record bits when asked
        (``scattered``), and its default, which the flow cases pin, is kept.
-     - Host test ``power_cut_record_erase`` (every record left by a cut erase
-       of a confirmed one).
+     - ``test_upgrade.py::test_power_cut_record_erase`` (every record left by a cut
+       erase of a confirmed one).
    * - H-18
      - ``receive`` asks for an 8 MB socket buffer, and stock Linux grants twice
        net.core.rmem_max (212,992), which holds 46 ms of the 9.2 MB/s that four
@@ -764,8 +767,8 @@ hold.
        130 MB sweep file was written. The granted buffer is read back and
        reported when below 8 MB, and the installation sets
        net.core.rmem_max.
-     - Host test ``receive_full_rate`` (two 1,440-radial sweeps replayed
-       through a socket at the line rate, no loss).
+     - ``test_receive.py::test_receive_full_rate`` (115,200 packets through a socket
+       at 7,500 a second, no loss).
    * - H-19
      - The unit reloads during a ``receive`` (upgrade, fall back, power cycle)
        and sends to the default host address until ``configure`` restores the
@@ -778,7 +781,7 @@ hold.
      - A packet more than 1,024 behind the expected number is a restart and
        sets the expected number. The numbers below it count as lost only when
        it is below 1,024, and the largest drop count is taken afresh.
-     - Host test ``receive_restart_after_reload``.
+     - ``test_receive.py::test_receive_restart_after_reload``.
    * - H-20
      - A pcap from a mirror port holds every frame twice. The flag packet that
        closes a sweep writes its file, and its copy, late for the closed sweep,
@@ -790,8 +793,8 @@ hold.
      - Duplicates and take-backs go by sequence number, with the numbers seen
        and those counted lost kept for the last 4,096 packets. A take-back
        cancels only a number counted lost, in the sweeps that are still open.
-     - Host test ``receive_duplicates`` (every frame twice, and a packet
-       reordered across a sweep end).
+     - ``test_receive.py::test_receive_duplicates`` and
+       ``test_receive_reordered_across_a_sweep_end``.
    * - H-21
      - Only consecutive sweeps must differ in number, so sweeps A, B, A are
        allowed. When the links are down during the second A's first radial, no
@@ -802,8 +805,7 @@ hold.
      - A packet of a closed sweep opens a new sweep of that number unless it
        arrives within 100 ms of that sweep's close, and ``--strict`` fails on
        any late packet.
-     - Host test ``receive_sweep_number_reused`` (A, B, A, first radial of the
-       second A missing).
+     - ``test_receive.py::test_receive_sweep_number_reused``.
    * - H-22
      - With ``--unit`` left at its default after the unit has moved, or a pcap
        whose frames carry an 802.1Q tag, every datagram is ignored, no sweep is
@@ -811,4 +813,5 @@ hold.
      - low
      - ``receive`` exits with 9 when it accepted no data packet, with or
        without ``--strict``, and reads frames with one 802.1Q tag.
-     - Host test ``receive_nothing_accepted``.
+     - ``test_receive.py::test_receive_nothing_accepted`` and
+       ``test_receive_capture_forms``.

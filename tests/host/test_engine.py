@@ -22,12 +22,12 @@ def executed(unit, opcode=None, address=None):
 # ==========================================================================
 
 def test_read_prints_the_word(unit, cmdu, plant):
-    unit.ctl[p.SCRATCH] = 0x434D0102
+    unit.ctl[p.SCRATCH] = 0x5AC3A50F
     text = cmdu("read", "0x0002", json=False)
     assert text.code == 0
-    assert text.out.strip() == ("0x0002 0x434D0103" if plant else "0x0002 0x434D0102")
+    assert text.out.strip() == ("0x0002 0x5AC3A510" if plant else "0x0002 0x5AC3A50F")
     result = cmdu("read", "2")
-    assert result.code == 0 and result.json() == {"address": 2, "value": 0x434D0102}
+    assert result.code == 0 and result.json() == {"address": 2, "value": 0x5AC3A50F}
 
 
 def test_write_burst_and_verify(unit, cmdu, plant):

@@ -183,6 +183,45 @@ class StatusReply(Fault):
         return [(0.0, bytes(wrong))]
 
 
+class LoseBusyPolls(Fault):
+    """Loses the replies to FLASH_STATE reads while the first host operation
+    of one kind runs, and keeps that operation running until `remaining`
+    replies are lost. It then ends at once. A retransmission gets the stored
+    reply, so it shows the port still busy. The polls whose replies were
+    lost and the replays sent to them are noted as (session, sequence)."""
+
+    def __init__(self, operation, remaining):
+        super().__init__(self._busy_poll, remaining)
+        self.operation = operation
+        self.held = False
+        self.lost = []
+        self.replayed = []
+
+    def _busy_poll(self, command):
+        return self.held and command.opcode in (READ, BURST_READ) and command.covers(p.FLASH_STATE)
+
+    def on_reply(self, unit, command, payload, replay=False):
+        key = (command.session, command.sequence)
+        if replay:
+            if key in self.lost:
+                self.replayed.append(key)
+            return None
+
+        # Hold from the accepted start
+        if not self.held and self.remaining and flash_command(self.operation)(command) and payload[12] == OK:
+            self.held = True
+            unit.flash_busy_until = float("inf")
+            return None
+
+        if not self._take(command):
+            return None
+        self.lost.append(key)
+        if self.remaining == 0:
+            self.held = False
+            unit.flash_busy_until = unit.now()
+        return []
+
+
 class Hook(Fault):
     """Calls action(unit, command) once a matching command has executed."""
 

@@ -10,7 +10,8 @@ import zlib
 import pytest
 
 import boot_cases
-from fake_unit import ARM, CONFIRM, RECORD, START, Fault, Hook, LoseReply, Timing, flash_command, writes
+from fake_unit import (ARM, CONFIRM, RECORD, START, Fault, Hook, LoseBusyPolls, LoseReply, Timing, flash_command,
+                       writes)
 from model import image_select
 from protocol import WRITE
 import protocol as p
@@ -68,6 +69,22 @@ def check_installed(unit, result, data=IMAGE, attempts=1):
     assert unit.build == p.UPGRADE_BUILD and unit.boot_state == 3
 
 
+def check_operations(unit):
+    """Flash operations of one attempt, each started once and in order."""
+    ops = flash_ops(unit)
+    erases = [a for op, a, _ in ops if op == p.OP_ERASE]
+    programs = [(a, n) for op, a, n in ops if op == p.OP_PROGRAM]
+    pages = (len(IMAGE) + 255) // 256
+    assert [op for op, _, _ in ops if op == p.OP_ID] == [p.OP_ID]
+    assert erases == [RECORD] + [0x10000 * k for k in range((len(IMAGE) + 0xFFFF) // 0x10000)]
+    assert programs[0][0] == RECORD
+    body = [a for a, _ in programs[1:]]
+    assert body == [256 * k for k in range(1, pages)] + [0]
+    assert programs[-2][1] == len(IMAGE) - 256 * (pages - 1)
+    crcs = [(a, n) for op, a, n in ops if op == p.OP_CRC]
+    assert crcs == [(0, len(IMAGE))]
+
+
 # ==========================================================================
 # A good upgrade and its order
 # ==========================================================================
@@ -77,18 +94,7 @@ def test_upgrade_installed(unit, cmdu, plant, tmp_path):
         unit.crc_errors = 99
     result = cmdu("upgrade", image_file(tmp_path))
     check_installed(unit, result)
-
-    ops = flash_ops(unit)
-    erases = [a for op, a, _ in ops if op == p.OP_ERASE]
-    programs = [(a, n) for op, a, n in ops if op == p.OP_PROGRAM]
-    pages = (len(IMAGE) + 255) // 256
-    assert erases == [RECORD] + [0x10000 * k for k in range((len(IMAGE) + 0xFFFF) // 0x10000)]
-    assert programs[0][0] == RECORD
-    body = [a for a, _ in programs[1:]]
-    assert body == [256 * k for k in range(1, pages)] + [0]
-    assert programs[-2][1] == len(IMAGE) - 256 * (pages - 1)
-    crcs = [(a, n) for op, a, n in ops if op == p.OP_CRC]
-    assert crcs[-1] == (0, len(IMAGE))
+    check_operations(unit)
     assert len(unit.writes_to(p.REBOOT)) == 1
     assert [e.command.data[0] for e in unit.writes_to(p.BOOT_CONFIRM)] == [p.UPGRADE_BUILD]
     assert unit.images == ["working", "working"]
@@ -219,14 +225,20 @@ def test_lost_replies_in_erase_and_program(unit, cmdu, plant, tmp_path):
 
 @pytest.mark.parametrize("operation", [p.OP_ERASE, p.OP_PROGRAM, p.OP_ID], ids=["erase", "program", "identification"])
 def test_lost_poll_replies(unit, cmdu, plant, tmp_path, operation):
-    """Two replies lost to FLASH_STATE reads while the operation runs; each
-    costs the utility one reply time-out."""
-    poll = lambda c: c.opcode == 1 and c.address == p.FLASH_STATE and unit.flash_busy() \
-        and unit.flash_command == operation  # noqa: E731
-    unit.faults = [LoseReply(poll, remaining=2 if not plant else 0)]
+    """Two replies lost to FLASH_STATE reads while the first operation of its
+    kind runs. The fault keeps it running until both are lost, so the second
+    loss does not rest on the operation outlasting a reply time-out. Each
+    loss costs one retransmission and nothing more: no new session, no
+    operation started again and no further attempt."""
+    unit.faults = [LoseBusyPolls(operation, remaining=2 if not plant else 0)]
     result = cmdu("upgrade", image_file(tmp_path))
     check_installed(unit, result)
-    assert unit.faults[0].acted == 2
+    fault = unit.faults[0]
+    assert fault.acted == 2
+    assert fault.replayed == fault.lost
+    check_operations(unit)
+    reboot = unit.writes_to(p.REBOOT)[0]
+    assert len({e.command.session for e in unit.executed() if e.time <= reboot.time}) == 1
 
 
 @pytest.mark.parametrize("errors", [1, 99])

@@ -226,9 +226,9 @@ def test_lost_replies_in_erase_and_program(unit, cmdu, plant, tmp_path):
 @pytest.mark.parametrize("operation", [p.OP_ERASE, p.OP_PROGRAM, p.OP_ID], ids=["erase", "program", "identification"])
 def test_lost_poll_replies(unit, cmdu, plant, tmp_path, operation):
     """Two replies lost to FLASH_STATE reads while the first operation of its
-    kind runs. The fault keeps it running until both are lost, so the second
-    loss does not rest on the operation outlasting a reply time-out. Each
-    loss costs one retransmission and nothing more: no new session, no
+    kind runs, which the fault holds busy until both are lost. The program
+    then lasts longer than its own time-out, all of it spent retransmitting.
+    Each loss costs one retransmission and nothing more: no new session, no
     operation started again and no further attempt."""
     unit.faults = [LoseBusyPolls(operation, remaining=2 if not plant else 0)]
     result = cmdu("upgrade", image_file(tmp_path))

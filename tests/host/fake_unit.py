@@ -3,6 +3,7 @@
 # ==========================================================================
 
 from dataclasses import dataclass, field
+import errno
 import heapq
 import os
 import random
@@ -407,13 +408,23 @@ class FakeUnit:
         if self.socket:
             self.socket.close()
             self.socket = None
-        try:
+        # The serving thread can still hold the closed socket in its wait
+        # for up to one poll, which keeps the port bound, so a new bind
+        # right after a power cut is tried again for a while.
+        deadline = time.monotonic() + 1.0
+        while True:
             sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-            sock.bind(address)
-        except OSError as error:
-            self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
-            self.address = address
-            return
+            try:
+                sock.bind(address)
+                break
+            except OSError as error:
+                sock.close()
+                if error.errno == errno.EADDRINUSE and time.monotonic() < deadline:
+                    time.sleep(0.005)
+                    continue
+                self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
+                self.address = address
+                return
         sock.setblocking(False)
         self.socket = sock
         self.address = address

@@ -46,6 +46,29 @@ which is listed as a weakness of the utility. The full-rate plant first
 sent faster (200,000 packets a second asked, fewer reached), which the
 utility took without a loss, so it now drops one packet instead.
 
+## Fixes after the first runs
+
+The five failures above were faults of the utility or of one test, and
+each was fixed on main. The fixes and the runs after them are given in the
+following table.
+
+| test | fix | commit |
+|---|---|---|
+| test_upgrade_second_instance | the upgrade lock is taken before the first command | ae22dfb |
+| test_lost_poll_replies[program] | time spent retransmitting a poll is not counted against the operation's time-out | ae22dfb |
+| test_configure_readback_mismatch | configure prints its report when it stops on a mismatch | ae22dfb |
+| test_reset_transmit_with_every_reply_lost | the setting write is sent once, and a command left unanswered ends its session, so the clearing write is executed and not dropped as stale | ae22dfb, dba7ca6 |
+| test_lost_poll_replies[identification] | the test rested on the fake unit's operation ending before the retransmission; the fake unit now holds the operation until both replies are lost | e6d178c |
+
+After these, `python3 -m pytest -q tests/host` gave 173 passed in three
+runs on an idle machine (131 s each), and the plant run caught all 173.
+Run beside the release 1.4 run (load about 13), one run in four or five
+failed test_keep_coefficients_after_power_up: after its power cut the fake
+unit answered nothing, because it bound its port again while its serving
+thread still held the closed socket. The fake unit now retries the bind
+for up to a second (1bd1617), and ten runs of the test passed under the
+same load.
+
 ## Through the bridge
 
 `make sim-host-ci` (two jobs) took 102 s. The cases are given in the

@@ -388,3 +388,40 @@ belong in the specification and interface documents.
     build folder whose outputs carry no record, every keyed stage asked for
     runs once more, which took 37 minutes for synthesis, place and route and
     packing of both images (runs/stage-keys.md).
+22. **Host utility limits.** The coefficient table is write-only (36-bit
+    pseudo dual-port RAM, interface section 7.1), so `configure` checks
+    each coefficient write by its ok status alone and cannot read it back,
+    and `save` marks the coefficients as write-only unless `--coefficients`
+    gives their source. `configure` rewrites tables that are in use and is
+    safe only between scans or with `--hold`. An image equal to the running
+    one (same BUILD_ID, the working region holding it, the record
+    confirmed) is not written again and is reported `unchanged` with exit
+    status 0, so that a rerun after a completed upgrade succeeds; `--force`
+    writes it. A retransmitted command can run on a unit that restarted
+    after a power cut; the command-count check catches that before the
+    first page and before REBOOT, but a cut between that check and REBOOT
+    lets REBOOT cut the new trial, which a rerun recovers. When the reply to
+    the write that sets the transmit reset is lost, `reset-transmit` cannot
+    tell whether the reset ran. After a change of the unit's MAC address
+    alone the host's ARP cache can keep the old address for about a minute.
+    Sweep closing takes the end-pass flag packets of a beam to arrive before
+    the next sweep's moment packets of that beam (specification sections
+    6.4 and 9.5 imply it, no section states it). A killed `receive` leaves
+    its socket reader process running. The full-rate receive lost no packet
+    at a load average near 3 and lost 30,081 of 115,200 beside a test run
+    and two testbench builds (runs/host-tests.md). The H-13 cover has no
+    top-level case with a working image that does not load, and the fake
+    unit's deafness after a MAC change lasts 4 s where the review's case
+    has 45 s.
+23. **Bridge mode limits.** A power cut in bridge mode holds every domain
+    in reset with the clocks running, so flip-flops without a reset and
+    the RAMs keep their contents, and a flash write cut by the power
+    completes in the flash model. The PHY model's link never drops, ARP is
+    not used, datagrams over 1,472 bytes are dropped, and data packets that
+    the bridge forwards are not compared with the model (the capture check
+    does that). The bridge follows the unit's addresses through internal
+    net names of the Ethernet block. The testbench's trial lasts 1 ms of
+    simulated time, 1.3 to 1.6 s of wall time, so the host utility runs
+    against it with a reply time-out of 0.25 s and a short poll. No
+    independent capture reader was run on the pcap files (tcpdump and
+    tshark are not installed); only the project's readers checked them.

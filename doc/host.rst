@@ -772,7 +772,8 @@ Option                        Default   Meaning
 ``--force``                   off       rewrite an image equal to the running one
 ``--dry-run``                 off       checks and decision only, nothing written
 ``--attempts N``              2         runs of steps 2 to 7
-``--erase-timeout SECONDS``   3         one sector erase, or a boot operation
+``--erase-timeout SECONDS``   3         one sector erase, read or
+                                        identification, or a boot operation
 ``--program-timeout SECONDS`` 0.1       one page program
 ``--crc-timeout SECONDS``     10        one CRC read-back
 ``--reload-timeout SECONDS``  200       from REBOOT to the reloaded unit, a

@@ -179,7 +179,7 @@ class FlashPort:
             self.guarded_write(registers.PAGE_BUFFER, words, what)
         self.guarded_write(registers.FLASH_ADDRESS, [address, length], what)
         self.guarded_write(registers.FLASH_COMMAND, [command], what)
-        state = self.wait_idle(timeout or self.timeouts["program"], what)
+        state = self.wait_idle(timeout or self.timeouts["erase"], what)
         if command in (registers.OP_PROGRAM, registers.OP_ERASE) and state & registers.FLASH_WEL_REFUSED:
             raise CheckFailed(f"the flash refused the write enable of the {what} (FLASH_STATE bit 2)")
         return state

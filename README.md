@@ -160,17 +160,24 @@ issue 20).
 Each open item is listed with its reason. They are also stated where they
 belong in the specification and interface documents.
 
-1. **dsp_clk margin.** The aim of releases 1.1 and 1.2, every seed of both
-   images at 123 MHz or more, was met on the third attempt: in the release
-   1.3 run all eight runs meet every clock, with dsp_clk at 126.9 to 135.3
-   MHz (runs/release-1.3.md), after every dsp_clk connection between units
-   got a register at each end (runs/long-routes.md). Every worst path now
-   lies inside one unit and is mostly routing: the sequencer's decision and
-   timer logic (5.7 to 6.5 ns of routing), a compressor's output stage (6.4
-   and 6.8 ns on upgrade seeds 1 and 2, 126.9 MHz at worst), and the
-   packetizer's stage 2. Because the placer is not bit-reproducible (known
-   issue 19), a later run of the same netlist can land elsewhere in that
-   range or below it.
+1. **dsp_clk margin.** The aim of releases 1.1 to 1.4, every seed of both
+   images at 123 MHz or more, was met in the release 1.3 run and missed in
+   the release 1.4 run: upgrade seeds 1 and 2 gave 119.0 and 111.8 MHz and
+   fail dsp_clk, while the other six runs meet every clock at 131.9 to
+   140.2 MHz (runs/release-1.4.md). The customer's bar, the committed seed
+   and one other, holds for both images. The netlists differ from release
+   1.3's only in the identity constants, so the spread is the placer's
+   (known issue 19). Both failing runs fail in the same sequencer path, a
+   lane beam register through the pulse compare, table hit, verdict and
+   same-radial check into a timer (6 LUT levels, 1.67 ns of logic and 6.7
+   to 7.3 ns of routing), with the register placed in the Ethernet
+   rectangle and one LUT of the chain 30 to 50 rows away. Holding the
+   sequencer's logic in its rectangle on the release netlists met every
+   clock on all eight runs, dsp_clk 124.3 to 138.8 MHz (upgrade seeds 1 and
+   2 at 132.1 and 128.2 MHz)
+   (runs/floorplan.md, trial 7). The hold is not yet in the committed
+   floorplan, because adopting it needs every seed, both bitstreams and
+   both upgrade loads run again.
 2. **Logic is not held in its region.** The floorplan fixes every block RAM
    and multiplier and each reset copy, but not the logic: with every unit's
    logic constrained, the legalisers of both nextpnr placers did not finish
@@ -370,15 +377,15 @@ belong in the specification and interface documents.
     iteration (two threads), so a committed seed fixes the start of the
     placement, not its result, and every release figure comes from its own
     run.
-20. **Release 1.3 carries release 1.2's identities.** BUILD_ID (0x434D0102
+20. **Releases 1.2 and 1.3 share their identities.** BUILD_ID (0x434D0102
     shipped, 0x434D8102 upgrade, also the USERCODE) and VERSION
     (0x00010002) were not stepped for release 1.3, so a host cannot tell a
     release 1.2 image from a release 1.3 image by its registers. The trial
     boot and its confirmation work as before, because they compare the
-    identity of the image that runs. The release number now lives in
-    cfg/release.txt alone and is 1.4 (VERSION 0x00010004, BUILD_ID
-    0x434D0104 and 0x434D8104), and `make release` refuses an identity of
-    an earlier release. Release 1.4 has not been run yet.
+    identity of the image that runs. Release 1.4 steps them (VERSION
+    0x00010004, BUILD_ID 0x434D0104 and 0x434D8104) from cfg/release.txt,
+    and `make release` refuses an identity of an earlier release in
+    runs/releases.csv. Main now carries release 1.5's identities.
 21. **Testbench builds are remade by date.** The stage keys of
     specification section 19.6 cover synthesis, place and route, the seeds,
     packing, the packing check, the flash images, lint and the control

@@ -146,3 +146,44 @@ lengthens them (shipping seed 4: right link FIFO mark into `do_same_ok`,
 1.79 ns logic, 7.21 ns routing). The two runs of trial 5 were on a netlist
 whose worst paths lay inside the sequencer. The hold is not adopted, and
 the next step is a register stage for those marks on the DSP side.
+
+## Trial 7: the sequencer held on every seed (netlists of the release 1.4 run)
+
+In the release 1.4 run, upgrade seeds 1 and 2 failed dsp_clk (119.0 and
+111.8 MHz) in the sequencer's own decision chain, with its lane beam
+register in the Ethernet rectangle and a LUT of the chain 30 to 50 rows
+away (runs/release-1.4.md). Since release 1.3 every input of the sequencer
+from another unit leaves and enters a register, so the link marks that made
+trial 6 worse now end at the sequencer's own boundary registers. The hold of
+trials 5 and 6 (TRELLIS_COMB, TRELLIS_FF and TRELLIS_RAMW cells matching
+`u_sequencer.` constrained to its rectangle) was run again on all four
+seeds of both images with the release 1.4 run's netlists (bed07b6), from a
+copy of the floorplan script outside the tree, beside the release run's
+gate-level tests and both upgrade loads (six of the eight runs at nice 19).
+Every legaliser finished and every run met every clock. The dsp_clk
+figures in MHz are given in the following table.
+
+| image | hold | seed 4 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| shipping | free (release 1.4 run) | 131.9 | 140.2 | 133.3 | 135.6 |
+| shipping | sequencer held | 138.8 | 124.3 | 133.7 | 133.0 |
+| upgrade | free (release 1.4 run) | 132.2 | 119.0 | 111.8 | 132.8 |
+| upgrade | sequencer held | 131.0 | 132.1 | 128.2 | 132.1 |
+
+```
+clock                                     target   seed seed4   seed seed1   seed seed2   seed seed3
+dsp_clk                                    120.0   131.0 PASS   132.1 PASS   128.2 PASS   132.1 PASS
+seed_table: 4 of 4 seeds meet every clock (seed4, seed1, seed2, seed3)
+dsp_clk                                    120.0   138.8 PASS   124.3 PASS   133.7 PASS   133.0 PASS
+seed_table: 4 of 4 seeds meet every clock (ship4, ship1, ship2, ship3)
+```
+
+The held region kept 4,885 of its 6,528 LUT sites and 3,364 flip-flop
+sites for the sequencer on upgrade seed 1 (17.9% and 28.2% free of the
+region's cells), with 15 cells outside. The lowest run, shipping seed 1 at
+124.3 MHz, still meets the 123 MHz aim, but the hold costs that run 15.9
+MHz, so it is not a gain on every seed. The hold is the next floorplan
+step. It was not put into the committed floorplan for release 1.4, because
+that needs every seed, both bitstreams and both upgrade loads run again from
+the tree. The crossing bounds and the region report of these runs were not
+checked.

@@ -4540,8 +4540,11 @@ Case                     Build     Check
 status_config_shipping   shipping  status against the registers, ``configure --hold``
                                    of ``cfg/unit.toml`` read back word by word, ``save``
                                    equal to the file but for the coefficients and the
-                                   upgrade section
-status_config_upgrade    upgrade   the same with the upgrade section
+                                   upgrade section, ``save --coefficients`` equal but for
+                                   the upgrade section
+status_config_upgrade    upgrade   the same with the upgrade section, and ``save
+                                   --coefficients`` equal to the file line for line but
+                                   for the comments
 upgrade_installed        upgrade   a 7 KB synthetic image: installed, record ARM START
                                    CONFIRM, CRC, the working image loaded at the reload
 upgrade_unprotected      upgrade   flash status registers 0x600000: refused, nothing

@@ -388,6 +388,27 @@ def case_status_config(case, bench_binary, build):
             for entry in beam.values():
                 require(entry.get("coefficients") == "write-only", "saved compressor without write-only marker")
         case.note(f"save: {saved.get('words')} words, equal to cfg/unit.toml but for the coefficients")
+
+        # With the coefficients of the file, a save from the upgrade build
+        # differs from it only in its comments
+        full_path = os.path.join(case.folder, "saved_full.toml")
+        case.cmdu(unit, "save", "--coefficients", CONFIG, full_path, expect=0)
+        with open(full_path) as handle:
+            saved_lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
+        with open(CONFIG) as handle:
+            config_lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
+        if build & 0x8000:
+            differ = [i for i, (a, b) in enumerate(zip(saved_lines, config_lines)) if a != b]
+            require(len(saved_lines) == len(config_lines) and not differ,
+                    f"save --coefficients differs from cfg/unit.toml: {len(saved_lines)} lines against "
+                    f"{len(config_lines)}, first differing line {differ[0] + 1 if differ else len(saved_lines)}")
+            case.note("save --coefficients: equal to cfg/unit.toml line for line but for the comments")
+        else:
+            with open(full_path, "rb") as handle:
+                full = tomllib.load(handle)
+            config.pop("upgrade", None)
+            require(full == config, "save --coefficients differs from cfg/unit.toml but for its upgrade section")
+            case.note("save --coefficients: equal to cfg/unit.toml but for its upgrade section")
         case.note(bench.stop())
     finally:
         bench.kill()

@@ -825,9 +825,6 @@ class FakeUnit:
         elif mac_changed and self.mac_deaf > 0:
             self.deaf_until = self.now() + self.mac_deaf
 
-    def network_address(self):
-        return self.address
-
     # DSP domain
     def _read_dsp(self, address):
         upgrade = self.upgrade_build()
@@ -1048,13 +1045,6 @@ class FakeUnit:
 
     def writes_to(self, address):
         return [entry for entry in self.executed(writes(address)) if entry.status == OK]
-
-    def written_addresses(self):
-        out = set()
-        for entry in self.executed(lambda c: c.writes):
-            if entry.status == OK:
-                out.update(range(entry.command.address, entry.command.address + entry.command.count))
-        return out
 
     def record(self):
         with self.lock:

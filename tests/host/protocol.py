@@ -161,9 +161,6 @@ class Client:
     def __exit__(self, *exc):
         self.close()
 
-    def new_session(self):
-        self.session = (self.session + 1 + random.getrandbits(15)) & 0xFFFF
-
     def transact(self, opcode, address, count=1, data=()):
         command = Command(self.session, self.sequence, opcode, count, address, list(data))
         payload = command.encode()

@@ -10,7 +10,7 @@ import tomllib
 import pytest
 
 import config_files as cf
-from fake_unit import Hook, LoseReply, writes
+from fake_unit import Hook, LoseReply
 from protocol import IN_RESET, OK
 import protocol as p
 

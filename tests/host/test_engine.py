@@ -6,7 +6,7 @@ import os
 
 import pytest
 
-from fake_unit import (DEFAULT_UNIT, CorruptReply, DelayReply, Fault, LoseCommand, LoseReply, RepeatReply,
+from fake_unit import (CorruptReply, DelayReply, Fault, LoseCommand, LoseReply, RepeatReply,
                        StatusReply, any_command, reads, writes)
 from protocol import BURST_READ, BURST_WRITE, OK, READ, WRITE, Command, reply_to
 import protocol as p

@@ -368,13 +368,23 @@ class FakeUnit:
         if self.socket:
             self.socket.close()
             self.socket = None
-        try:
+
+        # A socket just closed stays bound until the serving thread's wait
+        # on it ends (2 ms at most), so a bind to the same address is tried
+        # again for a while
+        deadline = time.monotonic() + 0.5
+        while True:
             sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-            sock.bind(address)
-        except OSError as error:
-            self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
-            self.address = address
-            return
+            try:
+                sock.bind(address)
+                break
+            except OSError as error:
+                sock.close()
+                if time.monotonic() > deadline:
+                    self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
+                    self.address = address
+                    return
+                time.sleep(0.005)
         sock.setblocking(False)
         self.socket = sock
         self.address = address

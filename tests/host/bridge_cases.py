@@ -557,7 +557,9 @@ def case_upgrade_load(case, binary):
     bench = Bench(binary, case.folder, case.name, ["--flash-image", flash])
     try:
         unit = bench.start()
-        result = case.cmdu(unit, "upgrade", *WAITS, image_path, expect=0, timeout=4 * 3600)
+        # The page programs are waited for by polls, and a poll every 2 ms of
+        # wall time keeps the run bound by the simulation, not by the waits
+        result = case.cmdu(unit, "upgrade", *WAITS, image_path, expect=0, timeout=4 * 3600, options=["--poll", "0.002"])
         check_installed(case, unit, data, result)
         case.note(bench.stop())
         check_reloads(case, ["working"])

@@ -147,7 +147,13 @@ class FlashPort:
     def wait_idle(self, timeout, what):
         end = time.monotonic() + timeout
         while True:
+            asked = time.monotonic()
             state = self.state()
+
+            # Time spent retransmitting a lost poll is not the port's
+            taken = time.monotonic() - asked
+            if taken > self.engine.timeout:
+                end += taken
             if not state & registers.FLASH_BUSY:
                 return state
             if time.monotonic() > end:
@@ -173,7 +179,7 @@ class FlashPort:
             self.guarded_write(registers.PAGE_BUFFER, words, what)
         self.guarded_write(registers.FLASH_ADDRESS, [address, length], what)
         self.guarded_write(registers.FLASH_COMMAND, [command], what)
-        state = self.wait_idle(timeout or self.timeouts["program"], what)
+        state = self.wait_idle(timeout or self.timeouts["erase"], what)
         if command in (registers.OP_PROGRAM, registers.OP_ERASE) and state & registers.FLASH_WEL_REFUSED:
             raise CheckFailed(f"the flash refused the write enable of the {what} (FLASH_STATE bit 2)")
         return state

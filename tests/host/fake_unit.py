@@ -3,6 +3,7 @@
 # ==========================================================================
 
 from dataclasses import dataclass, field
+import errno
 import heapq
 import os
 import random
@@ -181,6 +182,45 @@ class StatusReply(Fault):
         wrong = bytearray(payload[:16])
         wrong[12] = self.status
         return [(0.0, bytes(wrong))]
+
+
+class LoseBusyPolls(Fault):
+    """Loses the replies to FLASH_STATE reads while the first host operation
+    of one kind runs, and keeps that operation running until `remaining`
+    replies are lost. It then ends at once. A retransmission gets the stored
+    reply, so it shows the port still busy. The polls whose replies were
+    lost and the replays sent to them are noted as (session, sequence)."""
+
+    def __init__(self, operation, remaining):
+        super().__init__(self._busy_poll, remaining)
+        self.operation = operation
+        self.held = False
+        self.lost = []
+        self.replayed = []
+
+    def _busy_poll(self, command):
+        return self.held and command.opcode in (READ, BURST_READ) and command.covers(p.FLASH_STATE)
+
+    def on_reply(self, unit, command, payload, replay=False):
+        key = (command.session, command.sequence)
+        if replay:
+            if key in self.lost:
+                self.replayed.append(key)
+            return None
+
+        # Hold from the accepted start
+        if not self.held and self.remaining and flash_command(self.operation)(command) and payload[12] == OK:
+            self.held = True
+            unit.flash_busy_until = float("inf")
+            return None
+
+        if not self._take(command):
+            return None
+        self.lost.append(key)
+        if self.remaining == 0:
+            self.held = False
+            unit.flash_busy_until = unit.now()
+        return []
 
 
 class Hook(Fault):
@@ -368,11 +408,10 @@ class FakeUnit:
         if self.socket:
             self.socket.close()
             self.socket = None
-
-        # A socket just closed stays bound until the serving thread's wait
-        # on it ends (2 ms at most), so a bind to the same address is tried
-        # again for a while
-        deadline = time.monotonic() + 0.5
+        # The serving thread can still hold the closed socket in its wait
+        # for up to one poll, which keeps the port bound, so a new bind
+        # right after a power cut is tried again for a while.
+        deadline = time.monotonic() + 1.0
         while True:
             sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
             try:
@@ -380,11 +419,12 @@ class FakeUnit:
                 break
             except OSError as error:
                 sock.close()
-                if time.monotonic() > deadline:
-                    self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
-                    self.address = address
-                    return
-                time.sleep(0.005)
+                if error.errno == errno.EADDRINUSE and time.monotonic() < deadline:
+                    time.sleep(0.005)
+                    continue
+                self.errors.append(f"bind {address[0]}:{address[1]}: {error}")
+                self.address = address
+                return
         sock.setblocking(False)
         self.socket = sock
         self.address = address

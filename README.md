@@ -66,17 +66,18 @@ sim-upgrade-full`, `make upgrade-coverage`, `make upgrade-sim-x`, `make
 upgrade-sim-gate` and `make sim-upgrade-load`; for both `make
 image-select`, `make model` (protocol model check), `make host-test-plant`
 and `make sim-host-plant` (the host tests with planted faults), `make
-host-receive-full` (the host utility's receive on the full-size captures)
-and `make host-upgrade-load` (the upgrade bitstream loaded by the host
-utility through the bridge). `make release`
+host-receive-full` (the host utility's receive on the full-size captures).
+`make release`
 first stops if the release number of cfg/release.txt, or the VERSION or a
 BUILD_ID made from it, is that of an earlier release in runs/releases.csv.
 It then checks and installs what the runs need with `scripts/tools.sh
 release` (the Debian package rumur through apt-get where it is missing) and
 runs all of them side by side from a clean checkout, and `make all` is the
 same list.
-The exception is `make sim-upgrade-load`, which takes 80 to 110 minutes on one
-core and runs beside a release.
+The exceptions are `make sim-upgrade-load` and `make host-upgrade-load`
+(the upgrade bitstream loaded by the host utility through the bridge),
+which take 80 to 110 minutes each on one core and run beside a release,
+each from a clone of its own.
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
 
@@ -387,3 +388,40 @@ belong in the specification and interface documents.
     build folder whose outputs carry no record, every keyed stage asked for
     runs once more, which took 37 minutes for synthesis, place and route and
     packing of both images (runs/stage-keys.md).
+22. **Host utility limits.** The coefficient table is write-only (36-bit
+    pseudo dual-port RAM, interface section 7.1), so `configure` checks
+    each coefficient write by its ok status alone and cannot read it back,
+    and `save` marks the coefficients as write-only unless `--coefficients`
+    gives their source. `configure` rewrites tables that are in use and is
+    safe only between scans or with `--hold`. An image equal to the running
+    one (same BUILD_ID, the working region holding it, the record
+    confirmed) is not written again and is reported `unchanged` with exit
+    status 0, so that a rerun after a completed upgrade succeeds; `--force`
+    writes it. A retransmitted command can run on a unit that restarted
+    after a power cut; the command-count check catches that before the
+    first page and before REBOOT, but a cut between that check and REBOOT
+    lets REBOOT cut the new trial, which a rerun recovers. When the reply to
+    the write that sets the transmit reset is lost, `reset-transmit` cannot
+    tell whether the reset ran. After a change of the unit's MAC address
+    alone the host's ARP cache can keep the old address for about a minute.
+    Sweep closing takes the end-pass flag packets of a beam to arrive before
+    the next sweep's moment packets of that beam (specification sections
+    6.4 and 9.5 imply it, no section states it). A killed `receive` leaves
+    its socket reader process running. The full-rate receive lost no packet
+    at a load average near 3 and lost 30,081 of 115,200 beside a test run
+    and two testbench builds (runs/host-tests.md). The H-13 cover has no
+    top-level case with a working image that does not load, and the fake
+    unit's deafness after a MAC change lasts 4 s where the review's case
+    has 45 s.
+23. **Bridge mode limits.** A power cut in bridge mode holds every domain
+    in reset with the clocks running, so flip-flops without a reset and
+    the RAMs keep their contents, and a flash write cut by the power
+    completes in the flash model. The PHY model's link never drops, ARP is
+    not used, datagrams over 1,472 bytes are dropped, and data packets that
+    the bridge forwards are not compared with the model (the capture check
+    does that). The bridge follows the unit's addresses through internal
+    net names of the Ethernet block. The testbench's trial lasts 1 ms of
+    simulated time, 1.3 to 1.6 s of wall time, so the host utility runs
+    against it with a reply time-out of 0.25 s and a short poll. No
+    independent capture reader was run on the pcap files (tcpdump and
+    tshark are not installed); only the project's readers checked them.

@@ -104,6 +104,18 @@ of six scenes and 56 radials and 57,344 gates in dwell_change, 352,256
 gates in all, each receive in 0.2 to 0.3 s. The planted gate was caught in
 weather_full and dwell_full.
 
+## On the merged tree
+
+With main at b1151af merged (commit 0f7c1f0), on a machine loaded to about
+20 by a release run, `make host-test` gave 173 passed (184 s), `make
+host-test-plant` caught all 173 plants (210 s), `make sim-host-ci` passed
+every case (7 bridge cases and the receive, 179 s with two jobs, each case
+two to three times its time on a quiet machine) and `make sim-host-plant`
+caught all seven bridge plants and the planted gate (151 s). The bridge
+status and configuration cases now also save with ``--coefficients``, and on
+the upgrade build that file equals ``cfg/unit.toml`` line for line but for
+its comments.
+
 ## Not run
 
 `make host-upgrade-load` (the bitstream of `make upgrade` through the

@@ -112,8 +112,8 @@ host-test-plant` caught all 173 plants (210 s), `make sim-host-ci` passed
 every case (7 bridge cases and the receive, 179 s with two jobs, each case
 two to three times its time on a quiet machine) and `make sim-host-plant`
 caught all seven bridge plants and the planted gate (151 s). The bridge
-status and configuration cases now also save with ``--coefficients``, and on
-the upgrade build that file equals ``cfg/unit.toml`` line for line but for
+status and configuration cases now also save with `--coefficients`, and on
+the upgrade build that file equals `cfg/unit.toml` line for line but for
 its comments.
 
 ## Not run

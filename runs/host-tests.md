@@ -104,10 +104,29 @@ of six scenes and 56 radials and 57,344 gates in dwell_change, 352,256
 gates in all, each receive in 0.2 to 0.3 s. The planted gate was caught in
 weather_full and dwell_full.
 
+## On the merged tree
+
+With main at b1151af merged (commit 0f7c1f0), on a machine loaded to about
+20 by a release run, `make host-test` gave 173 passed (184 s), `make
+host-test-plant` caught all 173 plants (210 s), `make sim-host-ci` passed
+every case (7 bridge cases and the receive, 179 s with two jobs, each case
+two to three times its time on a quiet machine) and `make sim-host-plant`
+caught all seven bridge plants and the planted gate (151 s). The bridge
+status and configuration cases now also save with `--coefficients`, and on
+the upgrade build that file equals `cfg/unit.toml` line for line but for
+its comments.
+
 ## Not run
 
-`make host-upgrade-load` (the bitstream of `make upgrade` through the
-bridge) is recorded below once it has run. The H-13 cover's top-level case
+`make host-upgrade-load` (the 2,254,577-byte bitstream of `make
+upgrade` through the bridge) did not run to its end. Two of its runs on
+the loaded machine had the testbench and make ended by a SIGTERM from
+outside the run: first after 8,024 s at 5.25 s of simulated
+time, before REBOOT, with 330,413 command datagrams delivered and answered,
+and then, with a poll every 2 ms, after 1,445 s at 0.82 s of simulated time
+with 198,798 round trips (2.1 to 27.1 us simulated, 2.0 to 48.9 ms wall).
+No check failed in either part. At that pace the whole load needs about
+3 s of simulated time, some 1.5 hours beside a release. The H-13 cover's top-level case
 with a working image that does not load was not written. The fake unit's
 times are far shorter than the device's, and its MAC-change deafness lasts
 4 s where the review's case has 45 s.

@@ -53,9 +53,11 @@ against the RTL through the testbench's bridge mode (specification section
 LPF, checks the input delay cells in the packed design, runs the
 structural clock-crossing check and the unit-boundary check on the
 synthesized netlist, and runs the planted-fault check (eight planted faults). A run from a clean clone of
-2c7e6b3 (release 1.3 with its first records) with an empty HOME and an
-empty build folder passed in 22.3 minutes on a machine shared with the
-release run's gate-level tests and the upgrade load (runs/ci-dry-runs.md).
+17d4038 with an empty HOME and an empty build folder passed in 24.1 minutes
+on a machine shared with the release run's gate-level tests and the host
+upgrade load at a load average of 10 to 16, above the twenty-minute aim
+(runs/ci-dry-runs.md). The commits after 17d4038 change documents, run
+records and a comment of mk/host.mk only.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -76,8 +78,9 @@ runs all of them side by side from a clean checkout, and `make all` is the
 same list.
 The exceptions are `make sim-upgrade-load` and `make host-upgrade-load`
 (the upgrade bitstream loaded by the host utility through the bridge),
-which take 80 to 110 minutes each on one core and run beside a release,
-each from a clone of its own.
+which run beside a release, each from a clone of its own. The first takes
+80 to 125 minutes on one core, and the second has not yet finished in any
+run (known issue 22).
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
 
@@ -103,57 +106,61 @@ The documents that go with the release are listed in the following table.
 | doc/specification.rst sections 15.4, 15.5 and 18.3 | the field-upgrade build, the image-selection model, the upgrade decision set |
 | constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr to both images |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit a790642. It gives every dsp_clk connection between
-units a register at each end (specification section 14.8), reworks the
-link FIFO read into a credit stream and the sequencer's read-out handshake
-to suit, adds the structural clock-crossing check and the unit-boundary
-check on the synthesized netlists (sections 14.6 to 14.8), fixes the
-command FIFO's packet-mode pointer that the crossing check found, and takes
-the boundary change's and the checks' review findings (doc/design_review.rst,
-BR-1 to BR-3 and C-1 to C-16). Its release run was `make release` in a
-clean clone of a790642 with an empty build folder and an empty HOME, and
-`make sim-upgrade-load` ran beside it in a second clean clone of the same
-commit (runs/release-1.3.md). Every figure in the following table comes
+Release 1.4 is commit bed07b6. It adds the host utility `cmdu` (host/,
+doc/host.rst), which reads the unit's status, reads and writes registers,
+loads and saves its configuration, loads a field upgrade through the trial
+boot and receives the moment and flag packets into sweep files, with its
+design review (doc/design_review.rst, H-1 to H-22), its tests against a
+fake unit and against the RTL through the testbench's new bridge mode
+(specification sections 19.10 and 19.11), the shipped configuration
+cfg/unit.toml, and pcap output of the testbench. The release number now
+lives in cfg/release.txt alone, and release 1.4 steps VERSION to
+0x00010004 and BUILD_ID to 0x434D0104 and 0x434D8104. The stage keys of
+the build cover each stage's rules, scripts and output (runs/stage-keys.md).
+Its release run was `make release` in a clean clone of bed07b6 with an
+empty build folder and an empty HOME, and `make sim-upgrade-load` and
+`make host-upgrade-load` ran beside it in two more clean clones of the same
+commit (runs/release-1.4.md). Every figure in the following table comes
 from those runs unless another run or commit is named.
 
 | Release bar | Shipping image | Upgrade image | Run | Commit |
 |---|---|---|---|---|
-| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 34 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught | 3 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`) | runs/ci-dry-runs.md | 2c7e6b3 |
-| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 98 runs: 8 full-size scenes under each of three settings, 34 CI cases under both masks, 6 upgrade cases; every packet equal | runs/release-1.3.md | a790642 |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | 4 of 4 seeds; dsp_clk 127.8 (seed 4), 135.3, 133.3, 133.3 MHz | 4 of 4 seeds; dsp_clk 134.7 (seed 4), 132.2, 126.9, 127.9 MHz | runs/release-1.3.md | a790642 |
-| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | `make pins` | a790642 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,700 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds on every seed | structural check on 51,288 elements, same rows; 24 pairs within bounds on every seed | runs/release-1.3.md | a790642 |
-| Every dsp_clk connection between units register to register | 42,595 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,183 registers, none | runs/release-1.3.md | a790642 |
-| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.3.md | a790642 |
-| Testbench covers 90% of the RTL's lines | 96.0% (5,236 of 5,455) | 96.0% (5,258 of 5,475), upgrade cases included | runs/release-1.3.md | a790642 |
-| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks), `reset_link` (1,540) and `protocol` (133), reset and output-buffer monitors on the netlist's nets (known issue 5) | `mixed` (1,953), `reset_link` (1,540), `protocol` (133) and `up_bank_switch` (3,041, upgrade decision set) on the upgrade netlist, same monitors | runs/release-1.3.md | a790642 |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.3.md | a790642 |
-| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0102; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8102; flash image with the shipping image as golden | runs/release-1.3.md | a790642 |
-| RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.3.md | a790642 |
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 34 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 3 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`) | runs/ci-dry-runs.md | 17d4038 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 98 runs: 8 full-size scenes under each of three settings, 34 CI cases under both masks, 6 upgrade cases; every packet equal | runs/release-1.4.md | bed07b6 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | 4 of 4 seeds; dsp_clk 131.9 (seed 4), 140.2, 133.3, 135.6 MHz | 2 of 4 seeds; dsp_clk 132.2 (seed 4), **119.0 and 111.8 MHz on seeds 1 and 2 (fail)**, 132.8 MHz; the committed seed and seed 3 meet every clock (known issue 1) | runs/release-1.4.md | bed07b6 |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | `make pins` | bed07b6 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,700 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds on every seed | structural check on 51,288 elements, same rows; 24 pairs within bounds on every seed | runs/release-1.4.md | bed07b6 |
+| Every dsp_clk connection between units register to register | 42,595 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,183 registers, none | runs/release-1.4.md | bed07b6 |
+| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.4.md | bed07b6 |
+| Testbench covers 90% of the RTL's lines | 96.0% (5,236 of 5,455) | 96.0% (5,258 of 5,475), upgrade cases included | runs/release-1.4.md | bed07b6 |
+| Smoke test passes on the synthesized netlist | **not finished**: `mixed` ran past 160 minutes on the loaded machine and was stopped; release 1.3's `mixed`, `reset_link` and `protocol` passed on a netlist that differs only in the identity constants (known issue 5) | **not finished**, as for the shipping netlist | runs/release-1.4.md, runs/release-1.3.md | bed07b6, a790642 |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.4.md | bed07b6 |
+| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0104; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8104; flash image with the shipping image as golden | runs/release-1.4.md | bed07b6 |
+| RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.4.md | bed07b6 |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
 | Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene | upgrade set: at most 0.97% (mixed) | runs/model-figures.md | a4083b2 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 788 us, specification section 16.1) | worst 731.0 us | runs/release-1.3.md | a790642 |
-| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.3.md | a790642 |
-| Upgrade grows the texture and fuzzy units by a tenth at most | \- | in context, cells counted by name: both units 9.9% logic cells and 9.2% flip-flops, the fuzzy decision alone 23.7% (known issue 17) | runs/release-1.3.md | a790642 |
-| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the second clone's upgrade bitstream (2,254,577 bytes, protection check, record erase, ARM, 35 erases, 8,807 pages with the first page last, CRC read back 0x42AE251F, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8102): 1,052,270 checks pass | runs/release-1.3.md | a790642 |
-| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the flash port's address check removed: the flash model refuses the write and the golden range is unchanged | \- | CI, runs/release-1.3.md | 2c7e6b3, a790642 |
-| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.3.md | a790642 |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 788 us, specification section 16.1) | worst 731.0 us | runs/release-1.4.md | bed07b6 |
+| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.4.md | bed07b6 |
+| Upgrade grows the texture and fuzzy units by a tenth at most | \- | unchanged RTL since release 1.3: both units 9.9% logic cells and 9.2% flip-flops, the fuzzy decision alone 23.7% (known issue 17) | runs/release-1.3.md | a790642 |
+| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the release run's upgrade bitstream (2,254,577 bytes, 35 erases, 8,807 pages with the first page last, CRC read back 0x7FF0DBB5, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8104): 1,052,270 checks pass | runs/release-1.4.md | bed07b6 |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of a short capture (36,864 gates) and of the 7 full-size captures (352,256 gates), every gate equal to the model | through the bridge: status, configure and save; upgrade of a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, and installed with lost replies; **the full upgrade load through the bridge did not finish** (known issue 22) | runs/host-tests.md, runs/release-1.4.md | bed07b6, 17d4038 |
+| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.4.md | 17d4038, bed07b6 |
+| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.4.md | bed07b6 |
 
 The model's figures come from a4083b2; the model has not changed since.
-Resource use against the customer's estimates is 47,231 LUTs (43,600), 140
-block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,502
-LUTs and 141 block RAMs in the upgrade image (known issue 7). The boundary
-registers took the flip-flops from 45,672 to 49,716 and the LUTs from
-46,103 to 47,231 in the shipping image (release 1.2 and 1.3 runs).
+Resource use against the customer's estimates is 47,148 LUTs (43,600), 140
+block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,592
+LUTs and 141 block RAMs in the upgrade image (known issue 7).
 
-Release 1.2 is commit e571e7a (runs/release-1.2.md), release 1.1 commit
-a856184 (runs/release-1.1.md) and release 1.0 commit d9eb023
-(runs/release-1.0.md). Release 1.3 keeps release 1.2's flash layout and pins, so a release 1.2
-unit takes it as a field upgrade, but also its build identities (known
-issue 20).
+Release 1.3 is commit a790642 (runs/release-1.3.md), release 1.2 commit
+e571e7a (runs/release-1.2.md), release 1.1 commit a856184
+(runs/release-1.1.md) and release 1.0 commit d9eb023 (runs/release-1.0.md).
+Release 1.4 keeps the flash layout and pins of releases 1.2 and 1.3, so a
+unit of either takes it as a field upgrade. The identities of every release
+are listed in runs/releases.csv.
 
 ## Known issues
 
@@ -219,6 +226,11 @@ belong in the specification and interface documents.
    The other reset cases, the first-cycle cases and the read-during-write
    checks do not run at gate level. `make sim-gate` takes about an hour
    and `make upgrade-sim-gate` about an hour and a half.
+   In the release 1.4 run neither netlist's `mixed` finished: with four
+   Verilator threads getting about one core on a machine loaded to 25, each
+   ran past 145 minutes and was stopped, so release 1.4's gate-level
+   figures are release 1.3's, on a netlist that differs only in the
+   identity constants.
 6. **Sweep ends and silent links.** A sweep whose last radial is lost on
    every beam produces its maps in time, but up to three radial numbers
    past the sweep's end get packets of radials that do not exist (marked
@@ -419,7 +431,11 @@ belong in the specification and interface documents.
     and two testbench builds (runs/host-tests.md). The H-13 cover has no
     top-level case with a working image that does not load, and the fake
     unit's deafness after a MAC change lasts 4 s where the review's case
-    has 45 s.
+    has 45 s. The full upgrade load of the release bitstream through the
+    bridge (`make host-upgrade-load`) has not finished in any run: it needs
+    more than the 5.25 s of simulated time that one run reached in 8,024 s
+    without a failed check, more than the testbench host's 4.46 s, and the
+    cause was not analysed (runs/host-tests.md, runs/release-1.4.md).
 23. **Bridge mode limits.** A power cut in bridge mode holds every domain
     in reset with the clocks running, so flip-flops without a reset and
     the RAMs keep their contents, and a flash write cut by the power

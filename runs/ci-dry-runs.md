@@ -19,7 +19,11 @@ folder of its own. The runs are given in the following table.
 | a790642 | fail | 37.9 min | ci-faults: the window unit test's control run passed its 20-minute time-out, run niced beside the release 1.3 run and the upgrade load on a machine loaded to 23 |
 | 2c7e6b3 | pass | 22.3 min | release 1.3 RTL and flow (a790642) with records on top; 34 short and 3 upgrade cases, cdc and boundary checks, 8 planted faults; machine shared with the release run's gate-level tests and the upgrade load |
 | b49a875 | pass | 23.1 min | release 1.3 records on top of 2c7e6b3 (documents only); machine shared with the upgrade load |
-
+| db02b94 | pass | 18.0 min | release 1.4 identities, stage keys and the bridge mode; machine shared with other builds |
+| 30ea48c | **fail** | 22.9 min | host-test: `test_reload_never_answers` exited 6 because the utility gave a flash identification the 0.1 s program time-out, which the fake unit missed under a load of 21; fixed in b1151af (reads and identifications wait within the erase time-out) |
+| b1151af | pass | 43.8 min | 34 short and 3 upgrade cases, host tests (173) and bridge cases in CI; machine shared with the release 1.4 run's gate-level tests, both upgrade loads and a placement trial, load 13 to 25 |
+| f6f29f7 | pass | 24.5 min | release 1.4 recorded, release number stepped to 1.5; machine shared with the release run's gate-level tests, both upgrade loads and a placement trial, load 15 to 18 |
+| 17d4038 | pass | 24.1 min | host tests with the save of coefficients in the bridge cases (documents after it only); machine shared with the gate-level tests and the host upgrade load, load 10 to 16 |
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that
 expected it right after the module name. Commit fcb0bb3 lets the pattern

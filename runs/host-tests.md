@@ -120,8 +120,8 @@ its comments.
 
 `make host-upgrade-load` (the 2,254,577-byte bitstream of `make
 upgrade` through the bridge) did not run to its end. Two of its runs on
-the loaded machine had the testbench and make ended by a SIGTERM from
-outside the run: first after 8,024 s at 5.25 s of simulated
+the loaded machine were stopped to give the release run's gate-level tests
+more cores: first after 8,024 s at 5.25 s of simulated
 time, before REBOOT, with 330,413 command datagrams delivered and answered,
 and then, with a poll every 2 ms, after 1,445 s at 0.82 s of simulated time
 with 198,798 round trips (2.1 to 27.1 us simulated, 2.0 to 48.9 ms wall).

@@ -135,7 +135,7 @@ from those runs unless another run or commit is named.
 | Every dsp_clk connection between units register to register | 42,595 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,183 registers, none | runs/release-1.4.md | bed07b6 |
 | Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.4.md | bed07b6 |
 | Testbench covers 90% of the RTL's lines | 96.0% (5,236 of 5,455) | 96.0% (5,258 of 5,475), upgrade cases included | runs/release-1.4.md | bed07b6 |
-| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks) passed in 9,504 s on the loaded machine; **`reset_link` and `protocol` not finished**; release 1.3's three cases passed on a netlist that differs only in the identity constants (known issue 5) | **not finished**: `mixed` ran past 145 minutes and the other cases did not start | runs/release-1.4.md, runs/release-1.3.md | bed07b6, a790642 |
+| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks) passed in 9,504 s on the loaded machine; **`reset_link` and `protocol` not finished**; release 1.3's three cases passed on a netlist that differs only in the identity constants (known issue 5) | `mixed` (1,953 checks) passed in 8,413 s; **`reset_link`, `protocol` and `up_bank_switch` not finished** | runs/release-1.4.md, runs/release-1.3.md | bed07b6, a790642 |
 | No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.4.md | bed07b6 |
 | Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0104; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8104; flash image with the shipping image as golden | runs/release-1.4.md | bed07b6 |
 | RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.4.md | bed07b6 |
@@ -227,12 +227,12 @@ belong in the specification and interface documents.
    checks do not run at gate level. `make sim-gate` takes about an hour
    and `make upgrade-sim-gate` about an hour and a half.
    In the release 1.4 run the four Verilator threads of each gate-level
-   run got about one core on a machine loaded to 25. The shipping
-   netlist's `mixed` passed (1,953 checks) in 9,504 s, and its
-   `reset_link` and `protocol` and every case of the upgrade netlist had
-   not finished when the runs were stopped with the session, so for those
-   the gate-level figures are release 1.3's, on a netlist that differs only
-   in the identity constants.
+   run got about one core on a machine loaded to 25. `mixed` passed
+   on both netlists (1,953 checks each, in 9,504 and 8,413 s), and
+   `reset_link`, `protocol` and `up_bank_switch` had not finished when the
+   runs were stopped with the session, so for those the gate-level figures
+   are release 1.3's, on netlists that differ only in the identity
+   constants.
 6. **Sweep ends and silent links.** A sweep whose last radial is lost on
    every beam produces its maps in time, but up to three radial numbers
    past the sweep's end get packets of radials that do not exist (marked

@@ -450,3 +450,9 @@ belong in the specification and interface documents.
     against it with a reply time-out of 0.25 s and a short poll. No
     independent capture reader was run on the pcap files (tcpdump and
     tshark are not installed); only the project's readers checked them.
+24. **CI above its twenty-minute aim.** The CI dry runs of f6f29f7 and
+    17d4038 took 24.5 and 24.1 minutes on a machine shared with the release
+    run, at a load average of 10 to 18. They include the host tests (173)
+    and the eight bridge cases, which the run of db02b94 (18.0 minutes,
+    lighter load) did not. No dry run of the final commits ran on an idle
+    machine (runs/ci-dry-runs.md).

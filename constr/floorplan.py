@@ -58,6 +58,10 @@ REGIONS = [
 RESET_COPIES = r"u_(dsp|ctl)_resets\."
 BLOCK_TYPES = {"DP16KD": "ebr", "MULT18X18D": "mult"}
 
+# Logic held in its own rectangle
+HELD       = r"u_sequencer\."
+HELD_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
 
 def region_of(name):
     for region in REGIONS:
@@ -125,7 +129,14 @@ def apply(context):
     # The unit logic itself is left to the placer, drawn by its fixed
     # blocks. Constraining it to the rectangles stalls both placers'
     # legalisers, which search around a cell's solved location and reject
-    # every site outside its region.
+    # every site outside its region. The sequencer is the exception: it has
+    # no fixed block to draw it, every input from another unit enters a
+    # register, and left free its decision chain was spread over three
+    # rectangles on two seeds of the upgrade image.
+    for item in context.cells:
+        if re.match(HELD, item.first) and item.second.type in HELD_TYPES:
+            context.constrainCellToRegion(item.first, "sequencer")
+
     for item in context.cells:
         cell = item.second
         if cell.type != "TRELLIS_FF" or not re.match(RESET_COPIES, item.first):

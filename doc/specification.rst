@@ -2917,7 +2917,11 @@ multiplier rows at 10, 34 and 58, with 52 sites each. The floorplan
 every block RAM and multiplier of a unit on the sites of the unit's region,
 in cell-name order and left to right, and puts each per-unit copy of the
 DSP and control resets in the region of most of its loads. The unit logic
-is then drawn by the placer towards its fixed blocks. The regions are given
+is then drawn by the placer towards its fixed blocks, except for the scan
+sequencer, whose logic, flip-flops and distributed RAM are held in its own
+rectangle. The sequencer has no block to draw it, and on two upgrade seeds
+of release 1.4 its decision chain was spread over three rectangles
+(runs/floorplan.md, trial 7). The regions are given
 in the following table. Rectangles are tile columns x and rows y, inclusive.
 
 .. list-table::
@@ -3985,8 +3989,8 @@ sim-x          four-state Icarus run of the control outputs after reset
 coverage       line coverage of the top-level testbench, bar 90%
 synth          synth_ecp5 of cmdu_top, cell statistics, fails on conflicting or missing
                drivers
-pnr            nextpnr on the committed seed with the floorplan, timing table, crossing,
-               region and input delay checks, placement picture
+pnr            nextpnr on the committed seed with the floorplan (its run of seeds),
+               timing table, crossing, region and input delay checks, placement picture
 pack           ecppack with the product line and BUILD_ID as USERCODE, plain image
                without multiboot, input delay check on the configuration read back
                by ecpunpack
@@ -4008,10 +4012,11 @@ ci             lint, pins, flow and model tests, unit and short top testbenches,
                with the input delay check, crossing check, planted faults, host tests
 all            every result from committed files, with sim-top-full, sim-x, sim-gate,
                coverage, both netlist checks on both images, pnr, flash, seeds, model,
-               the host plants and host-receive-full (sim-upgrade-load and
-               host-upgrade-load run beside it, each from a clone of its own)
-release        identity check against runs/releases.csv, then all, eight steps side by
-               side, run from a clean checkout
+               the host plants and host-receive-full
+release        identity check against runs/releases.csv, then every target of all and
+               both upgrade loads (each from a clone of its own, on this run's upgrade
+               images), scheduled by scripts/release_run.py within the machine's
+               cores, run from a clean checkout
 upgrade        field-upgrade image (UPGRADE=1) on the shipping pins, clocks, seed and
                floorplan, with the same checks but the input delay check, and its
                bitstream
@@ -4086,8 +4091,9 @@ and unsigned 18 x 18 products. The check fails when the netlist lacks one
 of the widths 2, 9, 18 and 36 or the two multipliers.
 
 The smoke test runs the CI cases ``protocol``, ``mixed`` (six radials) and
-``reset_link`` with the checks of the RTL run, one case at a time on a model
-built with four threads. The testbench option ``--netlist``
+``reset_link`` with the checks of the RTL run, on a model built with four
+threads. Each case is a target of its own (``make sim-gate-mixed``), so a
+release runs the cases of both netlists side by side. The testbench option ``--netlist``
 (``run_cases.py --netlist``) makes the domain monitors and the output buffer
 monitor of section 19.5 look up their nets under the netlist's flattened
 names, which are nets of ``cmdu_top`` such as ``u_link_l.link_rst``.

@@ -62,37 +62,38 @@ pnr: $(ROUTED)
 	    --config $(ROUTED) > $(BUILD)/pnr/input_delays.txt || { cat $(BUILD)/pnr/input_delays.txt; exit 1; }
 	cat $(BUILD)/pnr/input_delays.txt
 
-# The timing table, the region report and the placement picture are written
-# on a failing run too, and the run then fails. The crossing and region
-# checks of pnr and upgrade run again on every call, because their lists
-# live in other files.
-# $(1) stage, $(2) image directory, $(3) synthesized design
+# The committed seed is placed and routed once, by its seed run, and this
+# stage takes that run's results. The timing table, the region report and
+# the placement picture are written on a failing run too, and the run then
+# fails. The crossing and region checks of pnr and upgrade run again on
+# every call, because their lists live in other files.
+# $(1) stage, $(2) image directory
 define pnr_rules
-$(STAMPS)/$(1).hash: $(3) FORCE
-	@$$(call stage_key,$(1),$$@,$(2)/pnr/$(TOP).config,$(3) --tool "nextpnr-ecp5 --version")
+$(STAMPS)/$(1).hash: $(2)/seeds/$(SEED)/timing.txt FORCE
+	@$$(call stage_key,$(1),$$@,$(2)/pnr/$(TOP).config,$(2)/seeds/$(SEED)/timing.txt $(2)/seeds/$(SEED)/$(TOP).config)
 
 $(2)/pnr/$(TOP).config: $(STAMPS)/$(1).hash
 	mkdir -p $(2)/pnr
 	rm -f $$@ $(2)/pnr/report.json $(2)/pnr/routed.json $(2)/pnr/regions.json
 	$(PYTHON) scripts/pinplan.py $(LPF) --top rtl/top/$(TOP).v --rst $(2)/pnr/pins.rst \
 	    > $(2)/pnr/pins.txt || { cat $(2)/pnr/pins.txt; exit 1; }
-	status=0; \
-	FLOORPLAN_REPORT=$(2)/pnr/regions.json \
-	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $(SEED) --json $(3) \
-	    --textcfg $$@.tmp --report $(2)/pnr/report.json --write $(2)/pnr/routed.json \
-	    -l $(2)/pnr/pnr.log > /dev/null 2>&1 || status=$$$$?; \
+	set -e; for file in pnr.log report.json routed.json regions.json; do \
+	    cp $(2)/seeds/$(SEED)/$$$$file $(2)/pnr/$$$$file; \
+	done
+	cp $(2)/seeds/$(SEED)/$(TOP).config $$@.tmp
+	status=$$$$(cat $(2)/seeds/$(SEED)/status); \
 	grep -E '^(ERROR|Info: Max frequency)' $(2)/pnr/pnr.log | tail -12; \
 	$(PYTHON) scripts/pnr_log_check.py $(2)/pnr/pnr.log || status=1; \
 	$(PYTHON) scripts/timing_check.py $(2)/pnr/report.json > $(2)/pnr/timing.txt || status=1; \
 	cat $(2)/pnr/timing.txt; \
 	$(PYTHON) scripts/placement_png.py $(2)/pnr/routed.json $(2)/pnr/placement.png \
 	    --regions $(FLOORPLAN) || status=1; \
-	test $$$$status -eq 0
+	test "$$$$status" = 0
 	mv $$@.tmp $$@
 	@$$(call stage_done,$$<,$$@)
 endef
 
-$(call stage,pnr_rules,pnr,$(BUILD),$(JSON))
+$(call stage,pnr_rules,pnr,$(BUILD))
 
 # ==========================================================================
 # Packing check of CI
@@ -240,10 +241,11 @@ $(STAMPS)/$(1)_%.hash: $(3) FORCE
 
 $(2)/seeds/%/timing.txt: $(STAMPS)/$(1)_%.hash
 	mkdir -p $$(@D)
-	rm -f $$(@D)/report.json $$(@D)/regions.json $$(@D)/routed.json $$(@D)/delays.tsv
+	rm -f $$(@D)/report.json $$(@D)/regions.json $$(@D)/routed.json $$(@D)/delays.tsv $$(@D)/$(TOP).config
 	FLOORPLAN_REPORT=$$(@D)/regions.json \
 	nextpnr-ecp5 $(NEXTPNR_OPTS) --seed $$* --json $(3) --write $$(@D)/routed.json \
-	    --report $$(@D)/report.json -l $$(@D)/pnr.log > /dev/null 2>&1; echo $$$$? > $$(@D)/status
+	    --textcfg $$(@D)/$(TOP).config --report $$(@D)/report.json -l $$(@D)/pnr.log > /dev/null 2>&1; \
+	    echo $$$$? > $$(@D)/status
 	test ! -f $$(@D)/routed.json || $(call net_delays,$$(@D)) || rm -f $$(@D)/delays.tsv
 	$(PYTHON) scripts/region_report.py $$(@D)/regions.json > $$(@D)/regions.txt; \
 	$(PYTHON) scripts/seed_table.py $$(@D) > $$@

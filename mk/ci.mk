@@ -25,15 +25,16 @@ all: lint pins flow-test model-test units sim-top-full sim-x sim-gate coverage c
     sim-host-plant host-receive-full
 
 # Release runs, side by side, from a clean checkout of the release commit,
-# after the tool check. Place and route takes four seeds of each image and
-# the committed one again for each bitstream; each gate-level smoke test
-# needs about 8 GB. The identity check comes first, so that a release whose
-# identity is that of an earlier one stops before any run. The new release
-# joins runs/releases.csv once its run is recorded.
+# after the tool check. scripts/release_run.py makes every target of all and
+# both upgrade loads, each load from a clone of its own on this run's upgrade
+# bitstream, with the threads of the jobs running at once within the cores
+# and the longest chains first. The identity check comes first, so that a
+# release whose identity is that of an earlier one stops before any run.
+# The new release joins runs/releases.csv once its run is recorded.
 release:
 	$(PYTHON) scripts/release.py --check runs/releases.csv
 	scripts/tools.sh release
-	$(MAKE) -k -j8 --output-sync=target all
+	$(PYTHON) scripts/release_run.py
 
 # Protocol model check, outside CI (Debian package rumur)
 model:

@@ -35,9 +35,13 @@ export TMPDIR := /tmp
 # $(1) define, $(2) stage name, $(3) to $(5) further arguments of the define
 stage = $(eval rules_$(2) := $$(call $(1),$(2),$(3),$(4),$(5)))$(eval $(rules_$(2)))
 
+# A release runs several makes in one build folder, so each writes the
+# rules text under its own process number, and stamp.py moves it into place
+# once read.
 # $(1) stage name, $(2) stamp, $(3) output, $(4) further inputs and options
-stage_key = $(file > $(basename $(2)).rules,$(rules_$(1)))$(PYTHON) scripts/stamp.py $(2) \
-            --rules $(basename $(2)).rules --output $(3) $(4)
+MAKE_PID := $(shell echo $$PPID)
+stage_key = $(file > $(basename $(2)).rules.$(MAKE_PID),$(rules_$(1)))$(PYTHON) scripts/stamp.py $(2) \
+            --rules $(basename $(2)).rules.$(MAKE_PID) --rules-to $(basename $(2)).rules --output $(3) $(4)
 
 # $(1) stamp, $(2) output, once it is complete
 stage_done = $(PYTHON) scripts/stamp.py $(1) --record $(2)

@@ -99,14 +99,23 @@ $(GATE_CELLS)/pass: $(GATE_CELLS)/cells_gate.v $(GATE_MODELS) tb/gate/tb_cells.v
 
 # The CI cases protocol, mixed and reset_link, with the checks of the RTL
 # run. The reset monitors read the netlist's flattened nets, and the FIFO
-# read ports whose strobes synthesis removes go unchecked. One case at a
-# time, so that the run stays at four threads.
-sim-gate: $(GATE_CELLS)/pass $(GATE_BIN)
-	$(PYTHON) tb/top/run_cases.py --bin $(GATE_BIN) --image shipping --out $(GATE)/cases --case protocol --case mixed \
-	    --case reset_link --jobs 1 --netlist
+# read ports whose strobes synthesis removes go unchecked. Each case is a
+# target of its own at four threads, so that a release can run them side
+# by side within its cores.
+GATE_CASES    := protocol mixed reset_link
+UP_GATE_CASES := $(GATE_CASES) up_bank_switch
+
+.PHONY: $(addprefix sim-gate-,$(GATE_CASES)) $(addprefix upgrade-sim-gate-,$(UP_GATE_CASES))
+
+sim-gate: $(addprefix sim-gate-,$(GATE_CASES))
+
+$(addprefix sim-gate-,$(GATE_CASES)): sim-gate-%: $(GATE_CELLS)/pass $(GATE_BIN)
+	$(PYTHON) tb/top/run_cases.py --bin $(GATE_BIN) --image shipping --out $(GATE)/cases --case $* --jobs 1 --netlist
 
 # The upgrade image's netlist with the same cases and monitors, configured
 # as shipped, and a bank switch under the upgrade decision set
-upgrade-sim-gate: $(GATE_CELLS)/pass $(UP_GATE_BIN)
-	$(PYTHON) tb/top/run_cases.py --bin $(UP_GATE_BIN) --image upgrade --out $(UP_GATE)/cases --case protocol \
-	    --case mixed --case reset_link --case up_bank_switch --jobs 1 --netlist
+upgrade-sim-gate: $(addprefix upgrade-sim-gate-,$(UP_GATE_CASES))
+
+$(addprefix upgrade-sim-gate-,$(UP_GATE_CASES)): upgrade-sim-gate-%: $(GATE_CELLS)/pass $(UP_GATE_BIN)
+	$(PYTHON) tb/top/run_cases.py --bin $(UP_GATE_BIN) --image upgrade --out $(UP_GATE)/cases --case $* \
+	    --jobs 1 --netlist

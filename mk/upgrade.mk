@@ -25,7 +25,7 @@ $(call stage,synth_rules,upgrade_synth,$(UP),1)
 # shipping image with the upgrade's BUILD_ID
 UP_BUILD_ID := $(RELEASE_UP_BUILD_ID)
 
-$(call stage,pnr_rules,upgrade_pnr,$(UP),$(UP_JSON))
+$(call stage,pnr_rules,upgrade_pnr,$(UP))
 $(call stage,pack_rules,upgrade_pack,$(UP),$(UP_BUILD_ID))
 
 # The upgraded image in the top-level testbench: the short upgrade cases,

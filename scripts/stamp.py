@@ -59,6 +59,8 @@ def stage_key(args):
             sys.exit(f"stamp: rules {args.rules} do not exist")
         with open(args.rules) as handle:
             rules = handle.read()
+        if args.rules_to:
+            os.replace(args.rules, args.rules_to)
         digest.update(b"rules\0" + rules.encode() + b"\0")
         files += [name for name in named_files(rules) if name not in files]
     for name in files:
@@ -100,6 +102,7 @@ def main():
     parser.add_argument("--tool", action="append", default=[], help="command whose version output is hashed")
     parser.add_argument("--text", action="append", default=[], help="setting hashed as text")
     parser.add_argument("--rules", help="text of the stage's rules, hashed with every checkout file it names")
+    parser.add_argument("--rules-to", help="where the rules text is kept once read")
     parser.add_argument("--output", help="output of the stage, made again unless recorded under the key")
     parser.add_argument("--record", metavar="OUTPUT", help="record the complete output under the stamp's key")
     args = parser.parse_intermixed_args()

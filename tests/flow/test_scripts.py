@@ -74,6 +74,20 @@ def test_stamp_hashes_the_rules_and_the_files_they_name(tmp_path):
     assert script("stamp.py", stamp, "--rules", tmp_path / "missing.rules", cwd=tmp_path).returncode != 0
 
 
+# Each make writes the rules under its own name, and the text read is kept
+def test_stamp_moves_a_make_process_rules_into_place(tmp_path):
+    own = tmp_path / "pack.rules.4711"
+    kept = tmp_path / "pack.rules"
+    own.write_text("out.bit: in.json\n")
+    stamp = tmp_path / "pack.hash"
+    assert script("stamp.py", stamp, "--rules", own, "--rules-to", kept, cwd=tmp_path).returncode == 0
+    assert not own.exists() and kept.read_text() == "out.bit: in.json\n"
+    first = stamp.read_text()
+    own.write_text("out.bit: in.json\n")
+    assert script("stamp.py", stamp, "--rules", own, "--rules-to", kept, cwd=tmp_path).returncode == 0
+    assert stamp.read_text() == first
+
+
 def test_stamp_makes_an_unrecorded_output_again(tmp_path):
     source = tmp_path / "a.v"
     output = tmp_path / "a.bit"

@@ -219,16 +219,24 @@ module pulse_compressor #(
     wire        keep_ok    = in_valid_q ? (fill_keep < BUFFER_LIMIT - 11'd1) : (fill_keep < BUFFER_LIMIT);
     wire        start_ok   = in_valid_q ? (fill_start < BUFFER_LIMIT - 11'd1) : (fill_start < BUFFER_LIMIT);
 
+    // The high-water mark follows a registered copy of the occupancy, so
+    // that the subtraction and the compare are not one carry path. The mark
+    // lags the level by a cycle, and after a clear it can take the level of
+    // the clearing cycle.
+    reg  [9:0]  occupancy_q;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            in_ready   <= 1'b0;
-            high_water <= 10'd0;
+            in_ready    <= 1'b0;
+            occupancy_q <= 10'd0;
+            high_water  <= 10'd0;
         end else begin
-            in_ready <= start ? start_ok : keep_ok;
+            in_ready    <= start ? start_ok : keep_ok;
+            occupancy_q <= occupancy;
             if (state_write)
                 high_water <= 10'd0;
-            else if (occupancy > high_water)
-                high_water <= occupancy;
+            else if (occupancy_q > high_water)
+                high_water <= occupancy_q;
         end
     end
 

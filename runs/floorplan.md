@@ -187,3 +187,55 @@ step. It was not put into the committed floorplan for release 1.4, because
 that needs every seed, both bitstreams and both upgrade loads run again from
 the tree. The crossing bounds and the region report of these runs were not
 checked.
+
+## Trial 8: the sequencer hold in the committed floorplan (release 1.5 netlists)
+
+The hold of trial 7 was put into `constr/floorplan.py` (e735139), which now
+constrains every TRELLIS_COMB, TRELLIS_FF and TRELLIS_RAMW cell of
+`u_sequencer.` to its rectangle. `make seeds upgrade-seeds` ran from a clean
+clone of e735139 with an empty build folder, whose netlists carry release
+1.5's identity and are otherwise those of release 1.4, on a machine shared
+with host and CI test runs. All eight runs met every clock, with the 24
+routed crossing pairs within their bounds and every region keeping its free
+share. Each seed took about 27 minutes. The dsp_clk figures in MHz are
+given in the following table.
+
+| image | floorplan | seed 4 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| shipping | free (release 1.4 run) | 131.9 | 140.2 | 133.3 | 135.6 |
+| shipping | sequencer held, trial 7 | 138.8 | 124.3 | 133.7 | 133.0 |
+| shipping | sequencer held, trial 8 | 125.7 | 133.3 | 128.8 | 134.6 |
+| upgrade | free (release 1.4 run) | 132.2 | 119.0 | 111.8 | 132.8 |
+| upgrade | sequencer held, trial 7 | 131.0 | 132.1 | 128.2 | 132.1 |
+| upgrade | sequencer held, trial 8 | 130.1 | 128.3 | 134.3 | 131.3 |
+
+```
+seed 4: crossings: 24 clock pairs within the listed bounds, PASS
+seed 4: region_report: 11 regions, the window and fuzzy regions keep a tenth free
+dsp_clk                                    120.0   125.7 PASS   133.3 PASS   128.8 PASS   134.6 PASS
+seed_table: 4 of 4 seeds meet every clock (4, 1, 2, 3)
+dsp_clk                                    120.0   130.1 PASS   128.3 PASS   134.3 PASS   131.3 PASS
+seed_table: 4 of 4 seeds meet every clock (4, 1, 2, 3)
+```
+
+The sequencer's rectangle kept 23.1 to 24.4% of its LUT sites free in the
+shipping runs and 17.2 to 17.8% in the upgrade runs, with 11 to 30 of the
+sequencer's cells placed outside it. On shipping seed 4 these 19 cells (10
+LUTs and 9 flip-flops of the held types) sit one to four tiles beyond the
+rectangle's edges, so nextpnr keeps the hold only approximately. Why the
+constraint lets them go was not found. The worst dsp_clk paths of the lowest run of each image were read.
+
+- Shipping seed 4 (125.7 MHz): the sequencer's decide stage, from a
+  retired-radial hit register through the verdict, lost-end and same-radial
+  terms into the push register, 8 LUT levels inside the rectangle (tiles 56
+  to 72, rows 32 to 38), 1.85 ns of logic and 6.11 ns of routing. The hold
+  keeps it in one place. Shortening it needs the decide stage split, which
+  was not attempted here.
+- Upgrade seed 1 (128.3 MHz): a compressor's input buffer, from the write
+  count through the occupancy subtraction and the compare with the
+  high-water mark into the mark's enable, two carry chains in series, 2.00
+  ns of logic and 5.79 ns of routing. The same path was the worst of
+  trial 7's shipping seed 1 (124.3 MHz). The mark is a status figure, so it
+  now compares a registered copy of the occupancy (a4d377e); the front
+  unit test passed with it (146 checks, the mark equal to the in-design
+  peak).

@@ -289,10 +289,9 @@ image's USERCODE by walking the commands of the golden region (0xC00000) with
 flash read operations, stepping over frame data without reading it, and
 refuses with exit status 7 when the walk finds no USERCODE or one equal to U.
 A fall back to the golden image could not be told from a good upgrade by its
-BUILD_ID, so such an image is never written. It then reads the boot record
-and, when BUILD_ID equals U, the CRC-32 of the working region over the image
-length. Last, it reads COMMANDS (0x0214) as the count from which foreign
-commands are found (below). What it does next depends on the state it finds
+BUILD_ID, so such an image is never written. It then reads the boot record,
+and last COMMANDS (0x0214) as the count from which foreign commands are found
+(below). What it does next depends on the state it finds
 (section 1.6). The full procedure is as follows, numbered as in the
 specification:
 
@@ -314,7 +313,9 @@ specification:
    BOOT_STATE, FLASH_ID and FLASH_PROTECT.
 10. Write U to BOOT_CONFIRM when BOOT_STATE is 2, BUILD_ID equals U, FZ_STATUS
     bit 8 equals bit 15 of U and the factory check passes. Otherwise write
-    nothing and report a fall back with exit status 8.
+    nothing and report a fall back with exit status 8. When BUILD_ID equals
+    the golden image's USERCODE, the reason says that the golden image runs
+    and the working image did not configure.
 11. Read BOOT_STATE until it shows 3, within ``--confirm-timeout``.
 
 Steps 2 to 7 run at most ``--attempts`` times, and a further failure ends
@@ -372,7 +373,10 @@ running BUILD_ID. W holds when the working region carries the image, which
 means that its CRC-32 over the image length equals the image's. The image is
 equal to the running one when R equals U, W holds, BOOT_STATE is 1 or 3, and
 the record in the flash agrees with that state (ARM blank for 1, ARM and
-CONFIRM set with FAIL blank for 3). The action taken on each state is given
+CONFIRM set with FAIL blank for 3). The CRC-32 for W is read only when the
+decision turns on it, which is when R equals U and either BOOT_STATE is 2 or,
+without ``--force``, the state and record are those of an equal image. On a
+2.25 MB image it takes 1.7 s. The action taken on each state is given
 in the following table.
 
 =================== =========================== ===================================

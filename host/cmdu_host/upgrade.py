@@ -137,14 +137,12 @@ class Upgrade:
         if faults:
             raise Refused("flash check failed: " + "; ".join(faults))
         golden = self.golden_usercode()
+        self.golden = golden
         if golden == self.usercode:
             raise Refused(f"the image's USERCODE 0x{golden:08X} is the golden image's, so a fall back could not "
                           f"be told from it")
         self.record = record_words(self.port.read(RECORD_BASE, 16))
-        self.written = False
-        if self.build_id == self.usercode:
-            self.result["crc"] = self.port.crc(0, len(self.image))
-            self.written = self.result["crc"] == self.crc
+        self.working_crc = None
         self.commands = self.engine.read_word(reg.COMMANDS)
         self.replies = self.engine.replies
         return state
@@ -160,10 +158,18 @@ class Upgrade:
             raise CheckFailed(f"COMMANDS rose by {rise} where this run had {own} commands executed, so another "
                               f"host sent commands or the unit restarted; the upgrade stops before {before}")
 
+    # The CRC of the working region takes 1.7 s on a 2.25 MB image, so it is
+    # read only when the decision turns on it, and once
+    def written(self):
+        if self.working_crc is None:
+            self.working_crc = self.port.crc(0, len(self.image))
+            self.result["crc"] = self.working_crc
+        return self.working_crc == self.crc
+
     def equal_to_running(self, state):
         arm, _, confirm, fail = (word != BLANK for word in self.record)
         agrees = not arm if state == reg.BOOT_NONE else arm and confirm and not fail
-        return self.build_id == self.usercode and self.written and agrees
+        return self.build_id == self.usercode and agrees and self.written()
 
     # ----------------------------------------------------------------------
     # Procedure
@@ -193,10 +199,10 @@ class Upgrade:
                 raise Refused("boot state 6 (write refused): the flash refused a boot write")
             if state == reg.BOOT_FAILED:
                 note("boot state 4 (failed): the last trial fell back")
-            if state in (reg.BOOT_NONE, reg.BOOT_CONFIRMED) and self.equal_to_running(state) \
-                    and not self.options.force:
+            if not self.options.force and state in (reg.BOOT_NONE, reg.BOOT_CONFIRMED) \
+                    and self.equal_to_running(state):
                 return self.finish("unchanged")
-            if state == reg.BOOT_TRIAL and self.build_id == self.usercode and self.written:
+            if state == reg.BOOT_TRIAL and self.build_id == self.usercode and self.written():
                 if self.options.dry_run:
                     return self.finish("would-write")
                 self.confirm_trial([])
@@ -335,6 +341,9 @@ class Upgrade:
         upgrade_bit = bool(self.usercode & reg.BUILD_UPGRADE)
         running = bool(self.fz_status & reg.FZ_STATUS_UPGRADE) if self.fz_status is not None else None
         problems = []
+        if self.build_id == self.golden:
+            problems.append(f"the golden image runs in boot state {boot} ({reg.boot_name(boot)}) with its USERCODE "
+                            f"0x{self.golden:08X}, so the working image did not configure")
         if boot != reg.BOOT_TRIAL:
             problems.append(f"boot state {boot} ({reg.boot_name(boot)})")
         if self.build_id != self.usercode:

@@ -118,8 +118,12 @@ def test_upgrade_unchanged_and_force(unit, cmdu, plant, tmp_path):
     assert result.code == 0, result.describe()
     assert result.json()["outcome"] == "unchanged"
     assert changes(unit) == before
+
+    # With --force the survey reads no CRC, so step 7 reads the only one
+    crcs = sum(1 for op, _, _ in flash_ops(unit) if op == p.OP_CRC)
     check_installed(unit, cmdu("upgrade", "--force", path))
     assert unit.reloads == 2
+    assert sum(1 for op, _, _ in flash_ops(unit) if op == p.OP_CRC) == crcs + 1
 
 
 # ==========================================================================

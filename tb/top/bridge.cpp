@@ -147,7 +147,7 @@ void Bridge::transmit_addresses() {
 // which is renamed into place so that a reader never sees half of it
 bool Bridge::announce() {
     announced = true;
-    last_datagram = wall_seconds();
+    last_datagram = wall_start = wall_seconds();
     printf("bridge: command 127.0.0.1:%u\n", port);
     fflush(stdout);
     if (info_path.empty()) return true;
@@ -234,11 +234,70 @@ void Bridge::to_unit_datagram(const Bytes& payload, uint16_t source, Time now) {
     }
 
     receive_addresses();
+    watch_command(payload, now);
     phy.send(udp_frame(payload, addr.host_mac, addr.unit_mac, addr.host_ip, addr.unit_ip, source, addr.command_port));
     delivered++;
     if (payload.size() >= 6 && payload[0] == 0x43 && payload[1] == 0x43)
         pending[{source, (uint16_t)((payload[2] << 8) | payload[3]), (uint16_t)((payload[4] << 8) | payload[5])}] = {
             now, wall_seconds()};
+}
+
+// Register writes that start a flash operation, reload or confirm, as the
+// datagram enters the PHY model. A datagram sent again is counted again.
+void Bridge::watch_command(const Bytes& payload, Time now) {
+    if (payload.size() < 16 || payload[0] != 0x43 || payload[1] != 0x43) return;
+    int opcode = payload[6], words = payload[7];
+    if (opcode != 2 && opcode != 3) return;
+    uint32_t address = ((uint32_t)payload[8] << 24) | ((uint32_t)payload[9] << 16) | ((uint32_t)payload[10] << 8) |
+                       payload[11];
+    auto word = [&](uint32_t at) -> long {
+        if (at < address || at >= address + (uint32_t)words || payload.size() < 12 + 4 * (at - address + 1)) return -1;
+        size_t i = 12 + 4 * (at - address);
+        return (long)(((uint32_t)payload[i] << 24) | ((uint32_t)payload[i + 1] << 16) |
+                      ((uint32_t)payload[i + 2] << 8) | payload[i + 3]);
+    };
+    double wall = wall_seconds() - wall_start;
+    if (word(0x0301) >= 0) flash_address = (uint32_t)word(0x0301);
+    if (word(0x0302) >= 0) flash_length = (uint32_t)word(0x0302);
+    if (word(0x0310) >= 0) {
+        reboots++;
+        note("bridge: REBOOT written (%.0f s wall)", wall);
+    }
+
+    // One frame bit of the working image is changed after its CRC read-back,
+    // so that the image-selection model falls back to the golden image
+    if (word(0x0310) == 0x5245424F && corrupt_at_reboot >= 0) {
+        device.flash.memory[(size_t)corrupt_at_reboot] ^= 0x10;
+        note("bridge: flash byte %06lx changed to %02x before the reload", corrupt_at_reboot,
+             device.flash.memory[(size_t)corrupt_at_reboot]);
+        corrupt_at_reboot = -1;
+    }
+    if (word(0x0311) >= 0) {
+        confirms++;
+        note("bridge: BOOT_CONFIRM %08lx written (%.0f s wall)", word(0x0311), wall);
+    }
+    switch (word(0x0300)) {
+    case 1:
+        reads++;
+        break;
+    case 2:
+        if (!programs++) {
+            first_program = now;
+            first_program_wall = wall;
+        }
+        last_program = now;
+        last_program_wall = wall;
+        if (programs % 1024 == 0) note("bridge: %ld page programs (%.0f s wall)", programs, wall);
+        break;
+    case 3:
+        erases++;
+        note("bridge: erase of %06x (%.0f s wall)", flash_address, wall);
+        break;
+    case 5:
+        crcs++;
+        note("bridge: CRC of %u bytes from %06x (%.0f s wall)", flash_length, flash_address, wall);
+        break;
+    }
 }
 
 // Datagrams that wait in the PHY model go down with the unit
@@ -314,6 +373,14 @@ void Bridge::finish() {
     spread(round_trip_ms, mean_ms, low_ms, high_ms);
     note("bridge: %zu command round trips, %.1f us simulated (%.1f to %.1f), %.1f ms wall (%.1f to %.1f)",
          round_trip_us.size(), mean_us, low_us, high_us, mean_ms, low_ms, high_ms);
+    if (programs)
+        note("bridge: %ld page programs in %.3f ms simulated (%.1f us each) and %.0f s wall (%.1f ms each)", programs,
+             (last_program - first_program) / 1e9,
+             programs > 1 ? (last_program - first_program) / 1e6 / (double)(programs - 1) : 0.0,
+             last_program_wall - first_program_wall,
+             programs > 1 ? (last_program_wall - first_program_wall) * 1e3 / (double)(programs - 1) : 0.0);
+    note("bridge: flash operations %ld erases, %ld programs, %ld reads, %ld CRCs; %ld REBOOT, %ld BOOT_CONFIRM writes",
+         erases, programs, reads, crcs, reboots, confirms);
     if (lost_in_phy) note("bridge: %ld frames waiting in the PHY model were lost at power cuts", lost_in_phy);
     printf("bridge: to the unit %ld datagrams, %ld delivered, %ld dropped, %ld dropped while off, %ld too long; "
            "from the unit %ld forwarded, %ld dropped, %ld data counted, %ld to other hosts; %ld power cuts, "

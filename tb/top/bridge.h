@@ -61,6 +61,7 @@ struct Bridge {
     Time power_off = 100 * US;
     double idle_limit = 120;  // wall seconds
     Time poll_interval = 1 * US;
+    long corrupt_at_reboot = -1;  // flash byte whose bit 4 the first REBOOT write inverts
 
     // Unit addresses as the receiver and the transmitter hold them
     Probe rx_mac, rx_ip, rx_port, tx_mac, tx_ip, tx_port, tx_host_port;
@@ -81,6 +82,13 @@ struct Bridge {
     std::map<std::tuple<uint16_t, uint16_t, uint16_t>, std::pair<Time, double>> pending;
     std::vector<double> round_trip_us, round_trip_ms;
 
+    // Flash operations and boot writes seen in the commands, with the
+    // simulated and wall time of the first and last page program
+    uint32_t flash_address = 0, flash_length = 0;
+    long programs = 0, erases = 0, reads = 0, crcs = 0, reboots = 0, confirms = 0;
+    Time first_program = 0, last_program = 0;
+    double first_program_wall = 0, last_program_wall = 0, wall_start = 0;
+
     Bridge(Wheel& w, RgmiiSource& p, Addresses& a, RestartModel& d) : wheel(w), phy(p), addr(a), device(d) {}
 
     bool set_data_to(const std::string& text);
@@ -91,6 +99,7 @@ struct Bridge {
     bool announce();
     bool poll(Time now);
     void to_unit_datagram(const Bytes& payload, uint16_t source, Time now);
+    void watch_command(const Bytes& payload, Time now);
     void power_cut(const char* cause);
     void from_unit_frame(const Bytes& payload, uint16_t destination, bool to_host, bool data, Time now);
     void send(const Bytes& payload, const sockaddr_in& to, const char* what);

@@ -121,6 +121,7 @@ struct Options {
     unsigned long drop_seed = 1;
     double power_off_us = 100;
     std::string host_mac, host_ip;
+    long corrupt_at_reboot = -1;
 };
 
 // The host program configures the unit in bridge mode, so the bench's own
@@ -141,8 +142,9 @@ static bool bridge_options(const Options& o) {
     uint8_t mac[6], ip[4];
     bool ok = o.bridge_port >= 0 && o.bridge_port <= 65535 && o.power_off_us > 0 && o.drop_rate_to_unit >= 0 &&
               o.drop_rate_to_unit <= 1 && o.drop_rate_from_unit >= 0 && o.drop_rate_from_unit <= 1 &&
-              (o.host_mac.empty() || mac_from_text(o.host_mac, mac)) && (o.host_ip.empty() || ip_from_text(o.host_ip, ip));
-    if (!ok) fprintf(stderr, "bad bridge port, power-off time, drop rate or host address\n");
+              (o.host_mac.empty() || mac_from_text(o.host_mac, mac)) && (o.host_ip.empty() || ip_from_text(o.host_ip, ip)) &&
+              o.corrupt_at_reboot >= -1 && o.corrupt_at_reboot < (long)FlashModel::SIZE;
+    if (!ok) fprintf(stderr, "bad bridge port, power-off time, drop rate, host address or flash address\n");
     return ok;
 }
 
@@ -222,6 +224,7 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--power-off-us") o.power_off_us = atof(value("microseconds").c_str());
         else if (a == "--host-mac") o.host_mac = value("a MAC address");
         else if (a == "--host-ip") o.host_ip = value("an IPv4 address");
+        else if (a == "--corrupt-at-reboot") o.corrupt_at_reboot = strtol(value("a flash address").c_str(), nullptr, 0);
         else {
             fprintf(stderr, "unknown option %s\n", a.c_str());
             return false;
@@ -243,7 +246,7 @@ static bool parse_options(int argc, char** argv, Options& o) {
     bool bridge_only = o.bridge_port || !o.bridge_info.empty() || !o.bridge_data_to.empty() ||
                        !o.drop_to_unit.empty() || !o.drop_from_unit.empty() || !o.power_cut_at.empty() ||
                        o.drop_rate_to_unit > 0 || o.drop_rate_from_unit > 0 || !o.host_mac.empty() ||
-                       !o.host_ip.empty();
+                       !o.host_ip.empty() || o.corrupt_at_reboot >= 0;
     if (bridge_only && !o.bridge) {
         fprintf(stderr, "bridge options need --bridge\n");
         return false;
@@ -573,6 +576,7 @@ void Bench::build_models() {
         bridge->info_path = opt.bridge_info;
         bridge->idle_limit = opt.bridge_idle_s;
         bridge->power_off = (Time)(opt.power_off_us * US);
+        bridge->corrupt_at_reboot = opt.corrupt_at_reboot;
         bridge->to_unit.rate = opt.drop_rate_to_unit;
         bridge->from_unit.rate = opt.drop_rate_from_unit;
         bridge->to_unit.random.seed(opt.drop_seed);

@@ -699,8 +699,10 @@ names the test of tests/host, written afterwards from the user guide
        told from it. The golden image's commands are walked with flash reads
        that step over the frame data, so a few pages are read. Each release
        steps its BUILD_ID.
-     - ``test_upgrade.py::test_upgrade_same_id_as_golden`` (refused before any write).
-       A top-level case with a working image that does not load is not written.
+     - ``test_upgrade.py::test_upgrade_same_id_as_golden`` (refused before any write),
+       and the bridge case ``upgrade_golden_runs`` (a working image that does not
+       configure, the golden image on trial after REBOOT, exit 8 with the fall
+       back and boot state 2 named, nothing confirmed).
    * - H-14
      - The device check compares IDCODE only, which the LFE5U-85F has in every
        package and speed grade. A CMDU build for another package carries the

@@ -4364,6 +4364,8 @@ Option                   Default    Effect
                          default
 --host-ip IP             reset      the bench's host IP address
                          default
+--corrupt-at-reboot A    none       bit 4 of the flash byte at A inverted when the first
+                                    REBOOT write with its key enters the PHY model
 --flash-image FILE       erased     starting flash contents, as in the boot cases
 --flash-status HEX       factory    starting status registers SR3, SR2 and SR1
 --dump-dir DIR           none       folder of the flash contents at each restart
@@ -4429,6 +4431,15 @@ capture file is closed, coverage is written when asked, and a line of
 counts (datagrams to and from the unit, drops, power cuts, restarts and the
 cause of the end) comes before the usual summary line.
 
+Every erase, CRC, REBOOT and BOOT_CONFIRM write that enters the PHY model is
+noted with its simulated and wall time, and the count of page programs with
+their mean time in both comes at the end. A datagram sent again is counted
+again. With ``--corrupt-at-reboot`` the first REBOOT write with its key
+inverts bit 4 of one flash byte before the unit takes the write. Placed in
+the frame data of the working image, it makes that image fail to configure
+at the reload in the image-selection model, after the host has read its CRC
+back, while the same RTL runs on.
+
 The socket is polled without blocking at every microsecond of simulated
 time. In the smoke test below the testbench's own ID read was answered
 2.09 us after it was sent, as in the boot cases, and the 13 bridged commands
@@ -4438,7 +4449,12 @@ per wall second with idle links, depending on the load of the machine, and
 0.65 to 0.74 ms in the full-size scenes, so a command took 2.5 to 3.5 ms of
 wall time. A host program's time-outs must allow for this, and the trial
 time of the testbench build (1 ms, section 15.3) lasts 1.3 to 1.6 s of wall
-time.
+time. The simulation does not wait for the host, so the time that a reply
+and the next command spend in the host program is device time as well. A
+FLASH_STATE poll of the host utility with ``--poll 0.002`` took 4.1 to 4.6 us
+of device time from one poll to the next, 2.4 us of it in the unit. The
+device time of a load is therefore set by the unit's flash operations and by
+the operations that the host asks for, not by the speed of the host.
 
 The following are not modelled. The clocks run on through a power cut, so
 the unit is held in reset rather than without power, and flip-flops without
@@ -4558,9 +4574,22 @@ upgrade_power_cut        upgrade   power cut at the tenth page program: exit 4, 
                                    last
 upgrade_lost_replies     upgrade   replies lost to the first erase, two programs, a page
                                    buffer burst and an erase poll: installed
+upgrade_golden_runs      shipping  a working image that does not configure
+                                   (``--corrupt-at-reboot``), the golden image on trial
+                                   after REBOOT: exit 8, outcome ``fallback`` naming the
+                                   golden image and boot state 2, then record ARM START
+                                   FAIL and the golden image at both restarts
 upgrade_load_full        upgrade   the bitstream of ``make upgrade`` into the flash of
-                                   ``make upgrade-flash`` (release)
+                                   ``make upgrade-flash`` with ``--force`` (release): CRC
+                                   read back, REBOOT, reload, BOOT_CONFIRM of U, exit 0,
+                                   simulated and wall time
 ======================== ========= ======================================================
+
+The upgrade build runs before the load as well, so in ``upgrade_load_full``
+the unit reports U with a blank record. Without ``--force`` the utility
+would first read the CRC of the working region to rule out an unchanged
+image, 1.7 s of device time that a shipped unit, which reports the shipping
+BUILD_ID, never spends.
 
 The receive case runs ``sweep_lost_end`` with ``--pcap`` and gives the
 capture to ``cmdu receive``. Every expected payload of the model is decoded
@@ -4573,7 +4602,8 @@ sim-top-full`` leaves.
 ``make sim-host-plant`` runs the bridge cases and the receive check with a
 planted fault each: a word that the case expects after ``configure``
 changed, the image whose CRC it expects changed, the cause of a refusal
-taken away, or bit 0 of the dBZ word of one gate of the model flipped. Each
+taken away, a utility that confirms whichever image runs, or bit 0 of the
+dBZ word of one gate of the model flipped. Each
 must then fail, and the receive check must name the planted gate.
 
 A missing utility, testbench binary, bridge mode, configuration file,

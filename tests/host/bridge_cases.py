@@ -232,10 +232,10 @@ class Case:
     def note(self, text):
         self.lines.append(text)
 
-    def cmdu(self, unit, *args, timeout=1800, expect=None, options=()):
+    def cmdu(self, unit, *args, timeout=1800, expect=None, options=(), program=None):
         arguments = ["--unit", f"{unit[0]}:{unit[1]}", "--json"] + TIMES + list(options) + [str(a) for a in args]
         try:
-            result = utility.run(arguments, timeout=timeout)
+            result = utility.run(arguments, timeout=timeout, program=program)
         except utility.Missing as error:
             raise CaseFailure(str(error))
         self.runs.append(result)
@@ -544,6 +544,54 @@ def case_upgrade_power_cut(case, binary):
         bench.kill()
 
 
+# H-13: the working image is written and its CRC reads back, but it does not
+# configure at the reload, so the golden image runs its trial in its place.
+# The shipping build stands for the golden image, whose USERCODE it reports.
+def case_upgrade_golden_runs(case, binary):
+    data = boot_cases.bitstream(3, 48, usercode=p.UPGRADE_BUILD)
+    flash, image, data = upgrade_setup(case, data, boot_cases.synthetic_flash("blank", build=p.SHIPPING_BUILD))
+    frame = data.find(bytes([0x82, 0x91])) + 4 + 20 * (boot_cases.FRAME_BYTES + 3) + 7
+    bench = Bench(binary, case.folder, case.name, ["--flash-image", flash, "--corrupt-at-reboot", hex(frame)],
+                  "shipping")
+    program = os.path.join(HERE, "fallback_ignored.py") if case.args.plant else None
+    try:
+        unit = bench.start()
+        result = case.cmdu(unit, "upgrade", *WAITS, image, program=program)
+        outcome = case.json_of(result)
+        reason = outcome.get("reason") or ""
+        require(result.code == 8 and outcome.get("outcome") == "fallback",
+                f"cmdu upgrade exit {result.code}, outcome {outcome.get('outcome')!r}, want 8 and 'fallback'")
+        require(outcome.get("build_id") == p.SHIPPING_BUILD and outcome.get("boot_state") == 2,
+                f"reported BUILD_ID {outcome.get('build_id')}, boot state {outcome.get('boot_state')}, "
+                f"want the golden image's 0x{p.SHIPPING_BUILD:08X} in state 2")
+        require("golden image runs" in reason and "boot state 2" in reason, f"the fall back is not named: {reason!r}")
+        require(outcome.get("crc") == zlib.crc32(data), f"CRC {outcome.get('crc')} read back, the image was not written")
+        case.note(f"cmdu: exit 8, outcome fallback, BUILD_ID 0x{outcome['build_id']:08X}, boot state 2, {reason}")
+
+        # Left unconfirmed, the golden image's trial runs out and falls back
+        with client(unit) as host:
+            deadline = time.monotonic() + 120
+            while host.value(p.BOOT_STATE) & 0xF != 4:
+                require(time.monotonic() < deadline, "the golden image's trial did not fall back within 120 s")
+                time.sleep(0.2)
+            host.wait_flash()
+            build, record = host.value(p.BUILD_ID), boot_record(host)
+        require(build == p.SHIPPING_BUILD, f"BUILD_ID 0x{build:08X} after the fall back")
+        require(record == [ARM, START, BLANK, FAIL], "boot record " + " ".join(f"{w:08X}" for w in record))
+        case.note("unit: BOOT_STATE 4, record ARM START FAIL, BUILD_ID of the golden image")
+        case.note(bench.stop())
+        check_reloads(case, ["golden", "golden"])
+    finally:
+        bench.kill()
+
+
+def bench_log(case, pattern, what):
+    with open(os.path.join(case.folder, "bench.txt")) as handle:
+        found = [m for m in (re.search(pattern, line) for line in handle) if m]
+    require(found, f"the testbench log has no {what}")
+    return found
+
+
 def case_upgrade_load(case, binary):
     """The real upgrade bitstream into the flash image of a shipped unit."""
     image_path, flash_path = case.args.load_image, case.args.load_flash
@@ -555,14 +603,39 @@ def case_upgrade_load(case, binary):
     with open(flash, "wb") as handle:
         handle.write(boot_cases.shipped_flash(flash_path, "blank"))
     bench = Bench(binary, case.folder, case.name, ["--flash-image", flash])
+    started = time.monotonic()
     try:
         unit = bench.start()
-        # The page programs are waited for by polls, and a poll every 2 ms of
-        # wall time keeps the run bound by the simulation, not by the waits
-        result = case.cmdu(unit, "upgrade", *WAITS, image_path, expect=0, timeout=4 * 3600,
+
+        # The upgrade build runs before the load as well, so the unit already
+        # reports U with a blank record. Without --force the utility would
+        # read the CRC of the working region first to rule out an unchanged
+        # image, 1.7 s of device time that a shipped unit never spends.
+        result = case.cmdu(unit, "upgrade", "--force", *WAITS, image_path, expect=0, timeout=4 * 3600,
                            options=["--poll", "0.002"])
+        crc_lines = [line for line in result.err.splitlines() if line.startswith("upgrade: crc ")]
+        require(crc_lines == [f"upgrade: crc 0x{zlib.crc32(data):08X}"],
+                f"CRC lines {crc_lines}, want the image's 0x{zlib.crc32(data):08X}")
         check_installed(case, unit, data, result)
-        case.note(bench.stop())
+        summary = bench.stop()
+
+        reboot = bench_log(case, r"^\s*([\d.]+) us  bridge: REBOOT written", "REBOOT write")
+        reload = bench_log(case, r"^\s*([\d.]+) us  restart 1 by PROGRAMN", "reload by PROGRAMN")
+        confirm = bench_log(case, rf"^\s*([\d.]+) us  bridge: BOOT_CONFIRM {p.UPGRADE_BUILD:08x} written",
+                            f"BOOT_CONFIRM of 0x{p.UPGRADE_BUILD:08X}")
+        pages = bench_log(case, r"bridge: (\d+) page programs in ([\d.]+) ms simulated \(([\d.]+) us each\)",
+                          "page program count")
+        total = bench_log(case, r"simulated ([\d.]+) ms in (\d+) s", "simulated and wall time")
+        want_pages = (len(data) + 255) // 256 + 1
+        require(int(pages[-1].group(1)) >= want_pages,
+                f"{pages[-1].group(1)} page programs, want {want_pages} with the ARM word")
+        case.note(f"{crc_lines[0]}; REBOOT at {float(reboot[0].group(1)) / 1e3:.3f} ms, reload at "
+                  f"{float(reload[0].group(1)) / 1e3:.3f} ms, trial confirmed by BOOT_CONFIRM 0x{p.UPGRADE_BUILD:08X} "
+                  f"at {float(confirm[0].group(1)) / 1e3:.3f} ms of simulated time")
+        case.note(f"{pages[-1].group(1)} page programs, {pages[-1].group(3)} us each")
+        case.note(f"simulated {float(total[-1].group(1)) / 1e3:.3f} s in {total[-1].group(2)} s of testbench wall time, "
+                  f"case {time.monotonic() - started:.0f} s; cmdu exit {result.code}")
+        case.note(summary)
         check_reloads(case, ["working"])
     finally:
         bench.kill()
@@ -586,6 +659,7 @@ CASES = {
         c, a.upgrade, [], foreign_image(), "usercode|identity|0x1234")),
     "upgrade_power_cut": ("ci", lambda c, a: case_upgrade_power_cut(c, a.upgrade)),
     "upgrade_lost_replies": ("ci", lambda c, a: case_upgrade_installed(c, a.upgrade, lose_replies, True)),
+    "upgrade_golden_runs": ("ci", lambda c, a: case_upgrade_golden_runs(c, a.shipping)),
     "upgrade_load_full": ("load", lambda c, a: case_upgrade_load(c, a.upgrade)),
 }
 

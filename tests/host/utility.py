@@ -37,10 +37,14 @@ class Result:
                 f"--- stdout\n{self.out[-3000:]}\n--- stderr\n{self.err[-3000:]}")
 
 
-def command(args):
+# A program other than the package's entry point runs a planted copy of it
+def command(args, program=None):
     if not os.path.isfile(os.path.join(PACKAGE, "__main__.py")):
         raise Missing(f"the host utility is missing: {os.path.relpath(PACKAGE, ROOT)}/__main__.py not found")
-    return [sys.executable, "-m", "cmdu_host"] + [str(a) for a in args]
+    if program is not None and not os.path.isfile(program):
+        raise Missing(f"{program} not found")
+    entry = [program] if program else ["-m", "cmdu_host"]
+    return [sys.executable] + entry + [str(a) for a in args]
 
 
 def environment(extra=None):
@@ -51,16 +55,16 @@ def environment(extra=None):
     return env
 
 
-def run(args, timeout=120, cwd=None, env=None):
+def run(args, timeout=120, cwd=None, env=None, program=None):
     started = time.monotonic()
-    return finish(start(args, cwd, env), args, started, timeout)
+    return finish(start(args, cwd, env, program), args, started, timeout)
 
 
-def start(args, cwd=None, env=None):
+def start(args, cwd=None, env=None, program=None):
     """A run in the background, for two hosts at once or a receive. It gets
     a process group of its own, so that a worker process that the utility
     starts goes down with it at a time-out."""
-    return subprocess.Popen(command(args), stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+    return subprocess.Popen(command(args, program), stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
                             env=environment(env), cwd=cwd or ROOT, stdin=subprocess.DEVNULL, start_new_session=True)
 
 

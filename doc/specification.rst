@@ -4451,7 +4451,7 @@ wall time. A host program's time-outs must allow for this, and the trial
 time of the testbench build (1 ms, section 15.3) lasts 1.3 to 1.6 s of wall
 time. The simulation does not wait for the host, so the time that a reply
 and the next command spend in the host program is device time as well. A
-FLASH_STATE poll of the host utility with ``--poll 0.002`` took 4.1 to 4.6 us
+FLASH_STATE poll of the host utility with ``--poll 0.002`` took 4.1 to 5.0 us
 of device time from one poll to the next, 2.4 us of it in the unit. The
 device time of a load is therefore set by the unit's flash operations and by
 the operations that the host asks for, not by the speed of the host.

@@ -282,7 +282,7 @@ def unit_state(unit, length):
     with client(unit) as host:
         host.wait_flash()
         return {"build_id": host.value(p.BUILD_ID), "boot_state": host.value(p.BOOT_STATE) & 0xF,
-                "record": boot_record(host), "crc": host.flash_crc(0, length)}
+                "record": boot_record(host), "crc": host.flash_crc(0, length) if length else None}
 
 
 # ==========================================================================
@@ -430,17 +430,29 @@ def upgrade_setup(case, image_data=None, flash_data=None):
     return flash, image, image_data
 
 
-def check_installed(case, unit, image_data, result):
+# A large image is compared in the flash dump of the reload instead of by a
+# CRC through the port, which would cost the load's read-back time again
+def check_installed(case, unit, image_data, result, dump=None):
     outcome = case.json_of(result)
     require(outcome.get("outcome") == "installed", f"outcome {outcome.get('outcome')!r}, want 'installed'")
     require(outcome.get("build_id") == p.UPGRADE_BUILD and outcome.get("boot_state") == 3,
             f"upgrade result BUILD_ID {outcome.get('build_id')}, boot state {outcome.get('boot_state')}")
-    state = unit_state(unit, len(image_data))
+    state = unit_state(unit, None if dump else len(image_data))
     require(state["build_id"] == p.UPGRADE_BUILD, f"BUILD_ID 0x{state['build_id']:08X} after the upgrade")
     require(state["boot_state"] == 3, f"BOOT_STATE {state['boot_state']}, want 3")
     require(state["record"] == [ARM, START, CONFIRM, BLANK],
             "boot record " + " ".join(f"{w:08X}" for w in state["record"]))
-    crc = zlib.crc32(image_data[:-1] + bytes([image_data[-1] ^ case.args.plant]))
+    want = image_data[:-1] + bytes([image_data[-1] ^ case.args.plant])
+    crc = zlib.crc32(want)
+    if dump:
+        require(os.path.isfile(dump), f"{os.path.basename(dump)} is missing")
+        with open(dump, "rb") as handle:
+            held = handle.read(len(want))
+        first = next((i for i, (a, b) in enumerate(zip(held, want)) if a != b), None)
+        require(held == want, f"{os.path.basename(dump)} differs from the image at byte {first}")
+        case.note(f"unit: BUILD_ID 0x{state['build_id']:08X}, BOOT_STATE 3, record ARM START CONFIRM, "
+                  f"{os.path.basename(dump)} holds the image (CRC 0x{crc:08X})")
+        return
     require(state["crc"] == crc, f"working region CRC 0x{state['crc']:08X}, image 0x{crc:08X}")
     case.note(f"unit: BUILD_ID 0x{state['build_id']:08X}, BOOT_STATE 3, record ARM START CONFIRM, CRC 0x{crc:08X}")
 
@@ -616,7 +628,7 @@ def case_upgrade_load(case, binary):
         crc_lines = [line for line in result.err.splitlines() if line.startswith("upgrade: crc ")]
         require(crc_lines == [f"upgrade: crc 0x{zlib.crc32(data):08X}"],
                 f"CRC lines {crc_lines}, want the image's 0x{zlib.crc32(data):08X}")
-        check_installed(case, unit, data, result)
+        check_installed(case, unit, data, result, os.path.join(case.folder, "reload_1.bin"))
         summary = bench.stop()
 
         reboot = bench_log(case, r"^\s*([\d.]+) us  bridge: REBOOT written", "REBOOT write")

@@ -227,14 +227,14 @@ class Client:
                 raise AssertionError(f"flash port busy after {limit} s (status {status})")
             time.sleep(0.002)
 
-    def flash_operation(self, operation, address=0, length=1):
+    def flash_operation(self, operation, address=0, length=1, limit=30.0):
         self.wait_flash()
         status = self.write(FLASH_ADDRESS, address, length)
         if status == OK:
             status = self.write(FLASH_COMMAND, operation)
         if status != OK:
             raise AssertionError(f"flash operation {operation} at 0x{address:06X}: status {status}")
-        return self.wait_flash()
+        return self.wait_flash(limit)
 
     def flash_read(self, address, length):
         out = bytearray()
@@ -247,8 +247,10 @@ class Client:
             length -= step
         return bytes(out)
 
+    # The port reads 0.76 us a byte, which in the testbench on a loaded
+    # machine is up to 3 ms of wall time a byte
     def flash_crc(self, address, length):
-        self.flash_operation(OP_CRC, address, length)
+        self.flash_operation(OP_CRC, address, length, 30.0 + 0.003 * length)
         return self.value(FLASH_CRC)
 
 

@@ -39,6 +39,14 @@ of a page (aaf36f3). The case fails unless the CRC line, REBOOT, the reload,
 the BOOT_CONFIRM of U, the page count and the simulated and wall time are
 found, besides its earlier checks (289f148). No RTL changed.
 
+A load of a 130,597-byte image (511 pages) then showed a second fault. After
+the utility had ended with exit 0, the case read the CRC of the working
+region through the port with its own client, which waited at most 30 s of
+wall time and failed (`flash port busy after 30.0 s`). On the full image this
+read would have cost another 1.713 s of device time as well. The case now
+compares the working region of the flash dump taken at the reload with the
+image byte for byte, and the client's CRC wait grows with the length.
+
 ## Measurements
 
 The image was a synthetic bitstream of 13,294 frames (1,927,727 bytes, 7,531
@@ -94,10 +102,23 @@ On an idle machine the load should take 1.4 to 2.0 hours, and about 2.2
 hours beside a release run. The 39% of the device time that the read-back
 CRC takes is the unit's own and cannot be shortened by the host.
 
+The same arithmetic gives 258.9 ms for the 511-page image (1.1 ms, 2 x 0.220
+ms, 511 x 0.309 ms, 130,597 x 0.76 us and 0.2 ms). `make host-upgrade-load`
+with that image as LOAD_IMAGE and the release 1.4 flash image as LOAD_FLASH
+passed, beside the CI dry runs:
+
+```
+PASS upgrade_load_full             391 s
+    unit: BUILD_ID 0x434D8105, BOOT_STATE 3, record ARM START CONFIRM, reload_1.bin holds the image (CRC 0x38219C10)
+    upgrade: crc 0x38219C10; REBOOT at 258.355 ms, reload at 258.358 ms, trial confirmed by BOOT_CONFIRM 0x434D8105 at 258.559 ms of simulated time
+    512 page programs, 308.7 us each
+    simulated 0.259 s in 390 s of testbench wall time, case 390 s; cmdu exit 0
+```
+
 ## Not run
 
 The full load through the bridge was not run to its end, and the figures
-above are extrapolated from the 400 ms run. The release bitstream itself
+above are extrapolated from the 400 ms and 259 ms runs. The release bitstream itself
 was not loaded, because its identity is that of release 1.4. The short
 load case passed on a 7,057-byte image with the release 1.4 flash (29
 programs, 21 ms simulated in 25 s), and its planted CRC was caught.

@@ -12,8 +12,9 @@ boot record and CRC read through the command port, and the image that the
 image-selection model finds in each flash dump of a restart.
 
 --plant runs each case with a planted fault (a word the case expects
-changed, the image whose CRC it expects changed, or the fault that a
-refusal needs taken away), and a case passes only when its check fails."""
+changed, the image whose CRC it expects changed, the fault that a refusal
+needs taken away, or a utility that confirms whichever image runs), and a
+case passes only when its check fails."""
 
 import argparse
 import concurrent.futures
@@ -562,6 +563,7 @@ def case_upgrade_power_cut(case, binary):
 def case_upgrade_golden_runs(case, binary):
     data = boot_cases.bitstream(3, 48, usercode=p.UPGRADE_BUILD)
     flash, image, data = upgrade_setup(case, data, boot_cases.synthetic_flash("blank", build=p.SHIPPING_BUILD))
+    # Byte 7 of frame 20, past the four bytes of LSC_PROG_INCR_RTI
     frame = data.find(bytes([0x82, 0x91])) + 4 + 20 * (boot_cases.FRAME_BYTES + 3) + 7
     bench = Bench(binary, case.folder, case.name, ["--flash-image", flash, "--corrupt-at-reboot", hex(frame)],
                   "shipping")

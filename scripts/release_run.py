@@ -81,7 +81,7 @@ def job_table():
         Job("upgrade", ["upgrade"], 1, ["upgrade-seed-" + SEED], 3),
         Job("upgrade-flash", ["upgrade-flash"], 1, ["upgrade", "image"], 1),
         Job("sim-upgrade-load", "load", 2, ["upgrade-flash"], 82),
-        Job("host-upgrade-load", "load", 2, ["upgrade-flash"], 90),
+        Job("host-upgrade-load", "load", 2, ["upgrade-flash"], 100),
     ]
     minutes = {"up_bank_switch": 28, "mixed": 29, "reset_link": 22, "protocol": 2}
     gate = [Job("upgrade-sim-gate-" + c, ["upgrade-sim-gate-" + c], 4, ["gate-cells", "upgrade-gate-build"],

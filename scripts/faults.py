@@ -7,6 +7,9 @@
   faults.py draw-cdc --seed S            append one row for each crossing operator
   faults.py apply ID DIR                 copy the tree to DIR with fault ID
   faults.py run [--jobs J] [ID ...]      every row must be caught by its check
+
+Under make, each check that runs beside the first takes a job slot of the
+calling make, so that J only caps the checks and make -jN bounds the whole.
 """
 import csv
 import difflib
@@ -14,9 +17,11 @@ import hashlib
 import os
 import random
 import re
+import select
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 
@@ -302,6 +307,52 @@ def apply(row, dest):
     return k + 1, changed
 
 
+class JobSlots:
+    """Job slots of the calling make, taken from its named jobserver pipe.
+    The slot that runs this script is used first. Outside make, or under a
+    make without a named pipe, the checks are limited by --jobs alone."""
+
+    def __init__(self, makeflags=None):
+        if makeflags is None:
+            makeflags = os.environ.get('MAKEFLAGS', '')
+        m = re.search(r'--jobserver-auth=fifo:(\S+)', makeflags)
+        self.fd = None
+        if m and os.path.exists(m.group(1)):
+            self.fd = os.open(m.group(1), os.O_RDWR | os.O_NONBLOCK)
+        self.own_free = True
+        self.lock = threading.Lock()
+
+    def take(self):
+        while True:
+            with self.lock:
+                if self.own_free:
+                    self.own_free = False
+                    return None
+            if self.fd is None:
+                return b''
+            try:
+                token = os.read(self.fd, 1)
+                if token:
+                    return token
+            except BlockingIOError:
+                pass
+            select.select([self.fd], [], [], 0.5)
+
+    def give(self, token):
+        if token is None:
+            with self.lock:
+                self.own_free = True
+        elif token:
+            os.write(self.fd, token)
+
+    def run(self, work, *args):
+        token = self.take()
+        try:
+            return work(*args)
+        finally:
+            self.give(token)
+
+
 def run_check(command, dest):
     try:
         p = subprocess.run(command, shell=True, cwd=dest, timeout=1200,
@@ -369,8 +420,14 @@ def main(argv):
             return 1
         base = os.environ.get('FAULT_DIR', os.path.join(ROOT, 'build', 'faults'))
         checks = sorted({r['check'] for r in active})
+
+        # Controls and faults side by side
+        slots = JobSlots()
         with ThreadPoolExecutor(jobs) as ex:
-            controls = list(ex.map(lambda c: run_control(c, base), checks))
+            control_runs = [ex.submit(slots.run, run_control, c, base) for c in checks]
+            fault_runs = [ex.submit(slots.run, run_one, r, base) for r in active]
+            controls = [f.result() for f in control_runs]
+            results = [f.result() for f in fault_runs]
         broken = [c for c in controls if not c[1]]
         for command, ok, tail in controls:
             print('control %-6s %s' % ('passes' if ok else 'FAILS', command))
@@ -379,8 +436,6 @@ def main(argv):
         if broken:
             print('FAIL: a check fails on the unchanged design, so it cannot judge a fault')
             return 1
-        with ThreadPoolExecutor(jobs) as ex:
-            results = list(ex.map(lambda r: run_one(r, base), active))
         missed = 0
         for row, line, changed, caught, secs, tail in results:
             verdict = 'caught' if caught else 'MISSED'

@@ -116,15 +116,25 @@ endef
 $(call stage,ctl_rules,ctl)
 
 # Every unit folder under tb/unit brings its own Makefile with a test
-# target. A folder without one fails here instead of being skipped.
+# target. A folder without one fails here instead of being skipped. The
+# folders are tested side by side, each in its own build folder.
 UNIT_FOLDERS := $(sort $(patsubst %/,%,$(dir $(wildcard tb/unit/*/))))
 UNIT_DIRS    := $(sort $(patsubst %/Makefile,%,$(wildcard tb/unit/*/Makefile)))
+UNIT_TESTS   := $(addprefix unit-,$(notdir $(UNIT_DIRS)))
+UNIT_LONG    := $(filter unit-window unit-front,$(UNIT_TESTS))
 
-units: ctl-test
+.PHONY: unit-folders $(UNIT_TESTS)
+
+# The longest tests start first.
+units: unit-folders $(UNIT_LONG) $(filter-out $(UNIT_LONG),$(UNIT_TESTS)) ctl-test
+
+unit-folders:
 	@test -n "$(UNIT_FOLDERS)" || { echo "units: no unit testbench found"; exit 1; }
 	@missing="$(filter-out $(UNIT_DIRS),$(UNIT_FOLDERS))"; \
 	test -z "$$missing" || { echo "units: no Makefile in $$missing"; exit 1; }
-	set -e; for dir in $(UNIT_DIRS); do $(MAKE) -C $$dir test; done
+
+$(UNIT_TESTS): unit-%:
+	$(MAKE) -C tb/unit/$* test
 
 # ==========================================================================
 # Top-level testbench
@@ -134,6 +144,9 @@ sim-top:
 	@test -f tb/top/Makefile || { echo "sim-top: tb/top/Makefile is missing"; exit 1; }
 	$(MAKE) -C tb/top test
 
+# Three short cases at once, as counted in the thread budget of ci.mk
+SHORT_JOBS := 3
+
 sim-top-short:
 	@test -f tb/top/Makefile || { echo "sim-top-short: tb/top/Makefile is missing"; exit 1; }
-	$(MAKE) -C tb/top short
+	$(MAKE) -C tb/top short JOBS=$(SHORT_JOBS)

@@ -15,7 +15,7 @@ SEED    := 1
 
 export TMPDIR := /tmp
 
-.PHONY: all test test-shipped test-upgrade test-equivalent test-bad test-moved-read test-timing test-timing-bad \
+.PHONY: all test test-shipped test-upgrade test-equivalent run-equivalent test-bad test-moved-read test-timing test-timing-bad \
         lockstep lockstep-bad lint ooc clean
 
 all: lint test
@@ -66,8 +66,12 @@ test-shipped: $(BUILD)/sim/tb_u0.vvp $(BUILD)/vectors/shipped/stim.hex
 test-upgrade: $(BUILD)/sim/tb_u1.vvp $(BUILD)/vectors/upgrade/stim.hex
 	$(call run_tb,$<,upgrade)
 
-test-equivalent: $(BUILD)/sim/tb_u1.vvp $(BUILD)/vectors/equivalent/stim.hex test-shipped
+# The equivalent run goes beside the shipped one, and the two flag dumps
+# are compared once both have passed.
+run-equivalent: $(BUILD)/sim/tb_u1.vvp $(BUILD)/vectors/equivalent/stim.hex
 	$(call run_tb,$<,equivalent)
+
+test-equivalent: run-equivalent test-shipped
 	cmp $(BUILD)/sim/flags_shipped.txt $(BUILD)/sim/flags_equivalent.txt
 	@echo "tb_window: upgrade build with the shipped decision gives the shipped flag words" \
 	    "($$(wc -l < $(BUILD)/sim/flags_shipped.txt) words)"

@@ -24,6 +24,7 @@ folder of its own. The runs are given in the following table.
 | b1151af | pass | 43.8 min | 34 short and 3 upgrade cases, host tests (173) and bridge cases in CI; machine shared with the release 1.4 run's gate-level tests, both upgrade loads and a placement trial, load 13 to 25 |
 | f6f29f7 | pass | 24.5 min | release 1.4 recorded, release number stepped to 1.5; machine shared with the release run's gate-level tests, both upgrade loads and a placement trial, load 15 to 18 |
 | 17d4038 | pass | 24.1 min | host tests with the save of coefficients in the bridge cases (documents after it only); machine shared with the gate-level tests and the host upgrade load, load 10 to 16 |
+| 8b6efab | pass | 12.0 min | CI in two makes with shared job slots, unit and fault checks side by side; machine shared with a place-and-route run of eight two-thread seeds, load 6 to 27 (median 21) |
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that
 expected it right after the module name. Commit fcb0bb3 lets the pattern
@@ -38,3 +39,83 @@ commit before it, 5819c41, a logically equal rewrite of the accumulator
 lane's read-out update gave a different netlist (45,670 LUTs against
 45,674) and bitstream, which still met every clock (dsp_clk 121.7 MHz) but
 no longer matched the release; that rewrite was reverted.
+
+## Job slots of the landing check
+
+At e735139 the landing check took 1,170 s with an empty build folder
+in a worktree, while the load stood at 18 (median of the one-minute
+figure). Three steps held the end of the run. The unit testbenches ran
+one folder after another in a single recipe (1,046 s), and the window
+unit ran its equivalent case only after the shipped one. The planted-fault
+check ran its five controls first and its eight faults after them, two at
+a time, so the window control (641 s) and then fault 3 lay end to end
+(932 s). With five job slots, synthesis started only at 96 s, and the
+short top-level cases at 215 s, 97 s after their model was built. The run used 4,859 CPU seconds, 4.2 cores on
+average.
+
+The unit folders are now separate targets, started longest first, and the
+window unit's equivalent run goes beside the shipped run, with the flag
+dumps compared once both have passed. The fault runner starts controls
+and faults together. Each check beside the first takes a job slot of the
+calling make from its named jobserver pipe, so the make's slot count also
+bounds the fault checks and the unit tests they start. `make ci` runs two
+makes side by side. One holds synthesis with the netlist checks and the
+two testbench models with the cases that use them, in three slots, so that
+no unit or fault check can take a slot that those chains wait for. The
+other runs the unit and fault checks, the host tests, the Python tests,
+lint and the pin plan in seven slots. The short cases run three at a
+time. At most 15 threads run at once, as counted in mk/ci.mk.
+
+Every case, check and planted fault of the earlier run ran again, and
+every summary line matched, apart from the bridge cases' check counts,
+which follow the wall-clock polling of the host utility and differ between
+any two runs (upgrade_installed 11,657, 10,805, 10,733 and 10,705 checks in
+four runs). One cost is new: a fault that survives compilation in the
+window unit now runs the equivalent case to its end as well, about 250
+CPU seconds in fault 3.
+
+The recipes were timed by a shell wrapper that logged each command's
+start, end and CPU time. The following table compares the run at
+e735139 with the run at 8b6efab, both in the worktree with an empty build
+folder. The loads differ (median 18 before and 20 after, from a
+place-and-route run of other work), so only relative figures are
+meaningful.
+
+| step | before, s from start | before, CPU s | after, s from start | after, CPU s |
+|---|---|---|---|---|
+| synthesis | 96 to 535 | 408 | 1 to 635 | 420 |
+| cdc | 537 to 583 | 30 | 637 to 682 | 29 |
+| boundary | 583 to 595 | 8 | 637 to 654 | 10 |
+| pack-check | 590 to 615 | 20 | 655 to 697 | 26 |
+| testbench model, shipping | 2 to 118 | 117 | 0 to 176 | 117 |
+| testbench model, upgrade | 4 to 123 | 119 | 0 to 165 | 121 |
+| sim-top-short (34 cases) | 215 to 784 | 880 | 176 to 706 | 948 |
+| sim-upgrade-ci (3 cases) | 286 to 370 | 114 | 165 to 260 | 110 |
+| sim-host-ci | 370 to 590 | 270 | 260 to 538 | 265 |
+| units | 123 to 1,170 | 1,170 | 0 to 661 | 1,355 |
+| of them, window | 786 to 1,170 | 565 | 0 to 661 | 755 |
+| of them, front | 249 to 539 | 218 | 0 to 342 | 219 |
+| ci-faults (5 controls, 8 faults) | 5 to 937 | 1,466 | 1 to 809 | 1,799 |
+| host-test | 73 to 215 | 79 | 520 to 677 | 78 |
+| flow-test | 0 to 73 | 72 | 650 to 753 | 79 |
+| model-test | 0 to 90 | 90 | 661 to 766 | 92 |
+| lint | 91 to 96 | 5 | 693 to 702 | 6 |
+| whole check | 0 to 1,170 | 4,859 | 0 to 809 | 5,471 |
+
+An earlier trial of the same split, with the short cases four at a time,
+took 552 s at a median load of 13. The clean clone of 8b6efab (table
+above) took 721 s at a median load of 21. The end of the run is now set
+by the fault and unit checks of the second make, whose window runs take
+250 to 360 s each under this load, while the first make finishes about
+100 s earlier. No run was made on an idle machine, so the idle figure is
+not known. Synthesis and the crossing check take about 440 CPU seconds one
+after the other, so an idle run is not expected to end below about seven
+minutes.
+
+```
+34 passed, 0 failed (424 s)
+control passes make -s -C tb/unit/window test
+fault 3   caught  negate-if       rtl/dsp/window_engine.v:74  359 s  (make -s -C tb/unit/window test)
+8 passed, 0 failed
+```
+

@@ -239,3 +239,38 @@ constraint lets them go was not found. The worst dsp_clk paths of the lowest run
   now compares a registered copy of the occupancy (a4d377e); the front
   unit test passed with it (146 checks, the mark equal to the in-design
   peak).
+
+## Trial 9: the high-water compare registered
+
+The change of a4d377e (the compressor's high-water mark compares a
+registered copy of the occupancy, 80 flip-flops more in each image) was
+placed and routed on all four seeds of both images from a clean clone of
+a4d377e, beside the CI work of the same hour (load average 6 to 19). All
+eight runs met every clock, with the 24 crossing pairs within their bounds
+and every region keeping its free share. The lowest run of each image rose
+(shipping from 125.7 to 127.0 MHz, upgrade from 128.3 to 129.0 MHz), and
+the change was kept. The dsp_clk figures in MHz are given in the following
+table.
+
+| image | run | seed 4 | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| shipping | trial 8 | 125.7 | 133.3 | 128.8 | 134.6 |
+| shipping | trial 9 | 133.5 | 129.8 | 127.0 | 127.8 |
+| upgrade | trial 8 | 130.1 | 128.3 | 134.3 | 131.3 |
+| upgrade | trial 9 | 131.9 | 131.3 | 134.0 | 129.0 |
+
+```
+dsp_clk                                    120.0   133.5 PASS   129.8 PASS   127.0 PASS   127.8 PASS
+seed_table: 4 of 4 seeds meet every clock (4, 1, 2, 3)
+dsp_clk                                    120.0   131.9 PASS   131.3 PASS   134.0 PASS   129.0 PASS
+seed_table: 4 of 4 seeds meet every clock (4, 1, 2, 3)
+```
+
+The worst path of shipping seed 2 runs in an accumulator lane's read-out
+control (2.04 ns of logic, 5.84 ns of routing, tiles 28 to 31, rows 53 to
+59). That of upgrade seed 3 goes from a compressor's write count through
+the fill-level subtraction and compare into its ready flag, a functional
+path that the high-water change leaves, with 2.19 ns of its routing
+between the compressor's own registers (tile 106) and its logic (tile 77).
+Each seed took 27 minutes alone and 45 minutes with eight at once on the
+loaded machine.

@@ -197,8 +197,7 @@ clone of e735139 with an empty build folder, whose netlists carry release
 1.5's identity and are otherwise those of release 1.4, on a machine shared
 with host and CI test runs. All eight runs met every clock, with the 24
 routed crossing pairs within their bounds and every region keeping its free
-share. Each seed took about 27 minutes. The dsp_clk figures in MHz are
-given in the following table.
+share. The dsp_clk figures in MHz are given in the following table.
 
 | image | floorplan | seed 4 | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|---|---|
@@ -272,5 +271,5 @@ control (2.04 ns of logic, 5.84 ns of routing, tiles 28 to 31, rows 53 to
 the fill-level subtraction and compare into its ready flag, a functional
 path that the high-water change leaves, with 2.19 ns of its routing
 between the compressor's own registers (tile 106) and its logic (tile 77).
-Each seed took 27 minutes alone and 45 minutes with eight at once on the
-loaded machine.
+With eight seeds at once, synthesis took 5 to 6 minutes and a seed 23 to 31
+minutes in trials 8 and 9, except trial 9's shipping seed 1 (47 minutes).

@@ -80,8 +80,10 @@ def job_table():
         Job("image", ["pnr", "pack", "flash"], 1, ["seed-" + SEED], 4),
         Job("upgrade", ["upgrade"], 1, ["upgrade-seed-" + SEED], 3),
         Job("upgrade-flash", ["upgrade-flash"], 1, ["upgrade", "image"], 1),
-        Job("sim-upgrade-load", "load", 2, ["upgrade-flash"], 82),
-        Job("host-upgrade-load", "load", 2, ["upgrade-flash"], 100),
+        Job("sim-upgrade-load", "load", 1, ["upgrade-flash", "sim-upgrade-load-clone"], 77),
+        Job("host-upgrade-load", "load", 1, ["upgrade-flash", "host-upgrade-load-clone"], 100),
+        Job("sim-upgrade-load-clone", "clone", 2, [], 5),
+        Job("host-upgrade-load-clone", "clone", 2, [], 5),
     ]
     minutes = {"up_bank_switch": 28, "mixed": 29, "reset_link": 22, "protocol": 2}
     gate = [Job("upgrade-sim-gate-" + c, ["upgrade-sim-gate-" + c], 4, ["gate-cells", "upgrade-gate-build"],
@@ -130,7 +132,7 @@ def all_targets():
 def problems(jobs, cores):
     made = set()
     for job in jobs:
-        if job.targets != "load":
+        if job.targets not in ("load", "clone"):
             made.update(job.targets)
     found = [f"target of make all in no job: {t}" for t in all_targets()
              if t not in made and not set(AGGREGATES.get(t, [t])) <= made]
@@ -145,16 +147,20 @@ def problems(jobs, cores):
 # Scheduling
 # --------------------------------------------------------------------------
 
+# Each load runs from a clone of the release commit with a build folder of
+# its own, on the release run's own upgrade bitstream and flash image. The
+# clone and its testbench model are made before the images are ready.
 def command(job, out):
-    if job.targets != "load":
-        return ["make", "--no-print-directory"] + job.targets
-    # Each load runs from a clone of the release commit with a build folder
-    # of its own, on the release run's own upgrade bitstream and flash image.
-    clone = os.path.join(out, job.name)
-    script = (f"rm -rf {clone} && git clone -q {ROOT} {clone} && cd {clone} && "
-              f"make --no-print-directory {job.name} LOAD_IMAGE={os.path.join(ROOT, LOAD_IMAGE)} "
-              f"LOAD_FLASH={os.path.join(ROOT, LOAD_FLASH)}")
-    return ["bash", "-c", script]
+    if job.targets == "clone":
+        clone = os.path.join(out, job.name.removesuffix("-clone"))
+        script = (f"rm -rf {clone} && git clone -q {ROOT} {clone} && "
+                  f"make --no-print-directory -C {clone} tb-build-upgrade")
+        return ["bash", "-c", script]
+    if job.targets == "load":
+        clone = os.path.join(out, job.name)
+        return ["make", "--no-print-directory", "-C", clone, job.name, f"LOAD_IMAGE={os.path.join(ROOT, LOAD_IMAGE)}",
+                f"LOAD_FLASH={os.path.join(ROOT, LOAD_FLASH)}"]
+    return ["make", "--no-print-directory"] + job.targets
 
 
 class Clock:

@@ -66,4 +66,5 @@ def test_loads_follow_the_upgrade_flash_image():
     jobs = {job.name: job for job in module().job_table()}
     for name in ("sim-upgrade-load", "host-upgrade-load"):
         assert jobs[name].targets == "load"
-        assert jobs[name].after == ["upgrade-flash"]
+        assert jobs[name].after == ["upgrade-flash", name + "-clone"]
+        assert jobs[name + "-clone"].targets == "clone"

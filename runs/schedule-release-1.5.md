@@ -1,6 +1,6 @@
-# Release 1.5 runs
+# Release 1.5 schedule
 
-## Plan
+## Plan before the run
 
 `make release` runs every target of `make all` and both upgrade loads
 through `scripts/release_run.py`, which starts a job once its inputs have

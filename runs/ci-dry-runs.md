@@ -25,6 +25,9 @@ folder of its own. The runs are given in the following table.
 | f6f29f7 | pass | 24.5 min | release 1.4 recorded, release number stepped to 1.5; machine shared with the release run's gate-level tests, both upgrade loads and a placement trial, load 15 to 18 |
 | 17d4038 | pass | 24.1 min | host tests with the save of coefficients in the bridge cases (documents after it only); machine shared with the gate-level tests and the host upgrade load, load 10 to 16 |
 | 8b6efab | pass | 12.0 min | CI in two makes with shared job slots, unit and fault checks side by side; machine shared with a place-and-route run of eight two-thread seeds, load 6 to 27 (median 21) |
+| c27a316 | **fail** | 8.9 min | flow-test: `test_committed_identity_is_new` found runs/release-1.5.md, the release plan written before the run, without its row in runs/releases.csv; the plan moved to runs/schedule-release-1.5.md (e921d37) |
+| e921d37 | pass | 7.8 min | release 1.5 commit: sequencer hold, registered high-water compare, release scheduler, host load fix and the H-13 case (8 bridge cases), CI in two makes; idle machine (load average 1.4 at the start), 79 CPU minutes |
+
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that
 expected it right after the module name. Commit fcb0bb3 lets the pattern
@@ -107,10 +110,11 @@ took 552 s at a median load of 13. The clean clone of 8b6efab (table
 above) took 721 s at a median load of 21. The end of the run is now set
 by the fault and unit checks of the second make, whose window runs take
 250 to 360 s each under this load, while the first make finishes about
-100 s earlier. No run was made on an idle machine, so the idle figure is
-not known. Synthesis and the crossing check take about 440 CPU seconds one
-after the other, so an idle run is not expected to end below about seven
-minutes.
+100 s earlier. Synthesis and the crossing check take about 440 CPU seconds
+one after the other, so an idle run is not expected to end below about
+seven minutes. The clean clone of e921d37, on an idle machine, passed in
+7.8 minutes (466 s) with 79 CPU minutes, against 20.6 minutes for the
+landing check of b61e822 with the earlier job slots.
 
 ```
 34 passed, 0 failed (424 s)

@@ -52,12 +52,12 @@ against the RTL through the testbench's bridge mode (specification section
 19.11), synthesizes the whole design and packs it with the
 LPF, checks the input delay cells in the packed design, runs the
 structural clock-crossing check and the unit-boundary check on the
-synthesized netlist, and runs the planted-fault check (eight planted faults). A run from a clean clone of
-17d4038 with an empty HOME and an empty build folder passed in 24.1 minutes
-on a machine shared with the release run's gate-level tests and the host
-upgrade load at a load average of 10 to 16, above the twenty-minute aim
-(runs/ci-dry-runs.md). The commits after 17d4038 change documents, run
-records and a comment of mk/host.mk only.
+synthesized netlist, and runs the planted-fault check (eight planted
+faults). It runs as two makes side by side within the 15 cores, one for
+synthesis and the testbench models with their cases, one for the unit,
+fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
+e921d37 with an empty HOME and an empty build folder passed in 7.8 minutes
+on an idle machine.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -74,13 +74,14 @@ first stops if the release number of cfg/release.txt, or the VERSION or a
 BUILD_ID made from it, is that of an earlier release in runs/releases.csv.
 It then checks and installs what the runs need with `scripts/tools.sh
 release` (the Debian package rumur through apt-get where it is missing) and
-runs all of them side by side from a clean checkout, and `make all` is the
-same list.
-The exceptions are `make sim-upgrade-load` and `make host-upgrade-load`
-(the upgrade bitstream loaded by the host utility through the bridge),
-which run beside a release, each from a clone of its own. The first takes
-80 to 125 minutes on one core, and the second has not yet finished in any
-run (known issue 22).
+runs every target of `make all`, each gate-level case as a target of its
+own, and both upgrade loads, `make sim-upgrade-load` (the testbench's own
+host) and `make host-upgrade-load` (the host utility through the bridge),
+each in a clone of the release commit on the run's own upgrade bitstream
+and flash image. `scripts/release_run.py` schedules these jobs so that the
+threads running at once stay within the machine's cores and the longest
+chains start first, and writes the start, end and result of each job to
+`build/release/schedule.txt` (`--plan` gives the expected schedule).
 `build/` is meant to be a link to a folder under /var/cache and is not
 committed.
 
@@ -185,14 +186,18 @@ belong in the specification and interface documents.
    (runs/floorplan.md, trial 7). The hold is not yet in the committed
    floorplan, because adopting it needs every seed, both bitstreams and
    both upgrade loads run again.
-2. **Logic is not held in its region.** The floorplan fixes every block RAM
-   and multiplier and each reset copy, but not the logic: with every unit's
-   logic constrained, the legalisers of both nextpnr placers did not finish
-   (runs/floorplan.md, trial 1). Holding one unit alone does finish (trials
-   5 and 6, the sequencer). The region report therefore shows how much of
-   each unit's logic the placer put inside its rectangle, and for several
-   units it is a small part. The upgrade's free-share check counts every
-   cell in the window and converter-fuzzy rectangles.
+2. **Logic is held in its region for the sequencer only.** The floorplan
+   fixes every block RAM and multiplier and each reset copy, and since
+   release 1.5 holds the scan sequencer's logic, flip-flops and
+   distributed RAM in its rectangle. With every unit's logic constrained,
+   the legalisers of both nextpnr placers did not finish (runs/floorplan.md,
+   trial 1), so the other units are drawn only by their fixed blocks, and
+   the region report shows how much of each unit's logic the placer put
+   inside its rectangle, for several units a small part. Even the held
+   sequencer has 11 to 30 cells placed one to four tiles outside its
+   rectangle on each run of trials 8 and 9; why nextpnr lets them go was
+   not found. The upgrade's free-share check counts every cell in the
+   window and converter-fuzzy rectangles.
 3. **Hold is only as good as nextpnr's report.** nextpnr 0.11 gives no hold
    slack figure: its Python API exposes only `timing_result.clock_fmax`,
    its JSON report holds `fmax`, `critical_paths` and `utilization`, and its
@@ -450,9 +455,11 @@ belong in the specification and interface documents.
     against it with a reply time-out of 0.25 s and a short poll. No
     independent capture reader was run on the pcap files (tcpdump and
     tshark are not installed); only the project's readers checked them.
-24. **CI above its twenty-minute aim.** The CI dry runs of f6f29f7 and
-    17d4038 took 24.5 and 24.1 minutes on a machine shared with the release
-    run, at a load average of 10 to 18. They include the host tests (173)
-    and the eight bridge cases, which the run of db02b94 (18.0 minutes,
-    lighter load) did not. No dry run of the final commits ran on an idle
-    machine (runs/ci-dry-runs.md).
+24. **CI time depends on the machine's load.** The landing check runs as
+    two makes side by side within the 15 cores (mk/ci.mk). A clean clone of
+    e921d37 passed in 7.8 minutes on an idle machine, and a clean clone of
+    8b6efab in 12.0 minutes beside a place-and-route run at a load average
+    of 21 (runs/ci-dry-runs.md), within the twenty-minute aim. Before this
+    split the landing check of b61e822 took 20.6 minutes and dry runs under
+    load 24 minutes. The end of the run is set by the unit and planted-fault
+    checks of the window engine.

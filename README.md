@@ -107,85 +107,77 @@ The documents that go with the release are listed in the following table.
 | doc/specification.rst sections 15.4, 15.5 and 18.3 | the field-upgrade build, the image-selection model, the upgrade decision set |
 | constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr to both images |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit bed07b6. It adds the host utility `cmdu` (host/,
-doc/host.rst), which reads the unit's status, reads and writes registers,
-loads and saves its configuration, loads a field upgrade through the trial
-boot and receives the moment and flag packets into sweep files, with its
-design review (doc/design_review.rst, H-1 to H-22), its tests against a
-fake unit and against the RTL through the testbench's new bridge mode
-(specification sections 19.10 and 19.11), the shipped configuration
-cfg/unit.toml, and pcap output of the testbench. The release number now
-lives in cfg/release.txt alone, and release 1.4 steps VERSION to
-0x00010004 and BUILD_ID to 0x434D0104 and 0x434D8104. The stage keys of
-the build cover each stage's rules, scripts and output (runs/stage-keys.md).
-Its release run was `make release` in a clean clone of bed07b6 with an
-empty build folder and an empty HOME, and `make sim-upgrade-load` and
-`make host-upgrade-load` ran beside it in two more clean clones of the same
-commit (runs/release-1.4.md). Every figure in the following table comes
-from those runs unless another run or commit is named.
+Release 1.5 is commit e921d37. It holds the scan sequencer's logic in its
+floorplan rectangle, registers the compressors' high-water compare, fixes
+the host utility's upgrade so that it reads the working region's CRC only
+where its decision needs it, adds the top-level case of a working image
+that does not configure (`upgrade_golden_runs`), runs the landing check as
+two makes within the cores, and schedules the release runs with
+`scripts/release_run.py`. VERSION is 0x00010005 and BUILD_ID 0x434D0105
+and 0x434D8105. Its release run was `make release` in a clean clone of
+e921d37 with an empty build folder and an empty HOME, with both upgrade
+loads run by it from clones of the same commit, alone on the machine
+(runs/release-1.5.md). Every figure in the following table comes from that
+run unless another run or commit is named.
 
 | Release bar | Shipping image | Upgrade image | Run | Commit |
 |---|---|---|---|---|
-| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 34 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 3 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`) | runs/ci-dry-runs.md | 17d4038 |
-| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 98 runs: 8 full-size scenes under each of three settings, 34 CI cases under both masks, 6 upgrade cases; every packet equal | runs/release-1.4.md | bed07b6 |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | 4 of 4 seeds; dsp_clk 131.9 (seed 4), 140.2, 133.3, 135.6 MHz | 2 of 4 seeds; dsp_clk 132.2 (seed 4), **119.0 and 111.8 MHz on seeds 1 and 2 (fail)**, 132.8 MHz; the committed seed and seed 3 meet every clock (known issue 1) | runs/release-1.4.md | bed07b6 |
-| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | `make pins` | bed07b6 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,700 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds on every seed | structural check on 51,288 elements, same rows; 24 pairs within bounds on every seed | runs/release-1.4.md | bed07b6 |
-| Every dsp_clk connection between units register to register | 42,595 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,183 registers, none | runs/release-1.4.md | bed07b6 |
-| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.4.md | bed07b6 |
-| Testbench covers 90% of the RTL's lines | 96.0% (5,236 of 5,455) | 96.0% (5,258 of 5,475), upgrade cases included | runs/release-1.4.md | bed07b6 |
-| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks) passed in 9,504 s on the loaded machine; **`reset_link` and `protocol` not finished**; release 1.3's three cases passed on a netlist that differs only in the identity constants (known issue 5) | `mixed` (1,953 checks) passed in 8,413 s; **`reset_link`, `protocol` and `up_bank_switch` not finished** | runs/release-1.4.md, runs/release-1.3.md | bed07b6, a790642 |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.4.md | bed07b6 |
-| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0104; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8104; flash image with the shipping image as golden | runs/release-1.4.md | bed07b6 |
-| RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.4.md | bed07b6 |
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 34 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge; 7.8 minutes on an idle machine | 3 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`) | runs/ci-dry-runs.md | e921d37 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 98 runs: 8 full-size scenes under each of three settings, 34 CI cases under both masks, 6 upgrade cases; every packet equal | runs/release-1.5.md | e921d37 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | 4 of 4 seeds; dsp_clk 133.5 (seed 4), 129.8, 127.0, 127.8 MHz | 4 of 4 seeds; dsp_clk 131.9 (seed 4), 131.3, 134.0, 129.0 MHz | runs/release-1.5.md | e921d37 |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.5.md | e921d37 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,780 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds on every seed | structural check on 51,368 elements, same rows; 24 pairs within bounds on every seed | runs/release-1.5.md | e921d37 |
+| Every dsp_clk connection between units register to register | 42,675 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,263 registers, none | runs/release-1.5.md | e921d37 |
+| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.5.md | e921d37 |
+| Testbench covers 90% of the RTL's lines | 96.0% (5,238 of 5,457) | 96.0% (5,260 of 5,477), upgrade cases included | runs/release-1.5.md | e921d37 |
+| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks), `reset_link` (1,540) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,041 checks) passed | runs/release-1.5.md | e921d37 |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.5.md | e921d37 |
+| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0105; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8105; flash image with the shipping image as golden | runs/release-1.5.md | e921d37 |
+| RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.5.md | e921d37 |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
 | Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene | upgrade set: at most 0.97% (mixed) | runs/model-figures.md | a4083b2 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 788 us, specification section 16.1) | worst 731.0 us | runs/release-1.4.md | bed07b6 |
-| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.4.md | bed07b6 |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 788 us, specification section 16.1) | worst 731.0 us | runs/release-1.5.md | e921d37 |
+| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.5.md | e921d37 |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | unchanged RTL since release 1.3: both units 9.9% logic cells and 9.2% flip-flops, the fuzzy decision alone 23.7% (known issue 17) | runs/release-1.3.md | a790642 |
-| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the release run's upgrade bitstream (2,254,577 bytes, 35 erases, 8,807 pages with the first page last, CRC read back 0x7FF0DBB5, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8104): 1,052,270 checks pass | runs/release-1.4.md | bed07b6 |
-| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of a short capture (36,864 gates) and of the 7 full-size captures (352,256 gates), every gate equal to the model | through the bridge: status, configure and save; upgrade of a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, and installed with lost replies; **the full upgrade load through the bridge did not finish** (known issue 22) | runs/host-tests.md, runs/release-1.4.md | bed07b6, 17d4038 |
-| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.4.md | 17d4038, bed07b6 |
-| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.4.md | bed07b6 |
+| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the run's upgrade bitstream (2,254,577 bytes, 35 erases, 8,807 pages with the first page last, CRC read back 0x02FB4394, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8105): 1,052,270 checks pass | runs/release-1.5.md | e921d37 |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of a short capture (36,864 gates) and of the 7 full-size captures (352,256 gates), every gate equal to the model | through the bridge: the full upgrade of the run's bitstream, exit 0 in 4.442 s of device time (CRC 0x02FB4394, REBOOT, reload, confirmation with 0x434D8105); a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure | runs/release-1.5.md, runs/host-load.md | e921d37 |
+| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.5.md | e921d37 |
+| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.5.md | e921d37 |
 
 The model's figures come from a4083b2; the model has not changed since.
-Resource use against the customer's estimates is 47,148 LUTs (43,600), 140
-block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,592
+Resource use against the customer's estimates is 46,999 LUTs (43,600), 140
+block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,485
 LUTs and 141 block RAMs in the upgrade image (known issue 7).
 
-Release 1.3 is commit a790642 (runs/release-1.3.md), release 1.2 commit
-e571e7a (runs/release-1.2.md), release 1.1 commit a856184
-(runs/release-1.1.md) and release 1.0 commit d9eb023 (runs/release-1.0.md).
-Release 1.4 keeps the flash layout and pins of releases 1.2 and 1.3, so a
-unit of either takes it as a field upgrade. The identities of every release
-are listed in runs/releases.csv.
+Release 1.4 is commit bed07b6 (runs/release-1.4.md), release 1.3 commit
+a790642 (runs/release-1.3.md), release 1.2 commit e571e7a
+(runs/release-1.2.md), release 1.1 commit a856184 (runs/release-1.1.md) and
+release 1.0 commit d9eb023 (runs/release-1.0.md). Release 1.5 keeps the
+flash layout and pins of releases 1.2 to 1.4, so a unit of any of them
+takes it as a field upgrade. The identities of every release are listed in
+runs/releases.csv, and main now builds release 1.6's.
 
 ## Known issues
 
 Each open item is listed with its reason. They are also stated where they
 belong in the specification and interface documents.
 
-1. **dsp_clk margin.** The aim of releases 1.1 to 1.4, every seed of both
-   images at 123 MHz or more, was met in the release 1.3 run and missed in
-   the release 1.4 run: upgrade seeds 1 and 2 gave 119.0 and 111.8 MHz and
-   fail dsp_clk, while the other six runs meet every clock at 131.9 to
-   140.2 MHz (runs/release-1.4.md). The customer's bar, the committed seed
-   and one other, holds for both images. The netlists differ from release
-   1.3's only in the identity constants, so the spread is the placer's
-   (known issue 19). Both failing runs fail in the same sequencer path, a
-   lane beam register through the pulse compare, table hit, verdict and
-   same-radial check into a timer (6 LUT levels, 1.67 ns of logic and 6.7
-   to 7.3 ns of routing), with the register placed in the Ethernet
-   rectangle and one LUT of the chain 30 to 50 rows away. Holding the
-   sequencer's logic in its rectangle on the release netlists met every
-   clock on all eight runs, dsp_clk 124.3 to 138.8 MHz (upgrade seeds 1 and
-   2 at 132.1 and 128.2 MHz)
-   (runs/floorplan.md, trial 7). The hold is not yet in the committed
-   floorplan, because adopting it needs every seed, both bitstreams and
-   both upgrade loads run again.
+1. **dsp_clk margin.** The aim of releases 1.1 to 1.5, every seed of both
+   images at 123 MHz or more, is met in the release 1.5 run: all eight runs
+   meet every clock, dsp_clk 127.0 to 134.0 MHz (runs/release-1.5.md). The
+   release 1.4 run had missed it on upgrade seeds 1 and 2 (119.0 and 111.8
+   MHz), whose sequencer decision chain was spread over three rectangles.
+   Release 1.5 holds the sequencer's logic in its rectangle and registers
+   the compressors' high-water compare (runs/floorplan.md, trials 8 and 9).
+   The margin stays thin: the lowest run is 5.8% above 120 MHz, against
+   the 160 MHz that each unit is closed to out of context, and the placer's spread
+   from seed to seed is 5 to 7 MHz (known issue 19). The sequencer's decide
+   stage (8 LUT levels, the worst path of trial 8's lowest run) and an
+   accumulator lane's read-out control (that of release 1.5's lowest run)
+   are the next paths to shorten.
 2. **Logic is held in its region for the sequencer only.** The floorplan
    fixes every block RAM and multiplier and each reset copy, and since
    release 1.5 holds the scan sequencer's logic, flip-flops and
@@ -229,15 +221,14 @@ belong in the specification and interface documents.
    upgrade-sim-gate` runs the same monitors and `reset_link` on the upgrade
    netlist, with `up_bank_switch` beside them (runs/gate-upgrade-boot.md).
    The other reset cases, the first-cycle cases and the read-during-write
-   checks do not run at gate level. `make sim-gate` takes about an hour
-   and `make upgrade-sim-gate` about an hour and a half.
-   In the release 1.4 run the four Verilator threads of each gate-level
-   run got about one core on a machine loaded to 25. `mixed` passed
-   on both netlists (1,953 checks each, in 9,504 and 8,413 s), and
-   `reset_link`, `protocol` and `up_bank_switch` had not finished when the
-   runs were stopped with the session, so for those the gate-level figures
-   are release 1.3's, on netlists that differ only in the identity
-   constants.
+   checks do not run at gate level. Run one case after another on an idle
+   machine, `make sim-gate` takes about 40 minutes and `make
+   upgrade-sim-gate` about an hour.
+   In the release 1.5 run every case finished on both netlists, each case
+   a job of four threads of its own (17 to 23 minutes for `mixed`,
+   `reset_link` and `up_bank_switch`). In release 1.4 `reset_link`,
+   `protocol` and `up_bank_switch` had not finished on a machine loaded to
+   25.
 6. **Sweep ends and silent links.** A sweep whose last radial is lost on
    every beam produces its maps in time, but up to three radial numbers
    past the sweep's end get packets of radials that do not exist (marked
@@ -435,14 +426,17 @@ belong in the specification and interface documents.
     6.4 and 9.5 imply it, no section states it). A killed `receive` leaves
     its socket reader process running. The full-rate receive lost no packet
     at a load average near 3 and lost 30,081 of 115,200 beside a test run
-    and two testbench builds (runs/host-tests.md). The H-13 cover has no
-    top-level case with a working image that does not load, and the fake
-    unit's deafness after a MAC change lasts 4 s where the review's case
-    has 45 s. The full upgrade load of the release bitstream through the
-    bridge (`make host-upgrade-load`) has not finished in any run: it needs
-    more than the 5.25 s of simulated time that one run reached in 8,024 s
-    without a failed check, more than the testbench host's 4.46 s, and the
-    cause was not analysed (runs/host-tests.md, runs/release-1.4.md).
+    and two testbench builds (runs/host-tests.md). The fake unit's deafness
+    after a MAC change lasts 4 s where the review's case has 45 s. The full
+    upgrade load through the bridge (`make host-upgrade-load`) passed in
+    the release 1.5 run in 4.442 s of device time and 81 minutes, but with
+    `--force`: the upgrade testbench reports the upgrade's BUILD_ID before
+    the load, and without `--force` the utility would first read the
+    working region's CRC (1.7 s of device time) to rule out an equal image,
+    which a shipped unit never does (runs/host-load.md). That survey path is
+    shown only on the short images of the fake unit's tests. The H-13 case
+    models a working image that does not configure by one flash bit changed
+    at the REBOOT write.
 23. **Bridge mode limits.** A power cut in bridge mode holds every domain
     in reset with the clocks running, so flip-flops without a reset and
     the RAMs keep their contents, and a flash write cut by the power

@@ -54,7 +54,6 @@ pnr: $(ROUTED)
 	$(PYTHON) scripts/region_report.py $(BUILD)/pnr/regions.json > $(BUILD)/pnr/regions.txt \
 	    || { cat $(BUILD)/pnr/regions.txt; exit 1; }
 	cat $(BUILD)/pnr/regions.txt
-	$(call net_delays,$(BUILD)/pnr)
 	$(PYTHON) scripts/route_paths.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/delays.tsv > $(BUILD)/pnr/routes.txt \
 	    || { cat $(BUILD)/pnr/routes.txt; exit 1; }
 	tail -1 $(BUILD)/pnr/routes.txt
@@ -77,7 +76,7 @@ $(2)/pnr/$(TOP).config: $(STAMPS)/$(1).hash
 	rm -f $$@ $(2)/pnr/report.json $(2)/pnr/routed.json $(2)/pnr/regions.json
 	$(PYTHON) scripts/pinplan.py $(LPF) --top rtl/top/$(TOP).v --rst $(2)/pnr/pins.rst \
 	    > $(2)/pnr/pins.txt || { cat $(2)/pnr/pins.txt; exit 1; }
-	set -e; for file in pnr.log report.json routed.json regions.json; do \
+	set -e; for file in pnr.log report.json routed.json regions.json delays.tsv; do \
 	    cp $(2)/seeds/$(SEED)/$$$$file $(2)/pnr/$$$$file; \
 	done
 	cp $(2)/seeds/$(SEED)/$(TOP).config $$@.tmp

@@ -20,8 +20,8 @@ def read_word(path):
 
 
 SEED = read_word("constr/seed.txt")[0]
-OTHER_SEEDS = [s for s in read_word("constr/seeds.txt") if s != SEED]
-UP_SEEDS = [s for s in read_word("constr/seeds.txt")]
+SEEDS = read_word("constr/seeds.txt")
+OTHER_SEEDS = [s for s in SEEDS if s != SEED]
 
 # Gate-level cases of each netlist, from mk/gate.mk
 def gate_cases():
@@ -111,8 +111,8 @@ def job_table():
         Job("upgrade-cdc", ["upgrade-cdc", "upgrade-boundary"], 1, ["upgrade-synth"], 5),
         Job("model", ["model"], 1, [], 3),
         Job("lint", ["lint", "pins", "model-test"], 1, [], 4),
-        Job("seeds", ["seeds"], 1, ["seed-" + s for s in [SEED] + OTHER_SEEDS], 2),
-        Job("upgrade-seeds", ["upgrade-seeds"], 1, ["upgrade-seed-" + s for s in UP_SEEDS], 2),
+        Job("seeds", ["seeds"], 1, ["seed-" + s for s in SEEDS], 2),
+        Job("upgrade-seeds", ["upgrade-seeds"], 1, ["upgrade-seed-" + s for s in SEEDS], 2),
         Job("image-select", ["image-select"], 1, ["image", "upgrade-flash"], 1),
         Job("flow-test", ["flow-test"], 1, ["image", "upgrade-flash"], 3),
     ]

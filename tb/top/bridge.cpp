@@ -248,13 +248,10 @@ void Bridge::watch_command(const Bytes& payload, Time now) {
     if (payload.size() < 16 || payload[0] != 0x43 || payload[1] != 0x43) return;
     int opcode = payload[6], words = payload[7];
     if (opcode != 2 && opcode != 3) return;
-    uint32_t address = ((uint32_t)payload[8] << 24) | ((uint32_t)payload[9] << 16) | ((uint32_t)payload[10] << 8) |
-                       payload[11];
+    uint32_t address = be32(payload, 8);
     auto word = [&](uint32_t at) -> long {
         if (at < address || at >= address + (uint32_t)words || payload.size() < 12 + 4 * (at - address + 1)) return -1;
-        size_t i = 12 + 4 * (at - address);
-        return (long)(((uint32_t)payload[i] << 24) | ((uint32_t)payload[i + 1] << 16) |
-                      ((uint32_t)payload[i + 2] << 8) | payload[i + 3]);
+        return (long)be32(payload, 12 + 4 * (at - address));
     };
     double wall = wall_seconds() - wall_start;
     if (word(0x0301) >= 0) flash_address = (uint32_t)word(0x0301);

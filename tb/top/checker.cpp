@@ -9,12 +9,6 @@
 
 namespace {
 
-unsigned be16(const Bytes& b, size_t at) { return (b[at] << 8) | b[at + 1]; }
-
-uint32_t be32(const Bytes& b, size_t at) {
-    return ((uint32_t)b[at] << 24) | ((uint32_t)b[at + 1] << 16) | ((uint32_t)b[at + 2] << 8) | b[at + 3];
-}
-
 const char* header_field(size_t offset) {
     static const struct { size_t end; const char* name; } fields[] = {
         {2, "magic"}, {3, "type"}, {4, "version"}, {8, "sequence"}, {10, "sweep"},

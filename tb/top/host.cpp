@@ -149,8 +149,7 @@ void Host::on_reply(const Bytes& payload, Time now) {
         results.check(payload.size() == want_size, "read reply of %zu bytes, expected %zu", payload.size(),
                       want_size);
         for (size_t at = 16; at + 3 < payload.size(); at += 4)
-            r.data.push_back(((uint32_t)payload[at] << 24) | ((uint32_t)payload[at + 1] << 16) |
-                             ((uint32_t)payload[at + 2] << 8) | payload[at + 3]);
+            r.data.push_back(be32(payload, at));
     } else {
         results.check(payload.size() == 16, "reply of %zu bytes to a write or failed command, expected 16",
                       payload.size());

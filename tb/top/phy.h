@@ -14,6 +14,13 @@
 
 typedef std::vector<uint8_t> Bytes;
 
+// Big-endian fields of a payload
+inline unsigned be16(const Bytes& b, size_t at) { return (b[at] << 8) | b[at + 1]; }
+
+inline uint32_t be32(const Bytes& b, size_t at) {
+    return ((uint32_t)b[at] << 24) | ((uint32_t)b[at + 1] << 16) | ((uint32_t)b[at + 2] << 8) | b[at + 3];
+}
+
 uint32_t crc32_ieee(const uint8_t* data, size_t length, uint32_t crc = 0);
 
 struct Addresses {

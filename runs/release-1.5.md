@@ -152,3 +152,15 @@ The long-route lists of runs/long-routes.md were not made again. The
 host utility's full load ran with `--force` only, so its survey of an
 equal image on a large image was not run at full size. The release's
 bitstreams were not loaded into a device.
+
+## After the release
+
+The committed-seed stage now also takes the seed run's net delays, so
+`make pnr` no longer runs nextpnr a second time to write the same
+`delays.tsv` (92c5809). `make pnr` at 92c5809 in the release clone, whose
+identity had stepped to 1.6, synthesized again, placed and routed seed 4
+(dsp_clk 133.1 MHz, every clock met) and passed in 23.6 minutes. Its
+`delays.tsv` is byte for byte the seed run's, and the route, crossing,
+region and input delay checks passed on it. The upgrade image and the gate
+models were not built again after this commit or after 50292d6, which
+moves the testbench's byte readers into a header.

@@ -28,6 +28,7 @@ folder of its own. The runs are given in the following table.
 | c27a316 | **fail** | 8.9 min | flow-test: `test_committed_identity_is_new` found runs/release-1.5.md, the release plan written before the run, without its row in runs/releases.csv; the plan moved to runs/schedule-release-1.5.md (e921d37) |
 | e921d37 | pass | 7.8 min | release 1.5 commit: sequencer hold, registered high-water compare, release scheduler, host load fix and the H-13 case (8 bridge cases), CI in two makes; idle machine (load average 1.4 at the start), 79 CPU minutes |
 | 87502f3 | pass | 7.7 min | release 1.5 recorded, release number stepped to 1.6, README; idle machine (load average 0.1 at the start) |
+| 50292d6 | pass | 7.3 min | committed-seed stage takes the seed run's net delays, testbench byte readers in phy.h; idle machine |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

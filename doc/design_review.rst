@@ -333,7 +333,7 @@ The case now builds, and the faults are caught again.
        and 729.6 us at a sweep end, above the stated 111 us and 633 us.
      - medium
      - Specification section 16.1 counts from the read-out (267 us inside a
-       sweep, 788 us at a sweep end, both inside 1 ms) and section 16.2
+       sweep, 815 us at a sweep end, both inside 1 ms) and section 16.2
        carries the new figures.
      - The top-level testbench's latency property (1 ms) on every case; the
        full-size runs' measured worst cases are within the new bounds.

@@ -2753,7 +2753,7 @@ Case                               Sum                                          
 all beams valid                    213.3 + 1.3 + 16.4 + 35.9                    267 us
 one beam closed by the skew rule   100 + 213.3 + 1.3 + 16.4 + 9.0               340 us
 radial k+2 predicted               100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
-last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 9.0             788 us
+last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 35.9            815 us
 lost sweep end, radial k-2         100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
 ================================== ============================================ ==========
 
@@ -2769,8 +2769,9 @@ flag packets of the four beams leave together. Links
 that stop inside radial k+2 and resume before its last pulse give the same
 figure or less, because the radial is then opened and closed by its own
 frames. In the fourth case the end passes of all
-four beams take 548.3 us (section 6.4). The first three cases keep a margin of
-at least 133 us. The fourth exceeds the 500 us share by 288 us but stays
+four beams take turns and end together after 548.3 us (section 6.4), so
+their last flag packets leave one after another. The first three cases keep a margin of
+at least 133 us. The fourth exceeds the 500 us share by 315 us but stays
 inside 1 ms of the frame end. It applies to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
@@ -2851,7 +2852,7 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 788 us at
+     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 815 us at
        a sweep end
      - 16.1
 

@@ -139,7 +139,7 @@ run unless another run or commit is named.
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
 | Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene | upgrade set: at most 0.97% (mixed) | runs/model-figures.md | a4083b2 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 788 us, specification section 16.1) | worst 731.0 us | runs/release-1.5.md | e921d37 |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1) | worst 731.0 us | runs/release-1.5.md | e921d37 |
 | Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.5.md | e921d37 |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | unchanged RTL since release 1.3: both units 9.9% logic cells and 9.2% flip-flops, the fuzzy decision alone 23.7% (known issue 17) | runs/release-1.3.md | a790642 |
 | Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the run's upgrade bitstream (2,254,577 bytes, 35 erases, 8,807 pages with the first page last, CRC read back 0x02FB4394, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8105): 1,052,270 checks pass | runs/release-1.5.md | e921d37 |

@@ -325,9 +325,9 @@ replies that the run has taken since then, because a retransmission answered
 with the stored reply is not executed again. A larger rise means that another
 host, or a second run that does not share the lock, has had commands executed,
 and the upgrade stops with exit status 6 before the image is made bootable or
-loaded. A control reset clears COMMANDS, which stops the upgrade in the same
-way. Every flash operation is run in the same
-way. The utility reads FLASH_STATE until bit 0 is clear, writes PAGE_BUFFER
+loaded. A hard control reset clears COMMANDS, and a control soft reset is
+itself counted, so either stops the upgrade. Every flash operation is run in
+the same way. The utility reads FLASH_STATE until bit 0 is clear, writes PAGE_BUFFER
 for a program (one burst of 64 words), writes FLASH_ADDRESS and FLASH_LENGTH
 in one burst and then FLASH_COMMAND, and reads FLASH_STATE every ``--poll``
 until bit 0 is clear. The time-out of the operation does not count the time

@@ -97,7 +97,7 @@ phy_rst_n     out   B21  \-     1    LVCMOS25 SLEWRATE=SLOW                     
 flash_csn     out   AB2  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP flash chip select, SN/CSN
 flash_d[0]    inout AE2  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP D0/MOSI, driven
 flash_d[1]    inout AD2  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP D1/MISO, read
-flash_d[2]    inout AF2  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP D2, flash WP#, driven high
+flash_d[2]    inout AF2  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP D2, flash WP#, driven low
 flash_d[3]    inout AE1  \-     8    LVCMOS33 SLEWRATE=FAST DRIVE=8 PULLMODE=UP D3, flash HOLD#, driven high
 prog_n_out    out   AA1  \-     8    LVCMOS33 OPENDRAIN=ON PULLMODE=NONE        reboot, D7, wired to PROGRAMN, pulls low
 ============= ===== ==== ====== ==== ======== ================================= ========================================
@@ -326,9 +326,9 @@ and 40 ns low, from ``boot_clk`` (25 MHz), with SCK leaving through USRMCLK
 on the MCLK pin. The flash shifts a bit out on the falling edge of SCK, and
 the unit takes D1 on the ``boot_clk`` edge that lowers SCK again, 80 ns
 after the falling edge that launched the bit. The read budget is given in
-the following table with every on-chip path at its 20 ns bound. The flash
-port has not yet been placed and routed on ``boot_clk`` in the whole
-design, so there is no routed column.
+the following table with every on-chip path at its 20 ns bound. The routed
+pin paths of the port on ``boot_clk``, well inside that bound, are given in
+specification section 14.5.
 
 ======================================== ========== ================================
 Item                                     At bounds  Source
@@ -705,9 +705,12 @@ Code   Name                 Cause
 
 Commands are executed one at a time in the order their datagrams arrived.
 The register bus serves one access at a time, and two commands never meet
-inside it. A malformed command or one with a bad address is checked before
-any access and executes nothing. In a burst the first access that fails ends
-the command with its status, and the words written before it stay written.
+inside it. A command with a malformed header or length, an address above
+0xFFFF or a burst that passes 0xFFFF is checked before any access and
+executes nothing. An address outside every block, a hole, a read-only
+register or a bad value of a register (status 4) fails at its own access.
+In a burst the first access that fails ends the command with its status,
+and the words written before it stay written.
 A read that fails returns no data, including the words read before the
 failure. A malformed command counts as executed (0x0214), and the host may go
 on with the next sequence number.
@@ -809,12 +812,17 @@ Address       Name           Bits   Reset       Acc. Dom.  Contents and effect o
 0x0010        STATUS         1      \-          RO   ctl   PLL B locked
 0x0010        STATUS         2      \-          RO   ctl   left forwarded clock lost
 0x0010        STATUS         3      \-          RO   ctl   right forwarded clock lost
-0x0010        STATUS         7:4    \-          RO   ctl   beam locked, bit 4 beam 0 to bit 7 beam 3
+0x0010        STATUS         7:4    \-          RO   ctl   beam locked, bit 4 beam 0 to bit 7 beam
+                                                           3. A side whose forwarded clock is lost
+                                                           keeps its last value until the side
+                                                           restarts.
 0x0010        STATUS         12:8   \-          RO   ctl   RESET_STATE
 0x0012        UPTIME         31:0   0           RO   ctl   milliseconds since the last control reset
 0x0020+4b     BEAMb_FRAMES   31:0   0           RO   link  frames received on beam b, wraps
 0x0021+4b     BEAMb_CRC      15:0   0           RO   link  frames with a bad CRC, wraps
-0x0022+4b     BEAMb_LOCK     15:0   0           RO   link  lock losses, wraps
+0x0022+4b     BEAMb_LOCK     15:0   0           RO   link  lock losses after eight consecutive error
+                                                           words, wraps. A forwarded clock loss can
+                                                           add one.
 0x0023+4b     BEAMb_CUT      15:0   0           RO   link  frames cut or dropped for want of FIFO
                                                            room, wraps
 0x0030        LEFT_LOSSES    31:0   0           RO   ctl   losses of the left forwarded clock
@@ -894,7 +902,9 @@ Address       Name           Bits   Reset       Acc. Dom.  Contents and effect o
 0x0108+b      RADIALSb       15:0   0           RO   dsp   valid radials sent on beam b, wraps
 0x0108+b      RADIALSb       31:16  0           RO   dsp   invalid radials sent on beam b, wraps
 0x010C+b      DISCARDEDb     15:0   0           RO   dsp   lagging frames of closed radials
-                                                           discarded, wraps
+                                                           discarded, wraps. A frame whose header or
+                                                           end arrives while enable is clear is not
+                                                           counted.
 0x0110        TIMEOUTS       15:0   0           RO   dsp   timeouts that closed a radial, wraps
 0x0111        FAULTS         7:0    0           RO   dsp   closes lost to a full read-out queue,
                                                            saturating
@@ -968,7 +978,8 @@ numbers f are 0 TDBZ, 1 SPIN, 2 SDZDR, 3 SDPHI, 4 CPA and 5 SDRHO.
 Address       Name           Bits   Reset       Acc. Dom.  Contents and effect of a write
 ============= ============== ====== =========== ==== ===== ==========================================
 0x01C0        TX_SPIN_THR    7:0    0           RW   dsp   spin threshold, from the beam's next
-                                                           stream (its end passes included)
+                                                           stream. Each end pass takes the value in
+                                                           force as it starts.
 0x01C1        FZ_THRESHOLD   7:0    0           RW   dsp   threshold T, from the beam's next flag
                                                            stream
 0x01C2        FZ_BANK        0      0           RW   dsp   table and weight bank, from the beam's
@@ -1046,7 +1057,9 @@ Address       Name           Bits   Reset       Acc. Dom.  Contents and effect o
 0x0212        BAD_FRAMES     31:0   0           RO   rx    frames with a bad FCS, RX_ER or under 64
                                                            bytes
 0x0213        ARP_REPLIES    31:0   0           RO   tx    ARP replies sent
-0x0214        COMMANDS       31:0   0           RO   ctl   commands executed, malformed ones included
+0x0214        COMMANDS       31:0   0           RO   ctl   commands executed, malformed ones
+                                                           included, each counted as it ends, so a
+                                                           read of COMMANDS does not count itself
 0x0215        REPLAYS        31:0   0           RO   ctl   stored replies sent again
 0x0216        STALE          31:0   0           RO   ctl   stale commands dropped
 0x0217        CMD_DROPPED    31:0   0           RO   rx    command datagrams dropped whole because the
@@ -1171,11 +1184,14 @@ record (specification section 15.1) with a read command of its own. It first
 polls the flash status until write-in-progress clears, because a reload can
 fall inside a write cycle that the flash still finishes. It then reads the
 JEDEC identification into FLASH_ID and the three status registers into
-FLASH_PROTECT, as operation 6 does. With an idle flash the record is read
-470 ``boot_clk`` cycles (18.8 us) after configuration and the identification
-ends at cycle 728 (29.1 us). BOOT_STATE reads 0 until the record is read,
-and FLASH_STATE bit 0 reads 1 until the identification has ended, so the
-host waits for bit 0 to clear before it reads FLASH_ID and FLASH_PROTECT.
+FLASH_PROTECT, as operation 6 does. The start-up with an idle flash is
+given in ``boot_clk`` edges after configuration, counted as the power-on
+reset's 16 edges are. The record read ends on the pins at edge 452
+(18.1 us), and BOOT_STATE leaves 0 at edge 470 (18.8 us), after the 16-cycle
+chip select gap that follows every command. The identification ends on the
+pins at edge 710 (28.4 us), and FLASH_STATE bit 0 clears at edge 728
+(29.1 us), so the host waits for bit 0 to clear before it reads FLASH_ID and
+FLASH_PROTECT.
 A record word counts as set when any of its 32 bits is zero. The record
 then selects the action and the state as given in the following table. No
 reset other than a new configuration reads the record again.
@@ -1401,7 +1417,8 @@ the following table.
        radial can use different values when the write falls between their
        streams.
    * - TX_SPIN_THR written during a stream
-     - Applies from the beam's next stream, its end passes included.
+     - Applies from the beam's next stream. Each end pass takes the value in
+       force as it starts.
    * - SKEW or TIMEOUT written
      - Applies at once, to radials already waiting too.
    * - CTRL enable cleared during a scan
@@ -1453,9 +1470,11 @@ following table.
    * - reply while the transmit domain is in reset
      - The reply to the SOFT_RESET write that sets bit 3 leaves before the
        transmit reset starts. The reply to any later command while bit 3 is set
-       is abandoned, and the command counts as executed. The write that clears
-       bit 3 is executed, but its reply can be abandoned too, and a
-       retransmission after the reset gets the stored reply.
+       is abandoned, and the command counts as executed. An abandoned reply
+       counts as left, so a CTL_RESET or REBOOT written while bit 3 is set
+       acts at once. The write that clears bit 3 is executed, but its reply
+       can be abandoned too, and a retransmission after the reset gets the
+       stored reply.
    * - CTL_RESET written
      - Status 0. The reply leaves first, then the control domain is reset for
        16 cycles. The protocol state, the stored reply, the Ethernet registers,

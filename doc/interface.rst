@@ -543,7 +543,11 @@ clear. Frames of a predicted radial that arrive later are discarded and
 counted in DISCARDEDb. When the last radial of a sweep is lost on every
 beam, it becomes a predicted radial, and at the next sweep's first frame
 the unit closes the radial number after the newest predicted radial with
-the sweep end flag, so that the end passes run. That radial does not exist
+the sweep end flag, so that the end passes run. Its read-outs wait until
+512 us after those of the predicted radial, and every packet of both is
+sent. The flag map of the last radial received leaves within 666 us of the
+end of the next sweep's first frame, and the maps of the two radials after
+it within 1,214 us (specification section 16.1). That radial does not exist
 in the scan. Its packets carry the radial valid flag clear, the sweep end
 flag set, flag words with bits 15:14 clear, and a window valid mask whose
 bits 0 and 1 give radials k-2 and k-1 and whose bits 2 to 4 are clear. With
@@ -1676,14 +1680,22 @@ section 9.3.
        construction on every beam, and the packetizer refuses and counts new
        packets until the transmitter has sent every committed one. None of
        these occurs with the unit's own streams (specification section 9.5).
-   * - stream that reaches the window engine before the end passes of its
-       beam have ended
-     - Known weakness. The stream's first word holds the head of the window
-       engine's input queue until the passes end, the words of every beam
-       queue behind it, and those beyond eight are lost and counted in
-       TX_STATUS. The flag streams then miss gates, and the packetizer
-       abandons the packets under construction as above. A dwell of 16
-       pulses at 3,000 Hz keeps every stream clear of this.
+   * - two read-outs of one beam close together, such as a predicted radial
+       and the lost sweep end after it, or a radial closed by a disable, a
+       link reset or a time-out and a lost sweep end
+     - A generated read-out waits in the read-out queue until 512 us after
+       the beam's previous request, or 1,024 us after one with the sweep end
+       flag (specification section 8.4). Its stream meets an empty output
+       buffer and a window engine that has ended the beam's flushes and end
+       passes, so no packet is dropped and no input word is lost (TX_STATUS
+       bits 15:0 stay 0). A valid read-out is never held, and it comes at
+       least 15 frames after the beam's previous close.
+   * - stream that reaches the window engine before the flushes or end passes
+       of its beam have ended
+     - Cannot occur with the unit's own streams, because of the read-out
+       hold above. The stream's first word would hold the head of the window
+       engine's input queue, the words of every beam would queue behind it,
+       and those beyond eight would be lost and counted in TX_STATUS.
    * - packet dropped and sequence numbers
      - A dropped packet takes no sequence number, so the sequence numbers show
        no gap. The drop count of every packet built after it is larger by the

@@ -774,7 +774,12 @@ four beams end a sweep together, their passes take 4 x 16,448 = 65,792 cycles
 are free and one pass operation goes every 11 cycles, and the passes of all
 four beams end within 4 x 2,056 x 11 cycles = 754 us. A
 beam's first stream after a sweep end must not arrive before its own passes
-end, which a dwell of 16 pulses at 3,000 Hz (5.33 ms) ensures.
+end. The scan sequencer holds a generated stream for 1,024 us after the
+request of a stream with the sweep end flag (section 8.4), and a valid stream
+comes at least 15 frames (3.14 ms) after the beam's previous close, which
+ensures this. A generated stream that follows any other stream of its beam
+is held for 512 us, so the four flush operations of the beam have long ended
+when its first word arrives.
 
 Pass operations take turns between the beams that have passes to run. An
 input word that waits in the queue is taken at the next beat, or one beat
@@ -784,16 +789,19 @@ radial k at its output is 37 to 49 cycles in the unit test, where four beams
 arrive within a few cycles of each other and the queue holds at most four
 words. The fuzzy decision adds 13 cycles.
 
-The pacing has two known weaknesses. A word that finds the queue full is
-lost, and the loss is counted in TX_STATUS bits 15:0 (interface document,
-section 6.7). More seriously, a beam's flush and pass operations are chosen
-whenever that beam's word is at the head of the queue, so a stream that
-arrives before its own beam's end passes have ended holds the head of the
-queue for up to 2 x 1,028 beats (68.5 us). The words of every other beam
-then pile up behind it, and once the eight-word queue is full they are lost. The flag streams of
-those beams miss gates, and the packetizer's order check abandons the
-packets under construction (section 9.5). Only the dwell rule above
-prevents this, and no check in the unit enforces it.
+The engine relies on that spacing and does not check it. A beam's flush
+and pass operations are chosen whenever that beam's word is at the head of
+the queue, so a stream that arrived before its own beam's flushes or passes
+had ended would hold the head of the queue, for up to 2 x 1,028 beats
+(68.5 us) behind the passes. When the four beams start streams right behind
+their last ones, their sixteen flush operations alone take longer than the
+queue can wait. The words of the other beams would then pile up behind it,
+and once the eight-word queue is full they are lost and counted in
+TX_STATUS bits 15:0 (interface document, section 6.7). Because the start of
+a stream is carried by its first word alone, a lost first word puts the new
+stream into the old slot and its windows are computed from the wrong
+radials. The flag streams also miss gates, and the packetizer's order check
+abandons the packets under construction (section 9.5).
 
 6.5 Reset
 ---------
@@ -1083,19 +1091,35 @@ count the pushed modes correctly.
 Each beam has a queue of four closes in distributed RAM, and a request is
 sent when the lane is idle. The lane counts as busy from the request on,
 because its busy flag arrives three cycles later (section 4.4). A read-out
-takes 1,024 x 25 cycles (213.3 us). With healthy links, two closes of one
-beam are a dwell apart, at least 16 x 333.3 us = 5.33 ms. Faults can bring
-closes of one beam closer, for example the close of an old radial, up to
-three catch-up closes and the close of a lost sweep end, and these wait in
-the queue in order, which drains in 4 x 213.3 us = 853 us. Of such a burst
-of five, the first leaves at once when the lane is idle, so four wait. If
-the lane is still reading out an earlier close of the beam, the fifth close
-is lost and counted. A valid close always finds its lane idle: its radial
-needed 16 good frames, at least 15 x 164.6 us = 2.47 ms, in which any other
-close of that beam would have closed this radial. If it ever found the lane
-busy, its read-out could not stay ahead of the next dwell. It would then be
-sent as invalid and counted. A close that finds the queue full is lost and
-counted.
+takes 1,024 x 25 cycles (213.3 us).
+
+A generated read-out is also held until 61,440 cycles (512 us) after the
+beam's previous request, or 122,880 cycles (1,024 us) when the previous
+read-out carried the sweep end flag. A valid read-out is never held. The
+first figure exceeds the 467 us in which the line sends the packets of a
+dwell end of four beams (section 9.3), and the second covers the read-out
+and the end passes of four beams with full input, 213.3 + 754 us (section
+6.4). A generated stream therefore never meets the previous stream of its
+beam in the window engine or in the output buffer.
+
+With healthy links, two closes of one beam are a dwell apart, at least
+16 x 213.3 us = 3.41 ms. Faults can bring closes of one beam closer. A
+predicted radial followed by the lost sweep end at the next sweep's first
+frame (section 8.2) are P - 100 us apart at pulse interval P. The largest
+burst is the close of an old radial, up to three catch-up closes and the
+close of a lost sweep end, which wait in the queue in order. The first
+leaves at once when the lane is idle and its hold has run out, so four wait,
+and the last of them leaves at most 1,024 + 3 x 512 = 2,560 us after the
+first. A close that finds the queue full is lost and counted.
+
+A valid close finds its lane idle and its queue empty. Its radial needed 16
+good frames, at least 15 x 213.3 us less the 53 us that the link FIFO's 512
+words can absorb (3.14 ms), and every other close of its beam came before
+the radial opened. The burst above ends its last read-out 2,773 us after its
+first. A burst that holds two closes with the sweep end flag, which needs
+sweeps of at most three radials, can end 512 us later, and a valid close that
+then finds the lane busy is sent as invalid and counted, because its
+read-out could not stay ahead of the next dwell.
 
 9. Output
 =========
@@ -1171,7 +1195,12 @@ four beams then produce 32 moment and 8 flag packets in 213.3 us. The line
 stays idle for the first 26.7 us (128 gates x 25 cycles), until the first
 moment packets are complete, while packets under construction already hold
 their blocks. In this case at most 121 of the 124 blocks are in use, a margin
-of three blocks. The peak is higher than the 25.9 KB backlog of section 9.2,
+of three blocks. The line sends the 32 moment and 8 flag frames within
+26.7 + 32 x 11.0 + 8 x 9.0 + 16.4 = 467 us of the read-out's start, the last
+term for the ARP and command replies of section 16.1. A generated read-out
+starts at least 512 us after the previous read-out of its beam (section 8.4),
+so two read-outs in a row, such as a predicted radial and a lost sweep end,
+each meet the buffer empty, and this case stays the largest. The peak is higher than the 25.9 KB backlog of section 9.2,
 which counts neither the reserved blocks nor the idle start. Whole frames in
 the buffer would need 32,826 bytes at that peak, more than the 32,768 bytes
 available, and this is why the headers are added at transmission. The packet
@@ -2782,15 +2811,20 @@ predicted radial one skew allowance after its nominal end, so the flag map
 of radial k-2 leaves within the 367 us of the last row, counted from that
 nominal end. The end passes need a stream with the sweep end flag, which
 comes from the radial k+1 that the lost sweep end rule closes at the verdict
-of the next sweep's first frame (section 8.2). The other beams close it
-within the skew allowance, the generated streams give the flag map of
-radial k-1, and the end passes of radials k and k+1 of all four beams
-follow. Counted from the end of that first frame, the maps of radials k-1
-and k leave within 100 + 213.3 + 548.3 + 1.3 + 16.4 + 9.0 = 888 us. Their
-second following radials are radials 0 and 1 of the next sweep, whose last
-pulses come at least 15 pulse intervals (5 ms) after that frame, so these
-maps meet the requirement by a wide margin. The map of radial k+1 belongs to
-no radial of the scan and is sent with the radial valid flag clear.
+of the next sweep's first frame (section 8.2). That frame ends one pulse
+interval P after radial k's nominal end, and the other beams close radial
+k+1 within the skew allowance. Its read-outs are held until 512 us after
+those of the predicted radial (section 8.4), so they start max(100,
+612 - P) us after the end of the first frame, 399 us at the shortest
+interval of 213.3 us and 279 us at 3,000 Hz. The generated streams give the
+flag map of radial k-1, and the end passes of radials k and k+1 of all four
+beams follow. Counted from the end of that first frame, the map of radial
+k-1 leaves within 399 + 213.3 + 1.3 + 16.4 + 35.9 = 666 us and the maps of
+radials k and k+1 within 399 + 213.3 + 548.3 + 1.3 + 16.4 + 35.9 = 1,214 us.
+The second following radials of k-1 and k are radials 0 and 1 of the next
+sweep, whose last pulses come at least 15 pulse intervals (3.2 ms) after
+that frame, so these maps meet the requirement by a wide margin. The map of
+radial k+1 belongs to no radial of the scan and is sent with the radial valid flag clear.
 
 16.2 Sizes and margins
 ----------------------
@@ -2824,7 +2858,7 @@ derives it, are given in the following table.
      - 8.3
    * - read-out queue
      - 4 closes
-     - drains in 853 us
+     - drains in 2,773 us of a valid radial's 3.14 ms
      - 8.4
    * - window input queue
      - 8 words

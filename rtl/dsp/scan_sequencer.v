@@ -59,8 +59,10 @@ module scan_sequencer (
     localparam [23:0] SKEW_RESET    = 24'd12000;
     localparam [23:0] TIMEOUT_RESET = 24'd240000;
     localparam [1:0]  SILENT_MAX    = 2'd3;
+    localparam [16:0] READOUT_GAP     = 17'd61440;
+    localparam [16:0] READOUT_GAP_END = 17'd122880;
 
-    integer i0, i1, i2, i3, i4, i6, i15, i22, i23, i27, i29, i31, i32, i33, i35;
+    integer i0, i1, i2, i3, i4, i6, i15, i22, i23, i27, i29, i31, i32, i33, i35, i36, i37;
 
     function [1:0] lowest;
         input [3:0] bits;
@@ -908,11 +910,63 @@ module scan_sequencer (
             queue_ram[{sb, q_tail[sb]}] <= do_own ? own_word
                                          : (do_lost || do_silent) ? lost_word : miss_word;
 
+    reg  [16:0] gap_left [0:3];
+    reg  [3:0]  gap_open;
+    reg  [3:0]  send_ready;
+
     // The turn comes back to a beam four cycles after its request, when the
     // lane's busy flag has arrived, so it needs neither the request nor the
     // two cycles of cover that the decision needs.
     wire [82:0] send_word = queue_ram[{send_beam, q_head[send_beam]}];
-    wire        send_now  = (q_count[send_beam] != 3'd0) && !ro_busy_q[send_beam];
+    wire        send_now  = send_ready[send_beam] && !ro_busy_q[send_beam];
+
+    // Read-out spacing
+    // A generated read-out waits READOUT_GAP cycles from the beam's previous
+    // request, and READOUT_GAP_END after one with the sweep end flag, so that
+    // the window engine has ended its flushes and end passes and the output
+    // buffer has drained before the next stream. A valid read-out never
+    // waits. It is pushed only into an empty queue, so valid_waiting marks
+    // the head word without a read of the queue RAM.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (i36 = 0; i36 < 4; i36 = i36 + 1)
+                gap_left[i36] <= 17'd0;
+            gap_open <= 4'hF;
+        end else
+            for (i36 = 0; i36 < 4; i36 = i36 + 1) begin
+                if (send_hot[i36]) begin
+                    gap_left[i36] <= send_word[1] ? READOUT_GAP_END : READOUT_GAP;
+                    gap_open[i36] <= 1'b0;
+                end else begin
+                    if (gap_left[i36] != 17'd0)
+                        gap_left[i36] <= gap_left[i36] - 17'd1;
+                    gap_open[i36] <= (gap_left[i36] <= 17'd1);
+                end
+            end
+
+    // The turn's send condition is registered per beam from the next values
+    // of the queue level, the hold and the valid mark, to keep the request
+    // choice to one lookup before the descriptor enables.
+    reg  [3:0] send_hot;
+    reg  [2:0] count_next [0:3];
+    reg  [3:0] open_next, valid_next;
+
+    always @* begin
+        for (i37 = 0; i37 < 4; i37 = i37 + 1) begin
+            send_hot[i37]   = send_now && send_beam == i37[1:0];
+            count_next[i37] = q_count[i37] + ((do_push && subject_hot[i37]) ? 3'd1 : 3'd0)
+                            - (send_hot[i37] ? 3'd1 : 3'd0);
+            open_next[i37]  = !send_hot[i37] && (gap_left[i37] <= 17'd1);
+            valid_next[i37] = !send_hot[i37] && (valid_waiting[i37] || (do_valid && subject_hot[i37]));
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            send_ready <= 4'd0;
+        else
+            for (i37 = 0; i37 < 4; i37 = i37 + 1)
+                send_ready[i37] <= (count_next[i37] != 3'd0) && (open_next[i37] || valid_next[i37]);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -937,9 +991,7 @@ module scan_sequencer (
             req_sent      <= ro_req;
             req_sent_late <= req_sent;
             for (i22 = 0; i22 < 4; i22 = i22 + 1) begin
-                q_count[i22] <= q_count[i22]
-                            + ((do_push && subject_hot[i22]) ? 3'd1 : 3'd0)
-                            - ((send_now && send_beam == i22[1:0]) ? 3'd1 : 3'd0);
+                q_count[i22] <= count_next[i22];
                 if (do_push && subject_hot[i22])
                     q_tail[i22] <= q_tail[i22] + 2'd1;
                 if (send_now && send_beam == i22[1:0])
@@ -1415,6 +1467,10 @@ module scan_sequencer (
         for (i35 = 0; i35 < 4; i35 = i35 + 1)
             if (copies_valid && pred_zero[i35] != (pred_timer[24*i35 +: 24] == 24'd0))
                 $display("ERROR: %m: beam %0d interval timer zero flag stale", i35);
+        for (i35 = 0; i35 < 4; i35 = i35 + 1)
+            if (copies_valid && send_ready[i35] != ((q_count[i35] != 3'd0)
+                                                    && (gap_open[i35] || valid_waiting[i35])))
+                $display("ERROR: %m: beam %0d send condition stale", i35);
     end
 `endif
 

@@ -25,6 +25,8 @@ NS_PER_CYCLE  = 1e9 / CLOCK_HZ
 FRAME_CYCLES  = 19_757          # 2,058 words at 80 ns
 HEADER_CYCLES = 90              # SYNC and H0 to H7, then one cycle
 BUSY_CYCLES   = 1024 * 25 + 8
+GAP_CYCLES    = 61_440          # generated read-out after the beam's previous request
+GAP_END       = 122_880         # the same after a request with the sweep end flag
 TOLERANCE     = 64              # engine and request latency, cycles
 
 KIND_HEADER, KIND_VERDICT, KIND_LINK, KIND_WRITE, KIND_READ, KIND_RESET, KIND_END = 1, 2, 3, 4, 5, 6, 9
@@ -262,7 +264,7 @@ def check_case(case, frames, log_path, tally):
             want = sorted([c for c in closes if c["beam"] == b], key=lambda c: c["time"])
             tally.check(len(got) == len(want),
                         f"beam {b}: {len(got)} read-out requests, model has {len(want)} closes")
-            free = 0
+            free = gap = 0
             for k, (w, g) in enumerate(zip(want, got)):
                 at, gen, desc = g
                 tally.check(desc == pack_desc(w["desc"]),
@@ -272,10 +274,12 @@ def check_case(case, frames, log_path, tally):
                 # The specification closes every beam at a predicted close,
                 # the model closes the beams without the radial one skew
                 # allowance later, so either time is accepted.
-                due = [max(w["cycle"], free), max(w["cycle"] - skew, free)]
+                ready = free if w["valid"] else max(free, gap)
+                due = [max(w["cycle"], ready), max(w["cycle"] - skew, ready)]
                 tally.check(any(d - 2 <= at <= d + TOLERANCE for d in due),
                             f"beam {b} close {k}: request at {at}, due at {int(due[0])}")
                 free = at + BUSY_CYCLES
+                gap = at + (GAP_END if w["desc"]["flags"] & 4 else GAP_CYCLES)
 
             # pulse modes: one per header, and first then add on every frame
             # of a valid radial with nothing written in between

@@ -545,9 +545,9 @@ beam, it becomes a predicted radial, and at the next sweep's first frame
 the unit closes the radial number after the newest predicted radial with
 the sweep end flag, so that the end passes run. Its read-outs wait until
 512 us after those of the predicted radial, and every packet of both is
-sent. The flag map of the last radial received leaves within 666 us of the
+sent. The flag map of the last radial received leaves within 779 us of the
 end of the next sweep's first frame, and the maps of the two radials after
-it within 1,214 us (specification section 16.1). That radial does not exist
+it within 1,327 us (specification section 16.1). That radial does not exist
 in the scan. Its packets carry the radial valid flag clear, the sweep end
 flag set, flag words with bits 15:14 clear, and a window valid mask whose
 bits 0 and 1 give radials k-2 and k-1 and whose bits 2 to 4 are clear. With
@@ -883,7 +883,10 @@ specification section 8.
 Address       Name           Bits   Reset       Acc. Dom.  Contents and effect of a write
 ============= ============== ====== =========== ==== ===== ==========================================
 0x0100        SKEW           23:0   12,000      RW   dsp   skew allowance (100 us). Applies at once,
-                                                           also to radials already waiting.
+                                                           also to radials already waiting. A value
+                                                           within about 1.2 ms of the dwell can make
+                                                           a valid close find its lane busy
+                                                           (specification section 8.4).
 0x0101        TIMEOUT        23:0   240,000     RW   dsp   time without a verdict on any beam before
                                                            every open radial closes as invalid (2
                                                            ms). 0 disables. Must exceed the pulse

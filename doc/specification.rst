@@ -770,9 +770,10 @@ operations, then pass operations, which are paced to one every two beats
 packetizer see no more than one gate every 8 cycles. The two passes of one
 beam take 2 x 1,028 operations x 8 cycles = 16,448 cycles (137 us). When all
 four beams end a sweep together, their passes take 4 x 16,448 = 65,792 cycles
-(548 us). With all four beams sending at the full rate, 9 of every 25 cycles
-are free and one pass operation goes every 11 cycles, and the passes of all
-four beams end within 4 x 2,056 x 11 cycles = 754 us. A
+(548 us). Each input word delays the pass pacing by at most one beat, and a
+beam sends no stream while its own passes run (below), so when k beams end
+a sweep together and the others stream, the passes end within
+k x 16,448 + (4 - k) x 1,024 x 4 cycles, at most 65,792 cycles (548 us). A
 beam's first stream after a sweep end must not arrive before its own passes
 end. The scan sequencer holds a generated stream for 1,024 us after the
 request of a stream with the sweep end flag (section 8.4), and a valid stream
@@ -1098,28 +1099,31 @@ beam's previous request, or 122,880 cycles (1,024 us) when the previous
 read-out carried the sweep end flag. A valid read-out is never held. The
 first figure exceeds the 467 us in which the line sends the packets of a
 dwell end of four beams (section 9.3), and the second covers the read-out
-and the end passes of four beams with full input, 213.3 + 754 us (section
-6.4). A generated stream therefore never meets the previous stream of its
+and the end passes of four beams, 213.3 + 548.3 us (section 6.4). A generated stream therefore never meets the previous stream of its
 beam in the window engine or in the output buffer.
 
 With healthy links, two closes of one beam are a dwell apart, at least
 16 x 213.3 us = 3.41 ms. Faults can bring closes of one beam closer. A
 predicted radial followed by the lost sweep end at the next sweep's first
-frame (section 8.2) are P - 100 us apart at pulse interval P. The largest
-burst is the close of an old radial, up to three catch-up closes and the
-close of a lost sweep end, which wait in the queue in order. The first
-leaves at once when the lane is idle and its hold has run out, so four wait,
-and the last of them leaves at most 1,024 + 3 x 512 = 2,560 us after the
-first. A close that finds the queue full is lost and counted.
+frame (section 8.2) are P - 100 us apart at pulse interval P and the
+default skew allowance. The largest burst is the close of an old radial, up
+to three catch-up closes and the close of a lost sweep end, which wait in
+the queue in order. When the first leaves at once, four wait, and the last
+of them leaves at most 1,024 + 3 x 512 = 2,560 us after the first. When the
+lane is busy or the first is held, the fifth close finds the queue full. A
+close that finds the queue full is lost and counted.
 
 A valid close finds its lane idle and its queue empty. Its radial needed 16
 good frames, at least 15 x 213.3 us less the 53 us that the link FIFO's 512
-words can absorb (3.14 ms), and every other close of its beam came before
-the radial opened. The burst above ends its last read-out 2,773 us after its
-first. A burst that holds two closes with the sweep end flag, which needs
-sweeps of at most three radials, can end 512 us later, and a valid close that
-then finds the lane busy is sent as invalid and counted, because its
-read-out could not stay ahead of the next dwell.
+words can absorb (3.14 ms). At the default skew allowance every other close
+of its beam comes before the radial's open or within the allowance after
+it, and the burst above ends its last read-out 2,773 us after its first. A
+valid close that finds the lane busy is sent as invalid and counted,
+because its read-out could not stay ahead of the next dwell. This can
+happen in two cases. A burst that holds two closes with the sweep end flag,
+which needs sweeps of at most three radials, can end 512 us later. A skew
+allowance close to the dwell can bring a skew close of the previous radial,
+and its hold, within one read-out of the valid close.
 
 9. Output
 =========
@@ -1199,8 +1203,10 @@ of three blocks. The line sends the 32 moment and 8 flag frames within
 26.7 + 32 x 11.0 + 8 x 9.0 + 16.4 = 467 us of the read-out's start, the last
 term for the ARP and command replies of section 16.1. A generated read-out
 starts at least 512 us after the previous read-out of its beam (section 8.4),
-so two read-outs in a row, such as a predicted radial and a lost sweep end,
-each meet the buffer empty, and this case stays the largest. The peak is higher than the 25.9 KB backlog of section 9.2,
+so two read-outs in a row of four beams in step, such as a predicted radial
+and a lost sweep end, each meet the buffer empty. With the beams skewed,
+packets of the first read-out can still wait when the second starts, while
+fewer packets are under construction at once. The peak is higher than the 25.9 KB backlog of section 9.2,
 which counts neither the reserved blocks nor the idle start. Whole frames in
 the buffer would need 32,826 bytes at that peak, more than the 32,768 bytes
 available, and this is why the headers are added at transmission. The packet
@@ -2811,20 +2817,29 @@ predicted radial one skew allowance after its nominal end, so the flag map
 of radial k-2 leaves within the 367 us of the last row, counted from that
 nominal end. The end passes need a stream with the sweep end flag, which
 comes from the radial k+1 that the lost sweep end rule closes at the verdict
-of the next sweep's first frame (section 8.2). That frame ends one pulse
-interval P after radial k's nominal end, and the other beams close radial
-k+1 within the skew allowance. Its read-outs are held until 512 us after
-those of the predicted radial (section 8.4), so they start max(100,
-612 - P) us after the end of the first frame, 399 us at the shortest
-interval of 213.3 us and 279 us at 3,000 Hz. The generated streams give the
-flag map of radial k-1, and the end passes of radials k and k+1 of all four
-beams follow. Counted from the end of that first frame, the map of radial
-k-1 leaves within 399 + 213.3 + 1.3 + 16.4 + 35.9 = 666 us and the maps of
-radials k and k+1 within 399 + 213.3 + 548.3 + 1.3 + 16.4 + 35.9 = 1,214 us.
+of the next sweep's first frame (section 8.2). The other beams close radial k+1 within the skew allowance. Its read-outs
+are held until 512 us after those of the newest predicted radial (section
+8.4), which came before that frame, so at the default skew allowance they
+start at most 512 us after the end of the first frame. With one predicted radial and no pause that frame
+ends one pulse interval P after radial k's nominal end, and they start
+max(100, 612 - P) us after it, 399 us at the shortest interval of 213.3 us.
+The generated streams give the flag map of radial k-1, and the end passes
+of radials k and k+1 of all four beams follow. Counted from the end of that
+first frame, the map of radial k-1 leaves within
+512 + 213.3 + 1.3 + 16.4 + 35.9 = 779 us and the maps of radials k and k+1
+within 512 + 213.3 + 548.3 + 1.3 + 16.4 + 35.9 = 1,327 us.
 The second following radials of k-1 and k are radials 0 and 1 of the next
 sweep, whose last pulses come at least 15 pulse intervals (3.2 ms) after
-that frame, so these maps meet the requirement by a wide margin. The map of
-radial k+1 belongs to no radial of the scan and is sent with the radial valid flag clear.
+that frame, so these maps meet the requirement by a wide margin. The map of radial k+1 belongs
+to no radial of the scan and is sent with the radial valid flag clear.
+
+No predicted radial comes before the lost sweep end when the radial period
+outlasts the next sweep's first frame, because the lost radial k has a
+shorter dwell or interval than radial k-1 or the skew allowance is at least
+P. The lost sweep end rule then closes radial k itself at that frame, and
+the map of radial k-2 leaves up to P + 367 us after radial k's nominal end,
+700 us at 3,000 Hz, which exceeds the unit's 500 us share. The unit cannot
+learn of the loss earlier.
 
 16.2 Sizes and margins
 ----------------------

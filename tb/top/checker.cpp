@@ -14,7 +14,7 @@ const char* header_field(size_t offset) {
         {2, "magic"}, {3, "type"}, {4, "version"}, {8, "sequence"}, {10, "sweep"},
         {12, "radial"}, {13, "beam"}, {14, "flags"}, {15, "dwell length"},
         {16, "elevation index"}, {18, "azimuth"}, {20, "elevation"}, {22, "first gate"},
-        {24, "gate count"}, {25, "window valid mask"}, {32, "zero bytes"}};
+        {24, "gate count"}, {25, "window valid mask"}, {28, "zero bytes"}, {32, "drop count"}};
     for (const auto& f : fields)
         if (offset < f.end) return f.name;
     return "?";
@@ -140,12 +140,22 @@ void Checker::compare(const Bytes& payload, Time now) {
     compared++;
     const Bytes& want = target->payload;
     if (be32(want, 4) == sequence) model_sequence_equal++;
-    int shown = 0;
-    long wrong = 0;
+    // A packet dropped earlier raises the drop count of every later header.
+    // Packets that differ in the drop count alone are printed once and
+    // failed together, so that they leave the printed failures to the rest.
+    long wrong = 0, outside_drop_count = 0;
     for (size_t i = 0; i < want.size(); i++) {
+        if ((i < 4 || i >= 8) && payload[i] != want[i]) {
+            wrong++;
+            outside_drop_count += i < 28 || i >= 32;
+        }
+    }
+    bool drop_count_alone = wrong && !outside_drop_count;
+    if (drop_count_alone && drop_count_only++) wrong = 0;
+    int shown = 0;
+    for (size_t i = 0; wrong && i < want.size(); i++) {
         if (i >= 4 && i < 8) continue;
         if (payload[i] == want[i]) continue;
-        wrong++;
         if (shown >= 3 || mismatch_prints >= 24) continue;
         shown++;
         char where[160];
@@ -167,7 +177,9 @@ void Checker::compare(const Bytes& payload, Time now) {
         }
         printf("     mismatch %s: %s\n", describe(key).c_str(), where);
     }
-    if (wrong) {
+    if (drop_count_alone) {
+        if (wrong) mismatch_prints++;
+    } else if (wrong) {
         mismatch_prints++;
         results.fail("%s: %ld bytes differ", describe(key).c_str(), wrong);
     } else {
@@ -181,18 +193,38 @@ long Checker::outstanding() const {
 }
 
 void Checker::finish() {
-    for (const Arrival& a : arrivals) compare(a.payload, a.at);
-    long missing = 0, exempt_missing = 0;
-    for (const Expected& e : expect) {
-        if (e.received) continue;
-        if (e.exempt) {
-            exempt_missing++;
-            continue;
-        }
-        missing++;
-        if (missing <= 8) results.fail("missing packet: %s", describe(e.key).c_str());
+    // Missing packets are reported ahead of the byte compare. A dropped
+    // packet raises the drop count of every later header, and those
+    // differences would otherwise use up the printed failures.
+    std::vector<bool> taken(expect.size(), false);
+    for (const Arrival& a : arrivals) {
+        PacketKey key;
+        key_of(a.payload, key);
+        auto found = by_key.find(key);
+        if (found == by_key.end()) continue;
+        for (int index : found->second)
+            if (!taken[index]) {
+                taken[index] = true;
+                break;
+            }
     }
+    // Flag packets are listed before moment packets
+    long missing = 0, exempt_missing = 0;
+    for (int type : {2, 1})
+        for (size_t i = 0; i < expect.size(); i++) {
+            if (taken[i] || expect[i].key.type != type) continue;
+            if (expect[i].exempt) {
+                exempt_missing++;
+                continue;
+            }
+            missing++;
+            if (missing <= 8) results.fail("missing packet: %s", describe(expect[i].key).c_str());
+        }
     if (missing > 8) results.fail("missing packets: %ld in all", missing);
+
+    for (const Arrival& a : arrivals) compare(a.payload, a.at);
+    if (drop_count_only)
+        results.fail("%ld packets differ from the model in the drop count alone", drop_count_only);
 
     // After no reset, the unit numbers exactly the packets it sent from zero
     if (sequence_set_exact && received) {

@@ -55,6 +55,7 @@ struct Checker {
     long model_sequence_equal = 0;
     Time last_arrival = 0;
     int mismatch_prints = 0;
+    long drop_count_only = 0;
 
     void load(const std::vector<Bytes>& payloads);
     static bool key_of(const Bytes& payload, PacketKey& key);

@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <iterator>
 #include <map>
 #include <memory>
 #include <set>
@@ -97,6 +98,7 @@ struct Options {
     bool latency = false;
     bool rates = false;
     bool sweep_end = false;
+    bool no_loss = false;
     bool first_cycle = false;
     bool verbose = false;
     std::string loopback;
@@ -184,6 +186,7 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--bank-first") o.bank_first = true;
         else if (a == "--latency") o.latency = true;
         else if (a == "--sweep-end") o.sweep_end = true;
+        else if (a == "--no-loss") o.no_loss = true;
         else if (a == "--first-cycle") o.first_cycle = true;
         else if (a == "--rates") o.rates = o.latency = true;
         else if (a == "--limit-ms") o.limit_ms = atof(value("milliseconds").c_str());
@@ -1816,6 +1819,22 @@ Task Bench::epilogue() {
                   "sequencer faults %06x: closes lost, table entries dropped or valid closes sent as invalid",
                   faults.data.empty() ? 0 : faults.data[0] & 0xFFFFFF);
 
+    // Packets dropped whole and window engine input words lost
+    Reply dropped = co_await host->read(0x0211);
+    Reply engine = co_await host->read(0x01C4);
+    bool losses_read = dropped.got && dropped.status == ST_OK && !dropped.data.empty() && engine.got &&
+                       engine.status == ST_OK && !engine.data.empty();
+    uint32_t packets_dropped = losses_read ? dropped.data[0] : 0;
+    uint32_t words_lost = losses_read ? engine.data[0] & 0xFFFF : 0;
+    if (losses_read)
+        note("DROPPED reads %u, TX_STATUS reads %08x (%u input words lost)", packets_dropped, engine.data[0],
+             words_lost);
+    if (opt.no_loss) {
+        results.check(losses_read, "DROPPED or TX_STATUS not readable");
+        results.check(packets_dropped == 0, "DROPPED reads %u after the traffic, expected 0", packets_dropped);
+        results.check(words_lost == 0, "TX_STATUS bits 15:0 read %u after the traffic, expected 0", words_lost);
+    }
+
     // Registers whose final value the model predicts (meta.json "final_reads")
     for (const Json& check : ex.meta["final_reads"].items) {
         uint32_t address = (uint32_t)check["address"].integer();
@@ -1846,7 +1865,8 @@ std::map<std::pair<int, int>, Time> Bench::radial_ends() {
 // A radial that never arrived on any beam ends where the sweep's pulse
 // schedule puts it: whole radial periods after the latest complete radial
 // before it. The period is the median spacing of the sweep's radial ends,
-// and a radial cut short by a link stop is not used as the base.
+// or of every sweep's when the sweep has no two consecutive radials, and a
+// radial cut short by a link stop is not used as the base.
 Time Bench::nominal_end(const std::map<std::pair<int, int>, Time>& ends, int sweep, int radial) {
     auto it = ends.find({sweep, radial});
     if (it != ends.end()) return it->second;
@@ -1856,6 +1876,12 @@ Time Bench::nominal_end(const std::map<std::pair<int, int>, Time>& ends, int swe
     std::vector<double> steps;
     for (size_t i = 1; i < got.size(); i++)
         if (got[i].first == got[i - 1].first + 1) steps.push_back((double)got[i].second - (double)got[i - 1].second);
+    if (steps.empty())
+        for (auto e = ends.begin(); e != ends.end() && std::next(e) != ends.end(); ++e) {
+            auto next = std::next(e);
+            if (next->first.first == e->first.first && next->first.second == e->first.second + 1)
+                steps.push_back((double)next->second - (double)e->second);
+        }
     if (steps.empty()) return NEVER;
     std::sort(steps.begin(), steps.end());
     double period = steps[steps.size() / 2];
@@ -1982,8 +2008,12 @@ void Bench::check_sweep_end() {
     std::map<int, int> last_radial, last_closed;
     sweep_extent(radial_end, last_radial, last_closed);
     std::map<std::tuple<int, int, int>, bool> valid;
-    for (const Json& r : ex.meta["radials"].items)
-        valid[{(int)r["beam"].integer(), (int)r["sweep"].integer(), (int)r["radial"].integer()}] = r["valid"].boolean;
+    std::map<int, int> first_radial;
+    for (const Json& r : ex.meta["radials"].items) {
+        int sweep = (int)r["sweep"].integer(), radial = (int)r["radial"].integer();
+        valid[{(int)r["beam"].integer(), sweep, radial}] = r["valid"].boolean;
+        first_radial[sweep] = first_radial.count(sweep) ? std::min(first_radial[sweep], radial) : radial;
+    }
     auto valid_of = [&](int beam, int sweep, int radial) {
         auto it = valid.find({beam, sweep, radial});
         return it != valid.end() && it->second;
@@ -2007,8 +2037,9 @@ void Bench::check_sweep_end() {
         bool lost_end = closed > last;
         double worst = 0;
         int arrived = 0, expected = 0;
+        int from = std::max(last - 1, first_radial[sweep]);
         for (int beam = 0; beam < 4; beam++)
-            for (int radial = last - 1; radial <= closed; radial++) {
+            for (int radial = from; radial <= closed; radial++) {
                 // Without a lost end, the last two maps count from the sweep's
                 // last frame. Otherwise each counts from the nominal end of its
                 // radial k+2, as the unit can only learn of the loss then.
@@ -2039,7 +2070,7 @@ void Bench::check_sweep_end() {
                 }
             }
         note("sweep %d: last radial received %d, last closed %d: %d of %d flag packets from radial %d on arrived, "
-             "the latest %.1f us after its reference", sweep, last, closed, arrived, expected, last - 1, worst);
+             "the latest %.1f us after its reference", sweep, last, closed, arrived, expected, from, worst);
     }
     results.check(checked_sweeps > 0, "--sweep-end: no sweep is followed by another");
 }

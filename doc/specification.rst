@@ -3471,7 +3471,11 @@ type, beam, sweep, radial and first gate, and every byte other than the
 packet sequence number (bytes 4 to 7) is compared with the model. A packet
 that is not expected, a packet received twice and an expected packet that
 never arrives each fail, and the first mismatches are printed with gate and
-field. The following are checked as properties instead of against the model:
+field. Missing packets are listed first, flag packets ahead of moment
+packets. A dropped packet raises the drop count of every later header, so
+the packets that differ from the model in the drop count alone fail as one
+group, and only the first of them is printed. The following are checked as
+properties instead of against the model:
 
 * the sequence numbers rise within each beam and packet type, and without a
   DSP or transmit reset the numbers received are exactly 0 to n-1;
@@ -3488,9 +3492,12 @@ field. The following are checked as properties instead of against the model:
 With ``--sweep-end``, every sweep that is followed by another must deliver
 the flag packets of its last two received radials k-1 and k on every beam
 within 1 ms of the end of radial k, with the radial valid flag of the
-model's verdict, whether or not the radials after k arrived. The window
+model's verdict, whether or not the radials after k arrived. A sweep that
+received only its first radial checks that radial alone, and its missing
+radials are timed with the radial period of the other sweeps. The window
 valid mask of every flag packet is checked against the model's verdicts of
-radials k-2 to k+2.
+radials k-2 to k+2. With ``--no-loss``, DROPPED and TX_STATUS bits 15:0 are
+read after the traffic, and the case fails unless both are zero.
 
 Monitors on internal nets check the reset property at every rising clock
 edge of each domain. The monitored strobes are given in the following
@@ -3634,6 +3641,18 @@ scene, and 4 x 2 is two sweeps of four radials.
      - 4 x 2
      - two sweeps, the last radial of the first lost on every beam,
        flag-map latency and ``--sweep-end``
+   * - readout_pair_3000
+     - readout_pair_3000
+     - 2 x 2
+     - 3,000 Hz, beams within 10 us, radial 1 of the first sweep lost on
+       every beam and the next sweep one pulse interval after its last
+       slot, so that the predicted radial and the lost sweep end close
+       233 us apart. Flag-map latency, ``--sweep-end`` and ``--no-loss``
+   * - readout_pair_4687
+     - readout_pair_4687
+     - 2 x 2
+     - the same at 4,687 Hz (213.36 us, the shortest pulse interval of the
+       interface document, section 3.2), where the two closes are 113 us apart
    * - protocol
      - none
      - none
@@ -3787,6 +3806,11 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
        flag streams of radials 2 and 3, and FZ_STATUS is read until every
        beam shows bank 1, when bits 7:4 must show the sets of mask 0x33333333
        (U-1)
+   * - up_readout_pair (CI)
+     - readout_pair_4687
+     - 2 x 2
+     - upgrade set, the stimulus of readout_pair_4687, flag-map latency,
+       ``--sweep-end`` and ``--no-loss``
    * - up_shipping_confirm (CI)
      - none
      - none
@@ -3917,11 +3941,11 @@ sim-x            four-state Icarus run with the behavioural PLL model, IDLE word
 coverage         line coverage of ``rtl/`` over the CI cases, failing ones included,
                  against a bar of 90% of the lines
 sim-upgrade-ci   the CI cases of the upgrade image (up_shipped, up_bank_switch,
-                 up_shipping_confirm), part of ``make ci``
+                 up_readout_pair, up_shipping_confirm), part of ``make ci``
 sim-upgrade      every short upgrade case and up_dropped_full
 sim-upgrade-full on the upgrade image, four cases at a time: the seven full-size
                  scenes and sweep_end_full under shipped-upgrade:ffffffff,
-                 shipped-upgrade:a5a5a5a5 and upgrade, the 34 CI cases under both
+                 shipped-upgrade:a5a5a5a5 and upgrade, the 36 CI cases under both
                  shipped-upgrade masks, and the runs of ``sim-upgrade``. Every run
                  is made even after a failing one.
 sim-upgrade-load upgrade_load in the host order of section 15.2 with the bitstream of

@@ -327,6 +327,26 @@ def check_case(case, frames, log_path, tally):
             got_list = [[(g[2] >> 32) & 0xFFFF, (g[2] >> 16) & 0xFF] for g in got]
             tally.check(got_list == want_list, f"beam {b}: elevations {got_list}, expected {want_list}")
 
+        # A generated read-out keeps its distance from the beam's previous
+        # request, a longer one after a sweep end, and a valid read-out is
+        # requested at the verdict of its last pulse.
+        if "readout_gap" in case:
+            gap, gap_after_end = case["readout_gap"]
+            for k, (at, gen, desc) in enumerate(got):
+                if gen and k:
+                    previous_at, previous_desc = got[k - 1][0], got[k - 1][2]
+                    need = gap_after_end if (previous_desc >> 8) & 2 else gap
+                    tally.check(at - previous_at >= need,
+                                f"beam {b} close {k}: generated request {at - previous_at} cycles after the "
+                                f"previous one, at least {need} needed")
+                if not gen:
+                    sweep, radial = (desc >> 80) & 0xFFFF, (desc >> 64) & 0xFFFF
+                    last = [f["end_cycle"] for f in frames[b] if f["header"]["sweep"] == sweep and
+                            f["header"]["radial"] == radial and f["header"]["pulse"] == f["header"]["n"] - 1]
+                    tally.check(bool(last) and last[-1] - 2 <= at <= last[-1] + TOLERANCE,
+                                f"beam {b} close {k}: valid request at {at}, last verdict at "
+                                f"{last[-1] if last else None}")
+
     tally.check(reads.get(REG_FAULTS, [None])[0] == 0, f"fault counters {reads.get(REG_FAULTS)}")
     if "timeouts" in case.get("expect", {}):
         tally.check(reads.get(REG_TIMEOUTS, [None])[0] == case["expect"]["timeouts"],

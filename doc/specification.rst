@@ -3344,8 +3344,12 @@ table.
        allowance, every link silent for 1, 2 and 3 radial periods, silence
        after a sweep end, late frames of a predicted radial, each beam's own
        elevation in skew, predicted-radial, lost-sweep-end and dead-beam
-       closes, registers, and simulation assertions on the retimed copies
-     - 2,774 checks pass
+       closes, a predicted radial followed one pulse interval later by a
+       lost sweep end at 3,000 and 4,687 Hz with the read-out spacing of
+       section 8.4, registers, and simulation assertions on the retimed
+       copies
+     - 2,890 checks pass, and the 8 spacing checks of the last two cases
+       fail
      - a beam 150 us late in the 50 us case, three checks fail
    * - moment converter
      - Icarus

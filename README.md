@@ -459,11 +459,12 @@ belong in the specification and interface documents.
     checks of the window engine.
 25. **Two read-outs of a beam in a row.** When a sweep's last radial is
     lost on every beam and the next sweep follows one pulse interval after
-    its slot, the predicted radial and the lost sweep end are read out
-    113 us (4,687 Hz) to 233 us (3,000 Hz) apart. The output buffer then
-    fills and drops whole packets, among them the second flag packet of
-    the valid radial before the lost one, and at 4,687 Hz the window
-    engine also loses an input word and miscomputes flag words. The top-level cases
-    `readout_pair_3000` and `readout_pair_4687` and the sequencer unit cases
-    `predicted_then_lost_end_3000` and `predicted_then_lost_end_4687` fail
-    on this.
+    its slot, the predicted radial and the lost sweep end are closed 113 us
+    (4,687 Hz) to 233 us (3,000 Hz) apart, and their read-outs follow each
+    other with at most 20 us between them. The output buffer then fills and
+    drops whole packets, among them the second flag packet of the valid
+    radial before the lost one, and at 4,687 Hz the window engine also
+    loses an input word and miscomputes flag words. The top-level cases
+    `readout_pair_3000`, `readout_pair_4687` and `up_readout_pair` and the
+    sequencer unit cases `predicted_then_lost_end_3000` and
+    `predicted_then_lost_end_4687` fail on this.

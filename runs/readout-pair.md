@@ -71,7 +71,9 @@ each outside the case table gave the results in the following table.
 The 36 CI cases of the shipping image ran at this tree: the 34 older ones
 passed (320 s for the set) and the two new ones failed as above. `make
 plant` caught its byte in the loopback and in mixed, and `make -C
-tb/unit/seq test` gave 2,890 passed and 8 failed. The other upgrade cases,
+tb/unit/seq test` gave 2,890 passed and 8 failed. `make -C tb/top
+upgrade-ci UPGRADE=1` passed up_shipped, up_bank_switch and
+up_shipping_confirm and failed up_readout_pair. The other upgrade cases,
 the full-size runs, coverage and the gate-level runs were not run. A radial
 cut by a DSP reset or a disable and followed closely by a lost sweep end
 has no case yet.

@@ -339,7 +339,7 @@ def check_case(case, frames, log_path, tally):
             for k, (at, gen, desc) in enumerate(got):
                 if gen and k:
                     previous_at, previous_desc = got[k - 1][0], got[k - 1][2]
-                    need = gap_after_end if (previous_desc >> 8) & 2 else gap
+                    need = gap_after_end if (previous_desc >> 8) & 4 else gap
                     tally.check(at - previous_at >= need,
                                 f"beam {b} close {k}: generated request {at - previous_at} cycles after the "
                                 f"previous one, at least {need} needed")

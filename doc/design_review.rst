@@ -19,7 +19,10 @@ under the flash's own block protection, and those findings carry the labels
 B-1 to B-5. For release 1.3 every ``dsp_clk`` connection between units was
 given a register at each end, which changed the link FIFO read, the
 sequencer's read-out handshake and the configuration read, and that change
-was reviewed in the same way (labels BR-1 to BR-3). Each finding is listed in the
+was reviewed in the same way (labels BR-1 to BR-3). The read-out hold of the
+scan sequencer (specification section 8.4), which spaces two read-outs of a
+beam that follow each other closely, was reviewed in the same way from the
+specification and interface documents (labels RH-1 to RH-6). Each finding is listed in the
 following table with its failing case, severity, fix and the test or run
 that covers it. Where part of a cover is missing, the row says so.
 
@@ -359,6 +362,70 @@ The case now builds, and the faults are caught again.
      - Wording corrected. The margin is on the safe side.
      - Sequencer and accumulator lockstep runs against the release 1.2
        units (no request reaches a busy lane).
+   * - RH-1
+     - With a skew allowance of 5.2 ms at 3,000 Hz and N = 16, beam 2 holds
+       radial x and the other beams open x+1. The predicted close of x comes
+       4,867 us after their open and busies their lanes until 5,080 us, and
+       their valid close of x+1 at 5,000 us finds the lanes busy and is sent
+       as invalid.
+     - medium
+     - No limit on SKEW is enforced. Specification section 8.4 and the SKEW
+       row of the interface document state that an allowance within about
+       1.2 ms of the dwell can hold a valid close back, which is then counted
+       in FAULTS bits 23:16. Listed in the README's known issues.
+     - None. The cases run at the default allowance.
+   * - RH-2
+     - The lost last radial k has a shorter dwell than radial k-1, so its
+       radial period outlasts the next sweep's first frame and no predicted
+       radial comes. The lost sweep end closes k at that frame, and the map
+       of radial k-2 leaves up to P + 367 us after k's nominal end (700 us
+       at 3,000 Hz), over the unit's 500 us share.
+     - medium
+     - None in the design, because the unit cannot learn of the loss before
+       that frame. Specification section 16.1 states the figure, and the
+       README lists it as a known issue. The hold plays no part.
+     - None.
+   * - RH-3
+     - After a long pause the newest predicted radial comes 10 us before the
+       next sweep's first frame F, so the lost sweep end's read-outs start at
+       F + 502 us and the maps leave at F + 769 and F + 1,317 us, later than
+       the 666 and 1,214 us first stated.
+     - medium
+     - Section 16.1 bounds the start by the newest predicted radial's hold,
+       512 us after F at the default allowance, which gives 779 and
+       1,327 us. The maps' requirement falls in the next sweep.
+     - Top-level cases ``readout_pair_3000`` and ``readout_pair_4687``
+       (latency of every flag map, 1 ms).
+   * - RH-4
+     - Four beams in step take adjacent beats, so the pass pacing does not
+       reach one pass every 11 cycles, and the 754 us stated for the passes
+       with full input did not follow.
+     - medium
+     - Section 6.4 bounds the passes by one beat per input word and no
+       stream of a beam during its own passes, 65,792 cycles (548 us), which
+       the 1,024 us hold covers with the read-out.
+     - Top-level cases ``sweep_lost_end`` and ``sweep_end_full`` (flag maps
+       of the passes within 1 ms). The 548 us bound itself is not measured.
+   * - RH-5
+     - A beam's previous request lies within the hold when a burst of five
+       closes starts, so the first close is held and the fifth finds the
+       queue full and is lost.
+     - low
+     - Section 8.4 no longer claims that the first close leaves at once. A
+       lost close is counted in FAULTS bits 7:0. It needs a burst of five,
+       which the unit's own rules give only with lagging beams.
+     - Every sequencer unit case reads FAULTS as zero. No case builds a burst
+       of five.
+   * - RH-6
+     - With one beam's read-out 150 us ahead of the others, the line has
+       not sent every packet of the first read-out when that beam's second
+       starts 512 us later, so the buffer is not empty as section 9.3
+       claimed.
+     - low
+     - Section 9.3 claims the empty buffer for beams in step only. With the
+       beams skewed fewer packets are under construction at once.
+     - Top-level cases ``readout_pair_3000`` and ``readout_pair_4687`` (beams
+       within 10 us, no packet dropped).
    * - C-1
      - A gray row trusts the register name: a link counter that synchronizes
        its binary ``count`` under the counter row passes, and the row names

@@ -3396,10 +3396,14 @@ table.
        elevation in skew, predicted-radial, lost-sweep-end and dead-beam
        closes, a predicted radial followed one pulse interval later by a
        lost sweep end at 3,000 and 4,687 Hz with the read-out spacing of
-       section 8.4, registers, and simulation assertions on the retimed
-       copies
-     - 2,890 checks pass, and the 8 spacing checks of the last two cases
-       fail
+       section 8.4, a sweep's last radial cut by a disable, a link reset on
+       every beam or a DSP reset with the next sweep one pulse interval
+       after its slot, once with its sweep end flag (no lost sweep end
+       follows) and once without it (the lost sweep end is held), a DSP
+       reset in that radial's last pulse (no radial closed since the reset,
+       so no lost sweep end), registers, and simulation assertions on the
+       retimed copies
+     - 3,893 checks pass
      - a beam 150 us late in the 50 us case, three checks fail
    * - moment converter
      - Icarus

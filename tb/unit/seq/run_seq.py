@@ -64,6 +64,8 @@ def frames_of(case):
     pauses = {r: cycles(us) for r, us in case.get("pause_us", [])}
     # radials from new_sweep_at on form the next sweep, numbered from 100 again
     split = case.get("new_sweep_at", radials)
+    # an aborted first sweep ends without the sweep end flag
+    end_flag_first = case.get("sweep_end_flag", True)
     # a case's own elevation indices step by 4 from one sweep to the next
     elev_index = case.get("elev_index")
     frames = [[] for _ in range(4)]
@@ -86,9 +88,10 @@ def frames_of(case):
                         delay = cycles(dus)
                 start = t + skew[b] + delay
                 first, count = (0, split) if r < split else (split, radials - split)
+                end_flag = end_flag_first or r >= split
                 header = {"sweep": case.get("sweep", 7) + (r >= split), "radial": 100 + r - first,
                           "beam": b,
-                          "flags": (1 if r == first else 0) | (2 if r == first + count - 1 else 0),
+                          "flags": (1 if r == first else 0) | (2 if r == first + count - 1 and end_flag else 0),
                           "pulse": p, "n": n_here, "gates": 1024,
                           "azimuth": (1000 + 182 * r + 3 * p + 11 * b) & 0xFFFF,
                           "elevation": 455 + b,
@@ -159,6 +162,20 @@ def model_closes(case, frames):
     timeout = ns(case.get("timeout", 240000))
     reset_at = cycles(case["dsp_reset"][0]) if "dsp_reset" in case else None
 
+    # Clearing the enable closes every open radial as invalid and starts no
+    # radial period. A frame whose header or verdict comes while the enable
+    # is clear is ignored, and not counted as discarded.
+    windows = []
+    for at_us, what, addr, data in case.get("registers", []):
+        if what == "W" and addr == REG_CTRL:
+            if not data & 1 and (not windows or windows[-1][1] is not None):
+                windows.append([cycles(at_us), None])
+            elif data & 1 and windows and windows[-1][1] is None:
+                windows[-1][1] = cycles(at_us)
+    inside = lambda c: any(w[0] <= c and (w[1] is None or c < w[1]) for w in windows)
+    taken = [[(j, f) for j, f in enumerate(frames[b]) if not (inside(f["hdr_cycle"]) or inside(f["end_cycle"]))]
+             for b in range(4)]
+
     def run(selected, resets, stop):
         seq = Sequencer(skew, timeout)
         events = []
@@ -167,9 +184,18 @@ def model_closes(case, frames):
                 events.append((ns(f["end_cycle"]), 0, b, j, f))
         for b, at_us, _ in resets:
             events.append((ns(cycles(at_us)), 1, b, -1, None))
+        for start, _ in windows:
+            if stop is None or ns(start) < stop:
+                events.append((ns(start), 2, 0, -1, None))
         events.sort(key=lambda e: (e[0], e[1], e[2]))
         for time, kind, b, j, f in events:
-            if kind == 1:
+            if kind == 2:
+                seq.advance(time)
+                for beam in range(4):
+                    if seq.open[beam] is not None:
+                        seq._close(time, beam, False)
+                seq.silence = None
+            elif kind == 1:
                 seq.link_reset(time, b)
             else:
                 seq.frame(time, b, f["header"], f["good"], j)
@@ -182,11 +208,10 @@ def model_closes(case, frames):
 
     resets = case.get("link_reset_us", [])
     if reset_at is None:
-        selected = [list(enumerate(frames[b])) for b in range(4)]
-        closes, discarded = run(selected, resets, None)
+        closes, discarded = run(taken, resets, None)
     else:
-        before = [[(j, f) for j, f in enumerate(frames[b]) if f["end_cycle"] < reset_at] for b in range(4)]
-        after = [[(j, f) for j, f in enumerate(frames[b]) if f["hdr_cycle"] > reset_at + 20] for b in range(4)]
+        before = [[(j, f) for j, f in taken[b] if f["end_cycle"] < reset_at] for b in range(4)]
+        after = [[(j, f) for j, f in taken[b] if f["hdr_cycle"] > reset_at + 20] for b in range(4)]
         closes_a, _ = run(before, [r for r in resets if cycles(r[1]) < reset_at], ns(reset_at))
         closes_b, discarded = run(after, [r for r in resets if cycles(r[1]) > reset_at], None)
         closes = closes_a + closes_b

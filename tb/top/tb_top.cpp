@@ -98,6 +98,8 @@ struct Options {
     bool rates = false;
     bool sweep_end = false;
     bool first_cycle = false;
+    bool start_state = false;
+    bool no_link_clocks = false;
     bool verbose = false;
     std::string loopback;
     std::string coverage_file;
@@ -129,7 +131,8 @@ struct Options {
 static bool bridge_options(const Options& o) {
     const char* refused = !o.boot.empty() ? "--boot" : !o.reset_domain.empty() ? "--reset"
                           : o.protocol ? "--protocol" : o.flash ? "--flash" : o.mdio ? "--mdio"
-                          : o.bank_first ? "--bank-first" : !o.loopback.empty() ? "--loopback" : nullptr;
+                          : o.bank_first ? "--bank-first" : o.start_state ? "--start-state"
+                          : !o.loopback.empty() ? "--loopback" : nullptr;
     if (refused) {
         fprintf(stderr, "--bridge does not run with %s\n", refused);
         return false;
@@ -185,6 +188,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--latency") o.latency = true;
         else if (a == "--sweep-end") o.sweep_end = true;
         else if (a == "--first-cycle") o.first_cycle = true;
+        else if (a == "--start-state") o.start_state = true;
+        else if (a == "--no-link-clocks") o.no_link_clocks = true;
         else if (a == "--rates") o.rates = o.latency = true;
         else if (a == "--limit-ms") o.limit_ms = atof(value("milliseconds").c_str());
         else if (a == "--verbose") o.verbose = true;
@@ -493,6 +498,7 @@ struct Bench {
     Task flash_case();
     Task mdio_case();
     Task bank_case();
+    Task start_state_case();
     Task write_config(bool dsp_registers);
     Task image_check();
     Task register_steps();
@@ -539,6 +545,8 @@ void Bench::build_models() {
     right = std::make_unique<LinkSide>("R", &top->link_r_clk_p, &top->link_r_d_p, 50 * NS + 1770, opt.ppm_right, 7, 22);
     wheel.add(left.get());
     wheel.add(right.get());
+    if (opt.no_link_clocks)
+        for (LinkSide* side : {left.get(), right.get()}) side->stops.push_back(Window{0, NEVER});
 
     rx = std::make_unique<RgmiiSource>(&top->rgmii_rxc, &top->rgmii_rx_ctl, &top->rgmii_rxd, 30 * NS + 530, opt.ppm_rxc);
     wheel.add(rx.get());
@@ -1025,6 +1033,7 @@ Task Bench::configure() {
     if (opt.flash) spawn(flash_case());
     if (opt.mdio) spawn(mdio_case());
     if (opt.bank_first) spawn(bank_case());
+    if (opt.start_state) spawn(start_state_case());
     if (boot) spawn(boot->run());
 }
 
@@ -1578,6 +1587,90 @@ Task Bench::mdio_case() {
     results.check(phy->period_min >= 400 * NS, "MDC period of %.1f ns under 400 ns", phy->period_min / 1e3);
     results.check(phy->errors == 0, "%ld malformed MDIO frames, the last: %s", phy->errors, phy->last_error.c_str());
     results.check(phy->contention == 0, "MDIO driven by the unit and the PHY at once %ld times", phy->contention);
+}
+
+// --------------------------------------------------------------------------
+// State after configuration
+// --------------------------------------------------------------------------
+
+// With --random-init, a register or RAM word that has no configuration
+// value in the RTL starts at a random value and shows here. Nothing is
+// written before the reads, and the links carry IDLE words or, with
+// --no-link-clocks, no forwarded clock at all.
+Task Bench::start_state_case() {
+    auto value = [](const Reply& r) { return r.data.empty() ? 0u : r.data[0]; };
+    auto locked = [&](const Reply& r) { return (value(r) >> 4) & 0xF; };
+
+    // Beam lock
+    Reply status = co_await host->read(0x0010);
+    for (int tries = 0; !opt.no_link_clocks && locked(status) != 0xF && tries < 40; tries++) {
+        co_await Delay{wheel, 25 * US};
+        status = co_await host->read(0x0010);
+    }
+    if (opt.no_link_clocks)
+        results.check(status.got && locked(status) == 0, "no forwarded clock on either side: STATUS %08x, beams "
+                      "locked %x, expected none", value(status), locked(status));
+    else
+        results.check(status.got && locked(status) == 0xF, "IDLE words on every link: STATUS %08x, beams locked %x, "
+                      "expected all four within 1 ms", value(status), locked(status));
+    note("after start-up: STATUS %08x", value(status));
+
+    // Beam counters and lane faults
+    Reply counters = co_await host->burst_read(0x0020, 16);
+    bool read = counters.got && counters.status == ST_OK && counters.data.size() == 16;
+    results.check(read, "beam counters: burst read status %d, %zu words", counters.status, counters.data.size());
+    for (int b = 0; read && b < 4; b++) {
+        const uint32_t* c = &counters.data[4 * b];
+        results.check(c[0] == 0 && (c[1] & 0xFFFF) == 0 && (c[2] & 0xFFFF) == 0 && (c[3] & 0xFFFF) == 0,
+                      "beam %d before any frame: FRAMES %u, CRC %u, LOCK %u, CUT %u, expected 0", b, c[0],
+                      c[1] & 0xFFFF, c[2] & 0xFFFF, c[3] & 0xFFFF);
+    }
+    Reply faults = co_await host->burst_read(0x0034, 4);
+    Reply lanes = co_await host->read(0x0103);
+    read = faults.got && faults.status == ST_OK && faults.data.size() == 4;
+    results.check(read && lanes.got && lanes.status == ST_OK, "ACC_FAULTS and sequencer STATUS: status %d and %d",
+                  faults.status, lanes.status);
+    uint32_t lane_flags = (value(lanes) >> 16) & 0xF;
+    for (int b = 0; read && b < 4; b++)
+        results.check((faults.data[b] & 0xFFFF) == 0, "beam %d: ACC_FAULTS %u after start-up with lane fault flags "
+                      "%x, expected 0", b, faults.data[b] & 0xFFFF, lane_flags);
+    results.check(lane_flags == 0, "sequencer STATUS %08x: lane fault flags %x after start-up, expected 0",
+                  value(lanes), lane_flags);
+
+    // Tables and weights
+    struct Space {
+        const char* name;
+        uint32_t first, words;
+    };
+    for (const Space& space : {Space{"range correction", 0x2000, 0x400}, Space{"membership tables", 0x3000, 0x1000},
+                               Space{"FZ_WEIGHT", 0x01D0, 0x20}}) {
+        long nonzero = 0, unread = 0;
+        std::string examples;
+        for (uint32_t at = space.first; at < space.first + space.words; at += 64) {
+            int words = (int)std::min<uint32_t>(64, space.first + space.words - at);
+            Reply r = co_await host->burst_read(at, words);
+            if (!r.got || r.status != ST_OK || (int)r.data.size() != words) {
+                unread += words;
+                continue;
+            }
+            for (int i = 0; i < words; i++) {
+                if (r.data[i] == 0 || nonzero++ >= 4) continue;
+                char word[32];
+                snprintf(word, sizeof word, "%s%04x: %x", examples.empty() ? "" : ", ", at + i, r.data[i]);
+                examples += word;
+            }
+        }
+        results.check(unread == 0, "%s: %ld words not read", space.name, unread);
+        results.check(nonzero == 0, "%s after configuration: %ld of %u words nonzero, expected 0 (%s)", space.name,
+                      nonzero, space.words, examples.c_str());
+    }
+
+    // A lock taken from the start value would still show after the reads
+    if (opt.no_link_clocks) {
+        status = co_await host->read(0x0010);
+        results.check(status.got && locked(status) == 0, "no forwarded clock on either side, after the table reads: "
+                      "STATUS %08x, beams locked %x, expected none", value(status), locked(status));
+    }
 }
 
 // --------------------------------------------------------------------------

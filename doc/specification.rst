@@ -3657,7 +3657,18 @@ scene, and 4 x 2 is two sweeps of four radials.
      - 8
      - bank 1 loaded as a copy of bank 0, FZ_BANK writes aimed at the
        predicted first words of flag streams until three land on one
-   * - trial_confirm
+   * - start_state_1 to start_state_3
+     - none
+     - none
+     - start values drawn from seeds 1 to 3 and IDLE words on every link.
+       STATUS until every beam is locked, the beam counters, ACC_FAULTS and
+       sequencer STATUS, then the range correction, the membership tables
+       and FZ_WEIGHT in bursts, with no write before
+   * - start_no_clock_4, start_no_clock_8
+     - none
+     - none
+     - the same from seeds 4 and 8 with no forwarded clock on either side,
+       and STATUS read again after the tables
      - none
      - none
      - armed record: trial, a control soft reset and a PLL A lock loss in it
@@ -3863,6 +3874,20 @@ upgrade image under the shipped-upgrade decision sets. In the runs of this
 revision 3 of 10 writes landed on a first word, on the shipping image and
 on the upgrade image under shipped-upgrade:a5a5a5a5. A check that expected
 the new bank on such a stream was seen to fail three times.
+
+The start-state cases check the values that interface sections 6.2, 6.7
+and 7 give for after configuration. With ``--random-init`` the testbench
+sets Verilator's reset mode 2 before it builds the model, so every variable
+without an initial statement starts at a value drawn from ``--seed``, while
+the other cases start them at zero. Verilator draws one value for a whole
+array, so a RAM without contents reads as that value repeated, which is
+zero for one seed in 256 with 8-bit words. A case fails unless every beam
+counter and ACC_FAULTS reads 0, sequencer STATUS bits 19:16 are clear, and
+every word of the range correction, the membership tables and FZ_WEIGHT
+reads 0. STATUS bits 7:4 must show every beam locked on IDLE words within
+1 ms, or with ``--no-link-clocks`` no beam locked, both before and after
+the table reads. Each case simulates 1.52 ms. Started at zero, both forms
+pass.
 
 The boot cases start from a 16 MB flash image made by
 ``tb/top/boot_cases.py`` in the layout of section 15.1. It holds synthetic
@@ -4351,7 +4376,8 @@ are given in the following table.
 Option                   Default    Effect
 ======================== ========== ==========================================================
 --bridge                 off        bridge mode. It refuses --boot, --reset, --protocol,
-                                    --flash, --mdio, --bank-first and --loopback.
+                                    --flash, --mdio, --bank-first, --start-state and
+                                    --loopback.
 --bridge-port N          0          port of the socket, 0 for one chosen by the system
 --bridge-info FILE       none       JSON file with the port, written when the unit is ready
 --bridge-data-to H:P     none       IPv4 address and port that receive the data packets

@@ -44,9 +44,10 @@ make ci
 pytest and NumPy from PyPI (the hardware tools come with the machine),
 links `build/` to a fresh, empty folder under /var/cache and runs this
 command. It lints the whole design, checks the pin plan, runs the flow and
-model tests, every unit testbench, the 34 short-frame cases of the
+model tests, every unit testbench, the 39 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
-review cases, the flash protection checks and MDIO included) and three cases
+review cases, the flash protection checks, MDIO and the state after
+configuration from random start values included) and three cases
 of the upgrade image, runs the host utility's tests against a fake unit and
 against the RTL through the testbench's bridge mode (specification section
 19.11), synthesizes the whole design and packs it with the
@@ -457,3 +458,19 @@ belong in the specification and interface documents.
     split the landing check of b61e822 took 20.6 minutes and dry runs under
     load 24 minutes. The end of the run is set by the unit and planted-fault
     checks of the window engine.
+25. **State after configuration.** The five start-state cases fail on this
+    revision (specification section 19.5). From random start values the beam
+    counters read 0 or 1, ACC_FAULTS reads 1 on some beams while the lane
+    fault flags are clear, STATUS bits 7:4 show beams locked on sides that
+    never had a forwarded clock, and 2,560 membership words and 10 FZ_WEIGHT
+    words are nonzero (3,072 and 24 in the upgrade image), because these
+    registers and memories have no configuration value in the RTL. In two of
+    the five cases `rgmii_tx_ctl` is high for one or two bytes at 0.27 us,
+    taken from the start value of the transmit generator's `gen_kind`, which
+    interface section 8 does not allow. The design's own simulation checks,
+    the read-during-write checks of specification section 19.9 among them,
+    sample their inputs from the first clock edge, before the domain reset
+    has cleared them. They print 5 to 10 ERROR lines on the start values in
+    every start-state case, and in `start_state_2` the accumulator's check
+    ends the run at 0.25 us before any register is read. The cases pass when
+    started at zero.

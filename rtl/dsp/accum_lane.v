@@ -314,6 +314,13 @@ module accum_lane #(
     endgenerate
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     // Read-during-write check of the record blocks, which are inferred
     // without a bypass. An update read is used unless its pulse is a first
     // or a discarded one, and a read-out read unless the stream is generated.
@@ -321,7 +328,8 @@ module accum_lane #(
     wire readout_read_used = r1_valid && !r1_gen;
 
     always @(posedge clk)
-        if (write_enable && write_address == read_address && (update_read_used || readout_read_used)) begin
+        if (checks_on && write_enable && write_address == read_address
+            && (update_read_used || readout_read_used)) begin
             $display("ERROR: %m: read and write of gate %0d in one cycle", write_address);
             $fatal(1);
         end
@@ -476,7 +484,7 @@ module accum_lane #(
         end
 
 `ifndef SYNTHESIS
-    always @(posedge clk) begin
+    always @(posedge clk) if (checks_on) begin
         if (ctl_valid && read_slot)
             $display("ERROR: %m: update and read-out meet in slot %0d", slot);
         if (out_of_order)

@@ -242,8 +242,15 @@ module dwell_accumulator (
     end
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     always @(posedge clk)
-        if (((lane_valid & (lane_valid - 4'd1)) != 4'd0))
+        if (checks_on && ((lane_valid & (lane_valid - 4'd1)) != 4'd0))
             $display("ERROR: %m: two lanes leave in one cycle (%b)", lane_valid);
 `endif
 

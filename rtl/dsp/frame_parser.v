@@ -133,8 +133,15 @@ module frame_parser (
     end
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     always @(posedge clk)
-        if (in_valid && !flush_late && (buffer_wp - buffer_rp) == BUFFER)
+        if (checks_on && in_valid && !flush_late && (buffer_wp - buffer_rp) == BUFFER)
             $display("ERROR: %m: link stream entry arrived with the buffer full");
 `endif
 

@@ -386,12 +386,19 @@ module fuzzy_decision #(
         end
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     // A moved lookup holds the mask port in the next cycle. The register
     // bridge leaves more than ten cycles between accesses, so no read can
     // follow in that cycle. A testbench that drives the bus directly is
     // stopped.
     always @(posedge clk)
-        if (set_late && cfg_re) begin
+        if (checks_on && set_late && cfg_re) begin
             $display("ERROR: %m: register read in the cycle after a moved mask lookup");
             $fatal(1);
         end
@@ -481,7 +488,7 @@ module fuzzy_decision #(
     wire look_used   = run[2] || run[3] || run[4];
 
     always @(posedge clk)
-        if (table_write && (cfg_re
+        if (checks_on && table_write && (cfg_re
                             || (look_used && !table_hi && look_lo == table_at)
                             || (look_used && live_b && table_hi && look_hi == table_at))) begin
             $display("ERROR: %m: membership word %0d of the %0s block read and written in one cycle",

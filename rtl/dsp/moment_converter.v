@@ -258,13 +258,20 @@ module moment_converter (
     );
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     // Read-during-write check of the range correction table, which is
     // inferred without a bypass. A gate's read is used when valid14 is set,
     // and the host read when it falls in the cycle of the write.
     wire rc_write = cfg_we && rc_sel && !rst;
 
     always @(posedge clk)
-        if (rc_write && ((valid14 && gate14 == cfg_addr[9:0]) || cfg_re)) begin
+        if (checks_on && rc_write && ((valid14 && gate14 == cfg_addr[9:0]) || cfg_re)) begin
             $display("ERROR: %m: range correction of gate %0d read and written in one cycle",
                      cfg_addr[9:0]);
             $fatal(1);

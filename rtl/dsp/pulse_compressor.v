@@ -296,10 +296,17 @@ module pulse_compressor #(
     end
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     // Read-during-write check of the input buffer, which is inferred without
     // a bypass. A read is used while busy unless it lies past the pulse end.
     always @(posedge clk)
-        if (in_valid_q && busy && !read_index[10] && write_count[8:0] == read_index[8:0])
+        if (checks_on && in_valid_q && busy && !read_index[10] && write_count[8:0] == read_index[8:0])
             $display("ERROR: %m: input buffer word %0d read and written in one cycle", read_index[8:0]);
 `endif
 

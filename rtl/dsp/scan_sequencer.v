@@ -1413,14 +1413,14 @@ module scan_sequencer (
             cfg_rdata <= 32'd0;
 
 `ifndef SYNTHESIS
-    // The copies are compared from the end of the first reset on, because
-    // they hold arbitrary values before it.
-    reg copies_valid;
-    initial copies_valid = 1'b0;
+    // The checks run from the end of the first reset on, because the
+    // flip-flops hold arbitrary values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
     always @(negedge rst)
-        copies_valid <= 1'b1;
+        checks_on <= 1'b1;
 
-    always @(posedge clk) begin
+    always @(posedge clk) if (checks_on) begin
         for (i35 = 0; i35 < 4; i35 = i35 + 1) begin
             if (hdr_valid_q[i35] && need_mode[i35] && !mode_done[i35])
                 $display("ERROR: %m: beam %0d header before its previous pulse mode", i35);
@@ -1437,38 +1437,38 @@ module scan_sequencer (
             $display("ERROR: %m: closed-radial table full");
 
         // retimed copies against their sources
-        if (copies_valid && (phase == P_COMPARE || phase == P_APPLY)
+        if ((phase == P_COMPARE || phase == P_APPLY)
             && ({lost_key[31:16], lost_key[15:0] - 16'd1, newest_az, newest_el, newest_n, newest_elev,
                  newest_end} != {t_key[newest], t_az[newest], t_el[newest], t_n[newest],
                                  t_elev[newest], t_flags[newest][1]}))
             $display("ERROR: %m: newest-entry copy stale at its use");
-        if (copies_valid && phase == P_DECIDE) begin
+        if (phase == P_DECIDE) begin
             for (i35 = 0; i35 < 4; i35 = i35 + 1)
                 if (hit_closed[i35] != (hit_table[i35] && t_mask[i35][sb])
                     || catch_up[i35] != (t_live[i35] && !t_mask[i35][sb] && !hit_table[i35]))
                     $display("ERROR: %m: table hits stale at the decision");
         end
-        if (copies_valid && phase == P_COMPARE
+        if (phase == P_COMPARE
             && (subject_hot != (4'd1 << sb) || subject_last_good != lg_key[sb]))
             $display("ERROR: %m: subject copies disagree");
-        if (copies_valid && (alloc_hot != (4'd1 << t_next)
+        if ((alloc_hot != (4'd1 << t_next)
                              || allocate != ((do_own && !do_in_table) || do_lost || do_silent)))
             $display("ERROR: %m: allocation copies disagree");
-        if (copies_valid && phase == P_APPLY && (do_good || do_same || do_open)
+        if (phase == P_APPLY && (do_good || do_same || do_open)
             && subject_pulse_next != v_pulse[sb] + 8'd1)
             $display("ERROR: %m: subject pulse index stale at its use");
-        if (copies_valid && allocate && {subject_n, subject_end} != {d_n[sb], d_flags[sb][1]})
+        if (allocate && {subject_n, subject_end} != {d_n[sb], d_flags[sb][1]})
             $display("ERROR: %m: subject descriptor stale at its use");
-        if (copies_valid && allocate
+        if (allocate
             && alloc_unfilled != (overwrite && !(|(full_mask & alloc_hot))))
             $display("ERROR: %m: allocation entry state stale at its use");
-        if (copies_valid && phase == P_APPLY && since_good != now - lg_time[sb])
+        if (phase == P_APPLY && since_good != now - lg_time[sb])
             $display("ERROR: %m: time since the last good frame stale at its use");
         for (i35 = 0; i35 < 4; i35 = i35 + 1)
-            if (copies_valid && pred_zero[i35] != (pred_timer[24*i35 +: 24] == 24'd0))
+            if (pred_zero[i35] != (pred_timer[24*i35 +: 24] == 24'd0))
                 $display("ERROR: %m: beam %0d interval timer zero flag stale", i35);
         for (i35 = 0; i35 < 4; i35 = i35 + 1)
-            if (copies_valid && send_ready[i35] != ((q_count[i35] != 3'd0)
+            if (send_ready[i35] != ((q_count[i35] != 3'd0)
                                                     && (gap_open[i35] || valid_waiting[i35])))
                 $display("ERROR: %m: beam %0d send condition stale", i35);
     end

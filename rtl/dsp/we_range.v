@@ -157,6 +157,13 @@ module we_range #(
     endgenerate
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     // Read-during-write check. The reads of phases 1 and 2 are columns of
     // the op in beat 3, which are used only if that op is valid in beat 4,
     // so a collision is held until valid4 of the next phase 0. A collision
@@ -168,7 +175,7 @@ module we_range #(
         if (rst)
             column_clash <= 1'b0;
         else if (phase == 2'd0) begin
-            if (column_clash && valid4) begin
+            if (checks_on && column_clash && valid4) begin
                 $display("ERROR: %m: word %0d read and written in one cycle", clash_word);
                 $fatal(1);
             end
@@ -179,7 +186,7 @@ module we_range #(
         end
 
     always @(posedge clk)
-        if (wen && raddr == waddr && (phase == 2'd3 || phase == 2'd0)) begin
+        if (checks_on && wen && raddr == waddr && (phase == 2'd3 || phase == 2'd0)) begin
             $display("ERROR: %m: word %0d read and written in one cycle", waddr);
             $fatal(1);
         end

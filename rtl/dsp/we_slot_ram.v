@@ -31,9 +31,16 @@ module we_slot_ram (
 
 `ifndef SYNTHESIS
     // Read-during-write check. Every read is checked, used or not, because
-    // the only write cycle of the schedule reads gate g-4 beside gate g.
+    // the only write cycle of the schedule reads gate g-4 beside gate g. It
+    // starts at the second clock edge, once the writer's reset, asserted
+    // from configuration, has cleared the write enable.
+    reg checks_on;
+    initial checks_on = 1'b0;
     always @(posedge clk)
-        if (we && raddr == waddr) begin
+        checks_on <= 1'b1;
+
+    always @(posedge clk)
+        if (checks_on && we && raddr == waddr) begin
             $display("ERROR: %m: read and write of word %0d in one cycle", waddr);
             $fatal(1);
         end

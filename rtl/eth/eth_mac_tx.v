@@ -570,11 +570,14 @@ module eth_mac_tx (
 
     wire cut = in_flight && !core_en;
 
+    // The output stage is out of reset and takes the generator's byte kind
+    // at the first clock edge, so that kind starts idle from configuration.
     initial begin
         in_flight = 1'b0;
         txd       = 8'h00;
         tx_en     = 1'b0;
         tx_er     = 1'b0;
+        gen_kind  = B_NONE;
     end
 
     always @(posedge clk) begin

@@ -94,8 +94,15 @@ module link_reader #(
             word_data <= fifo_data;
 
 `ifndef SYNTHESIS
+    // The checks start when the first reset ends, because the flip-flops
+    // hold their start values before it.
+    reg checks_on;
+    initial checks_on = 1'b0;
+    always @(negedge rst)
+        checks_on <= 1'b1;
+
     always @(posedge clk)
-        if (credits > CREDITS)
+        if (checks_on && credits > CREDITS)
             $display("ERROR: %m: %0d credits held, more than the parser's %0d", credits, CREDITS);
 `endif
 

@@ -203,7 +203,10 @@ keeps its last word free for the status (``AFULL_FREE`` = 2), and a truncated
 frame always ends with its status unless the reader is in reset. The
 per-beam counters of frames, CRC errors, lock losses and cut frames are kept
 in the link domain, are never reset, and cross into ``ctl_clk`` in Gray code,
-so every value read is one that the counter held.
+so every value read is one that the counter held. The counters and the
+event flags that they count start at zero from configuration, and each
+receiver starts unaligned, so a beam shows no lock on a side whose
+forwarded clock never arrives.
 
 A side is held in reset while its forwarded clock is lost or the control
 domain is in hard reset. The clocks keep running during the hold, so that a
@@ -474,14 +477,15 @@ gives zero sums at the same pace.
 4.5 Lane fault flag
 -------------------
 
-Each lane has a sticky fault flag, cleared only by a DSP reset. It is set by
-an overrun of the beam's holding register, a mode pushed into a full queue,
-a first gate without a mode, a gate out of order, a request while busy, or a
-newer pulse writing a gate before its read-out. None of these occurs in
-normal operation. The flags are shown in the sequencer's status register,
-which they reach through the accumulator's output register and the
-sequencer's port register. The fault counters of the control domain count
-them wrongly, which is a known weakness (interface document, section 6.2).
+Each lane has a sticky fault flag, clear from configuration and cleared
+again only by a DSP reset. It is set by an overrun of the beam's holding
+register, a mode pushed into a full queue, a first gate without a mode, a
+gate out of order, a request while busy, or a newer pulse writing a gate
+before its read-out. None of these occurs in normal operation. The flags are
+shown in the sequencer's status register, which they reach through the
+accumulator's output register and the sequencer's port register. The fault
+counters of the control domain count them wrongly, which is a known weakness
+(interface document, section 6.2).
 
 5. Moment converter
 ===================
@@ -1558,11 +1562,12 @@ reset from its hard sources alone, for the state that must survive a soft
 reset. The DSP and control resets are copied into one flip-flop per unit,
 and the transmit and receive resets and their hard forms into one per unit
 of the Ethernet block, which gives each unit a short reset net of its own.
-Each copy follows its domain reset one cycle later and is set at once by the
-hard source. The floorplan puts each DSP and control copy in the region of
-most of its loads (section 17.2). A link side keeps the single synchronizer
-of its domain, because the side is one compact region at its pins. The
-sources are given in the following table.
+Each copy is set from configuration and at once by the hard source, and
+otherwise follows its domain reset one cycle later. The floorplan puts each
+DSP and control copy in the region of most of its loads (section 17.2). A
+link side keeps the single synchronizer of its domain, because the side is
+one compact region at its pins. The sources are given in the following
+table.
 
 ================== ============================== ====================================
 Domain             Hard source                    Soft source

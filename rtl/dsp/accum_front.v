@@ -48,6 +48,8 @@ module accum_front (
 
     wire [3:0]  serve;
 
+    initial overrun = 4'd0;
+
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : beam

@@ -460,6 +460,8 @@ module accum_lane #(
     wire       out_of_order = ctl_valid && (ctl_first ? (ctl_gate != 10'd0)
                                                       : (!gate_seen || ctl_gate != last_gate + 10'd1));
 
+    initial fault = 1'b0;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             fault     <= 1'b0;

@@ -185,6 +185,10 @@ module dwell_accumulator (
         end
     endgenerate
 
+    // The fault counters of the control domain sample this register from
+    // the first clock edge on, so it starts clear from configuration.
+    initial acc_fault = 4'd0;
+
     always @(posedge clk or posedge rst)
         if (rst)
             acc_fault <= 4'd0;

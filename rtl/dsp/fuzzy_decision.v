@@ -163,6 +163,17 @@ module fuzzy_decision #(
     reg [7:0] weight_hi_ram   [0:(1 << LA) - 1];
     reg [7:0] weight_host_ram [0:(2 << LA) - 1];
 
+    // Weights and tables are cleared by configuration, never by a reset
+    integer weight_index;
+    initial
+        for (weight_index = 0; weight_index < (2 << LA); weight_index = weight_index + 1) begin
+            weight_host_ram[weight_index] = 8'd0;
+            if (weight_index < (1 << LA)) begin
+                weight_lo_ram[weight_index] = 8'd0;
+                weight_hi_ram[weight_index] = 8'd0;
+            end
+        end
+
     always @(posedge clk)
         if (cfg_we && at_weight) begin
             if (!weight_up)
@@ -186,6 +197,14 @@ module fuzzy_decision #(
     reg [7:0]  table_lo [0:2047];
     (* no_rw_check *)
     reg [7:0]  table_hi_mem [0:2047];
+
+    integer table_index;
+    initial
+        for (table_index = 0; table_index < 2048; table_index = table_index + 1) begin
+            table_lo[table_index]     = 8'd0;
+            table_hi_mem[table_index] = 8'd0;
+        end
+
     reg [7:0]  host_lo, host_hi;
     reg [10:0] look_lo, look_hi;
     reg [7:0]  ram_lo, ram_hi;

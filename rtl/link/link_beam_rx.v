@@ -105,6 +105,10 @@ module link_beam_rx (
     reg         word_idle;
     reg         word_sync;
 
+    // A side without a forwarded clock never applies its reset, so the lock
+    // state starts from its configuration value.
+    initial align_state = SEARCH;
+
     wire at_word = (phase == 3'd0);
 
     reg [1:0]  first_hit;
@@ -191,6 +195,15 @@ module link_beam_rx (
     reg        status_written;
 
     wire [1:0] data_kind = (index < FIRST_SAMPLE) ? KIND_HEADER : KIND_SAMPLE;
+
+    // The never-reset link counters take these events at the first link
+    // clock edge, before the reset has cleared them.
+    initial begin
+        frame_done = 1'b0;
+        crc_error  = 1'b0;
+        lock_lost  = 1'b0;
+        truncated  = 1'b0;
+    end
 
     // The CRC takes each data word four bits a cycle over the eight cycles
     // that follow its strobe. The CRC word is compared once the last data

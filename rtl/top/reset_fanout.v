@@ -15,12 +15,14 @@ module reset_fanout #(
 
     // One flop per unit, so each copy is placed next to its unit and no
     // reset net crosses the die. The keep attribute stops synthesis from
-    // merging the identical flops. A copy follows rst_in one cycle later
-    // and is set at once by the hard source.
+    // merging the identical flops. A copy is set from configuration and at
+    // once by the hard source, and otherwise follows rst_in one cycle later.
     genvar i;
     generate
         for (i = 0; i < COPIES; i = i + 1) begin : copy
             reg rst_q;
+
+            initial rst_q = 1'b1;
 
             (* keep *)
             always @(posedge clk or posedge hard_async)

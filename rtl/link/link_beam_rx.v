@@ -18,7 +18,7 @@ module link_beam_rx (
     output reg  [35:0] fifo_data,
 
     // Status
-    output wire        locked,
+    output reg         locked,
     output reg         frame_done,
     output reg         crc_error,
     output reg         lock_lost,
@@ -106,8 +106,12 @@ module link_beam_rx (
     reg         word_sync;
 
     // A side without a forwarded clock never applies its reset, so the lock
-    // state starts from its configuration value.
-    initial align_state = SEARCH;
+    // state starts from its configuration value. The lock flag is a flop of
+    // its own, which keeps logic out of its crossing into ctl_clk.
+    initial begin
+        align_state = SEARCH;
+        locked      = 1'b0;
+    end
 
     wire at_word = (phase == 3'd0);
 
@@ -132,6 +136,7 @@ module link_beam_rx (
     always @(posedge clk) begin
         if (rst) begin
             align_state <= SEARCH;
+            locked      <= 1'b0;
             offset      <= 2'd0;
             phase       <= 3'd0;
             idle_count  <= 2'd0;
@@ -154,8 +159,10 @@ module link_beam_rx (
                 TRACK: if (at_word) begin
                     if (idle_hit[offset]) begin
                         idle_count <= idle_count + 2'd1;
-                        if (idle_count == 2'd3)
+                        if (idle_count == 2'd3) begin
                             align_state <= LOCK;
+                            locked      <= 1'b1;
+                        end
                     end else begin
                         align_state <= SEARCH;
                     end
@@ -163,6 +170,7 @@ module link_beam_rx (
 
                 default: if (unlock) begin
                     align_state <= SEARCH;
+                    locked      <= 1'b0;
                 end else if (at_word) begin
                     word_strobe <= 1'b1;
                     word        <= window;
@@ -172,8 +180,6 @@ module link_beam_rx (
             endcase
         end
     end
-
-    assign locked = (align_state == LOCK);
 
     // ======================================================================
     // Framing, CRC and FIFO writes

@@ -18,7 +18,7 @@ module link_beam_rx (
     output reg  [35:0] fifo_data,
 
     // Status
-    output wire        locked,
+    output reg         locked,
     output reg         frame_done,
     output reg         crc_error,
     output reg         lock_lost,
@@ -105,6 +105,14 @@ module link_beam_rx (
     reg         word_idle;
     reg         word_sync;
 
+    // A side without a forwarded clock never applies its reset, so the lock
+    // state starts from its configuration value. The lock flag is a flop of
+    // its own, which keeps logic out of its crossing into ctl_clk.
+    initial begin
+        align_state = SEARCH;
+        locked      = 1'b0;
+    end
+
     wire at_word = (phase == 3'd0);
 
     reg [1:0]  first_hit;
@@ -128,6 +136,7 @@ module link_beam_rx (
     always @(posedge clk) begin
         if (rst) begin
             align_state <= SEARCH;
+            locked      <= 1'b0;
             offset      <= 2'd0;
             phase       <= 3'd0;
             idle_count  <= 2'd0;
@@ -150,8 +159,10 @@ module link_beam_rx (
                 TRACK: if (at_word) begin
                     if (idle_hit[offset]) begin
                         idle_count <= idle_count + 2'd1;
-                        if (idle_count == 2'd3)
+                        if (idle_count == 2'd3) begin
                             align_state <= LOCK;
+                            locked      <= 1'b1;
+                        end
                     end else begin
                         align_state <= SEARCH;
                     end
@@ -159,6 +170,7 @@ module link_beam_rx (
 
                 default: if (unlock) begin
                     align_state <= SEARCH;
+                    locked      <= 1'b0;
                 end else if (at_word) begin
                     word_strobe <= 1'b1;
                     word        <= window;
@@ -168,8 +180,6 @@ module link_beam_rx (
             endcase
         end
     end
-
-    assign locked = (align_state == LOCK);
 
     // ======================================================================
     // Framing, CRC and FIFO writes
@@ -191,6 +201,15 @@ module link_beam_rx (
     reg        status_written;
 
     wire [1:0] data_kind = (index < FIRST_SAMPLE) ? KIND_HEADER : KIND_SAMPLE;
+
+    // The never-reset link counters take these events at the first link
+    // clock edge, before the reset has cleared them.
+    initial begin
+        frame_done = 1'b0;
+        crc_error  = 1'b0;
+        lock_lost  = 1'b0;
+        truncated  = 1'b0;
+    end
 
     // The CRC takes each data word four bits a cycle over the eight cycles
     // that follow its strobe. The CRC word is compared once the last data

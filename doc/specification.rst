@@ -3973,8 +3973,7 @@ counter and ACC_FAULTS reads 0, sequencer STATUS bits 19:16 are clear, and
 every word of the range correction, the membership tables and FZ_WEIGHT
 reads 0. STATUS bits 7:4 must show every beam locked on IDLE words within
 1 ms, or with ``--no-link-clocks`` no beam locked, both before and after
-the table reads. Each case simulates 1.52 ms. Started at zero, both forms
-pass.
+the table reads. Each case simulates 1.52 ms.
 
 The boot cases start from a 16 MB flash image made by
 ``tb/top/boot_cases.py`` in the layout of section 15.1. It holds synthetic

@@ -44,10 +44,11 @@ make ci
 pytest and NumPy from PyPI (the hardware tools come with the machine),
 links `build/` to a fresh, empty folder under /var/cache and runs this
 command. It lints the whole design, checks the pin plan, runs the flow and
-model tests, every unit testbench, the 39 short-frame cases of the
+model tests, every unit testbench, the 41 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
 review cases, the flash protection checks, MDIO and the state after
-configuration from random start values included) and three cases
+configuration from random start values and two read-outs of a beam in a
+row included) and four cases
 of the upgrade image, runs the host utility's tests against a fake unit and
 against the RTL through the testbench's bridge mode (specification section
 19.11), synthesizes the whole design and packs it with the
@@ -473,19 +474,9 @@ belong in the specification and interface documents.
     flag map two radials before it leaves up to P + 367 us after its
     nominal end, over the unit's 500 us share (RH-2, specification section
     16.1).
-26. **State after configuration.** The five start-state cases fail on this
-    revision (specification section 19.5). From random start values the beam
-    counters read 0 or 1, ACC_FAULTS reads 1 on some beams while the lane
-    fault flags are clear, STATUS bits 7:4 show beams locked on sides that
-    never had a forwarded clock, and 2,560 membership words and 10 FZ_WEIGHT
-    words are nonzero (3,072 and 24 in the upgrade image), because these
-    registers and memories have no configuration value in the RTL. In two of
-    the five cases `rgmii_tx_ctl` is high for one or two bytes at 0.27 us,
-    taken from the start value of the transmit generator's `gen_kind`, which
-    interface section 8 does not allow. The design's own simulation checks,
-    the read-during-write checks of specification section 19.9 among them,
-    sample their inputs from the first clock edge, before the domain reset
-    has cleared them. They print 5 to 10 ERROR lines on the start values in
-    every start-state case, and in `start_state_2` the accumulator's check
-    ends the run at 0.25 us before any register is read. The cases pass when
-    started at zero.
+26. **Random start values.** The start-state cases start every register
+    and RAM word without an initial value at a value drawn from the seed,
+    but Verilator draws one value for a whole array, so a RAM without
+    contents holds that value in every word, and different values word by
+    word are not tried. The design's simulation checks start when their
+    first reset ends and do not look at the start values.

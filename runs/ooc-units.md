@@ -1005,3 +1005,42 @@ placer, one thread):
 |---|---|---|---|
 | scan_sequencer, before (254730a) | 159.4 | 179.6 | 168.6 |
 | scan_sequencer, lane copy | 162.7 | 163.5 | 162.4 |
+
+## Scan sequencer read-out hold
+
+The read-out hold (specification section 8.4) adds a per-beam down-counter
+and a hold flag to the request choice. The sequencer was placed out of
+context with `make -j3 ooc` in `tb/unit/seq` (seeds 1 to 3 side by side,
+160 MHz) on each version. The first version took the generated bit of the
+head word from the queue RAM into the send condition, and every failing
+seed's path ran from `send_beam` through the RAM's read address and the
+send condition into the descriptor enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source send_beam_TRELLIS_FF_Q.Q
+Info:      logic  0.18  3.26 Source queue_ram.0.20$DPRAM_COMB2.F
+Info:      setup  0.00  6.90 Source ro_busy_..._TRELLIS_FF_Q_3.CE
+Info: 1.61 ns logic, 5.29 ns routing
+ERROR: Max frequency for clock 'clk': 144.89 MHz (FAIL at 160.00 MHz)
+```
+
+A valid close is pushed only into an empty queue, so the second version
+took the head word's kind from `valid_waiting` instead of the RAM. The
+request choice was still the worst path on two seeds. The third version
+registers the send condition per beam from the next queue level, hold and
+valid mark (`send_ready`, with a simulation check against its source), so
+the choice is one lookup before the enables. Its worst path on seed 1 is
+the decision chain of the decide stage (known issue 1), 0.3% short of the
+target.
+
+| version | seed 1 | seed 2 | seed 3 (MHz) |
+|---|---|---|---|
+| before the hold (4b747c9) | 162.7 | 163.5 | 162.4 |
+| hold, generated bit from the queue RAM | 145.5 | 159.0 | 144.9 |
+| hold, head kind from `valid_waiting` | 153.7 | 163.5 | 149.9 |
+| hold, send condition registered per beam (4460a6a) | 159.5 | 173.8 | 163.2 |
+
+The last version has 3,828 LUT4, 450 CCU2C, 77 DPR16X4 and 3,473 flip-flops
+(Yosys). The sequencer unit test passed 2,804 checks and the lockstep run
+against the reference units compared 12,054,678 cycles on each of seeds 1
+to 3 with no mismatch.

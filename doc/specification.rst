@@ -4337,7 +4337,10 @@ non-zero exit status in Icarus and in Verilator. The accumulator, moment
 converter and window testbenches and the top-level testbench contain the
 arrays, so each of them runs the checks. Where the read-use condition is
 known only in the parent module, the check sits there beside the
-instance.
+instance. Every check, these and the design's other simulation checks,
+starts when the first reset of its domain ends, and the slot block's check
+at its second clock edge, because the flip-flops hold their start values
+before that.
 
 The arrays, their addressing and their cover are given in the following
 table. Cycle, beat and phase names are those of sections 4.3 and 6.3.

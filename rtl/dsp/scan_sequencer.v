@@ -62,7 +62,7 @@ module scan_sequencer (
     localparam [16:0] READOUT_GAP     = 17'd61440;
     localparam [16:0] READOUT_GAP_END = 17'd122880;
 
-    integer i0, i1, i2, i3, i4, i6, i15, i22, i23, i27, i29, i31, i32, i33, i35, i36, i37;
+    integer i0, i1, i2, i3, i4, i6, i15, i22, i23, i27, i29, i31, i32, i33, i35, i36, i37, i38;
 
     function [1:0] lowest;
         input [3:0] bits;
@@ -965,8 +965,8 @@ module scan_sequencer (
         if (rst)
             send_ready <= 4'd0;
         else
-            for (i37 = 0; i37 < 4; i37 = i37 + 1)
-                send_ready[i37] <= (count_next[i37] != 3'd0) && (open_next[i37] || valid_next[i37]);
+            for (i38 = 0; i38 < 4; i38 = i38 + 1)
+                send_ready[i38] <= (count_next[i38] != 3'd0) && (open_next[i38] || valid_next[i38]);
 
     always @(posedge clk or posedge rst)
         if (rst) begin

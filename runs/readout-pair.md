@@ -77,3 +77,24 @@ up_shipping_confirm and failed up_readout_pair. The other upgrade cases,
 the full-size runs, coverage and the gate-level runs were not run. A radial
 cut by a DSP reset or a disable and followed closely by a lost sweep end
 has no case yet.
+
+## After the mend
+
+The scan sequencer holds a generated read-out until 512 us after its beam's
+previous request, 1,024 us after one with the sweep end flag (specification
+section 8.4). The same cases at commit 7316ba2 (shipping model built with
+`make -C tb/top build`, cases run six at a time) gave the results in the
+following table.
+
+| case | checks | DROPPED | TX_STATUS 15:0 | buffer high-water | flag packets from radial 0 on | worst flag-map latency |
+|---|---|---|---|---|---|---|
+| readout_pair_3000 | 1,854 passed, 0 failed | 0 | 0 | 123 of 124 | 24 of 24 | 781.5 us |
+| readout_pair_4687 | 1,854 passed, 0 failed | 0 | 0 | 123 of 124 | 24 of 24 | 780.1 us |
+
+The high-water mark is taken in the lost sweep end's read-out, 217 us after
+its start, and the bench's figure is up to two blocks high because a
+returned block counts as spare two cycles late, which fits the 121 blocks
+of the in-step design case (specification section 9.3). The sequencer unit
+cases `predicted_then_lost_end_3000` and `_4687` pass 119 checks each,
+compared with the model's closes as well. `up_readout_pair` on the upgrade
+image is covered by the CI dry runs (runs/ci-dry-runs.md).

@@ -61,3 +61,21 @@ in place of 2,560 and 10.
 
 The coverage build and the gate-level netlist were not run with the
 start-state cases, and no upgrade case other than these five was run.
+
+## After the mend
+
+The registers and memories behind these values were given their
+configuration values in the RTL, the per-unit reset copies start set, the
+transmit generator's byte kind starts idle, and the design's simulation
+checks start when their first reset ends. The five cases at commit 7316ba2
+(shipping model, six at a time) gave the results in the following table.
+
+| case | checks | STATUS after start-up |
+|---|---|---|
+| start_state_1 | 637 passed, 0 failed | 0x0F3 |
+| start_state_2 | 637 passed, 0 failed | |
+| start_state_3 | 637 passed, 0 failed | |
+| start_no_clock_4 | 645 passed, 0 failed | |
+| start_no_clock_8 | 645 passed, 0 failed | 0x30F |
+
+No case printed an ERROR line or sent a transmit frame before the reads.

@@ -73,9 +73,9 @@ checks start when their first reset ends. The five cases at commit 7316ba2
 | case | checks | STATUS after start-up |
 |---|---|---|
 | start_state_1 | 637 passed, 0 failed | 0x0F3 |
-| start_state_2 | 637 passed, 0 failed | |
-| start_state_3 | 637 passed, 0 failed | |
-| start_no_clock_4 | 645 passed, 0 failed | |
+| start_state_2 | 637 passed, 0 failed | 0x0F3 |
+| start_state_3 | 637 passed, 0 failed | 0x0F3 |
+| start_no_clock_4 | 645 passed, 0 failed | 0x30F |
 | start_no_clock_8 | 645 passed, 0 failed | 0x30F |
 
-No case printed an ERROR line or sent a transmit frame before the reads.
+No log holds an ERROR line, and no case fails on a transmit frame.

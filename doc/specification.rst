@@ -3336,11 +3336,11 @@ noise powers of each gate, and gates of invalid radials are left out. The
 double-precision filter uses the unquantized taps scaled by 2^-s, and its
 power is compared with the compressor output summed over every received
 frame of each radial. With the shipped decision set of section 18.2 every
-bar is met in both forms, apart from the weather bar of the short form of
-``readout_pair_4687``, which is held as an expected failure. That scene
+bar is met in both forms, apart from the weather bar of
+``readout_pair_4687``, which is held as an expected failure in both. That scene
 runs at the interface's shortest pulse interval (4,687 Hz), above the
-requirements' 3,000 Hz from which the set is derived, and 6.20% of its
-weather-only gates are flagged. In the release 1.1 run the suite gave 223
+requirements' 3,000 Hz from which the set is derived, and 6.20% (short
+form) and 6.88% (full form) of its weather-only gates are flagged. In the release 1.1 run the suite gave 223
 passed, with 37 more under ``-m full`` (runs/release-1.1.md). The closest
 figure is the full form of moving_clutter, which passes by one gate (86 of
 94 clutter gates flagged, where 85 are needed). ``python3 -m

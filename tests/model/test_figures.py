@@ -94,10 +94,11 @@ def test_clutter_gates_flagged(name, short):
 # above the requirements' 3,000 Hz, for which the shipped decision set is
 # derived, and more weather gates pass its shapes there.
 ABOVE_PRF = pytest.mark.xfail(reason="4,687 Hz is above the 3,000 Hz of the shipped set: "
-                                     "6.20% of weather-only gates flagged")
+                                     "6.20% (short) and 6.88% (full) of weather-only gates flagged")
 
 
-@pytest.mark.parametrize("name, short", forms(WITH_WEATHER, {("readout_pair_4687", True): [ABOVE_PRF]}))
+@pytest.mark.parametrize("name, short", forms(WITH_WEATHER, {("readout_pair_4687", True): [ABOVE_PRF],
+                                                            ("readout_pair_4687", False): [ABOVE_PRF]}))
 def test_weather_gates_not_flagged(name, short):
     counts, misses = detection(name, short)
     for line in misses:

@@ -481,7 +481,8 @@ belong in the specification and interface documents.
     word are not tried. The design's simulation checks start when their
     first reset ends and do not look at the start values.
 27. **Detection above 3,000 Hz.** The read-out pair scene at the
-    interface's shortest pulse interval (4,687 Hz) flags 6.20% of its
-    weather-only gates on the model, over the 3% bar, because the shipped
-    decision set is derived for the requirements' PRF of up to 3,000 Hz.
-    Its short form is held as an expected failure of the model tests.
+    interface's shortest pulse interval (4,687 Hz) flags 6.20% (short
+    form) and 6.88% (full form) of its weather-only gates on the model, over
+    the 3% bar, because the shipped decision set is derived for the
+    requirements' PRF of up to 3,000 Hz. Both forms are held as expected
+    failures of the model tests.

@@ -29,8 +29,8 @@ folder of its own. The runs are given in the following table.
 | e921d37 | pass | 7.8 min | release 1.5 commit: sequencer hold, registered high-water compare, release scheduler, host load fix and the H-13 case (8 bridge cases), CI in two makes; idle machine (load average 1.4 at the start), 79 CPU minutes |
 | 87502f3 | pass | 7.7 min | release 1.5 recorded, release number stepped to 1.6, README; idle machine (load average 0.1 at the start) |
 | 50292d6 | pass | 7.3 min | committed-seed stage takes the seed run's net delays, testbench byte readers in phy.h; idle machine |
-| 45b51b8 | **fail** | 10.6 min | synthesis log check: "Drivers conflicting with a constant driver" on the sequencer's new send condition, whose clocked loop shared its loop variable with a combinational loop (fixed in 10696d4); model-test: the weather bar of the new 4,687 Hz read-out pair scene (6.20%), held as an expected failure in 10696d4; machine shared with a helper's gate-level run |
-| 10696d4 | pass | 13 min | read-out hold, configuration values, 41 short and 4 upgrade cases (`readout_pair_3000`, `readout_pair_4687`, `up_readout_pair` and five start-state cases among them, all passed); machine shared with a gate-level run and model tests |
+| 45b51b8 | **fail** | about 11 min | synthesis log check: "Drivers conflicting with a constant driver" on the sequencer's new send condition, whose clocked loop shared its loop variable with a combinational loop (fixed in 10696d4); model-test: the weather bar of the new 4,687 Hz read-out pair scene (6.20%), held as an expected failure in 10696d4; machine shared with a helper's gate-level run |
+| 10696d4 | pass | about 13 min | read-out hold, configuration values, 41 short and 4 upgrade cases (`readout_pair_3000`, `readout_pair_4687`, `up_readout_pair` and five start-state cases among them, all passed); machine shared with a gate-level run and model tests |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

@@ -844,8 +844,10 @@ reset, soft or hard.
 ACC_FAULTS is a known weakness. The lane fault flags are sticky levels, while
 the counter counts changes of a toggle that flips on every ``dsp_clk`` cycle
 in which a flag is set, so after the first fault of a beam the counter keeps
-rising until a DSP reset. Only the change from zero is meaningful. The
-reliable indication is the sequencer STATUS bits 19:16 (section 6.4).
+rising until a DSP reset. Only the change from zero is meaningful, and
+after a control reset even that can come once without a new fault, when an
+earlier fault left the beam's toggle set. The reliable indication is the
+sequencer STATUS bits 19:16 (section 6.4).
 
 6.3 PHY management
 ------------------

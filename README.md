@@ -275,6 +275,10 @@ belong in the specification and interface documents.
     their full-size forms (runs/release-1.1.md), and the figure can read
     two blocks high.
 12. **Counters.** ACC_FAULTS counts a sticky fault level until a DSP reset.
+    After a control reset it can step once without a new fault, when an
+    earlier fault left the beam's toggle set, because the synchronizer of
+    the toggle restarts at 0 (found by reading health_monitor.v, not
+    simulated).
     The top-level checker compares header bytes 28 to 31 with the model's
     zero, so a case that drops a packet would fail on the packets after it.
     A frame without a preamble that begins exactly in the first cycle after

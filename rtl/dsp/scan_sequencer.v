@@ -911,7 +911,7 @@ module scan_sequencer (
                                          : (do_lost || do_silent) ? lost_word : miss_word;
 
     reg  [16:0] gap_left [0:3];
-    reg  [3:0]  gap_open;
+    reg  [3:0]  gap_open, send_hot;
     reg  [3:0]  send_ready;
 
     // The turn comes back to a beam four cycles after its request, when the
@@ -947,7 +947,7 @@ module scan_sequencer (
     // The turn's send condition is registered per beam from the next values
     // of the queue level, the hold and the valid mark, to keep the request
     // choice to one lookup before the descriptor enables.
-    reg  [3:0] send_hot;
+
     reg  [2:0] count_next [0:3];
     reg  [3:0] open_next, valid_next;
 

@@ -273,3 +273,44 @@ path that the high-water change leaves, with 2.19 ns of its routing
 between the compressor's own registers (tile 106) and its logic (tile 77).
 With eight seeds at once, synthesis took 5 to 6 minutes and a seed 23 to 31
 minutes in trials 8 and 9, except trial 9's shipping seed 1 (47 minutes).
+
+## Release 1.6 layout and trial 10: the sequencer rectangle two rows taller
+
+The release 1.6 run (runs/release-1.6.md) placed the netlists of a71b3cd,
+whose sequencer carries the read-out hold, with the committed floorplan.
+The held rectangle then had 12.7% to 14.5% of its LUT sites free, against
+17.9% before, and four of the eight runs spent most of their time in the
+router's last iterations with a few dozen overused wires left (Router1
+time 5,415 s on shipping seed 1, 2,678 s on upgrade seed 2 and 6,493 s on
+upgrade seed 4, against 582 to 879 s on the others). Two runs missed
+dsp_clk, and every upgrade seed's worst path ran from the sequencer's turn
+counter through the send condition into the descriptor enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sequencer.send_beam_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.62 Source u_sequencer.skew_any_..._TRELLIS_FF_Q_1.CE
+Info: 1.86 ns logic, 6.76 ns routing
+```
+
+Trial 10 placed the same two netlists with the sequencer rectangle taken
+down to row 26 and the Ethernet rectangle ending at row 25, three runs side
+by side while the release run went on (`FLOORPLAN_REPORT` and the flags of
+the pnr stage, in a folder of its own). It was not put into the committed
+floorplan, because the release run had already placed and packed both
+images.
+
+| run | floorplan | sequencer LUT free | Router1 time | dsp_clk (MHz) |
+|---|---|---|---|---|
+| upgrade seed 4 | committed | 14.0% | 6,493 s | 125.6 |
+| upgrade seed 4 | trial 10 | 20.1% | 611 s | 123.6 |
+| shipping seed 1 | committed | 12.7% | 5,415 s | 115.8 (FAIL) |
+| shipping seed 1 | trial 10 | 18.5% | 655 s | 124.3 |
+| upgrade seed 2 | committed | | 2,678 s | 120.3 |
+| upgrade seed 2 | trial 10 | 19.0% | 732 s | 118.6 (FAIL) |
+
+The taller rectangle removes the long routing, but not the timing of the
+send path, which stays the worst path of the upgrade runs. A one-hot copy
+of the turn, so that each beam's send enable is one LUT before its
+descriptor enables, was written and passed the sequencer unit test and the
+lockstep run, but it was not placed and is not in the tree. Both are the
+next steps (README known issue 1).

@@ -278,7 +278,7 @@ minutes in trials 8 and 9, except trial 9's shipping seed 1 (47 minutes).
 
 The release 1.6 run (runs/release-1.6.md) placed the netlists of a71b3cd,
 whose sequencer carries the read-out hold, with the committed floorplan.
-The held rectangle then had 12.7% to 14.5% of its LUT sites free, against
+The held rectangle then had 12.7% to 14.9% of its LUT sites free, against
 17.9% before, and four of the eight runs spent most of their time in the
 router's last iterations with a few dozen overused wires left (Router1
 time 5,415 s on shipping seed 1, 2,678 s on upgrade seed 2 and 6,493 s on
@@ -305,7 +305,7 @@ images.
 | upgrade seed 4 | trial 10 | 20.1% | 611 s | 123.6 |
 | shipping seed 1 | committed | 12.7% | 5,415 s | 115.8 (FAIL) |
 | shipping seed 1 | trial 10 | 18.5% | 655 s | 124.3 |
-| upgrade seed 2 | committed | | 2,678 s | 120.3 |
+| upgrade seed 2 | committed | 13.9% | 2,678 s | 120.3 |
 | upgrade seed 2 | trial 10 | 19.0% | 732 s | 118.6 (FAIL) |
 
 The taller rectangle removes the long routing, but not the timing of the

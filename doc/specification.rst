@@ -4093,7 +4093,8 @@ following table.
 ============== ==========================================================================
 Target         Work
 ============== ==========================================================================
-lint           Verilator -Wall on cmdu_top, primitives as port-only stubs
+lint           Verilator -Wall on cmdu_top, primitives as port-only stubs, and Icarus
+               elaboration of cmdu_top with the primitive models in both images
 pins           pin plan check and pin table (interface document, section 2)
 flow-test      tests of the flow scripts, planted pin-plan faults included
 model-test     tests of the Python model (section 19.3)

@@ -21,6 +21,11 @@ $(STAMPS)/lint.ok: $(STAMPS)/$(1).hash
 	$(PYTHON) scripts/lint_stubs.py $(BUILD)/lint/prims_stubs.v $(PRIMS)
 	verilator --lint-only -Wall $(RELEASE_DEFINES) --top-module $(TOP) $(addprefix -I,$(INCLUDE_DIRS)) \
 	    scripts/lint.vlt $(BUILD)/lint/prims_stubs.v $(RTL)
+	iverilog -g2005 -Wno-timescale -Wno-sensitivity-entire-array -Wno-implicit-dimensions -Wno-portbind \
+	    $(RELEASE_DEFINES) $(addprefix -I,$(INCLUDE_DIRS)) -s $(TOP) -o $(BUILD)/lint/icarus.vvp $(PRIMS) $(RTL)
+	iverilog -g2005 -Wno-timescale -Wno-sensitivity-entire-array -Wno-implicit-dimensions -Wno-portbind \
+	    $(RELEASE_DEFINES) $(addprefix -I,$(INCLUDE_DIRS)) -s $(TOP) -P$(TOP).UPGRADE=1 \
+	    -o $(BUILD)/lint/icarus_upgrade.vvp $(PRIMS) $(RTL)
 	touch $$@
 	@$$(call stage_done,$$<,$$@)
 endef

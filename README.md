@@ -168,18 +168,21 @@ Each open item is listed with its reason. They are also stated where they
 belong in the specification and interface documents.
 
 1. **dsp_clk margin.** The aim of releases 1.1 to 1.5, every seed of both
-   images at 123 MHz or more, is met in the release 1.5 run: all eight runs
-   meet every clock, dsp_clk 127.0 to 134.0 MHz (runs/release-1.5.md). The
-   release 1.4 run had missed it on upgrade seeds 1 and 2 (119.0 and 111.8
-   MHz), whose sequencer decision chain was spread over three rectangles.
-   Release 1.5 holds the sequencer's logic in its rectangle and registers
-   the compressors' high-water compare (runs/floorplan.md, trials 8 and 9).
-   The margin stays thin: the lowest run is 5.8% above 120 MHz, against
-   the 160 MHz that each unit is closed to out of context, and the placer's spread
-   from seed to seed is 5 to 7 MHz (known issue 19). The sequencer's decide
-   stage (8 LUT levels, the worst path of trial 8's lowest run) and an
-   accumulator lane's read-out control (that of release 1.5's lowest run)
-   are the next paths to shorten.
+   images at 123 MHz or more, was met in the release 1.5 run (127.0 to
+   134.0 MHz) and is missed in the release 1.6 run: shipping seed 1 (115.8
+   MHz) and upgrade seed 3 (116.1 MHz) miss dsp_clk, and the committed
+   seed 4 gives 129.9 and 125.6 MHz (runs/release-1.6.md). The seed rule
+   is met on both images. The read-out hold made the sequencer 210 LUTs
+   larger, its held rectangle kept only 12.7% to 14.9% of its LUT sites
+   free, four runs spent 45 to 108 minutes in the router's last
+   iterations, and the worst path of every upgrade run goes from the
+   sequencer's turn counter through the send condition into the
+   descriptor enables. A rectangle two rows taller brought the routing
+   back to 10 to 12 minutes in trial 10 but not the send path (one of
+   three runs at 118.6 MHz), and a one-hot turn that shortens that path
+   was written and not placed (runs/floorplan.md, trial 10). Both are the
+   next step. The spread from seed to seed is 9.5 MHz (upgrade) to 17.1
+   MHz (shipping) in this run.
 2. **Logic is held in its region for the sequencer only.** The floorplan
    fixes every block RAM and multiplier and each reset copy, and since
    release 1.5 holds the scan sequencer's logic, flip-flops and
@@ -189,8 +192,8 @@ belong in the specification and interface documents.
    the region report shows how much of each unit's logic the placer put
    inside its rectangle, for several units a small part. Even the held
    sequencer has 11 to 30 cells placed one to four tiles outside its
-   rectangle on each run of trials 8 and 9; why nextpnr lets them go was
-   not found. The upgrade's free-share check counts every cell in the
+   rectangle on each run of trials 8 and 9, and 9 to 74 in the release
+   1.6 run; why nextpnr lets them go was not found. The upgrade's free-share check counts every cell in the
    window and converter-fuzzy rectangles.
 3. **Hold is only as good as nextpnr's report.** nextpnr 0.11 gives no hold
    slack figure: its Python API exposes only `timing_result.clock_fmax`,
@@ -226,9 +229,10 @@ belong in the specification and interface documents.
    checks do not run at gate level. Run one case after another on an idle
    machine, `make sim-gate` takes about 40 minutes and `make
    upgrade-sim-gate` about an hour.
-   In the release 1.5 run every case finished on both netlists, each case
-   a job of four threads of its own (17 to 23 minutes for `mixed`,
-   `reset_link` and `up_bank_switch`). In release 1.4 `reset_link`,
+   In the release 1.5 and 1.6 runs every case finished on both netlists,
+   each case a job of four threads of its own (32 to 39 minutes for
+   `mixed`, `reset_link` and `up_bank_switch` in release 1.6, beside the
+   place-and-route runs). In release 1.4 `reset_link`,
    `protocol` and `up_bank_switch` had not finished on a machine loaded to
    25.
 6. **Sweep ends and silent links.** A sweep whose last radial is lost on

@@ -5,3 +5,4 @@ release,commit,version,shipping_build_id,upgrade_build_id,shipping_usercode,upgr
 1.3,a790642,0x00010002,0x434D0102,0x434D8102,0x434D0102,0x434D8102,"runs/release-1.3.md: USERCODE of both bitstreams, VERSION and BUILD_ID read after the reload of the upgrade load; identities of release 1.2 kept (README known issue 20)"
 1.4,bed07b6,0x00010004,0x434D0104,0x434D8104,0x434D0104,0x434D8104,"runs/release-1.4.md: USERCODE of both bitstreams in the ecppack log and the image-selection check, VERSION and BUILD_ID from cfg/release.txt at bed07b6"
 1.5,e921d37,0x00010005,0x434D0105,0x434D8105,0x434D0105,0x434D8105,"runs/release-1.5.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of both upgrade loads, from cfg/release.txt at e921d37"
+1.6,a71b3cd,0x00010006,0x434D0106,0x434D8106,0x434D0106,0x434D8106,"runs/release-1.6.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID from cfg/release.txt at a71b3cd (the upgrade loads, which read them after the reload, did not finish); fc681d9 after it keeps them"

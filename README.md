@@ -59,7 +59,8 @@ faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
 e921d37 with an empty HOME and an empty build folder passed in 7.8 minutes
-on an idle machine.
+on an idle machine, and one of fc681d9 in 11.7 minutes beside two
+testbench runs.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -109,58 +110,64 @@ The documents that go with the release are listed in the following table.
 | doc/specification.rst sections 15.4, 15.5 and 18.3 | the field-upgrade build, the image-selection model, the upgrade decision set |
 | constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr to both images |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit e921d37. It holds the scan sequencer's logic in its
-floorplan rectangle, registers the compressors' high-water compare, fixes
-the host utility's upgrade so that it reads the working region's CRC only
-where its decision needs it, adds the top-level case of a working image
-that does not configure (`upgrade_golden_runs`), runs the landing check as
-two makes within the cores, and schedules the release runs with
-`scripts/release_run.py`. VERSION is 0x00010005 and BUILD_ID 0x434D0105
-and 0x434D8105. Its release run was `make release` in a clean clone of
-e921d37 with an empty build folder and an empty HOME, with both upgrade
-loads run by it from clones of the same commit, alone on the machine
-(runs/release-1.5.md). Every figure in the following table comes from that
-run unless another run or commit is named.
+Release 1.6 is commit a71b3cd, with the declaration fix of fc681d9 after
+it. It holds a generated read-out of a beam until 512 us after the beam's
+previous request (1,024 us after one with the sweep end flag), so that a
+predicted radial and the lost sweep end after it no longer drop a valid
+radial's flag packet or lose a window-engine word, and it gives the
+registers and memories whose values the documents state for after
+configuration their configuration values in the RTL. VERSION is
+0x00010006 and BUILD_ID 0x434D0106 and 0x434D8106. Its release run was
+`make release` in a clean clone of a71b3cd with an empty build folder and
+an empty HOME (runs/release-1.6.md). In that run both four-state runs
+stopped at elaboration, because Icarus refused a register of the
+sequencer used before its declaration. fc681d9 moves the declaration, and
+both four-state runs pass there. fc681d9 changes no logic, but its
+synthesized netlist differs from a71b3cd's in cell names and was not
+placed again, so the layout, timing and bitstream figures below are those
+of a71b3cd. Every figure in the following table comes from that run unless
+another run or commit is named.
 
 | Release bar | Shipping image | Upgrade image | Run | Commit |
 |---|---|---|---|---|
-| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 34 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge; 7.8 minutes on an idle machine | 3 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`) | runs/ci-dry-runs.md | e921d37 |
-| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 98 runs: 8 full-size scenes under each of three settings, 34 CI cases under both masks, 6 upgrade cases; every packet equal | runs/release-1.5.md | e921d37 |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | 4 of 4 seeds; dsp_clk 133.5 (seed 4), 129.8, 127.0, 127.8 MHz | 4 of 4 seeds; dsp_clk 131.9 (seed 4), 131.3, 134.0, 129.0 MHz | runs/release-1.5.md | e921d37 |
-| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.5.md | e921d37 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,780 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds on every seed | structural check on 51,368 elements, same rows; 24 pairs within bounds on every seed | runs/release-1.5.md | e921d37 |
-| Every dsp_clk connection between units register to register | 42,675 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,263 registers, none | runs/release-1.5.md | e921d37 |
-| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.5.md | e921d37 |
-| Testbench covers 90% of the RTL's lines | 96.0% (5,238 of 5,457) | 96.0% (5,260 of 5,477), upgrade cases included | runs/release-1.5.md | e921d37 |
-| Smoke test passes on the synthesized netlist | `mixed` (1,953 checks), `reset_link` (1,540) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,041 checks) passed | runs/release-1.5.md | e921d37 |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.5.md | e921d37 |
-| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0105; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8105; flash image with the shipping image as golden | runs/release-1.5.md | e921d37 |
-| RTL matches the model on every gate | every packet equal in 34 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.5.md | e921d37 |
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 41 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 4 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`, `up_readout_pair`) | runs/ci-dry-runs.md | fc681d9 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 113 runs: 8 full-size scenes under each of three settings, 41 CI cases under both masks, 7 upgrade cases; every packet equal | runs/release-1.6.md | a71b3cd |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | committed seed 4 and seeds 2 and 3; dsp_clk 129.9 (seed 4), 115.8 (seed 1, missed), 132.9, 126.1 MHz | committed seed 4 and seeds 1 and 2; dsp_clk 125.6 (seed 4), 121.4, 120.3, 116.1 (seed 3, missed) MHz | runs/release-1.6.md | a71b3cd |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.6.md | a71b3cd |
+| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,856 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds | structural check on 51,444 elements, same rows; 24 pairs within bounds | runs/release-1.6.md | a71b3cd |
+| Every dsp_clk connection between units register to register | 42,747 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,335 registers, none | runs/release-1.6.md | a71b3cd |
+| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.6.md | a71b3cd |
+| Testbench covers 90% of the RTL's lines | 96.4% (5,334 of 5,536) | 96.4% (5,356 of 5,556), upgrade cases included | runs/release-1.6.md | a71b3cd |
+| Smoke test passes on the synthesized netlist | `mixed` (1,967 checks), `reset_link` (1,554) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,055 checks) passed | runs/release-1.6.md | a71b3cd |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.6.md | fc681d9 |
+| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0106; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8106; flash image with the shipping image as golden | runs/release-1.6.md | a71b3cd |
+| RTL matches the model on every gate | every packet equal in 41 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.6.md | a71b3cd |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
-| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene | upgrade set: at most 0.97% (mixed) | runs/model-figures.md | a4083b2 |
+| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the 4,687 Hz read-out pair scene, above the requirements' PRF, 6.20% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/release-1.6.md | a4083b2, a71b3cd |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1) | worst 731.0 us | runs/release-1.5.md | e921d37 |
-| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 34 CI cases | runs/release-1.5.md | e921d37 |
-| Upgrade grows the texture and fuzzy units by a tenth at most | \- | unchanged RTL since release 1.3: both units 9.9% logic cells and 9.2% flip-flops, the fuzzy decision alone 23.7% (known issue 17) | runs/release-1.3.md | a790642 |
-| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | whole procedure at the top level with the run's upgrade bitstream (2,254,577 bytes, 35 erases, 8,807 pages with the first page last, CRC read back 0x02FB4394, REBOOT, reload, trial, confirmation with BUILD_ID 0x434D8105): 1,052,270 checks pass | runs/release-1.5.md | e921d37 |
-| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of a short capture (36,864 gates) and of the 7 full-size captures (352,256 gates), every gate equal to the model | through the bridge: the full upgrade of the run's bitstream, exit 0 in 4.442 s of device time (CRC 0x02FB4394, REBOOT, reload, confirmation with 0x434D8105); a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure | runs/release-1.5.md, runs/host-load.md | e921d37 |
-| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.5.md | e921d37 |
-| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.5.md | e921d37 |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1); 781.5 us in the read-out pair cases | worst 731.0 us | runs/release-1.6.md | a71b3cd |
+| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.6.md | a71b3cd |
+| Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
+| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | short upgrade load and the boot review cases pass in CI; the full-size load of the run's bitstream (2,254,577 bytes) did not finish in the run (known issue 22); last shown at full size in release 1.5 (runs/release-1.5.md) | runs/release-1.6.md | a71b3cd |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; the full upgrade of the run's bitstream had programmed 8,192 of 8,807 pages when it was stopped (known issue 22) | runs/release-1.6.md | a71b3cd |
+| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.6.md | a71b3cd |
+| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.6.md | a71b3cd |
 
 The model's figures come from a4083b2; the model has not changed since.
-Resource use against the customer's estimates is 46,999 LUTs (43,600), 140
-block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,485
+Resource use against the customer's estimates is 46,941 LUTs (43,600), 140
+block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,652
 LUTs and 141 block RAMs in the upgrade image (known issue 7).
 
-Release 1.4 is commit bed07b6 (runs/release-1.4.md), release 1.3 commit
-a790642 (runs/release-1.3.md), release 1.2 commit e571e7a
-(runs/release-1.2.md), release 1.1 commit a856184 (runs/release-1.1.md) and
-release 1.0 commit d9eb023 (runs/release-1.0.md). Release 1.5 keeps the
-flash layout and pins of releases 1.2 to 1.4, so a unit of any of them
-takes it as a field upgrade. The identities of every release are listed in
-runs/releases.csv, and main now builds release 1.6's.
+Release 1.5 is commit e921d37 (runs/release-1.5.md), release 1.4 commit
+bed07b6 (runs/release-1.4.md), release 1.3 commit a790642
+(runs/release-1.3.md), release 1.2 commit e571e7a (runs/release-1.2.md),
+release 1.1 commit a856184 (runs/release-1.1.md) and release 1.0 commit
+d9eb023 (runs/release-1.0.md). Release 1.6 keeps the flash layout and pins
+of releases 1.2 to 1.5, so a unit of any of them takes it as a field
+upgrade. The identities of every release are listed in runs/releases.csv,
+and main now builds release 1.7's.
 
 ## Known issues
 
@@ -405,7 +412,7 @@ belong in the specification and interface documents.
     identity of the image that runs. Release 1.4 steps them (VERSION
     0x00010004, BUILD_ID 0x434D0104 and 0x434D8104) from cfg/release.txt,
     and `make release` refuses an identity of an earlier release in
-    runs/releases.csv. Main now carries release 1.6's identities.
+    runs/releases.csv. Main now carries release 1.7's identities.
 21. **Testbench builds are remade by date.** The stage keys of
     specification section 19.6 cover synthesis, place and route, the seeds,
     packing, the packing check, the flash images, lint and the control
@@ -439,7 +446,11 @@ belong in the specification and interface documents.
     and two testbench builds (runs/host-tests.md). The fake unit's deafness
     after a MAC change lasts 4 s where the review's case has 45 s. The full
     upgrade load through the bridge (`make host-upgrade-load`) passed in
-    the release 1.5 run in 4.442 s of device time and 81 minutes, but with
+    the release 1.5 run in 4.442 s of device time and 81 minutes, and in
+    the release 1.6 run neither full-size load finished before the run was
+    stopped (the bridge load had programmed 8,192 of 8,807 pages after 93
+    minutes, runs/release-1.6.md), so release 1.6's bitstream was not loaded
+    at full size. The release 1.5 load ran with
     `--force`: the upgrade testbench reports the upgrade's BUILD_ID before
     the load, and without `--force` the utility would first read the
     working region's CRC (1.7 s of device time) to rule out an equal image,

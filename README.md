@@ -151,7 +151,7 @@ another run or commit is named.
 | Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.6.md | a71b3cd |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
 | Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | short upgrade load and the boot review cases pass in CI; the full-size load of the run's bitstream (2,254,577 bytes) did not finish in the run (known issue 22); last shown at full size in release 1.5 (runs/release-1.5.md) | runs/release-1.6.md | a71b3cd |
-| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; the full upgrade of the run's bitstream had programmed 8,192 of 8,807 pages when it was stopped (known issue 22) | runs/release-1.6.md | a71b3cd |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; the full upgrade of the run's bitstream had programmed all 8,807 pages and was reading the CRC back when it was stopped (known issue 22) | runs/release-1.6.md | a71b3cd |
 | Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.6.md | a71b3cd |
 | Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.6.md | a71b3cd |
 
@@ -448,8 +448,8 @@ belong in the specification and interface documents.
     upgrade load through the bridge (`make host-upgrade-load`) passed in
     the release 1.5 run in 4.442 s of device time and 81 minutes, and in
     the release 1.6 run neither full-size load finished before the run was
-    stopped (the bridge load had programmed 8,192 of 8,807 pages after 93
-    minutes, runs/release-1.6.md), so release 1.6's bitstream was not loaded
+    stopped (the bridge load had programmed all 8,807 pages and was reading
+    the CRC back after 100 minutes, runs/release-1.6.md), so release 1.6's bitstream was not loaded
     at full size. The release 1.5 load ran with
     `--force`: the upgrade testbench reports the upgrade's BUILD_ID before
     the load, and without `--force` the utility would first read the
@@ -464,7 +464,10 @@ belong in the specification and interface documents.
     completes in the flash model. The PHY model's link never drops, ARP is
     not used, datagrams over 1,472 bytes are dropped, and data packets that
     the bridge forwards are not compared with the model (the capture check
-    does that). The bridge follows the unit's addresses through internal
+    does that). The power cut of a bridge case falls at a wall-clock-driven
+    point, and in one CI dry run of 391e6e6 it cut a reply frame, which the
+    bench failed as a 20-byte frame with TX_ER (runs/ci-dry-runs.md). The
+    bridge follows the unit's addresses through internal
     net names of the Ethernet block. The testbench's trial lasts 1 ms of
     simulated time, 1.3 to 1.6 s of wall time, so the host utility runs
     against it with a reply time-out of 0.25 s and a short poll. No

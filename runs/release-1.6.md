@@ -54,8 +54,8 @@ The jobs and their results are given in the following table.
 | sim-host-plant | the eight bridge cases with a planted fault each and the receive check with a planted gate, every plant caught |
 | sim-gate | shipping netlist: `mixed` (1,967 checks, 1,957 s), `reset_link` (1,554 checks, 2,238 s) and `protocol` (133 checks, 389 s) passed, every packet equal |
 | upgrade-sim-gate | upgrade netlist: `mixed` (1,967 checks, 1,977 s), `reset_link` (1,554 checks, 1,906 s), `protocol` (133 checks, 224 s) and `up_bank_switch` (3,055 checks, 2,332 s) passed |
-| sim-upgrade-load | **not finished**: started at 129.9 minutes on the run's upgrade bitstream (2,254,577 bytes) and flash image, still running after 95 minutes of CPU time, stopped with the run |
-| host-upgrade-load | **not finished**: `cmdu upgrade --force` through the bridge had erased the working region and programmed 8,192 of the image's 8,807 pages (2.535 s of device time) after 5,591 s of wall time, against 4,837 s for the whole load in release 1.5, and was stopped with the run |
+| sim-upgrade-load | **not finished**: started at 129.9 minutes on the run's upgrade bitstream (2,254,577 bytes) and flash image, still running after 131 minutes, stopped with the run |
+| host-upgrade-load | **not finished**: `cmdu upgrade --force` through the bridge had erased the working region, programmed the image's 8,807 pages and started the CRC read-back of 2,254,577 bytes (2.725 s of device time) after 6,031 s of wall time, against 4,837 s for the whole load in release 1.5, and was stopped with the run at 131 minutes of its own |
 
 ## Place and route
 

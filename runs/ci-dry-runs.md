@@ -32,7 +32,7 @@ folder of its own. The runs are given in the following table.
 | 45b51b8 | **fail** | about 11 min | synthesis log check: "Drivers conflicting with a constant driver" on the sequencer's new send condition, whose clocked loop shared its loop variable with a combinational loop (fixed in 10696d4); model-test: the weather bar of the new 4,687 Hz read-out pair scene (6.20%), held as an expected failure in 10696d4; machine shared with a helper's gate-level run |
 | 10696d4 | pass | about 13 min | read-out hold, configuration values, 41 short and 4 upgrade cases (`readout_pair_3000`, `readout_pair_4687`, `up_readout_pair` and five start-state cases among them, all passed); machine shared with a gate-level run and model tests |
 | fc681d9 | pass | 11.7 min | sequencer declaration ahead of use; 41 short and 4 upgrade cases; machine shared with the release 1.6 run's upgrade loads and a seed run |
-| 391e6e6 | **fail** | about 30 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at the power cut (15,861 us), a reply frame cut by the power cut, whose point follows the host's wall-clock timing; the same case passed in the dry runs of 10696d4 and fc681d9; machine shared with the release run's two upgrade loads |
+| 391e6e6 | **fail** | 12.7 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at the power cut (15,861 us), a reply frame cut by the power cut, whose point follows the host's wall-clock timing; the same case passed in the dry runs of 10696d4 and fc681d9; machine shared with the release run's two upgrade loads |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

@@ -449,8 +449,8 @@ belong in the specification and interface documents.
     the release 1.5 run in 4.442 s of device time and 81 minutes, and in
     the release 1.6 run neither full-size load finished before the run was
     stopped (the bridge load had programmed all 8,807 pages and was reading
-    the CRC back after 100 minutes, runs/release-1.6.md), so release 1.6's bitstream was not loaded
-    at full size. The release 1.5 load ran with
+    the CRC back after 100 minutes, runs/release-1.6.md), so release 1.6's
+    bitstream was not loaded at full size. The release 1.5 load ran with
     `--force`: the upgrade testbench reports the upgrade's BUILD_ID before
     the load, and without `--force` the utility would first read the
     working region's CRC (1.7 s of device time) to rule out an equal image,

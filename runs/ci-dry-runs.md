@@ -33,7 +33,7 @@ folder of its own. The runs are given in the following table.
 | 10696d4 | pass | about 13 min | read-out hold, configuration values, 41 short and 4 upgrade cases (`readout_pair_3000`, `readout_pair_4687`, `up_readout_pair` and five start-state cases among them, all passed); machine shared with a gate-level run and model tests |
 | fc681d9 | pass | 11.7 min | sequencer declaration ahead of use; 41 short and 4 upgrade cases; machine shared with the release 1.6 run's upgrade loads and a seed run |
 | 391e6e6 | **fail** | 12.7 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at the power cut (15,861 us), a reply frame cut by the power cut, whose point follows the host's wall-clock timing; the same case passed in the dry runs of 10696d4 and fc681d9; machine shared with the release run's two upgrade loads |
-| 391e6e6 | pass | 13.4 min | the same commit again, on an idle machine after the release run was stopped; `upgrade_power_cut` passed (documents and records only after it) |
+| 391e6e6 | pass | 11.4 min | the same commit again, on an idle machine after the release run was stopped; `upgrade_power_cut` passed (documents and records only after it) |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

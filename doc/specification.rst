@@ -2976,8 +2976,11 @@ is then drawn by the placer towards its fixed blocks, except for the scan
 sequencer, whose logic, flip-flops and distributed RAM are held in its own
 rectangle. The sequencer has no block to draw it, and on two upgrade seeds
 of release 1.4 its decision chain was spread over three rectangles
-(runs/floorplan.md, trial 7). The regions are given
-in the following table. Rectangles are tile columns x and rows y, inclusive.
+(runs/floorplan.md, trial 7). Its rectangle reaches down to row 26,
+because with rows 28 to 45 the read-out hold left 13% to 15% of its LUT
+sites free and the router needed up to 108 minutes (trial 10). The regions
+are given in the following table. Rectangles are tile columns x and rows y,
+inclusive.
 
 .. list-table::
    :header-rows: 1
@@ -3000,12 +3003,12 @@ in the following table. Rectangles are tile columns x and rows y, inclusive.
      - row 10 and row 34, x 87-119
    * - ethernet
      - Ethernet output and command port
-     - x 38-85, y 2-27
+     - x 38-85, y 2-25
      - row 22, x 40-84 (20 sites)
      - none
    * - sequencer
      - scan sequencer
-     - x 38-85, y 28-45
+     - x 38-85, y 26-45
      - none
      - none
    * - link_left, link_right

@@ -891,6 +891,7 @@ module scan_sequencer (
     reg  [1:0]  q_head [0:3];
     reg  [1:0]  q_tail [0:3];
     reg  [1:0]  send_beam;
+    reg  [3:0]  send_turn;
 
     wire [82:0] own_word  = {!do_valid, key[sb], d_az[sb], d_el[sb], d_n[sb], d_elev[sb], d_flags[sb]};
     // A close that is not the beam's own radial keeps the elevation of the
@@ -911,14 +912,17 @@ module scan_sequencer (
                                          : (do_lost || do_silent) ? lost_word : miss_word;
 
     reg  [16:0] gap_left [0:3];
-    reg  [3:0]  gap_open, send_hot;
+    reg  [3:0]  gap_open;
     reg  [3:0]  send_ready;
 
     // The turn comes back to a beam four cycles after its request, when the
     // lane's busy flag has arrived, so it needs neither the request nor the
     // two cycles of cover that the decision needs.
     wire [82:0] send_word = queue_ram[{send_beam, q_head[send_beam]}];
-    wire        send_now  = send_ready[send_beam] && !ro_busy_q[send_beam];
+    // The turn is also kept one-hot, so that each beam's send enable is one
+    // LUT in front of its descriptor enables.
+    wire [3:0]  send_hot  = send_turn & send_ready & ~ro_busy_q;
+    wire        send_now  = |send_hot;
 
     // Read-out spacing
     // A generated read-out waits READOUT_GAP cycles from the beam's previous
@@ -953,7 +957,6 @@ module scan_sequencer (
 
     always @* begin
         for (i37 = 0; i37 < 4; i37 = i37 + 1) begin
-            send_hot[i37]   = send_now && send_beam == i37[1:0];
             count_next[i37] = q_count[i37] + ((do_push && subject_hot[i37]) ? 3'd1 : 3'd0)
                             - (send_hot[i37] ? 3'd1 : 3'd0);
             open_next[i37]  = !send_hot[i37] && (gap_left[i37] <= 17'd1);
@@ -980,6 +983,7 @@ module scan_sequencer (
             // timing of the unit without port registers, which the
             // lockstep test compares. The predicted-close turn does the same.
             send_beam     <= 2'd3;
+            send_turn     <= 4'b1000;
             ro_req        <= 4'd0;
             ro_gen        <= 4'd0;
             valid_waiting <= 4'd0;
@@ -987,6 +991,7 @@ module scan_sequencer (
             req_sent_late <= 4'd0;
         end else begin
             send_beam     <= send_beam + 2'd1;
+            send_turn     <= {send_turn[2:0], send_turn[3]};
             ro_req        <= 4'd0;
             req_sent      <= ro_req;
             req_sent_late <= req_sent;
@@ -994,7 +999,7 @@ module scan_sequencer (
                 q_count[i22] <= count_next[i22];
                 if (do_push && subject_hot[i22])
                     q_tail[i22] <= q_tail[i22] + 2'd1;
-                if (send_now && send_beam == i22[1:0])
+                if (send_hot[i22])
                     q_head[i22] <= q_head[i22] + 2'd1;
             end
             if (do_valid)
@@ -1008,7 +1013,7 @@ module scan_sequencer (
 
     always @(posedge clk)
         for (i23 = 0; i23 < 4; i23 = i23 + 1)
-            if (send_now && send_beam == i23[1:0])
+            if (send_hot[i23])
                 ro_desc[96*i23 +: 96] <= {send_word[81:50], send_word[49:34], send_word[33:18],
                                         send_word[17:10], send_word[9:2], 5'd0,
                                         send_word[1:0], !send_word[82], i23[1:0], 6'd0};
@@ -1471,6 +1476,8 @@ module scan_sequencer (
             if (send_ready[i35] != ((q_count[i35] != 3'd0)
                                                     && (gap_open[i35] || valid_waiting[i35])))
                 $display("ERROR: %m: beam %0d send condition stale", i35);
+        if (send_turn != (4'd1 << send_beam))
+            $display("ERROR: %m: one-hot turn disagrees with the turn");
     end
 `endif
 

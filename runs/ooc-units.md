@@ -1044,3 +1044,30 @@ The last version has 3,828 LUT4, 450 CCU2C, 77 DPR16X4 and 3,473 flip-flops
 (Yosys). The sequencer unit test passed 2,804 checks and the lockstep run
 against the reference units compared 12,054,678 cycles on each of seeds 1
 to 3 with no mismatch.
+
+## Sequencer send turn kept one-hot
+
+In the release 1.6 layout the upgrade image's worst path ran from the
+sequencer's turn counter `send_beam` through the send condition into the
+descriptor enables on every seed (runs/release-1.6.md). bcd93f3 keeps a
+one-hot copy of the turn (`send_turn`, with a simulation check against the
+counted turn that reported 15 failing cases when its reset value was set
+wrong in a copy), so each beam's send enable is the AND of its turn bit,
+its registered send condition and its busy flag. The sequencer was placed
+out of context with `make ooc` in `tb/unit/seq` (seeds 1 to 3, 160 MHz).
+The send path is now the worst path of seed 2 only. Seeds 1 and 3 end on
+the silent-beam timer into the pulse count enables:
+
+```
+Info:      setup  0.00  5.99 Source silent_pulses_TRELLIS_FF_Q_7.CE
+Info: 1.49 ns logic, 4.50 ns routing
+```
+
+| version | seed 1 | seed 2 | seed 3 (MHz) |
+|---|---|---|---|
+| send condition registered per beam (4460a6a) | 159.5 | 173.8 | 163.2 |
+| one-hot turn (bcd93f3) | 167.1 | 179.0 | 169.8 |
+
+The unit has 3,815 LUT4, 450 CCU2C, 77 DPR16X4 and 3,477 flip-flops
+(Yosys). The unit test passed 3,893 checks and the lockstep run compared
+12,054,678 cycles on each of its seeds with no mismatch.

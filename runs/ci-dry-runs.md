@@ -34,6 +34,7 @@ folder of its own. The runs are given in the following table.
 | fc681d9 | pass | 11.7 min | sequencer declaration ahead of use; 41 short and 4 upgrade cases; machine shared with the release 1.6 run's upgrade loads and a seed run |
 | 391e6e6 | **fail** | 12.7 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at the power cut (15,861 us), a reply frame cut by the power cut, whose point follows the host's wall-clock timing; the same case passed in the dry runs of 10696d4 and fc681d9; machine shared with the release run's two upgrade loads |
 | 391e6e6 | pass | 11.4 min | the same commit again, on an idle machine after the release run was stopped; `upgrade_power_cut` passed (documents and records only after it) |
+| bcd93f3 | pass | 15.6 min | one-hot send turn and the taller sequencer rectangle; 41 short and 4 upgrade cases; machine shared with the release 1.7 run's synthesis and first place-and-route seeds |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

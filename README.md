@@ -59,8 +59,8 @@ faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
 e921d37 with an empty HOME and an empty build folder passed in 7.8 minutes
-on an idle machine, and one of fc681d9 in 11.7 minutes beside two
-testbench runs.
+on an idle machine, and one of bcd93f3 in 15.6 minutes beside the first
+place-and-route runs of a release run.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -110,86 +110,78 @@ The documents that go with the release are listed in the following table.
 | doc/specification.rst sections 15.4, 15.5 and 18.3 | the field-upgrade build, the image-selection model, the upgrade decision set |
 | constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr to both images |
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit a71b3cd, with the declaration fix of fc681d9 after
-it. It holds a generated read-out of a beam until 512 us after the beam's
-previous request (1,024 us after one with the sweep end flag), so that a
-predicted radial and the lost sweep end after it no longer drop a valid
-radial's flag packet or lose a window-engine word, and it gives the
-registers and memories whose values the documents state for after
-configuration their configuration values in the RTL. VERSION is
-0x00010006 and BUILD_ID 0x434D0106 and 0x434D8106. Its release run was
-`make release` in a clean clone of a71b3cd with an empty build folder and
-an empty HOME (runs/release-1.6.md). In that run both four-state runs
-stopped at elaboration, because Icarus refused a register of the
-sequencer used before its declaration. fc681d9 moves the declaration, and
-both four-state runs pass there. fc681d9 changes no logic, but its
-synthesized netlist differs from a71b3cd's in cell names and was not
-placed again, so the layout, timing and bitstream figures below are those
-of a71b3cd. Every figure in the following table comes from that run unless
-another run or commit is named.
+Release 1.7 is commit bcd93f3. It carries release 1.6's read-out hold and
+configuration values, keeps the sequencer's send turn one-hot, and gives
+the sequencer a rectangle two rows taller. Seven of the eight seed runs
+routed in 8 to 22 minutes and meet every clock, and shipping seed 3 was
+still routing when the run was stopped (known issue 1). VERSION is
+0x00010007 and BUILD_ID 0x434D0107 and 0x434D8107. Its release run was
+`make release` in a clean clone of bcd93f3 with an empty build folder and
+an empty HOME (runs/release-1.7.md). Every figure in the following table
+comes from that run unless another run or commit is named.
 
 | Release bar | Shipping image | Upgrade image | Run | Commit |
 |---|---|---|---|---|
-| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 41 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 4 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`, `up_readout_pair`) | runs/ci-dry-runs.md | fc681d9 |
-| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 113 runs: 8 full-size scenes under each of three settings, 41 CI cases under both masks, 7 upgrade cases; every packet equal | runs/release-1.6.md | a71b3cd |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | committed seed 4 and seeds 2 and 3; dsp_clk 129.9 (seed 4), 115.8 (seed 1, missed), 132.9, 126.1 MHz | committed seed 4 and seeds 1 and 2; dsp_clk 125.6 (seed 4), 121.4, 120.3, 116.1 (seed 3, missed) MHz | runs/release-1.6.md | a71b3cd |
-| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.6.md | a71b3cd |
-| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,856 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds | structural check on 51,444 elements, same rows; 24 pairs within bounds | runs/release-1.6.md | a71b3cd |
-| Every dsp_clk connection between units register to register | 42,747 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,335 registers, none | runs/release-1.6.md | a71b3cd |
-| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.6.md | a71b3cd |
-| Testbench covers 90% of the RTL's lines | 96.4% (5,334 of 5,536) | 96.4% (5,356 of 5,556), upgrade cases included | runs/release-1.6.md | a71b3cd |
-| Smoke test passes on the synthesized netlist | `mixed` (1,967 checks), `reset_link` (1,554) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,055 checks) passed | runs/release-1.6.md | a71b3cd |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.6.md | fc681d9 |
-| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0106; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8106; flash image with the shipping image as golden | runs/release-1.6.md | a71b3cd |
-| RTL matches the model on every gate | every packet equal in 41 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.6.md | a71b3cd |
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 41 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 4 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`, `up_readout_pair`) | runs/ci-dry-runs.md | bcd93f3 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 113 runs: 8 full-size scenes under each of three settings, 41 CI cases under both masks, 7 upgrade cases; every packet equal | runs/release-1.7.md | bcd93f3 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | committed seed 4 and seeds 1 and 2; dsp_clk 134.6 (seed 4), 128.3, 127.7 MHz; seed 3 **not reported**, still routing after 178 minutes when the run was stopped (known issue 1) | every seed; dsp_clk 132.1 (seed 4), 135.5, 126.5, 129.7 MHz | runs/release-1.7.md | bcd93f3 |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.7.md | bcd93f3 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,860 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds | structural check on 51,448 elements, same rows; 24 pairs within bounds | runs/release-1.7.md | bcd93f3 |
+| Every dsp_clk connection between units register to register | 42,751 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,339 registers, none | runs/release-1.7.md | bcd93f3 |
+| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.7.md | bcd93f3 |
+| Testbench covers 90% of the RTL's lines | 96.3% (5,336 of 5,539) | 96.4% (5,358 of 5,559), upgrade cases included | runs/release-1.7.md | bcd93f3 |
+| Smoke test passes on the synthesized netlist | `mixed` (1,967 checks), `reset_link` (1,554) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,055 checks) passed | runs/release-1.7.md | bcd93f3 |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.7.md | bcd93f3 |
+| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0107; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8107; flash image with the shipping image as golden | runs/release-1.7.md | bcd93f3 |
+| RTL matches the model on every gate | every packet equal in 41 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.7.md | bcd93f3 |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
-| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the 4,687 Hz read-out pair scene, above the requirements' PRF, 6.20% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/release-1.6.md | a4083b2, a71b3cd |
+| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the 4,687 Hz read-out pair scene, above the requirements' PRF, 6.20% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/release-1.7.md | a4083b2, bcd93f3 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1); 781.5 us in the read-out pair cases | worst 731.0 us | runs/release-1.6.md | a71b3cd |
-| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.6.md | a71b3cd |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1); 781.5 us in the read-out pair cases | worst 731.0 us | runs/release-1.7.md | bcd93f3 |
+| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.7.md | bcd93f3 |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
-| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | short upgrade load and the boot review cases pass in CI; the full-size load of the run's bitstream (2,254,577 bytes) did not finish in the run (known issue 22); last shown at full size in release 1.5 (runs/release-1.5.md) | runs/release-1.6.md | a71b3cd |
-| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; the full upgrade of the run's bitstream had programmed all 8,807 pages and was reading the CRC back when it was stopped (known issue 22) | runs/release-1.6.md | a71b3cd |
-| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.6.md | a71b3cd |
-| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.6.md | a71b3cd |
+| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | the run's bitstream (2,254,577 bytes) loaded at full size through the command port, reloaded and confirmed, VERSION 0x00010007 and BUILD_ID 0x434D8107 read after the reload | runs/release-1.7.md | bcd93f3 |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; `cmdu upgrade --force` of the run's bitstream at full size, exit 0, BOOT_CONFIRM 0x434D8107 | runs/release-1.7.md | bcd93f3 |
+| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.7.md | bcd93f3 |
+| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.7.md | bcd93f3 |
 
-The model's figures come from a4083b2; the model has not changed since.
-Resource use against the customer's estimates is 46,941 LUTs (43,600), 140
-block RAMs (142) and 93 multipliers (92) in the shipping image, and 47,652
-LUTs and 141 block RAMs in the upgrade image (known issue 7).
+The model's figures come from a4083b2; the model of the processing chain
+has not changed since. Resource use against the customer's estimates is
+47,393 LUTs (43,600), 140 block RAMs (142) and 93 multipliers (92) in the
+shipping image, and 47,570 LUTs and 141 block RAMs in the upgrade image
+(known issue 7).
 
-Release 1.5 is commit e921d37 (runs/release-1.5.md), release 1.4 commit
-bed07b6 (runs/release-1.4.md), release 1.3 commit a790642
-(runs/release-1.3.md), release 1.2 commit e571e7a (runs/release-1.2.md),
-release 1.1 commit a856184 (runs/release-1.1.md) and release 1.0 commit
-d9eb023 (runs/release-1.0.md). Release 1.6 keeps the flash layout and pins
-of releases 1.2 to 1.5, so a unit of any of them takes it as a field
-upgrade. The identities of every release are listed in runs/releases.csv,
-and main now builds release 1.7's.
+Release 1.6 is commit a71b3cd (runs/release-1.6.md), release 1.5 commit
+e921d37 (runs/release-1.5.md), release 1.4 commit bed07b6
+(runs/release-1.4.md), release 1.3 commit a790642 (runs/release-1.3.md),
+release 1.2 commit e571e7a (runs/release-1.2.md), release 1.1 commit
+a856184 (runs/release-1.1.md) and release 1.0 commit d9eb023
+(runs/release-1.0.md). Release 1.7 keeps the flash layout and pins of
+releases 1.2 to 1.6, so a unit of any of them takes it as a field upgrade.
+The identities of every release are listed in runs/releases.csv, and main
+now builds release 1.8's.
 
 ## Known issues
 
 Each open item is listed with its reason. They are also stated where they
 belong in the specification and interface documents.
 
-1. **dsp_clk margin.** The aim of releases 1.1 to 1.5, every seed of both
-   images at 123 MHz or more, was met in the release 1.5 run (127.0 to
-   134.0 MHz) and is missed in the release 1.6 run: shipping seed 1 (115.8
-   MHz) and upgrade seed 3 (116.1 MHz) miss dsp_clk, and the committed
-   seed 4 gives 129.9 and 125.6 MHz (runs/release-1.6.md). The seed rule
-   is met on both images. The read-out hold made the sequencer 210 LUTs
-   larger, its held rectangle kept only 12.7% to 14.9% of its LUT sites
-   free, four runs spent 45 to 108 minutes in the router's last
-   iterations, and the worst path of every upgrade run goes from the
-   sequencer's turn counter through the send condition into the
-   descriptor enables. A rectangle two rows taller brought the routing
-   back to 10 to 12 minutes in trial 10 but not the send path (one of
-   three runs at 118.6 MHz), and a one-hot turn that shortens that path
-   was written and not placed (runs/floorplan.md, trial 10). Both are the
-   next step. The spread from seed to seed is 9.5 MHz (upgrade) to 17.1
-   MHz (shipping) in this run.
+1. **dsp_clk margin and a seed that did not finish routing.** In the
+   release 1.7 run every finished seed of both images meets dsp_clk at
+   126.5 MHz or more, the aim of releases 1.1 to 1.5 (123 MHz) included,
+   and the committed seed 4 gives 134.6 and 132.1 MHz
+   (runs/release-1.7.md). Shipping seed 3 was still in the router's last
+   iterations after 178 minutes, with 26 arcs left at its last report, and
+   was stopped with the run, so the shipping image has three of its four
+   seeds reported, which the seed rule's "all four reported" does not
+   allow. Release 1.6 had four runs routing for 45 to 108 minutes, with
+   the sequencer's held rectangle 85% to 87% full. With the rectangle two
+   rows taller (specification section 17.2) and the one-hot send turn, the
+   seven other runs routed in 8 to 22 minutes, and the send path is the
+   worst path of none of them. Where seed 3's remaining congestion lies was not found, since
+   nextpnr does not report where it still rips up wires.
 2. **Logic is held in its region for the sequencer only.** The floorplan
    fixes every block RAM and multiplier and each reset copy, and since
    release 1.5 holds the scan sequencer's logic, flip-flops and
@@ -199,9 +191,12 @@ belong in the specification and interface documents.
    the region report shows how much of each unit's logic the placer put
    inside its rectangle, for several units a small part. Even the held
    sequencer has 11 to 30 cells placed one to four tiles outside its
-   rectangle on each run of trials 8 and 9, and 9 to 74 in the release
-   1.6 run; why nextpnr lets them go was not found. The upgrade's free-share check counts every cell in the
-   window and converter-fuzzy rectangles.
+   rectangle on each run of trials 8 and 9, 9 to 74 in the release 1.6
+   run and 12 to 18 in the release 1.7 run; why nextpnr lets them go was
+   not found. The worst path of the upgrade's committed seed in release
+   1.7 runs through packetizer logic placed in rows 71 to 76, far from
+   the Ethernet rectangle (runs/release-1.7.md). The upgrade's free-share
+   check counts every cell in the window and converter-fuzzy rectangles.
 3. **Hold is only as good as nextpnr's report.** nextpnr 0.11 gives no hold
    slack figure: its Python API exposes only `timing_result.clock_fmax`,
    its JSON report holds `fmax`, `critical_paths` and `utilization`, and its
@@ -236,9 +231,9 @@ belong in the specification and interface documents.
    checks do not run at gate level. Run one case after another on an idle
    machine, `make sim-gate` takes about 40 minutes and `make
    upgrade-sim-gate` about an hour.
-   In the release 1.5 and 1.6 runs every case finished on both netlists,
-   each case a job of four threads of its own (32 to 39 minutes for
-   `mixed`, `reset_link` and `up_bank_switch` in release 1.6, beside the
+   In the release 1.5 to 1.7 runs every case finished on both netlists,
+   each case a job of four threads of its own (19 to 30 minutes for
+   `mixed`, `reset_link` and `up_bank_switch` in release 1.7, beside the
    place-and-route runs). In release 1.4 `reset_link`,
    `protocol` and `up_bank_switch` had not finished on a machine loaded to
    25.
@@ -252,8 +247,8 @@ belong in the specification and interface documents.
    passes. The last radials' descriptor fields are copied from the radial
    before, except the elevation, which is each beam's own.
 7. **Resource estimates exceeded in some units.** The whole device uses
-   47,231 LUTs against the 43,600 estimate (47,502 in the upgrade image,
-   release 1.3 run). The scan sequencer alone takes 5,129 LUTs in its unit run
+   47,393 LUTs against the 43,600 estimate (47,570 in the upgrade image,
+   release 1.7 run). The scan sequencer alone takes 5,129 LUTs in its unit run
    (specification section 17.1), where the customer's estimate is 2,000 for
    the whole control group, because of the close rules for DR-1, DR-3 and
    the predicted close and the registers that bring it to 166 MHz out of
@@ -447,17 +442,17 @@ belong in the specification and interface documents.
     after a MAC change lasts 4 s where the review's case has 45 s. The full
     upgrade load through the bridge (`make host-upgrade-load`) passed in
     the release 1.5 run in 4.442 s of device time and 81 minutes, and in
-    the release 1.6 run neither full-size load finished before the run was
-    stopped (the bridge load had programmed all 8,807 pages and was reading
-    the CRC back after 100 minutes, runs/release-1.6.md), so release 1.6's
-    bitstream was not loaded at full size. The release 1.5 load ran with
-    `--force`: the upgrade testbench reports the upgrade's BUILD_ID before
-    the load, and without `--force` the utility would first read the
-    working region's CRC (1.7 s of device time) to rule out an equal image,
-    which a shipped unit never does (runs/host-load.md). That survey path is
-    shown only on the short images of the fake unit's tests. The H-13 case
-    models a working image that does not configure by one flash bit changed
-    at the REBOOT write.
+    the release 1.7 run in 4.441 s and 125 minutes on a loaded machine
+    (runs/release-1.7.md). In the release 1.6 run neither full-size load
+    finished before the run was stopped, so release 1.6's bitstream was not
+    loaded at full size. The full-size loads run with `--force`: the
+    upgrade testbench reports the upgrade's BUILD_ID before the load, and
+    without `--force` the utility would first read the working region's CRC
+    (1.7 s of device time) to rule out an equal image, which a shipped unit
+    never does (runs/host-load.md). That survey path is shown only on the
+    short images of the fake unit's tests. The H-13 case models a working
+    image that does not configure by one flash bit changed at the REBOOT
+    write.
 23. **Bridge mode limits.** A power cut in bridge mode holds every domain
     in reset with the clocks running, so flip-flops without a reset and
     the RAMs keep their contents, and a flash write cut by the power

@@ -314,3 +314,24 @@ of the turn, so that each beam's send enable is one LUT before its
 descriptor enables, was written and passed the sequencer unit test and the
 lockstep run, but it was not placed and is not in the tree. Both are the
 next steps (README known issue 1).
+
+## Trial 10 in the committed floorplan (release 1.7)
+
+bcd93f3 put trial 10's rectangles and the one-hot turn into the tree, and
+the release 1.7 run placed both images with them (runs/release-1.7.md).
+The held rectangle keeps 18.5% to 19.7% of its LUT sites free, seven of the
+eight runs routed in 8 to 22 minutes of Router1 time, and the send path is
+the worst path of none of them. Shipping seed 3 was still routing after
+178 minutes and was stopped with the run (26 arcs left at its last
+report).
+
+| image | floorplan | dsp_clk, seeds 4, 1, 2, 3 (MHz) | sequencer LUT free |
+|---|---|---|---|
+| shipping | release 1.6 | 129.9, 115.8, 132.9, 126.1 | 12.7% to 14.3% |
+| shipping | release 1.7 | 134.6, 128.3, 127.7, not finished | 19.1% to 19.7% (seeds 4, 1, 2) |
+| upgrade | release 1.6 | 125.6, 121.4, 120.3, 116.1 | 13.9% to 14.9% |
+| upgrade | release 1.7 | 132.1, 135.5, 126.5, 129.7 | 18.5% to 19.5% |
+
+Every finished run meets dsp_clk by 5.4% or more, and the committed seed
+by 12.2% and 10.1%. The aim of releases 1.1 to 1.5, every seed of both
+images at 123 MHz or more, is met by the seven finished runs.

@@ -801,6 +801,23 @@ void Bench::deliver(TxFrame& f) {
     if (bridge) bridge->transmit_addresses();
     const Bytes& w = f.bytes;
     static const uint8_t preamble[8] = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
+
+    // A restart cuts the frame on the wire as on a board, and the unit's
+    // transmit reset follows the restart by about a microsecond. A bad frame
+    // that ends while the unit is held in reset is therefore noted and not
+    // checked.
+    if (device && device->in_reset) {
+        bool whole = w.size() >= 8 + 64 && w.size() <= 8 + 1518 && memcmp(w.data(), preamble, 8) == 0 && !f.error;
+        if (whole) {
+            uint32_t fcs = crc32_ieee(w.data() + 8, w.size() - 12);
+            whole = (w[w.size() - 4] | (w[w.size() - 3] << 8) | (w[w.size() - 2] << 16) |
+                     ((uint32_t)w[w.size() - 1] << 24)) == fcs;
+        }
+        if (!whole) {
+            note("frame of %zu bytes cut by a restart", w.size());
+            return;
+        }
+    }
     if (w.size() < 8 || memcmp(w.data(), preamble, 8) != 0) {
         results.fail("transmit frame of %zu bytes without 7 preamble bytes and SFD", w.size());
         return;

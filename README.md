@@ -460,8 +460,13 @@ belong in the specification and interface documents.
     not used, datagrams over 1,472 bytes are dropped, and data packets that
     the bridge forwards are not compared with the model (the capture check
     does that). The power cut of a bridge case falls at a wall-clock-driven
-    point, and in one CI dry run of 391e6e6 it cut a reply frame, which the
-    bench failed as a 20-byte frame with TX_ER (runs/ci-dry-runs.md). The
+    point. In CI dry runs of 391e6e6 and 987b2ca the restart after REBOOT
+    cut a reply frame that had started 1.1 us after it, before the
+    transmit reset arrived, and the bench failed it as a 20-byte frame
+    with TX_ER (runs/ci-dry-runs.md). The bench now notes a bad frame that
+    ends while the unit is held in reset after a restart and does not
+    check it; that rule was written from the failing run's log and has
+    not been seen to act in a run. The
     bridge follows the unit's addresses through internal
     net names of the Ethernet block. The testbench's trial lasts 1 ms of
     simulated time, 1.3 to 1.6 s of wall time, so the host utility runs

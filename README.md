@@ -58,7 +58,7 @@ synthesized netlist, and runs the planted-fault check (eight planted
 faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
-e921d37 with an empty HOME and an empty build folder passed in 7.8 minutes
+9504906 with an empty HOME and an empty build folder passed in 8.0 minutes
 on an idle machine, and one of bcd93f3 in 15.6 minutes beside the first
 place-and-route runs of a release run.
 

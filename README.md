@@ -460,10 +460,11 @@ belong in the specification and interface documents.
     not used, datagrams over 1,472 bytes are dropped, and data packets that
     the bridge forwards are not compared with the model (the capture check
     does that). The power cut of a bridge case falls at a wall-clock-driven
-    point. In CI dry runs of 391e6e6 and 987b2ca the restart after REBOOT
+    point. In a CI dry run of 987b2ca the restart by PROGRAMN after REBOOT
     cut a reply frame that had started 1.1 us after it, before the
     transmit reset arrived, and the bench failed it as a 20-byte frame
-    with TX_ER (runs/ci-dry-runs.md). The bench now notes a bad frame that
+    with TX_ER; a dry run of 391e6e6 failed on such a frame at 15,861 us
+    (runs/ci-dry-runs.md). The bench now notes a bad frame that
     ends while the unit is held in reset after a restart and does not
     check it; that rule was written from the failing run's log and has
     not been seen to act in a run. The

@@ -795,6 +795,12 @@ void Bench::start_plls() {
     if (found == 0) results.fail("no PLL model with PLL_HOOKS found, the PLL outputs are not driven");
 }
 
+// FCS of a frame without its preamble
+static bool fcs_good(const uint8_t* frame, size_t size) {
+    uint32_t got = frame[size - 4] | (frame[size - 3] << 8) | (frame[size - 2] << 16) | ((uint32_t)frame[size - 1] << 24);
+    return crc32_ieee(frame, size - 4) == got;
+}
+
 // Unit frames as the PHY and the host see them
 void Bench::deliver(TxFrame& f) {
     frames_seen++;
@@ -807,12 +813,8 @@ void Bench::deliver(TxFrame& f) {
     // that ends while the unit is held in reset is therefore noted and not
     // checked.
     if (device && device->in_reset) {
-        bool whole = w.size() >= 8 + 64 && w.size() <= 8 + 1518 && memcmp(w.data(), preamble, 8) == 0 && !f.error;
-        if (whole) {
-            uint32_t fcs = crc32_ieee(w.data() + 8, w.size() - 12);
-            whole = (w[w.size() - 4] | (w[w.size() - 3] << 8) | (w[w.size() - 2] << 16) |
-                     ((uint32_t)w[w.size() - 1] << 24)) == fcs;
-        }
+        bool whole = w.size() >= 8 + 64 && w.size() <= 8 + 1518 && memcmp(w.data(), preamble, 8) == 0 && !f.error &&
+                     fcs_good(w.data() + 8, w.size() - 8);
         if (!whole) {
             note("frame of %zu bytes cut by a restart", w.size());
             return;
@@ -830,10 +832,7 @@ void Bench::deliver(TxFrame& f) {
         results.fail("transmit frame of %zu bytes outside 64 to 1518", frame.size());
         return;
     }
-    uint32_t fcs = crc32_ieee(frame.data(), frame.size() - 4);
-    uint32_t got = frame[frame.size() - 4] | (frame[frame.size() - 3] << 8) | (frame[frame.size() - 2] << 16) |
-                   ((uint32_t)frame[frame.size() - 1] << 24);
-    if (fcs != got) {
+    if (!fcs_good(frame.data(), frame.size())) {
         bool reset_window = now_in_reset_window(f.end);
         if (reset_window) note("frame with a bad FCS in the reset window (%zu bytes)", frame.size());
         else results.fail("transmit frame of %zu bytes with a bad FCS", frame.size());

@@ -58,9 +58,9 @@ synthesized netlist, and runs the planted-fault check (eight planted
 faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
-9504906 with an empty HOME and an empty build folder passed in 8.0 minutes
-on an idle machine, and one of bcd93f3 in 15.6 minutes beside the first
-place-and-route runs of a release run.
+6018b40 with an empty HOME and an empty build folder passed in 11.1
+minutes on an idle machine, and one of bcd93f3 in 15.6 minutes beside the
+first place-and-route runs of a release run.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -180,8 +180,9 @@ belong in the specification and interface documents.
    the sequencer's held rectangle 85% to 87% full. With the rectangle two
    rows taller (specification section 17.2) and the one-hot send turn, the
    seven other runs routed in 8 to 22 minutes, and the send path is the
-   worst path of none of them. Where seed 3's remaining congestion lies was not found, since
-   nextpnr does not report where it still rips up wires.
+   worst path of none of them. Where seed 3's remaining congestion lies
+   was not found, since nextpnr does not report where it still rips up
+   wires.
 2. **Logic is held in its region for the sequencer only.** The floorplan
    fixes every block RAM and multiplier and each reset copy, and since
    release 1.5 holds the scan sequencer's logic, flip-flops and

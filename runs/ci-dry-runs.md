@@ -36,7 +36,8 @@ folder of its own. The runs are given in the following table.
 | 391e6e6 | pass | 11.4 min | the same commit again, on an idle machine after the release run was stopped; `upgrade_power_cut` passed (documents and records only after it) |
 | bcd93f3 | pass | 15.6 min | one-hot send turn and the taller sequencer rectangle; 41 short and 4 upgrade cases; machine shared with the release 1.7 run's synthesis and first place-and-route seeds |
 | 987b2ca | **fail** | 8.3 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at 16,132.154 us, a reply frame that started 1.1 us after the restart by PROGRAMN (16,130.846 us) and was cut by the transmit reset; idle machine. The bench now notes a bad frame that ends while the unit is held in reset after a restart instead of failing it |
-| 9504906 | pass | 8.0 min | the bench's rule for frames cut by a restart; 41 short and 4 upgrade cases, 8 bridge cases; idle machine (documents and records only after it) |
+| 9504906 | pass | 8.0 min | the bench's rule for frames cut by a restart; 41 short and 4 upgrade cases, 8 bridge cases; idle machine |
+| 6018b40 | pass | 11.1 min | the bench's FCS comparison made one helper; idle machine (a README rewrap and this record only after it) |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

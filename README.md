@@ -408,7 +408,7 @@ belong in the specification and interface documents.
     identity of the image that runs. Release 1.4 steps them (VERSION
     0x00010004, BUILD_ID 0x434D0104 and 0x434D8104) from cfg/release.txt,
     and `make release` refuses an identity of an earlier release in
-    runs/releases.csv. Main now carries release 1.7's identities.
+    runs/releases.csv.
 21. **Testbench builds are remade by date.** The stage keys of
     specification section 19.6 cover synthesis, place and route, the seeds,
     packing, the packing check, the flash images, lint and the control

@@ -135,7 +135,7 @@ module we_sched #(
     wire [1:0] head_beam = head_q[47:46];
 
     reg [1:0] pace;
-    reg [1:0] rr;
+    reg [1:0] pass_turn;
     reg [1:0] sel_kind;
     reg [1:0] sel_beam;
     reg [35:0] sel_record;
@@ -157,9 +157,9 @@ module we_sched #(
         pass_any  = 1'b0;
         pass_beam = 2'd0;
         for (j = 3; j >= 0; j = j - 1)
-            if (gen_on[rr + j[1:0]] && gen_pass[rr + j[1:0]]) begin
+            if (gen_on[pass_turn + j[1:0]] && gen_pass[pass_turn + j[1:0]]) begin
                 pass_any  = 1'b1;
-                pass_beam = rr + j[1:0];
+                pass_beam = pass_turn + j[1:0];
             end
     end
 
@@ -251,14 +251,18 @@ module we_sched #(
     wire [4:0]  ex_new   = (sel_exist & keep & ~slot_new) | (is_real ? slot_new : 5'd0);
     wire [4:0]  rv_new   = (sel_rvalid & keep & ~slot_new) | ((is_real && d_valid) ? slot_new : 5'd0);
 
+    // A beam keeps the pass turn until both its passes end. Taking turns gate
+    // by gate would open the first flag packets of every beam together at a
+    // sweep end of the four beams in step, and reserve their 16 blocks at the
+    // output buffer's peak.
     always @(posedge clk or posedge rst)
         if (rst) begin
-            pace <= 2'd0;
-            rr   <= 2'd0;
+            pace      <= 2'd0;
+            pass_turn <= 2'd0;
         end else if (phase == 2'd3) begin
             if (issue && !is_real && sel_pass) begin
-                pace <= PASS_BEATS - 1;
-                rr   <= sel_beam + 2'd1;
+                pace      <= PASS_BEATS - 1;
+                pass_turn <= sel_beam;
             end else if (pace != 2'd0)
                 pace <= pace - 2'd1;
         end

@@ -336,7 +336,7 @@ The case now builds, and the faults are caught again.
        and 729.6 us at a sweep end, above the stated 111 us and 633 us.
      - medium
      - Specification section 16.1 counts from the read-out (267 us inside a
-       sweep, 815 us at a sweep end, both inside 1 ms) and section 16.2
+       sweep, 788 us at a sweep end, both inside 1 ms) and section 16.2
        carries the new figures.
      - The top-level testbench's latency property (1 ms) on every case; the
        full-size runs' measured worst cases are within the new bounds.
@@ -393,7 +393,7 @@ The case now builds, and the faults are caught again.
      - medium
      - Section 16.1 bounds the start by the newest predicted radial's hold,
        512 us after F at the default allowance, which gives 779 and
-       1,327 us. The maps' requirement falls in the next sweep.
+       1,300 us. The maps' requirement falls in the next sweep.
      - Top-level cases ``readout_pair_3000`` and ``readout_pair_4687``
        (latency of every flag map, 1 ms).
    * - RH-4

@@ -547,7 +547,7 @@ the sweep end flag, so that the end passes run. Its read-outs wait until
 512 us after those of the predicted radial, and every packet of both is
 sent. The flag map of the last radial received leaves within 779 us of the
 end of the next sweep's first frame, and the maps of the two radials after
-it within 1,327 us (specification section 16.1). That radial does not exist
+it within 1,300 us (specification section 16.1). That radial does not exist
 in the scan. Its packets carry the radial valid flag clear, the sweep end
 flag set, flag words with bits 15:14 clear, and a window valid mask whose
 bits 0 and 1 give radials k-2 and k-1 and whose bits 2 to 4 are clear. With
@@ -1661,8 +1661,23 @@ section 9.3.
      - Dropped whole at its first word and counted in DROPPED and in the drop
        count of every header written after it. No partial packet is ever sent,
        and packets already reserved are not affected. In the design case of
-       specification section 9.3 at most 121 of the 124 blocks are in use, so
-       no packet is dropped.
+       specification section 9.3, a dwell end of the four beams in step with
+       the end passes of a sweep end and the replies of section 16.1 of that
+       document (four ARP replies and one command reply), at most 124 of the
+       124 blocks are in use, so no packet is dropped.
+   * - dwell end of the four beams in step and end passes
+     - The end passes run one beam at a time, so one of their flag packets is
+       built at a time, and it opens after the stream's last moment packets
+       are complete. Every packet of the last radial and of the end passes is
+       sent.
+   * - reply frames of more than 828 byte times (6.6 us) between 26.7 and
+       186.7 us after the start of a dwell end of the four beams in step
+     - Known limit. Each reply frame delays the return of blocks, and the last
+       moment packet of a beam can find too few blocks. It is dropped and
+       counted as above. The replies of four ARP requests and one command
+       (674 byte times) stay within the limit, and so do those of a host that
+       sends its commands more than 160 us apart and is one of at most four
+       ARP requesters.
    * - order of completed packets
      - Each type is sent in the order its packets were completed, across beams.
        A flag packet is always sent before every moment packet that waits with

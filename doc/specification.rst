@@ -786,7 +786,12 @@ ensures this. A generated stream that follows any other stream of its beam
 is held for 512 us, so the four flush operations of the beam have long ended
 when its first word arrives.
 
-Pass operations take turns between the beams that have passes to run. An
+One beam runs its passes at a time. The beam of the last pass operation
+keeps the turn until both its passes end, and the turn then goes to the
+next beam in cyclic order that has passes to run. At a sweep end of the four
+beams in step the passes of the b-th beam in turn end b x 16,448 cycles
+after the streams, and one end-pass flag packet is built at a time, which
+keeps the output buffer below the stream's peak (section 9.3). An
 input word that waits in the queue is taken at the next beat, or one beat
 later when it reaches an empty queue after the first cycle of a beat. The
 latency from gate g of radial k+2 at the engine's input to gate g-4 of
@@ -1202,16 +1207,40 @@ The size follows from the end of a dwell with all four beams in step. The
 four beams then produce 32 moment and 8 flag packets in 213.3 us. The line
 stays idle for the first 26.7 us (128 gates x 25 cycles), until the first
 moment packets are complete, while packets under construction already hold
-their blocks. In this case at most 121 of the 124 blocks are in use, a margin
-of three blocks. The line sends the 32 moment and 8 flag frames within
+their blocks. From then on the line has a backlog until the stream ends, so
+the peak comes when the last moment packets of the four beams reserve their
+20 blocks at gate 896, 186.7 us after the read-out's start. Without reply
+frames at most 121 of the 124 blocks are then in use.
+
+Each ARP or command reply that leaves before the peak delays every later
+block return by its own length on the line. A moment frame returns one block
+per 276 byte times (1,378 / 5). The replies that section 16.1 allows, four
+ARP replies and one command reply of 4 x 84 + 338 = 674 byte times (5.4 us),
+hold back at most three blocks, so at most 124 of the 124 blocks are in use
+and every reservation succeeds. Reply frames of more than 3 x 276 = 828 byte
+times (6.6 us) between the line's start and the peak can make the last
+moment packet of a beam find too few blocks, which the interface document
+lists as a limit of the host's traffic (section 9.5).
+
+At the end of a sweep the end passes follow the stream (section 6.4). They
+run one beam at a time, so one of their flag packets is under construction
+at a time. The first opens when the stream ends, when the last moment
+packets are complete and about 17 blocks are free, and each takes
+512 x 8 cycles (34.1 us) to fill, in which the line returns about 15
+blocks. The end passes therefore stay well below the stream's peak.
+
+The line sends the 32 moment and 8 flag frames within
 26.7 + 32 x 11.0 + 8 x 9.0 + 16.4 = 467 us of the read-out's start, the last
 term for the ARP and command replies of section 16.1. A generated read-out
 starts at least 512 us after the previous read-out of its beam (section 8.4),
 so two read-outs in a row of four beams in step, such as a predicted radial
-and a lost sweep end, each meet the buffer empty. With the beams skewed,
+and a lost sweep end, each meet the buffer empty, and the second takes the
+same course as the first, end passes included. With the beams skewed,
 packets of the first read-out can still wait when the second starts, while
-fewer packets are under construction at once. The peak is higher than the 25.9 KB backlog of section 9.2,
-which counts neither the reserved blocks nor the idle start. Whole frames in
+fewer packets are under construction at once.
+
+The peak is higher than the 25.9 KB backlog of section 9.2, which counts
+neither the reserved blocks nor the idle start. Whole frames in
 the buffer would need 32,826 bytes at that peak, more than the 32,768 bytes
 available, and this is why the headers are added at transmission. The packet
 queues cannot fill, because 124 blocks hold at most 31 flag or 24 moment
@@ -2793,7 +2822,7 @@ Case                               Sum                                          
 all beams valid                    213.3 + 1.3 + 16.4 + 35.9                    267 us
 one beam closed by the skew rule   100 + 213.3 + 1.3 + 16.4 + 9.0               340 us
 radial k+2 predicted               100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
-last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 35.9            815 us
+last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 9.0             788 us
 lost sweep end, radial k-2         100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
 ================================== ============================================ ==========
 
@@ -2808,10 +2837,11 @@ end. Its generated streams take 213.3 us on all four lanes at once, so the
 flag packets of the four beams leave together. Links
 that stop inside radial k+2 and resume before its last pulse give the same
 figure or less, because the radial is then opened and closed by its own
-frames. In the fourth case the end passes of all
-four beams take turns and end together after 548.3 us (section 6.4), so
-their last flag packets leave one after another. The first three cases keep a margin of
-at least 133 us. The fourth exceeds the 500 us share by 315 us but stays
+frames. In the fourth case the end passes run one beam after another and
+those of the last beam end after 548.3 us (section 6.4). The other beams'
+flag packets have left by then, so only the last flag frame remains. The
+first three cases keep a margin of at least 133 us. The fourth exceeds the
+500 us share by 288 us but stays
 inside 1 ms of the frame end. It applies to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
@@ -2832,7 +2862,7 @@ The generated streams give the flag map of radial k-1, and the end passes
 of radials k and k+1 of all four beams follow. Counted from the end of that
 first frame, the map of radial k-1 leaves within
 512 + 213.3 + 1.3 + 16.4 + 35.9 = 779 us and the maps of radials k and k+1
-within 512 + 213.3 + 548.3 + 1.3 + 16.4 + 35.9 = 1,327 us.
+within 512 + 213.3 + 548.3 + 1.3 + 16.4 + 9.0 = 1,300 us.
 The second following radials of k-1 and k are radials 0 and 1 of the next
 sweep, whose last pulses come at least 15 pulse intervals (3.2 ms) after
 that frame, so these maps meet the requirement by a wide margin. The map of radial k+1 belongs
@@ -2906,7 +2936,7 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 815 us at
+     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 788 us at
        a sweep end
      - 16.1
 

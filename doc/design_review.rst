@@ -22,7 +22,12 @@ sequencer's read-out handshake and the configuration read, and that change
 was reviewed in the same way (labels BR-1 to BR-3). The read-out hold of the
 scan sequencer (specification section 8.4), which spaces two read-outs of a
 beam that follow each other closely, was reviewed in the same way from the
-specification and interface documents (labels RH-1 to RH-6). Each finding is listed in the
+specification and interface documents (labels RH-1 to RH-6). The turn rule
+of the end passes, which lets one beam run its passes at a time (specification
+section 6.4), and the output buffer's worst case with the end passes and the
+reply frames (section 9.3) were reviewed in the same way, with an event model
+of the scheduler and the buffer and the scheduler's RTL in simulation (labels
+EP-1 to EP-7). Each finding is listed in the
 following table with its failing case, severity, fix and the test or run
 that covers it. Where part of a cover is missing, the row says so.
 
@@ -336,7 +341,7 @@ The case now builds, and the faults are caught again.
        and 729.6 us at a sweep end, above the stated 111 us and 633 us.
      - medium
      - Specification section 16.1 counts from the read-out (267 us inside a
-       sweep, 788 us at a sweep end, both inside 1 ms) and section 16.2
+       sweep, 836 us at a sweep end, both inside 1 ms) and section 16.2
        carries the new figures.
      - The top-level testbench's latency property (1 ms) on every case; the
        full-size runs' measured worst cases are within the new bounds.
@@ -426,6 +431,70 @@ The case now builds, and the faults are caught again.
        beams skewed fewer packets are under construction at once.
      - Top-level cases ``readout_pair_3000`` and ``readout_pair_4687`` (beams
        within 10 us, no packet dropped).
+   * - EP-1
+     - A sweep end whose last radial is closed validly on one beam and by the
+       skew rule 100 us later on three beams. The streams of the late beams
+       delay the passes by 48 us, so the last map leaves about 808 us after
+       the frame end, above the 788 us stated for a sweep end.
+     - low
+     - Specification section 16.1 has a row for this case, 836 us, and
+       section 16.2 gives it. The requirement's second following radial lies
+       in the next sweep.
+     - Reviewed with the scheduler's RTL in simulation (798.1 us to the last
+       pass operation). No top-level case builds it.
+   * - EP-2
+     - Under the turn rule, beams that end a sweep later can take the turn
+       ahead of a waiting beam, so the stated bound of k x 16,448 cycles for
+       k beams ending together does not hold. Beam 3's passes ended 557 us
+       after its stream, against 342 us stated.
+     - low
+     - Section 6.4 bounds a beam's passes by its own request, 864 us, inside
+       the 1,024 us hold of section 8.4.
+     - Reviewed in the scheduler's RTL in simulation (790.1 us in the worst
+       pattern tried). The sequencer and top-level cases cover the hold.
+   * - EP-3
+     - The reply traffic that the buffer can take was stated per flag packet,
+       not per read-out. Six waiting ARP replies and a command reply
+       (842 byte times), or a command reply every 120 us and four ARP replies
+       (1,012 byte times), between 26.7 and 186.7 us of a dwell end of the
+       four beams in step exceed the three blocks of margin.
+     - medium
+     - Section 9.3 states the 828 byte-time limit for that window, and the
+       interface document lists it as a limit of the host network (section
+       9.5). Section 16.1 notes the 1.3 us that six ARP replies add.
+     - Top-level cases ``end_pass_3000``, ``end_pass_4687`` and
+       ``up_end_pass`` (four ARP replies and a 64-word read in the window, no
+       packet dropped). No case exceeds the limit.
+   * - EP-4
+     - Section 16.2 gave the output buffer's worst case as 121 blocks, while
+       section 9.3 gives 124 with the replies, and the 467 us sum named its
+       16.4 us term after the replies alone.
+     - low
+     - Section 16.2 gives both figures, and section 9.3 names the term after
+       the wait of section 16.1.
+     - None needed.
+   * - EP-5
+     - The packetizer's restart section stated that the unit's stream words
+       are at least 25 cycles apart per beam, but the flag words of a beam's
+       end passes now come every 8 cycles.
+     - low
+     - Section 9.5 states both spacings. The flag queue is served first and
+       holds at most one word.
+     - Every top-level case with a sweep end (no abandoned packet).
+   * - EP-6
+     - The measured 729.6 us at a sweep end in section 16.1 was made before
+       the turn rule.
+     - low
+     - Section 16.1 gives the release 1.8 figure, 729.6 us, from the
+       full-size runs with the turn rule.
+     - ``make sim-top-full``.
+   * - EP-7
+     - The lost sweep end's stream and passes end about 1.9 ms before the next
+       sweep's first stream, less than the dwell that section 6.4 stated.
+     - low
+     - Section 6.4 states 1.9 ms. The rule that matters, no stream of a beam
+       before its own passes end, still holds.
+     - None needed.
    * - C-1
      - A gray row trusts the register name: a link counter that synchronizes
        its binary ``count`` under the counter row passes, and the row names

@@ -1676,8 +1676,9 @@ section 9.3.
        moment packet of a beam can find too few blocks. It is dropped and
        counted as above. The replies of four ARP requests and one command
        (674 byte times) stay within the limit, and so do those of a host that
-       sends its commands more than 160 us apart and is one of at most four
-       ARP requesters.
+       sends its commands more than 160 us apart on a network of at most four
+       ARP requesters. Six waiting ARP requests and a command (842 byte
+       times) exceed it.
    * - order of completed packets
      - Each type is sent in the order its packets were completed, across beams.
        A flag packet is always sent before every moment packet that waits with

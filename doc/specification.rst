@@ -759,9 +759,9 @@ A sweep whose last radial is lost on every beam gets its end passes from a
 generated stream with the sweep end flag. The scan sequencer sends it when
 the next sweep's first frame arrives, for the radial after the newest one
 closed, which is usually the predicted radial of the lost one (section 8.2). The engine needs no rule of
-its own for it. The generated stream and its passes end at least a dwell
-before the new sweep's first stream, which the dwell rule below requires in
-any case. The engine does not run the passes of an old sweep in front of a
+its own for it. The generated stream and its passes end at least 1.9 ms
+before the new sweep's first stream, which the rule below requires in any
+case. The engine does not run the passes of an old sweep in front of a
 sweep start stream, because that stream would hold the head of the queue
 for the whole passes (see the weaknesses below).
 
@@ -775,9 +775,10 @@ packetizer see no more than one gate every 8 cycles. The two passes of one
 beam take 2 x 1,028 operations x 8 cycles = 16,448 cycles (137 us). When all
 four beams end a sweep together, their passes take 4 x 16,448 = 65,792 cycles
 (548 us). Each input word delays the pass pacing by at most one beat, and a
-beam sends no stream while its own passes run (below), so when k beams end
-a sweep together and the others stream, the passes end within
-k x 16,448 + (4 - k) x 1,024 x 4 cycles, at most 65,792 cycles (548 us). A
+beam sends no stream while its own passes run (below). A beam waits for the
+passes of at most the three other beams, and their streams delay the pacing
+by at most 3 x 1,024 beats (102.4 us), so its passes end within
+213.3 + 548.3 + 102.4 = 864 us of its own read-out request. A
 beam's first stream after a sweep end must not arrive before its own passes
 end. The scan sequencer holds a generated stream for 1,024 us after the
 request of a stream with the sweep end flag (section 8.4), and a valid stream
@@ -1108,8 +1109,9 @@ beam's previous request, or 122,880 cycles (1,024 us) when the previous
 read-out carried the sweep end flag. A valid read-out is never held. The
 first figure exceeds the 467 us in which the line sends the packets of a
 dwell end of four beams (section 9.3), and the second covers the read-out
-and the end passes of four beams, 213.3 + 548.3 us (section 6.4). A generated stream therefore never meets the previous stream of its
-beam in the window engine or in the output buffer.
+and the end passes, which end within 864 us of the request (section 6.4).
+A generated stream therefore never meets the previous stream of its beam in
+the window engine or in the output buffer.
 
 With healthy links, two closes of one beam are a dwell apart, at least
 16 x 213.3 us = 3.41 ms. Faults can bring closes of one beam closer. A
@@ -1212,15 +1214,19 @@ the peak comes when the last moment packets of the four beams reserve their
 20 blocks at gate 896, 186.7 us after the read-out's start. Without reply
 frames at most 121 of the 124 blocks are then in use.
 
-Each ARP or command reply that leaves before the peak delays every later
-block return by its own length on the line. A moment frame returns one block
-per 276 byte times (1,378 / 5). The replies that section 16.1 allows, four
-ARP replies and one command reply of 4 x 84 + 338 = 674 byte times (5.4 us),
-hold back at most three blocks, so at most 124 of the 124 blocks are in use
-and every reservation succeeds. Reply frames of more than 3 x 276 = 828 byte
-times (6.6 us) between the line's start and the peak can make the last
-moment packet of a beam find too few blocks, which the interface document
-lists as a limit of the host's traffic (section 9.5).
+The buffer case allows reply frames of at most 3 x 276 = 828 byte times
+(6.6 us) between the line's start and the peak, 26.7 to 186.7 us after the
+read-out's start. Each ARP or command reply that leaves in that time delays
+every later block return by its own length on the line, and a moment frame
+returns one block per 276 byte times (1,378 / 5). Four ARP replies and one
+command reply, 4 x 84 + 338 = 674 byte times (5.4 us), hold back at most
+three blocks, so at most 124 of the 124 blocks are in use and every
+reservation succeeds. These are the replies that section 16.1 counts. More
+reply traffic in that window can make the last moment packet of a beam find
+too few blocks, for example the six ARP replies that can wait in the unit
+together with a command reply (842 byte times), or a command reply every
+120 us with four ARP replies (1,012 byte times). The interface document
+lists this as a limit of the host network (section 9.5).
 
 At the end of a sweep the end passes follow the stream (section 6.4). They
 run one beam at a time, so one of their flag packets is under construction
@@ -1231,7 +1237,7 @@ blocks. The end passes therefore stay well below the stream's peak.
 
 The line sends the 32 moment and 8 flag frames within
 26.7 + 32 x 11.0 + 8 x 9.0 + 16.4 = 467 us of the read-out's start, the last
-term for the ARP and command replies of section 16.1. A generated read-out
+term for the wait of section 16.1. A generated read-out
 starts at least 512 us after the previous read-out of its beam (section 8.4),
 so two read-outs in a row of four beams in step, such as a predicted radial
 and a lost sweep end, each meet the buffer empty, and the second takes the
@@ -1269,8 +1275,10 @@ lists afresh. A transmit reset also restarts the packetizer, through a copy
 of that reset synchronized into ``dsp_clk``. A gate out of order at a
 builder, an overflow of the packetizer's input queues (four words each) or a
 packet completed before its header words are written abandons every builder
-in the same way. These cannot occur with the unit's own streams, whose words
-are at least 25 cycles apart per beam.
+in the same way. These cannot occur with the unit's own streams. Their
+moment words are at least 25 cycles apart per beam, and the flag words of
+the end passes come every 8 cycles, while the flag queue is served first,
+so it holds at most one word.
 
 The packetizer's reset (``pk_rst``) is a register of its own. It follows
 the DSP reset and the transmit reset copy one ``dsp_clk`` cycle later, and
@@ -2813,7 +2821,8 @@ cycles (1.3 us), 11 of them boundary registers (section 14.8): 4 at the
 beam front's outputs, 2 in the accumulator, 1 each in the converter, window
 engine and fuzzy decision and 2 in the packetizer. The last flag packets of
 the four beams then wait behind at most one moment frame, four ARP replies
-and one command reply (16.4 us) and take 4 x 9.0 us on the line. The
+and one command reply (16.4 us) and take 4 x 9.0 us on the line. Six ARP
+replies, the most that can wait in the unit, would add 1.3 us. The
 latencies of the cases are given in the following table.
 
 ================================== ============================================ ==========
@@ -2823,11 +2832,12 @@ all beams valid                    213.3 + 1.3 + 16.4 + 35.9                    
 one beam closed by the skew rule   100 + 213.3 + 1.3 + 16.4 + 9.0               340 us
 radial k+2 predicted               100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
 last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 9.0             788 us
+last radial, skew-rule closes      213.3 + 548.3 + 48.0 + 1.3 + 16.4 + 9.0      836 us
 lost sweep end, radial k-2         100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
 ================================== ============================================ ==========
 
-The full-size runs measured 225.3 us inside a sweep and 729.6 us at a sweep
-end (runs/sim-full.md, runs/release-1.2.md), within these bounds.
+The full-size runs of release 1.8 measured at most 729.6 us, within these
+bounds (runs/release-1.8.md). Only the sweep-end cases exceed 367 us.
 
 In the second case the late beam is closed 100 us after the first close and
 its generated stream takes 213.3 us. In the third case every link is silent
@@ -2839,10 +2849,12 @@ that stop inside radial k+2 and resume before its last pulse give the same
 figure or less, because the radial is then opened and closed by its own
 frames. In the fourth case the end passes run one beam after another and
 those of the last beam end after 548.3 us (section 6.4). The other beams'
-flag packets have left by then, so only the last flag frame remains. The
-first three cases keep a margin of at least 133 us. The fourth exceeds the
-500 us share by 288 us but stays
-inside 1 ms of the frame end. It applies to the last two radials of a sweep,
+flag packets have left by then, so only the last flag frame remains. In the
+fifth case three beams are closed by the skew rule 100 us after the first,
+and the words of their streams delay the passes by one beat each, 48.0 us
+in all. The first three cases keep a margin of at least 133 us. The fourth
+and fifth exceed the 500 us share by 288 and 336 us but stay
+inside 1 ms of the frame end. They apply to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
 margin.
@@ -2916,7 +2928,7 @@ derives it, are given in the following table.
      - 6.4
    * - output buffer
      - 124 blocks
-     - 121 blocks
+     - 124 blocks with the replies of section 16.1, 121 without
      - 9.3
    * - packet queues
      - 32 packets
@@ -2936,7 +2948,7 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 788 us at
+     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 836 us at
        a sweep end
      - 16.1
 

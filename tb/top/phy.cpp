@@ -1,5 +1,5 @@
 // ==========================================================================
-// phy.cpp   Ethernet CRC and UDP framing
+// phy.cpp   Ethernet CRC, UDP and ARP framing
 // ==========================================================================
 
 #include "phy.h"
@@ -57,6 +57,28 @@ Bytes udp_frame(const Bytes& payload, const uint8_t src_mac[6], const uint8_t ds
     put16(frame, 0);
     frame.insert(frame.end(), payload.begin(), payload.end());
     if (frame.size() < 60) frame.resize(60, 0);
+
+    uint32_t fcs = crc32_ieee(frame.data(), frame.size());
+    for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(fcs >> (8 * i)));
+    return frame;
+}
+
+Bytes arp_request(const uint8_t sender_mac[6], const uint8_t sender_ip[4], const uint8_t target_ip[4]) {
+    Bytes frame(6, 0xFF);
+    frame.insert(frame.end(), sender_mac, sender_mac + 6);
+    put16(frame, 0x0806);
+
+    // Ethernet and IPv4, operation 1
+    put16(frame, 1);
+    put16(frame, 0x0800);
+    frame.push_back(6);
+    frame.push_back(4);
+    put16(frame, 1);
+    frame.insert(frame.end(), sender_mac, sender_mac + 6);
+    frame.insert(frame.end(), sender_ip, sender_ip + 4);
+    frame.insert(frame.end(), 6, 0);
+    frame.insert(frame.end(), target_ip, target_ip + 4);
+    frame.resize(60, 0);
 
     uint32_t fcs = crc32_ieee(frame.data(), frame.size());
     for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(fcs >> (8 * i)));

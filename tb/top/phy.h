@@ -36,6 +36,9 @@ struct Addresses {
 Bytes udp_frame(const Bytes& payload, const uint8_t src_mac[6], const uint8_t dst_mac[6],
                 const uint8_t src_ip[4], const uint8_t dst_ip[4], uint16_t src_port, uint16_t dst_port);
 
+// Broadcast ARP request with FCS, without preamble
+Bytes arp_request(const uint8_t sender_mac[6], const uint8_t sender_ip[4], const uint8_t target_ip[4]);
+
 // ==========================================================================
 // Receive direction: the PHY drives RXC, RX_CTL and RXD
 // ==========================================================================

@@ -99,6 +99,8 @@ struct Options {
     bool rates = false;
     bool sweep_end = false;
     bool no_loss = false;
+    std::vector<double> end_replies_us;
+    double command_every_us = 0;
     bool first_cycle = false;
     bool start_state = false;
     bool no_link_clocks = false;
@@ -134,6 +136,7 @@ static bool bridge_options(const Options& o) {
     const char* refused = !o.boot.empty() ? "--boot" : !o.reset_domain.empty() ? "--reset"
                           : o.protocol ? "--protocol" : o.flash ? "--flash" : o.mdio ? "--mdio"
                           : o.bank_first ? "--bank-first" : o.start_state ? "--start-state"
+                          : !o.end_replies_us.empty() ? "--end-replies" : o.command_every_us > 0 ? "--command-every"
                           : !o.loopback.empty() ? "--loopback" : nullptr;
     if (refused) {
         fprintf(stderr, "--bridge does not run with %s\n", refused);
@@ -190,6 +193,27 @@ static bool parse_options(int argc, char** argv, Options& o) {
         else if (a == "--latency") o.latency = true;
         else if (a == "--sweep-end") o.sweep_end = true;
         else if (a == "--no-loss") o.no_loss = true;
+        else if (a == "--end-replies") {
+            std::string v = value("US[,US...]");
+            for (size_t at = 0; at <= v.size();) {
+                size_t comma = std::min(v.find(',', at), v.size());
+                char* end = nullptr;
+                std::string item = v.substr(at, comma - at);
+                double us = strtod(item.c_str(), &end);
+                if (item.empty() || *end || us < 0) {
+                    fprintf(stderr, "bad --end-replies %s\n", v.c_str());
+                    return false;
+                }
+                o.end_replies_us.push_back(us);
+                at = comma + 1;
+            }
+        } else if (a == "--command-every") {
+            o.command_every_us = atof(value("microseconds").c_str());
+            if (o.command_every_us < 20) {
+                fprintf(stderr, "--command-every needs at least 20 us\n");
+                return false;
+            }
+        }
         else if (a == "--first-cycle") o.first_cycle = true;
         else if (a == "--start-state") o.start_state = true;
         else if (a == "--no-link-clocks") o.no_link_clocks = true;
@@ -467,6 +491,17 @@ struct Bench {
     long buffer_high = 0, buffer_drops = 0;
     Time buffer_high_at = 0;
 
+    // ARP requests of the reply bursts, each waiting for its reply
+    struct ArpWait {
+        uint8_t mac[6], ip[4];
+        Time sent;
+        int burst;
+        bool answered = false;
+    };
+    std::vector<ArpWait> arp_waits;
+    long arp_replies = 0, end_reads = 0, host_commands = 0, host_skipped = 0;
+    std::vector<Time> sweep_end_times;
+
     // radial timing from the link schedule
     struct RadialTime {
         Time first_start = NEVER, last_end = 0;
@@ -482,6 +517,7 @@ struct Bench {
     void build_models();
     int loopback();
     void deliver(TxFrame& frame);
+    void check_arp(const Bytes& frame, Time at);
     void after_eval(Time now);
     void start_traffic();
     void classify_reset_window();
@@ -506,6 +542,8 @@ struct Bench {
     Task image_check();
     Task register_steps();
     Task epilogue();
+    Task end_replies(Time end, double offset_us, int sweep, int radial, int burst);
+    Task command_traffic();
 
     void spawn(Task task) {
         tasks.push_back(std::make_unique<Task>(std::move(task)));
@@ -844,6 +882,10 @@ void Bench::deliver(TxFrame& f) {
     if (pcap.file && !f.error && !pcap.write(Bytes(frame.begin(), frame.end() - 4), f.end)) pcap_errors++;
 
     unsigned type = (frame[12] << 8) | frame[13];
+    if (type == 0x0806) {
+        check_arp(frame, f.end);
+        return;
+    }
     if (type != 0x0800) {
         results.fail("unexpected frame, ethertype %04x", type);
         return;
@@ -889,6 +931,44 @@ void Bench::deliver(TxFrame& f) {
     } else {
         results.fail("unexpected datagram to port %u", dst_port);
     }
+}
+
+static std::string hex_bytes(const uint8_t* data, size_t count, const char* separator) {
+    std::string text;
+    char byte[4];
+    for (size_t i = 0; i < count; i++) {
+        snprintf(byte, sizeof byte, "%s%02x", i ? separator : "", data[i]);
+        text += byte;
+    }
+    return text;
+}
+
+// An ARP reply goes to the oldest request of its requester that has no
+// reply yet, and every field is checked against that request
+void Bench::check_arp(const Bytes& frame, Time at) {
+    ArpWait* wait = nullptr;
+    for (ArpWait& w : arp_waits)
+        if (!wait && !w.answered && memcmp(&frame[0], w.mac, 6) == 0) wait = &w;
+    if (!wait) {
+        results.fail("ARP frame to %s that no request asked for", hex_bytes(&frame[0], 6, ":").c_str());
+        return;
+    }
+    wait->answered = true;
+    arp_replies++;
+
+    static const uint8_t fixed[8] = {0x00, 0x01, 0x08, 0x00, 6, 4, 0x00, 0x02};
+    bool padded = true;
+    for (size_t i = 42; i < frame.size() - 4; i++) padded &= frame[i] == 0;
+    bool good = frame.size() == 64 && memcmp(&frame[6], addr.unit_mac, 6) == 0 && memcmp(&frame[14], fixed, 8) == 0 &&
+                memcmp(&frame[22], addr.unit_mac, 6) == 0 && memcmp(&frame[28], addr.unit_ip, 4) == 0 &&
+                memcmp(&frame[32], wait->mac, 6) == 0 && memcmp(&frame[38], wait->ip, 4) == 0 && padded;
+    results.check(good, "ARP reply to requester %s of burst %d: %zu bytes, header and body %s, expected sender %s "
+                  "%s and target %s %s", hex_bytes(wait->mac, 6, ":").c_str(), wait->burst, frame.size(),
+                  hex_bytes(&frame[0], 42, "").c_str(), hex_bytes(addr.unit_mac, 6, ":").c_str(),
+                  hex_bytes(addr.unit_ip, 4, ".").c_str(), hex_bytes(wait->mac, 6, ":").c_str(),
+                  hex_bytes(wait->ip, 4, ".").c_str());
+    if (opt.verbose) note("ARP reply to %s, %.2f us after its request was queued", hex_bytes(wait->mac, 6, ":").c_str(),
+                          (at - wait->sent) / 1e6);
 }
 
 // ==========================================================================
@@ -1037,6 +1117,27 @@ Task Bench::configure() {
         co_await image_check();
         start_traffic();
         if (ex.meta.has("register_steps") && !bridge) spawn(register_steps());
+
+        // Reply bursts after the last frame of each radial with the sweep end
+        // flag. Sweep end i takes offset i of the list, and the last offset
+        // serves every later sweep end.
+        std::set<std::pair<int, int>> sweep_ends;
+        for (int b = 0; b < 4; b++)
+            for (const LinkFrame& f : ex.frames[b])
+                if (f.flags & 2) sweep_ends.insert({f.sweep, f.radial});
+        int burst = 0;
+        for (const auto& end : sweep_ends) {
+            Time last = 0;
+            for (int b = 0; b < 4; b++) {
+                auto it = radial_time.find({b, end.first, end.second});
+                if (it != radial_time.end()) last = std::max(last, it->second.last_end);
+            }
+            if (opt.end_replies_us.empty()) continue;
+            double offset = opt.end_replies_us[std::min((size_t)burst, opt.end_replies_us.size() - 1)];
+            spawn(end_replies(last, offset, end.first, end.second, burst++));
+        }
+        if (!opt.end_replies_us.empty() && !burst) results.fail("--end-replies: no radial carries the sweep end flag");
+        if (opt.command_every_us > 0) spawn(command_traffic());
     } else {
         co_await image_check();
         origin = results.now;
@@ -1609,6 +1710,107 @@ Task Bench::mdio_case() {
 }
 
 // --------------------------------------------------------------------------
+// ARP and command replies at a sweep end
+// --------------------------------------------------------------------------
+
+// Four requesters ask for the unit's address back to back, and a 64-word
+// read of the scan sequencer block follows, whose reply is the longest
+// command reply. The DSP block is chosen because its holes read as zero, so
+// every word of the burst is served.
+Task Bench::end_replies(Time end, double offset_us, int sweep, int radial, int burst) {
+    Time when = end + (Time)(offset_us * US);
+    if (when > results.now) co_await Delay{wheel, when - results.now};
+    for (int k = 0; k < 4; k++) {
+        ArpWait w;
+        const uint8_t mac[6] = {0x02, 0x00, 0x00, 0x5A, (uint8_t)burst, (uint8_t)(k + 1)};
+        const uint8_t ip[4] = {192, 0, 2, (uint8_t)(100 + 4 * (burst % 32) + k)};
+        memcpy(w.mac, mac, 6);
+        memcpy(w.ip, ip, 4);
+        w.sent = results.now;
+        w.burst = burst;
+        arp_waits.push_back(w);
+        rx->send(arp_request(w.mac, w.ip, addr.unit_ip));
+    }
+
+    // The host is stop-and-wait, so the read waits for a command in flight
+    for (int i = 0; i < 400 && !host->active.empty(); i++) co_await Delay{wheel, 1 * US};
+    if (!host->active.empty()) {
+        results.fail("reply burst %d: a host command was still in flight 400 us after the ARP requests", burst);
+        co_return;
+    }
+    uint32_t skew = 12000;
+    for (const auto& w : ex.config)
+        if (w.first == 0x0100) skew = w.second & 0xFFFFFF;
+    Time sent = results.now;
+    Reply r = co_await host->burst_read(0x0100, 64);
+    end_reads++;
+    bool read = r.got && r.status == ST_OK && r.data.size() == 64;
+    results.check(read, "reply burst %d: 64-word read of 0x0100, reply %d, status %d, %zu words", burst, r.got,
+                  r.status, r.data.size());
+    if (read)
+        results.check((r.data[0] & 0xFFFFFF) == skew, "reply burst %d: SKEW reads %u in the burst, expected %u", burst,
+                      r.data[0] & 0xFFFFFF, skew);
+    note("reply burst %d: ARP requests queued %.1f us after the last frame of sweep %d radial %d, read sent %.1f us "
+         "later, its reply after %.1f us", burst, (when - end) / 1e6, sweep, radial, (sent - when) / 1e6,
+         r.got ? (r.at - sent) / 1e6 : -1.0);
+}
+
+// Host commands while the links carry frames. A tick is skipped while
+// another script has a command in flight, because the host is stop-and-wait.
+Task Bench::command_traffic() {
+    const Time period = (Time)(opt.command_every_us * US);
+    const uint32_t mdio_read = 2u << 28 | 1u << 21 | 2u << 16;
+    auto value = [](const Reply& r) { return r.data.empty() ? 0u : r.data[0]; };
+    uint32_t scratch = 0x5C000000;
+    bool mdio_started = false, phy_awake = false;
+    long mdio_reads = 0;
+
+    for (int step = 0; !stop && results.now < traffic_end; step++) {
+        co_await Delay{wheel, period};
+        if (!host->active.empty()) {
+            host_skipped++;
+            continue;
+        }
+        host_commands++;
+        if (step % 6 == 0) {
+            Reply r = co_await host->read(0x0000);
+            results.check(r.got && r.status == ST_OK && value(r) == 0x434D4455, "ID during traffic: reply %d, status "
+                          "%d, value %08x", r.got, r.status, value(r));
+        } else if (step % 6 == 1) {
+            phy_awake = top->phy_rst_n & 1;
+            Reply r = co_await host->write(0x0041, mdio_read);
+            mdio_started = r.got && r.status == ST_OK;
+            results.check(mdio_started, "MDIO read of PHY register 2 during traffic: reply %d, status %d", r.got,
+                          r.status);
+        } else if (step % 6 == 2) {
+            Reply r = co_await host->read(0x0042);
+            uint32_t want = phy_awake ? phy->regs[2] : 0xFFFF;
+            if (mdio_started)
+                results.check(r.got && r.status == ST_OK && value(r) == want, "MDIO_RESULT during traffic: reply %d, "
+                              "status %d, value %05x, expected %05x", r.got, r.status, value(r), want);
+            mdio_reads += mdio_started;
+            mdio_started = false;
+        } else if (step % 6 == 3) {
+            Reply r = co_await host->read(0x0303);
+            results.check(r.got && r.status == ST_OK && !(value(r) & 4), "FLASH_STATE during traffic: reply %d, "
+                          "status %d, value %08x", r.got, r.status, value(r));
+        } else if (step % 6 == 4) {
+            Reply r = co_await host->write(0x0002, ++scratch);
+            results.check(r.got && r.status == ST_OK, "SCRATCH write during traffic: reply %d, status %d", r.got,
+                          r.status);
+        } else {
+            Reply r = co_await host->burst_read(0x0000, 4);
+            results.check(r.got && r.status == ST_OK && r.data.size() == 4 && r.data[2] == scratch,
+                          "burst read of 0x0000 during traffic: reply %d, status %d, SCRATCH %08x, expected %08x",
+                          r.got, r.status, r.data.size() == 4 ? r.data[2] : 0, scratch);
+        }
+    }
+    note("host commands during traffic: %ld sent, %ld ticks skipped behind another command, %ld MDIO reads",
+         host_commands, host_skipped, mdio_reads);
+    results.check(host_commands > 0, "--command-every: no command was sent during the traffic");
+}
+
+// --------------------------------------------------------------------------
 // State after configuration
 // --------------------------------------------------------------------------
 
@@ -1944,6 +2146,17 @@ Task Bench::epilogue() {
         results.check(words_lost == 0, "TX_STATUS bits 15:0 read %u after the traffic, expected 0", words_lost);
     }
 
+    // ARP replies counted by the unit
+    if (!arp_waits.empty()) {
+        Reply sent = co_await host->read(0x0213);
+        Reply dropped_arp = co_await host->read(0x0218);
+        bool read = sent.got && sent.status == ST_OK && !sent.data.empty() && dropped_arp.got &&
+                    dropped_arp.status == ST_OK && !dropped_arp.data.empty();
+        results.check(read && sent.data[0] == arp_waits.size() && dropped_arp.data[0] == 0, "ARP_REPLIES reads %u and "
+                      "ARP_DROPPED %u after %zu requests, expected %zu and 0", read ? sent.data[0] : 0,
+                      read ? dropped_arp.data[0] : 0, arp_waits.size(), arp_waits.size());
+    }
+
     // Registers whose final value the model predicts (meta.json "final_reads")
     for (const Json& check : ex.meta["final_reads"].items) {
         uint32_t address = (uint32_t)check["address"].integer();
@@ -2273,6 +2486,18 @@ int Bench::run() {
     if (bridge) {
         bridge->finish();
         device->finish();
+    }
+    if (!opt.end_replies_us.empty()) {
+        long missing = 0;
+        for (const ArpWait& w : arp_waits)
+            if (!w.answered && missing++ < 4)
+                results.fail("no ARP reply to requester %s (%s) of reply burst %d", hex_bytes(w.mac, 6, ":").c_str(),
+                             hex_bytes(w.ip, 4, ".").c_str(), w.burst);
+        results.check(missing == 0, "%ld of %zu ARP requests without a reply", missing, arp_waits.size());
+        results.check(!arp_waits.empty() && end_reads * 4 == (long)arp_waits.size(), "--end-replies: %zu ARP requests "
+                      "and %ld burst reads sent", arp_waits.size(), end_reads);
+        note("reply bursts: %ld ARP replies to %zu requests, %ld burst reads", arp_replies, arp_waits.size(),
+             end_reads);
     }
     if (traffic && !bridge) {
         checker.finish();

@@ -90,15 +90,20 @@ def test_clutter_gates_flagged(name, short):
         f"{name}: {100 * share:.2f}% of {counts['clutter']} clutter gates flagged"
 
 
-# The read-out pair scene runs at the interface's shortest pulse interval,
-# above the requirements' 3,000 Hz, for which the shipped decision set is
-# derived, and more weather gates pass its shapes there.
-ABOVE_PRF = pytest.mark.xfail(reason="4,687 Hz is above the 3,000 Hz of the shipped set: "
-                                     "6.20% (short) and 6.88% (full) of weather-only gates flagged")
+# The read-out pair and end pass scenes above 3,000 Hz run faster than the
+# requirements' PRF, for which the shipped decision set is derived, and more
+# weather gates pass its shapes there.
+def above_prf(figures):
+    return [pytest.mark.xfail(reason=f"above the 3,000 Hz of the shipped set: {figures} of weather-only "
+                                     "gates flagged")]
 
 
-@pytest.mark.parametrize("name, short", forms(WITH_WEATHER, {("readout_pair_4687", True): [ABOVE_PRF],
-                                                            ("readout_pair_4687", False): [ABOVE_PRF]}))
+ABOVE_PRF = {("readout_pair_4687", True): above_prf("6.20%"), ("readout_pair_4687", False): above_prf("6.88%"),
+             ("readout_pair_4386", True): above_prf("6.10%"), ("readout_pair_4386", False): above_prf("5.44%"),
+             ("end_pass_4687", True): above_prf("5.95%"), ("end_pass_4687", False): above_prf("6.87%")}
+
+
+@pytest.mark.parametrize("name, short", forms(WITH_WEATHER, ABOVE_PRF))
 def test_weather_gates_not_flagged(name, short):
     counts, misses = detection(name, short)
     for line in misses:

@@ -943,6 +943,12 @@ static std::string hex_bytes(const uint8_t* data, size_t count, const char* sepa
     return text;
 }
 
+static std::string dotted(const uint8_t ip[4]) {
+    char text[16];
+    snprintf(text, sizeof text, "%u.%u.%u.%u", ip[0], ip[1], ip[2], ip[3]);
+    return text;
+}
+
 // An ARP reply goes to the oldest request of its requester that has no
 // reply yet, and every field is checked against that request
 void Bench::check_arp(const Bytes& frame, Time at) {
@@ -965,8 +971,8 @@ void Bench::check_arp(const Bytes& frame, Time at) {
     results.check(good, "ARP reply to requester %s of burst %d: %zu bytes, header and body %s, expected sender %s "
                   "%s and target %s %s", hex_bytes(wait->mac, 6, ":").c_str(), wait->burst, frame.size(),
                   hex_bytes(&frame[0], 42, "").c_str(), hex_bytes(addr.unit_mac, 6, ":").c_str(),
-                  hex_bytes(addr.unit_ip, 4, ".").c_str(), hex_bytes(wait->mac, 6, ":").c_str(),
-                  hex_bytes(wait->ip, 4, ".").c_str());
+                  dotted(addr.unit_ip).c_str(), hex_bytes(wait->mac, 6, ":").c_str(),
+                  dotted(wait->ip).c_str());
     if (opt.verbose) note("ARP reply to %s, %.2f us after its request was queued", hex_bytes(wait->mac, 6, ":").c_str(),
                           (at - wait->sent) / 1e6);
 }
@@ -2492,7 +2498,7 @@ int Bench::run() {
         for (const ArpWait& w : arp_waits)
             if (!w.answered && missing++ < 4)
                 results.fail("no ARP reply to requester %s (%s) of reply burst %d", hex_bytes(w.mac, 6, ":").c_str(),
-                             hex_bytes(w.ip, 4, ".").c_str(), w.burst);
+                             dotted(w.ip).c_str(), w.burst);
         results.check(missing == 0, "%ld of %zu ARP requests without a reply", missing, arp_waits.size());
         results.check(!arp_waits.empty() && end_reads * 4 == (long)arp_waits.size(), "--end-replies: %zu ARP requests "
                       "and %ld burst reads sent", arp_waits.size(), end_reads);

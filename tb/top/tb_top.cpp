@@ -100,7 +100,7 @@ struct Options {
     bool sweep_end = false;
     bool no_loss = false;
     std::vector<double> end_replies_us;
-    double command_every_us = 0;
+    double command_every_us = 0, command_phase_us = 0;
     bool first_cycle = false;
     bool start_state = false;
     bool no_link_clocks = false;
@@ -207,6 +207,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
                 o.end_replies_us.push_back(us);
                 at = comma + 1;
             }
+        } else if (a == "--command-phase") {
+            o.command_phase_us = atof(value("microseconds").c_str());
         } else if (a == "--command-every") {
             o.command_every_us = atof(value("microseconds").c_str());
             if (o.command_every_us < 20) {
@@ -273,6 +275,10 @@ static bool parse_options(int argc, char** argv, Options& o) {
     }
     if (!o.reset_domain.empty() && !o.reset_monitors) {
         fprintf(stderr, "--reset needs the reset monitors, drop --no-reset-monitors\n");
+        return false;
+    }
+    if (o.command_phase_us != 0 && o.command_every_us <= 0) {
+        fprintf(stderr, "--command-phase needs --command-every\n");
         return false;
     }
     bool bridge_only = o.bridge_port || !o.bridge_info.empty() || !o.bridge_data_to.empty() ||
@@ -1770,6 +1776,7 @@ Task Bench::command_traffic() {
     uint32_t scratch = 0x5C000000;
     bool mdio_started = false, phy_awake = false;
     long mdio_reads = 0;
+    if (opt.command_phase_us > 0) co_await Delay{wheel, (Time)(opt.command_phase_us * US)};
 
     for (int step = 0; !stop && results.now < traffic_end; step++) {
         co_await Delay{wheel, period};

@@ -277,8 +277,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
         fprintf(stderr, "--reset needs the reset monitors, drop --no-reset-monitors\n");
         return false;
     }
-    if (o.command_phase_us != 0 && o.command_every_us <= 0) {
-        fprintf(stderr, "--command-phase needs --command-every\n");
+    if (o.command_phase_us < 0 || (o.command_phase_us > 0 && o.command_every_us <= 0)) {
+        fprintf(stderr, "--command-phase needs --command-every and a time of at least 0 us\n");
         return false;
     }
     bool bridge_only = o.bridge_port || !o.bridge_info.empty() || !o.bridge_data_to.empty() ||
@@ -506,7 +506,6 @@ struct Bench {
     };
     std::vector<ArpWait> arp_waits;
     long arp_replies = 0, end_reads = 0, host_commands = 0, host_skipped = 0;
-    std::vector<Time> sweep_end_times;
 
     // radial timing from the link schedule
     struct RadialTime {

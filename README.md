@@ -509,22 +509,6 @@ belong in the specification and interface documents.
     interface's shortest pulse interval (4,687 Hz) flags 6.20% (short
     form) and 6.88% (full form) of its weather-only gates on the model, over
     the 3% bar, because the shipped decision set is derived for the
-    requirements' PRF of up to 3,000 Hz. Both forms are held as expected
-    failures of the model tests.
-28. **End passes of four beams in step.** When the four beams end a sweep
-    together, the first flag packets of their end passes open right behind
-    the last read-out, and when ARP and command replies delay the return of
-    output buffer blocks, the last of them finds too few free blocks and is
-    dropped (specification sections 6.4 and 9.3). The cases `end_pass_3000`,
-    `end_pass_4687` and `up_end_pass` send four ARP requests and a 64-word
-    read 180 us after the last frame of the first sweep and 200 us after
-    that of the second. They fail on this release: the flag packet of beam
-    3, radial 1, first gate 0, is missing, DROPPED reads 1, and at the
-    second sweep end all 124 blocks are in use. The read-out pair cases
-    with a host command every 120 us (`readout_pair_3000_cmd`,
-    `readout_pair_4687_cmd`, `readout_pair_4386_cmd` and
-    `up_readout_pair_cmd`) fill all 124 blocks without a drop. These cases
-    stay failing until the end passes start later or the buffer gains
-    margin. The scenes above 3,000 Hz among them (`end_pass_4687`,
-    `readout_pair_4386`) flag 5.4% to 6.9% of their weather-only gates, as
-    in item 27, and are held as expected failures of the model tests.
+    requirements' PRF of up to 3,000 Hz. The end pass scene at 4,687 Hz
+    flags 5.95% and 6.87%, and the read-out pair scene at 228 us 6.10% and
+    5.44%. These forms are held as expected failures of the model tests.

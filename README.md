@@ -44,11 +44,12 @@ make ci
 pytest and NumPy from PyPI (the hardware tools come with the machine),
 links `build/` to a fresh, empty folder under /var/cache and runs this
 command. It lints the whole design, checks the pin plan, runs the flow and
-model tests, every unit testbench, the 41 short-frame cases of the
+model tests, every unit testbench, the 46 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
-review cases, the flash protection checks, MDIO and the state after
-configuration from random start values and two read-outs of a beam in a
-row included) and four cases
+review cases, the flash protection checks, MDIO, the state after
+configuration from random start values, two read-outs of a beam in a
+row and sweep ends of four beams in step with ARP and command replies
+included) and six cases
 of the upgrade image, runs the host utility's tests against a fake unit and
 against the RTL through the testbench's bridge mode (specification section
 19.11), synthesizes the whole design and packs it with the
@@ -508,5 +509,6 @@ belong in the specification and interface documents.
     interface's shortest pulse interval (4,687 Hz) flags 6.20% (short
     form) and 6.88% (full form) of its weather-only gates on the model, over
     the 3% bar, because the shipped decision set is derived for the
-    requirements' PRF of up to 3,000 Hz. Both forms are held as expected
-    failures of the model tests.
+    requirements' PRF of up to 3,000 Hz. The end pass scene at 4,687 Hz
+    flags 5.95% and 6.87%, and the read-out pair scene at 228 us 6.10% and
+    5.44%. These forms are held as expected failures of the model tests.

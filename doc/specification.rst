@@ -3381,11 +3381,18 @@ noise powers of each gate, and gates of invalid radials are left out. The
 double-precision filter uses the unquantized taps scaled by 2^-s, and its
 power is compared with the compressor output summed over every received
 frame of each radial. With the shipped decision set of section 18.2 every
-bar is met in both forms, apart from the weather bar of
-``readout_pair_4687``, which is held as an expected failure in both. That scene
-runs at the interface's shortest pulse interval (4,687 Hz), above the
-requirements' 3,000 Hz from which the set is derived, and 6.20% (short
-form) and 6.88% (full form) of its weather-only gates are flagged. In the release 1.1 run the suite gave 223
+bar is met in both forms, apart from the weather bar of the three scenes
+above the requirements' 3,000 Hz, from which the set is derived. They are
+held as expected failures in both forms, with the share of weather-only
+gates flagged in the following table.
+
+================== ============== ========== ==========
+Scene              Pulse interval Short form Full form
+================== ============== ========== ==========
+readout_pair_4687  213.4 us       6.20%      6.88%
+readout_pair_4386  228.0 us       6.10%      5.44%
+end_pass_4687      213.4 us       5.95%      6.87%
+================== ============== ========== ========== In the release 1.1 run the suite gave 223
 passed, with 37 more under ``-m full`` (runs/release-1.1.md). The closest
 figure is the full form of moving_clutter, which passes by one gate (86 of
 94 clutter gates flagged, where 85 are needed). ``python3 -m
@@ -3611,6 +3618,17 @@ valid mask of every flag packet is checked against the model's verdicts of
 radials k-2 to k+2. With ``--no-loss``, DROPPED and TX_STATUS bits 15:0 are
 read after the traffic, and the case fails unless both are zero.
 
+With ``--end-replies``, four ARP requests from four requesters and a
+64-word read of 0x0100 arrive at the given time after the last frame of
+each radial with the sweep end flag, on the latest beam. Every ARP reply is
+checked field by field against its request (interface document, section
+4.5), ARP_DROPPED must read 0 and ARP_REPLIES the number of requests, and
+the read must return its 64 words. With ``--command-every``, the host sends
+a command at the given interval while the links carry frames, in turn an ID
+read, an MDIO read of PHY register 2 and its result, a FLASH_STATE read, a
+SCRATCH write and a burst read that returns it. ``--command-phase`` delays
+the first command.
+
 Monitors on internal nets check the reset property at every rising clock
 edge of each domain. The monitored strobes are given in the following
 table.
@@ -3765,6 +3783,20 @@ scene, and 4 x 2 is two sweeps of four radials.
      - 2 x 2
      - the same at 4,687 Hz (213.36 us, the shortest pulse interval of the
        interface document, section 3.2), where the two closes are 113 us apart
+   * - readout_pair_3000_cmd, readout_pair_4687_cmd, readout_pair_4386_cmd
+     - readout_pair_3000, readout_pair_4687, readout_pair_4386
+     - 2 x 2
+     - the read-out pair cases at 333.3, 213.4 and 228.0 us with a host
+       command every 120 us (``--command-every``, from 60 us at the two
+       shorter intervals), ``--sweep-end`` and ``--no-loss``
+   * - end_pass_3000, end_pass_4687
+     - end_pass_3000, end_pass_4687
+     - 3 x 2
+     - two sweeps of three radials, the four beams in step (no skew), at
+       3,000 and 4,687 Hz. Four ARP requests and a 64-word read arrive 150 us
+       after the last frame of the first sweep and 200 us after that of the
+       second, in the last 64 us of the read-out (``--end-replies``).
+       Flag-map latency, ``--sweep-end`` and ``--no-loss``
    * - protocol
      - none
      - none
@@ -3934,6 +3966,14 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - 2 x 2
      - upgrade set, the stimulus of readout_pair_4687, flag-map latency,
        ``--sweep-end`` and ``--no-loss``
+   * - up_readout_pair_cmd (CI)
+     - readout_pair_4386
+     - 2 x 2
+     - upgrade set, the stimulus and commands of readout_pair_4386_cmd
+   * - up_end_pass (CI)
+     - end_pass_4687
+     - 3 x 2
+     - upgrade set, the stimulus and replies of end_pass_4687
    * - up_shipping_confirm (CI)
      - none
      - none
@@ -4077,11 +4117,12 @@ sim-x            four-state Icarus run with the behavioural PLL model, IDLE word
 coverage         line coverage of ``rtl/`` over the CI cases, failing ones included,
                  against a bar of 90% of the lines
 sim-upgrade-ci   the CI cases of the upgrade image (up_shipped, up_bank_switch,
-                 up_readout_pair, up_shipping_confirm), part of ``make ci``
+                 up_readout_pair, up_readout_pair_cmd, up_end_pass,
+                 up_shipping_confirm), part of ``make ci``
 sim-upgrade      every short upgrade case and up_dropped_full
 sim-upgrade-full on the upgrade image, four cases at a time: the seven full-size
                  scenes and sweep_end_full under shipped-upgrade:ffffffff,
-                 shipped-upgrade:a5a5a5a5 and upgrade, the 36 CI cases under both
+                 shipped-upgrade:a5a5a5a5 and upgrade, the CI cases under both
                  shipped-upgrade masks, and the runs of ``sim-upgrade``. Every run
                  is made even after a failing one.
 sim-upgrade-load upgrade_load in the host order of section 15.2 with the bitstream of

@@ -140,7 +140,7 @@ comes from that run unless another run or commit is named.
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
 | Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the 4,687 Hz read-out pair scene, above the requirements' PRF, 6.20% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/release-1.7.md | a4083b2, bcd93f3 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 815 us, specification section 16.1); 781.5 us in the read-out pair cases | worst 731.0 us | runs/release-1.7.md | bcd93f3 |
+| Flag map within 1 ms | worst 731.0 us over every full-size scene (bound 836 us, specification section 16.1); 781.5 us in the read-out pair cases | worst 731.0 us | runs/release-1.7.md | bcd93f3 |
 | Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.7.md | bcd93f3 |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
 | Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | the run's bitstream (2,254,577 bytes) loaded at full size through the command port, reloaded and confirmed, VERSION 0x00010007 and BUILD_ID 0x434D8107 read after the reload | runs/release-1.7.md | bcd93f3 |
@@ -278,10 +278,20 @@ belong in the specification and interface documents.
     fifth, counted. Its 162 to 164 MHz out of context, with the boundary
     registers, depends on placement (routing is 60 to 75% of every worst
     path).
-11. **Output buffer margin.** The output buffer peaks at 120 of its 124
-    blocks in the dropped_link, links_stop and sweep_lost_end cases and
-    their full-size forms (runs/release-1.1.md), and the figure can read
-    two blocks high.
+11. **Output buffer margin.** At a dwell end of the four beams in step the
+    output buffer holds at most 121 of its 124 blocks without reply
+    frames, and the replies of four ARP requests and one command can take
+    it to all 124 (specification section 9.3). More than 828 byte times
+    (6.6 us) of reply frames between 26.7 and 186.7 us after such a
+    read-out's start can drop the last moment packet of a beam, for
+    example six waiting ARP requests with a command, or a command reply
+    every 120 us together with four ARP replies (review finding EP-3,
+    interface section 9.5). No case sends that much. The testbench fails a
+    case whose buffer ever has all 124 blocks in use, a stricter rule than
+    the design case, so a legal case with its replies at the worst instant
+    can fail it without a drop. The end pass cases, with their replies
+    placed where the high-water is highest, reach 123 blocks, and the
+    figure can read two blocks high (runs/end-passes.md).
 12. **Counters.** ACC_FAULTS counts a sticky fault level until a DSP reset.
     After a control reset it can step once without a new fault, when an
     earlier fault left the beam's toggle set, because the synchronizer of

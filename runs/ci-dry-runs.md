@@ -38,6 +38,7 @@ folder of its own. The runs are given in the following table.
 | 987b2ca | **fail** | 8.3 min | sim-host-bridge: `upgrade_power_cut` failed on a 20-byte transmit frame with TX_ER at 16,132.154 us, a reply frame that started 1.1 us after the restart by PROGRAMN (16,130.846 us) and was cut by the transmit reset; idle machine. The bench now notes a bad frame that ends while the unit is held in reset after a restart instead of failing it |
 | 9504906 | pass | 8.0 min | the bench's rule for frames cut by a restart; 41 short and 4 upgrade cases, 8 bridge cases; idle machine |
 | 6018b40 | pass | 11.1 min | the bench's FCS comparison made one helper; idle machine (a README rewrap and this record only after it) |
+| a0369d6 | pass | 12.9 min | end passes one beam at a time, end pass and read-out pair command cases: 46 short and 6 upgrade cases, model tests 245 passed and 3 expected failures; beside the release 1.8 run (load average 15 to 19) |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

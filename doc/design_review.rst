@@ -822,7 +822,7 @@ names the test of tests/host, written afterwards from the user guide
        open radial needs ``--hold``.
      - ``test_configure.py::test_configure_same_values``.
    * - H-13
-     - Both flash regions hold the shipping image (0x434D0108). An upgrade to
+     - Both flash regions hold the shipping image (0x434D0109). An upgrade to
        another shipping release with the same BUILD_ID, or ``--force``, passes
        steps 2 to 7, and after REBOOT the working image does not configure (the
        B-1 case). The golden image loads and runs the trial that ARM starts.

@@ -2326,8 +2326,8 @@ so the first page of the working region (0x000000 to 0x0000FF) holds the
 bitstream header and the preamble. The header carries the comment line
 ``Product: CMDU`` after the part line, and the 13 bytes of that string are
 the product signature that the flash port looks for in a first-page program
-(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0108
-shipped, 0x434D8108 for the field upgrade). Every bitstream and both flash
+(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0109
+shipped, 0x434D8109 for the field upgrade). Every bitstream and both flash
 images read the flash with the single-bit command 0x03 only. No SPI_MODE
 command is present, and the jump uses 0x03.
 
@@ -2438,7 +2438,7 @@ before, is armed with START, CONFIRM and FAIL blank (interface, section
 6.10). An image without the header line, or one written outside the upgrade
 order, therefore never becomes bootable, while an erase of sector 0 is always
 served because an unbootable working image is always safe. BOOT_CONFIRM
-takes only the running image's BUILD_ID (0x434D0108 shipping, 0x434D8108
+takes only the running image's BUILD_ID (0x434D0109 shipping, 0x434D8109
 upgrade), so a host that confirms without checking which image runs is
 refused with status 4.
 
@@ -3978,7 +3978,7 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - none
      - none
      - armed record on the upgrade build, so the upgrade image runs the
-       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0108) gets
+       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0109) gets
        status 4 twice, BOOT_STATE stays 2 with the ticks falling and nothing
        is written, then the trial ends in the fall back (sector 0 erased,
        FAIL, PROGRAMN) and the golden image is selected
@@ -4070,7 +4070,7 @@ bitstreams from the first byte of the working and golden regions, the jump
 table as ecpmulti writes it at 0xFFFF00, and the boot record of the case. A
 synthetic bitstream has the header with the product line, the format and
 CRC-16s of an LFE5U-85 bitstream and the BUILD_ID of the build under test
-as USERCODE (0x434D0108 for the golden image), but 24 frames (48 for the
+as USERCODE (0x434D0109 for the golden image), but 24 frames (48 for the
 image that the host loads) instead of 13,294. A broken image has one
 frame bit flipped after its CRC-16, and an unsigned one lacks the product
 line. The host's expected BUILD_ID is the USERCODE of the image it loads,

@@ -7,3 +7,4 @@ release,commit,version,shipping_build_id,upgrade_build_id,shipping_usercode,upgr
 1.5,e921d37,0x00010005,0x434D0105,0x434D8105,0x434D0105,0x434D8105,"runs/release-1.5.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of both upgrade loads, from cfg/release.txt at e921d37"
 1.6,a71b3cd,0x00010006,0x434D0106,0x434D8106,0x434D0106,0x434D8106,"runs/release-1.6.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID from cfg/release.txt at a71b3cd (the upgrade loads, which read them after the reload, did not finish); fc681d9 after it keeps them"
 1.7,bcd93f3,0x00010007,0x434D0107,0x434D8107,0x434D0107,0x434D8107,"runs/release-1.7.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of the testbench's upgrade load and BUILD_ID after that of the host utility's, from cfg/release.txt at bcd93f3"
+1.8,721b672,0x00010008,0x434D0108,0x434D8108,0x434D0108,0x434D8108,"runs/release-1.8.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of the testbench's upgrade load and BUILD_ID after that of the host utility's, from cfg/release.txt at 721b672"

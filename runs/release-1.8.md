@@ -91,3 +91,6 @@ stopped there, so this miss repeats on this netlist. The README lists it as know
 Resource use in the committed seed's placement is 47,298 TRELLIS_COMB
 cells, 140 DP16KD and 93 MULT18X18D in the shipping image and 47,686,
 141 and 93 in the upgrade image.
+
+runs/placement.png is the shipping image's committed seed of this run
+(colour by unit, region outlines), drawn by `scripts/placement_png.py`.

@@ -141,9 +141,9 @@ a0369d6 on.
 | Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0108; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8108; flash image with the shipping image as golden | runs/release-1.8.md | 721b672 |
 | RTL matches the model on every gate | every packet equal in 41 short and 7 full-size cases; 46 short cases in CI from a0369d6 | every packet equal in every upgrade run | runs/release-1.8.md, runs/ci-dry-runs.md | 721b672, a0369d6 |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
-| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the three scenes above the requirements' PRF, 5.44% to 6.88% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/ci-dry-runs.md | a4083b2, a0369d6 |
+| Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the three scenes above the requirements' PRF, 5.44% to 6.88% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/end-passes.md | a4083b2, a0369d6 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 729.6 us over every full-size scene (bound 836 us, specification section 16.1) | every upgrade run within 1 ms | runs/release-1.8.md | 721b672 |
+| Flag map within 1 ms | worst 729.6 us over every full-size scene (bound 836 us, specification section 16.1) | every upgrade run with the latency check within 1 ms | runs/release-1.8.md | 721b672 |
 | Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.8.md | 721b672 |
 | Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
 | Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | the run's bitstream (2,254,577 bytes) loaded at full size through the command port, reloaded and confirmed, VERSION 0x00010008 and BUILD_ID 0x434D8108 read after the reload | runs/release-1.8.md | 721b672 |
@@ -177,7 +177,7 @@ belong in the specification and interface documents.
    seven of the eight seeds meet dsp_clk at 120.7 MHz or more, and the
    committed seed 4 gives 138.9 and 132.3 MHz (runs/release-1.8.md).
    Shipping seed 1 routed for 63 minutes (Router1 3,757 s, against 5 to 7
-   minutes for the six others but upgrade seed 1 at 31 minutes) and misses
+   minutes for five others and 31 minutes for upgrade seed 1) and misses
    dsp_clk at 111.3 MHz. The seed rule is met on both images, with every
    seed reported. Its worst path is the sequencer's send path again, from
    `send_beam` through the read address of the read-out queue's

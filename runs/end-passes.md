@@ -94,3 +94,16 @@ drop that the limit predicts has not been seen. The 864 us and 836 us
 bounds come from the reviewer's simulation of the scheduler alone, not
 from a top-level case. The offset table's runs were made before the bench's
 last change of offsets and are not repeated here.
+
+## Model figures of the new scenes
+
+`pytest tests/model/test_figures.py -k weather --runxfail -m "full or not
+full"` on the new scenes and the 4,687 Hz read-out pair scene gave the
+weather-only shares in the following table. end_pass_3000 passed both
+forms. The three scenes above 3,000 Hz are held as expected failures.
+
+| scene | short form | full form |
+|---|---|---|
+| end_pass_4687 | 5.95% of 19,656 | 6.87% of 78,584 |
+| readout_pair_4386 | 6.10% of 13,090 | 5.44% of 75,196 |
+| readout_pair_4687 | 6.20% of 13,106 | 6.88% of 75,326 |

@@ -60,8 +60,9 @@ faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
 6018b40 with an empty HOME and an empty build folder passed in 11.1
-minutes on an idle machine, and one of a0369d6 in 12.9 minutes beside the
-place-and-route runs of a release run.
+minutes on an idle machine, one of a0369d6 in 12.9 minutes beside the
+place-and-route runs of a release run, and one of 5df5954 in 10.0 minutes
+on an idle machine.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make

@@ -27,6 +27,13 @@ static void put16(Bytes& out, unsigned value) {
     out.push_back((uint8_t)value);
 }
 
+// Minimum frame length, then the FCS
+static void pad_and_fcs(Bytes& frame) {
+    if (frame.size() < 60) frame.resize(60, 0);
+    uint32_t fcs = crc32_ieee(frame.data(), frame.size());
+    for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(fcs >> (8 * i)));
+}
+
 Bytes udp_frame(const Bytes& payload, const uint8_t src_mac[6], const uint8_t dst_mac[6],
                 const uint8_t src_ip[4], const uint8_t dst_ip[4], uint16_t src_port, uint16_t dst_port) {
     Bytes frame(dst_mac, dst_mac + 6);
@@ -56,10 +63,7 @@ Bytes udp_frame(const Bytes& payload, const uint8_t src_mac[6], const uint8_t ds
     put16(frame, (unsigned)(8 + payload.size()));
     put16(frame, 0);
     frame.insert(frame.end(), payload.begin(), payload.end());
-    if (frame.size() < 60) frame.resize(60, 0);
-
-    uint32_t fcs = crc32_ieee(frame.data(), frame.size());
-    for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(fcs >> (8 * i)));
+    pad_and_fcs(frame);
     return frame;
 }
 
@@ -78,10 +82,7 @@ Bytes arp_request(const uint8_t sender_mac[6], const uint8_t sender_ip[4], const
     frame.insert(frame.end(), sender_ip, sender_ip + 4);
     frame.insert(frame.end(), 6, 0);
     frame.insert(frame.end(), target_ip, target_ip + 4);
-    frame.resize(60, 0);
-
-    uint32_t fcs = crc32_ieee(frame.data(), frame.size());
-    for (int i = 0; i < 4; i++) frame.push_back((uint8_t)(fcs >> (8 * i)));
+    pad_and_fcs(frame);
     return frame;
 }
 

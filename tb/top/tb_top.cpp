@@ -505,7 +505,7 @@ struct Bench {
         bool answered = false;
     };
     std::vector<ArpWait> arp_waits;
-    long arp_replies = 0, end_reads = 0, host_commands = 0, host_skipped = 0;
+    long end_reads = 0;
 
     // radial timing from the link schedule
     struct RadialTime {
@@ -965,7 +965,6 @@ void Bench::check_arp(const Bytes& frame, Time at) {
         return;
     }
     wait->answered = true;
-    arp_replies++;
 
     static const uint8_t fixed[8] = {0x00, 0x01, 0x08, 0x00, 6, 4, 0x00, 0x02};
     bool padded = true;
@@ -1132,22 +1131,23 @@ Task Bench::configure() {
         // Reply bursts after the last frame of each radial with the sweep end
         // flag. Sweep end i takes offset i of the list, and the last offset
         // serves every later sweep end.
-        std::set<std::pair<int, int>> sweep_ends;
-        for (int b = 0; b < 4; b++)
-            for (const LinkFrame& f : ex.frames[b])
-                if (f.flags & 2) sweep_ends.insert({f.sweep, f.radial});
-        int burst = 0;
-        for (const auto& end : sweep_ends) {
-            Time last = 0;
-            for (int b = 0; b < 4; b++) {
-                auto it = radial_time.find({b, end.first, end.second});
-                if (it != radial_time.end()) last = std::max(last, it->second.last_end);
+        if (!opt.end_replies_us.empty()) {
+            std::set<std::pair<int, int>> sweep_ends;
+            for (int b = 0; b < 4; b++)
+                for (const LinkFrame& f : ex.frames[b])
+                    if (f.flags & 2) sweep_ends.insert({f.sweep, f.radial});
+            int burst = 0;
+            for (const auto& end : sweep_ends) {
+                Time last = 0;
+                for (int b = 0; b < 4; b++) {
+                    auto it = radial_time.find({b, end.first, end.second});
+                    if (it != radial_time.end()) last = std::max(last, it->second.last_end);
+                }
+                double offset = opt.end_replies_us[std::min((size_t)burst, opt.end_replies_us.size() - 1)];
+                spawn(end_replies(last, offset, end.first, end.second, burst++));
             }
-            if (opt.end_replies_us.empty()) continue;
-            double offset = opt.end_replies_us[std::min((size_t)burst, opt.end_replies_us.size() - 1)];
-            spawn(end_replies(last, offset, end.first, end.second, burst++));
+            if (!burst) results.fail("--end-replies: no radial carries the sweep end flag");
         }
-        if (!opt.end_replies_us.empty() && !burst) results.fail("--end-replies: no radial carries the sweep end flag");
         if (opt.command_every_us > 0) spawn(command_traffic());
     } else {
         co_await image_check();
@@ -1774,7 +1774,7 @@ Task Bench::command_traffic() {
     auto value = [](const Reply& r) { return r.data.empty() ? 0u : r.data[0]; };
     uint32_t scratch = 0x5C000000;
     bool mdio_started = false, phy_awake = false;
-    long mdio_reads = 0;
+    long mdio_reads = 0, host_commands = 0, host_skipped = 0;
     if (opt.command_phase_us > 0) co_await Delay{wheel, (Time)(opt.command_phase_us * US)};
 
     for (int step = 0; !stop && results.now < traffic_end; step++) {
@@ -2508,8 +2508,8 @@ int Bench::run() {
         results.check(missing == 0, "%ld of %zu ARP requests without a reply", missing, arp_waits.size());
         results.check(!arp_waits.empty() && end_reads * 4 == (long)arp_waits.size(), "--end-replies: %zu ARP requests "
                       "and %ld burst reads sent", arp_waits.size(), end_reads);
-        note("reply bursts: %ld ARP replies to %zu requests, %ld burst reads", arp_replies, arp_waits.size(),
-             end_reads);
+        note("reply bursts: %ld ARP replies to %zu requests, %ld burst reads", (long)arp_waits.size() - missing,
+             arp_waits.size(), end_reads);
     }
     if (traffic && !bridge) {
         checker.finish();

@@ -41,6 +41,7 @@ folder of its own. The runs are given in the following table.
 | a0369d6 | pass | 12.9 min | end passes one beam at a time, end pass and read-out pair command cases: 46 short and 6 upgrade cases, model tests 245 passed and 3 expected failures; beside the release 1.8 run (load average 15 to 19) |
 | 5df5954 | pass | 10.0 min | release 1.8 record and release number 1.9; 46 short and 6 upgrade cases, model tests 245 passed and 3 expected failures, 8 planted faults caught; idle machine |
 | 8a1b582 | pass | 9.8 min | README, run records and the placement picture after 5df5954; idle machine |
+| c6992d7 | pass | 10.8 min | the bench's frame padding and FCS as one helper, derived ARP reply count; 46 short, 6 upgrade and 8 bridge cases; idle machine |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

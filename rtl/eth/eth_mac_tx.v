@@ -221,13 +221,17 @@ module eth_mac_tx (
                            in_payload ? payload_byte : 8'h00;
 
     // ======================================================================
-    // Frame choice: ARP reply, command reply, flag packet, moment packet
+    // Frame choice: flag packet, moment packet, ARP reply, command reply
     // ======================================================================
 
     // The next frame is chosen a cycle ahead, so the queue flags reach only
     // these registers and never the enables of the sequencer. A queue that
     // shows a packet keeps it until this unit pops it or both are reset, so
     // a choice one cycle old is still good.
+    //
+    // Replies wait behind every queued data frame. The output buffer is sized
+    // for block returns at the line rate, so a reply may only delay them by
+    // the one frame it has started.
     wire reply_waiting = reply_request && !reply_done;
 
     reg       pick_valid;
@@ -239,9 +243,9 @@ module eth_mac_tx (
             pick_kind  <= K_ARP;
         end else begin
             pick_valid <= cfg_valid && (!arp_empty || reply_waiting || !flag_empty || !moment_empty);
-            pick_kind  <= !arp_empty    ? K_ARP :
-                          reply_waiting ? K_REPLY :
-                          !flag_empty   ? K_FLAG : K_MOMENT;
+            pick_kind  <= !flag_empty   ? K_FLAG :
+                          !moment_empty ? K_MOMENT :
+                          !arp_empty    ? K_ARP : K_REPLY;
         end
 
     // ======================================================================

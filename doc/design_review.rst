@@ -340,8 +340,8 @@ The case now builds, and the faults are caught again.
        213.3 us, and the full-size runs measured 225.3 us inside a sweep
        and 729.6 us at a sweep end, above the stated 111 us and 633 us.
      - medium
-     - Specification section 16.1 counts from the read-out (267 us inside a
-       sweep, 836 us at a sweep end, both inside 1 ms) and section 16.2
+     - Specification section 16.1 counts from the read-out (262 us inside a
+       sweep, 831 us at a sweep end, both inside 1 ms) and section 16.2
        carries the new figures.
      - The top-level testbench's latency property (1 ms) on every case; the
        full-size runs' measured worst cases are within the new bounds.
@@ -383,7 +383,7 @@ The case now builds, and the faults are caught again.
      - The lost last radial k has a shorter dwell than radial k-1, so its
        radial period outlasts the next sweep's first frame and no predicted
        radial comes. The lost sweep end closes k at that frame, and the map
-       of radial k-2 leaves up to P + 367 us after k's nominal end (700 us
+       of radial k-2 leaves up to P + 362 us after k's nominal end (695 us
        at 3,000 Hz), over the unit's 500 us share.
      - medium
      - None in the design, because the unit cannot learn of the loss before
@@ -397,8 +397,8 @@ The case now builds, and the faults are caught again.
        the 666 and 1,214 us first stated.
      - medium
      - Section 16.1 bounds the start by the newest predicted radial's hold,
-       512 us after F at the default allowance, which gives 779 and
-       1,300 us. The maps' requirement falls in the next sweep.
+       512 us after F at the default allowance, which gives 774 and
+       1,295 us. The maps' requirement falls in the next sweep.
      - Top-level cases ``readout_pair_3000`` and ``readout_pair_4687``
        (latency of every flag map, 1 ms).
    * - RH-4
@@ -437,7 +437,7 @@ The case now builds, and the faults are caught again.
        delay the passes by 48 us, so the last map leaves about 808 us after
        the frame end, above the 788 us stated for a sweep end.
      - low
-     - Specification section 16.1 has a row for this case, 836 us, and
+     - Specification section 16.1 has a row for this case, 831 us, and
        section 16.2 gives it. The requirement's second following radial lies
        in the next sweep.
      - Reviewed with the scheduler's RTL in simulation (798.1 us to the last
@@ -470,8 +470,8 @@ The case now builds, and the faults are caught again.
        section 9.3 gives 124 with the replies, and the 467 us sum named its
        16.4 us term after the replies alone.
      - low
-     - Section 16.2 gives both figures, and section 9.3 names the term after
-       the wait of section 16.1.
+     - Section 16.2 gives both figures, and section 9.3 names every term of
+       the sum.
      - None needed.
    * - EP-5
      - The packetizer's restart section stated that the unit's stream words

@@ -545,9 +545,9 @@ beam, it becomes a predicted radial, and at the next sweep's first frame
 the unit closes the radial number after the newest predicted radial with
 the sweep end flag, so that the end passes run. Its read-outs wait until
 512 us after those of the predicted radial, and every packet of both is
-sent. The flag map of the last radial received leaves within 779 us of the
+sent. The flag map of the last radial received leaves within 774 us of the
 end of the next sweep's first frame, and the maps of the two radials after
-it within 1,300 us (specification section 16.1). That radial does not exist
+it within 1,295 us (specification section 16.1). That radial does not exist
 in the scan. Its packets carry the radial valid flag clear, the sweep end
 flag set, flag words with bits 15:14 clear, and a window valid mask whose
 bits 0 and 1 give radials k-2 and k-1 and whose bits 2 to 4 are clear. With
@@ -649,7 +649,8 @@ padded to the minimum frame size on the wire.
 
 The protocol is stop-and-wait. The host sends one command and waits for its
 reply before it sends the next, and it retransmits a command whose reply
-does not arrive. Within a session the host numbers its commands in steps of
+does not arrive. A reply can wait behind data frames for up to 0.52 ms
+(section 9.5), so the retransmission time must be longer. Within a session the host numbers its commands in steps of
 one, modulo 65,536. The unit keeps the session and sequence numbers of the
 last command it executed and that command's reply (the stored reply), and
 treats each datagram with the right magic number and at least 12 bytes as
@@ -1662,23 +1663,14 @@ section 9.3.
        count of every header written after it. No partial packet is ever sent,
        and packets already reserved are not affected. In the design case of
        specification section 9.3, a dwell end of the four beams in step with
-       the end passes of a sweep end and the replies of section 16.1 of that
-       document (four ARP replies and one command reply), at most 124 of the
-       124 blocks are in use, so no packet is dropped.
+       the end passes of a sweep end, at most 123 of the 124 blocks are in
+       use at any rate of commands and ARP requests, so no packet is
+       dropped.
    * - dwell end of the four beams in step and end passes
      - The end passes run one beam at a time, so one of their flag packets is
        built at a time, and it opens after the stream's last moment packets
        are complete. Every packet of the last radial and of the end passes is
        sent.
-   * - reply frames of more than 828 byte times (6.6 us) between 26.7 and
-       186.7 us after the start of a dwell end of the four beams in step
-     - Known limit. Each reply frame delays the return of blocks, and the last
-       moment packet of a beam can find too few blocks. It is dropped and
-       counted as above. The replies of four ARP requests and one command
-       (674 byte times) stay within the limit, and so do those of a host that
-       sends its commands more than 160 us apart on a network of at most four
-       ARP requesters. Six waiting ARP requests and a command (842 byte
-       times) exceed it.
    * - order of completed packets
      - Each type is sent in the order its packets were completed, across beams.
        A flag packet is always sent before every moment packet that waits with
@@ -1686,10 +1678,14 @@ section 9.3.
    * - flag and moment packets waiting together
      - The flag packet goes first at the next frame start. A moment frame in
        flight is finished first. A flag packet therefore waits at most one
-       moment frame (11.0 us) plus the ARP and reply frames ahead of it.
+       moment frame (11.0 us).
    * - ARP reply, command reply and data waiting together
-     - Sent in the order ARP reply, command reply, flag packet, moment packet,
-       one frame at a time. A frame is never interrupted.
+     - Sent in the order flag packet, moment packet, ARP reply, command reply,
+       one frame at a time. A frame is never interrupted. A reply waits while
+       data frames are queued, at most 508 us at a sweep end of the four
+       beams in step, and a command's reply leaves within 0.52 ms
+       (specification section 9.4). A reply that has started delays the data
+       frames queued after it by its own length only.
    * - ARP request when six wait
      - Dropped and counted in ARP_DROPPED. The host repeats it.
    * - packet queue full

@@ -1107,7 +1107,7 @@ takes 1,024 x 25 cycles (213.3 us).
 A generated read-out is also held until 61,440 cycles (512 us) after the
 beam's previous request, or 122,880 cycles (1,024 us) when the previous
 read-out carried the sweep end flag. A valid read-out is never held. The
-first figure exceeds the 467 us in which the line sends the packets of a
+first figure exceeds the 453 us in which the line sends the packets of a
 dwell end of four beams (section 9.3), and the second covers the read-out
 and the end passes, which end within 864 us of the request (section 6.4).
 A generated stream therefore never meets the previous stream of its beam in
@@ -1214,19 +1214,14 @@ the peak comes when the last moment packets of the four beams reserve their
 20 blocks at gate 896, 186.7 us after the read-out's start. Without reply
 frames at most 121 of the 124 blocks are then in use.
 
-The buffer case allows reply frames of at most 3 x 276 = 828 byte times
-(6.6 us) between the line's start and the peak, 26.7 to 186.7 us after the
-read-out's start. Each ARP or command reply that leaves in that time delays
-every later block return by its own length on the line, and a moment frame
-returns one block per 276 byte times (1,378 / 5). Four ARP replies and one
-command reply, 4 x 84 + 338 = 674 byte times (5.4 us), hold back at most
-three blocks, so at most 124 of the 124 blocks are in use and every
-reservation succeeds. These are the replies that section 16.1 counts. More
-reply traffic in that window can make the last moment packet of a beam find
-too few blocks, for example the six ARP replies that can wait in the unit
-together with a command reply (842 byte times), or a command reply every
-120 us with four ARP replies (1,012 byte times). The interface document
-lists this as a limit of the host network (section 9.5).
+Reply frames do not raise this figure. The transmitter sends an ARP or
+command reply only when no data frame is queued (section 9.4), so a reply
+can delay data only by the one frame it has started when a packet is
+queued, and from 26.7 us to the stream's end the line always has data. A
+reply frame of at most 338 byte times holds back at most two block returns,
+because a moment frame returns one block per 276 byte times (1,378 / 5). At
+most 123 of the 124 blocks are then in use at the peak, whatever the rate of
+commands and ARP requests.
 
 At the end of a sweep the end passes follow the stream (section 6.4). They
 run one beam at a time, so one of their flag packets is under construction
@@ -1236,8 +1231,9 @@ packets are complete and about 17 blocks are free, and each takes
 blocks. The end passes therefore stay well below the stream's peak.
 
 The line sends the 32 moment and 8 flag frames within
-26.7 + 32 x 11.0 + 8 x 9.0 + 16.4 = 467 us of the read-out's start, the last
-term for the wait of section 16.1. A generated read-out
+26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 = 453 us of the read-out's start, the
+second term for a command reply that has started when the first packets are
+queued. A generated read-out
 starts at least 512 us after the previous read-out of its beam (section 8.4),
 so two read-outs in a row of four beams in step, such as a predicted radial
 and a lost sweep end, each meet the buffer empty, and the second takes the
@@ -1255,10 +1251,20 @@ packets.
 9.4 Transmission
 ----------------
 
-At the start of every frame the transmitter chooses an ARP reply, a command
-reply, a flag packet and a moment packet, in that order. A frame is never
+At the start of every frame the transmitter chooses a flag packet, a moment
+packet, an ARP reply and a command reply, in that order. A frame is never
 interrupted, so a flag packet waits for at most one moment frame (11.0 us on
-the wire, section 16). The packet sequence number is written as the frame
+the wire, section 16). Replies go last because the output buffer is sized
+for block returns at the line rate (section 9.3).
+
+A reply therefore waits while data frames are queued. The longest wait comes
+at a sweep end of the four beams in step, when the line carries data from
+26.7 us after the read-out's start until 26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 +
+9 x 9.0 = 534 us. The last term is for the end passes' flag packets that are
+complete by then, one every 34.1 us from the stream's end (section 9.3). A
+reply that is ready when the first data frame starts leaves after at most
+508 us, and six ARP replies ahead of it add 4.0 us, so it leaves within
+0.52 ms. A host's retransmission time must be longer. The packet sequence number is written as the frame
 leaves. It rises by one from data frame to data frame in the order sent,
 and it starts from 0 after a transmit reset. A transmit reset that stops a
 frame before its FCS sends one byte with TX_ER, and the frame is discarded
@@ -2820,24 +2826,23 @@ converter, window engine, fuzzy decision and packetizer then add about 151
 cycles (1.3 us), 11 of them boundary registers (section 14.8): 4 at the
 beam front's outputs, 2 in the accumulator, 1 each in the converter, window
 engine and fuzzy decision and 2 in the packetizer. The last flag packets of
-the four beams then wait behind at most one moment frame, four ARP replies
-and one command reply (16.4 us) and take 4 x 9.0 us on the line. Six ARP
-replies, the most that can wait in the unit, would add 1.3 us. The
-latencies of the cases are given in the following table.
+the four beams then wait behind at most one moment frame (11.0 us), because
+they go ahead of every other frame (section 9.4), and take 4 x 9.0 us on
+the line. The latencies of the cases are given in the following table.
 
 ================================== ============================================ ==========
 Case                               Sum                                          Latency
 ================================== ============================================ ==========
-all beams valid                    213.3 + 1.3 + 16.4 + 35.9                    267 us
-one beam closed by the skew rule   100 + 213.3 + 1.3 + 16.4 + 9.0               340 us
-radial k+2 predicted               100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
-last radial of a sweep             213.3 + 548.3 + 1.3 + 16.4 + 9.0             788 us
-last radial, skew-rule closes      213.3 + 548.3 + 48.0 + 1.3 + 16.4 + 9.0      836 us
-lost sweep end, radial k-2         100 + 213.3 + 1.3 + 16.4 + 35.9              367 us
+all beams valid                    213.3 + 1.3 + 11.0 + 35.9                    262 us
+one beam closed by the skew rule   100 + 213.3 + 1.3 + 11.0 + 9.0               335 us
+radial k+2 predicted               100 + 213.3 + 1.3 + 11.0 + 35.9              362 us
+last radial of a sweep             213.3 + 548.3 + 1.3 + 11.0 + 9.0             783 us
+last radial, skew-rule closes      213.3 + 548.3 + 48.0 + 1.3 + 11.0 + 9.0      831 us
+lost sweep end, radial k-2         100 + 213.3 + 1.3 + 11.0 + 35.9              362 us
 ================================== ============================================ ==========
 
 The full-size runs of release 1.8 measured at most 729.6 us, within these
-bounds (runs/release-1.8.md). Only the sweep-end cases exceed 367 us.
+bounds (runs/release-1.8.md). Only the sweep-end cases exceed 362 us.
 
 In the second case the late beam is closed 100 us after the first close and
 its generated stream takes 213.3 us. In the third case every link is silent
@@ -2852,8 +2857,8 @@ those of the last beam end after 548.3 us (section 6.4). The other beams'
 flag packets have left by then, so only the last flag frame remains. In the
 fifth case three beams are closed by the skew rule 100 us after the first,
 and the words of their streams delay the passes by one beat each, 48.0 us
-in all. The first three cases keep a margin of at least 133 us. The fourth
-and fifth exceed the 500 us share by 288 and 336 us but stay
+in all. The first three cases keep a margin of at least 138 us. The fourth
+and fifth exceed the 500 us share by 283 and 331 us but stay
 inside 1 ms of the frame end. They apply to the last two radials of a sweep,
 for which the requirement's second following radial is in the next sweep,
 at least two dwells later. The requirement itself is met there by a wide
@@ -2861,7 +2866,7 @@ margin.
 
 When the last radial k of a sweep is lost on every beam, it is closed as a
 predicted radial one skew allowance after its nominal end, so the flag map
-of radial k-2 leaves within the 367 us of the last row, counted from that
+of radial k-2 leaves within the 362 us of the last row, counted from that
 nominal end. The end passes need a stream with the sweep end flag, which
 comes from the radial k+1 that the lost sweep end rule closes at the verdict
 of the next sweep's first frame (section 8.2). The other beams close radial k+1 within the skew allowance. Its read-outs
@@ -2873,8 +2878,8 @@ max(100, 612 - P) us after it, 399 us at the shortest interval of 213.3 us.
 The generated streams give the flag map of radial k-1, and the end passes
 of radials k and k+1 of all four beams follow. Counted from the end of that
 first frame, the map of radial k-1 leaves within
-512 + 213.3 + 1.3 + 16.4 + 35.9 = 779 us and the maps of radials k and k+1
-within 512 + 213.3 + 548.3 + 1.3 + 16.4 + 9.0 = 1,300 us.
+512 + 213.3 + 1.3 + 11.0 + 35.9 = 774 us and the maps of radials k and k+1
+within 512 + 213.3 + 548.3 + 1.3 + 11.0 + 9.0 = 1,295 us.
 The second following radials of k-1 and k are radials 0 and 1 of the next
 sweep, whose last pulses come at least 15 pulse intervals (3.2 ms) after
 that frame, so these maps meet the requirement by a wide margin. The map of radial k+1 belongs
@@ -2884,8 +2889,8 @@ No predicted radial comes before the lost sweep end when the radial period
 outlasts the next sweep's first frame, because the lost radial k has a
 shorter dwell or interval than radial k-1 or the skew allowance is at least
 P. The lost sweep end rule then closes radial k itself at that frame, and
-the map of radial k-2 leaves up to P + 367 us after radial k's nominal end,
-700 us at 3,000 Hz, which exceeds the unit's 500 us share. The unit cannot
+the map of radial k-2 leaves up to P + 362 us after radial k's nominal end,
+695 us at 3,000 Hz, which exceeds the unit's 500 us share. The unit cannot
 learn of the loss earlier.
 
 16.2 Sizes and margins
@@ -2928,7 +2933,7 @@ derives it, are given in the following table.
      - 6.4
    * - output buffer
      - 124 blocks
-     - 124 blocks with the replies of section 16.1, 121 without
+     - 123 blocks with a reply frame in flight, 121 without
      - 9.3
    * - packet queues
      - 32 packets
@@ -2948,7 +2953,7 @@ derives it, are given in the following table.
      - 9.1
    * - flag-map latency
      - 500 us
-     - 267 us, 340 us with a late beam, 367 us with a predicted radial, 836 us at
+     - 262 us, 335 us with a late beam, 362 us with a predicted radial, 831 us at
        a sweep end
      - 16.1
 
@@ -3581,7 +3586,9 @@ that meets a protected block is not executed and fails the case. The model
 can start from a file of the flash contents, and it logs every command with
 its address and length, and every program and erase with the time its
 command ended and the time its write cycle ends. The host is
-stop-and-wait with a 400 us retransmission time, and it groups the
+stop-and-wait with a 600 us retransmission time, which covers the reply
+wait of section 9.4, and a reply that needs the retransmission fails the
+case unless the case expects it. The host groups the
 configuration writes into burst writes of up to 64 consecutive word
 addresses, in file order.
 

@@ -512,7 +512,7 @@ belong in the specification and interface documents.
     beams packets of the first read-out can still wait when the second
     starts (RH-6). Separately, a lost last radial whose radial period
     outlasts the next sweep's first frame gets no predicted radial, and the
-    flag map two radials before it leaves up to P + 367 us after its
+    flag map two radials before it leaves up to P + 362 us after its
     nominal end, over the unit's 500 us share (RH-2, specification section
     16.1).
 26. **Random start values.** The start-state cases start every register

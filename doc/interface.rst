@@ -571,9 +571,10 @@ MAC address must be set by register.
 4.6 Transmit order and sequence numbers
 ---------------------------------------
 
-At the start of every frame the transmitter chooses, in this order, an
-ARP reply, a command reply, the oldest queued flag packet, and the oldest
-queued moment packet. A frame in flight is never interrupted. The packet
+At the start of every frame the transmitter chooses, in this order, the
+oldest queued flag packet, the oldest queued moment packet, an ARP reply and
+a command reply. A frame in flight is never interrupted, and replies wait
+while data frames are queued (section 9.5). The packet
 sequence number is written into bytes 4 to 7 of each data payload as it
 leaves. It counts the data frames sent since the last transmit reset from 0,
 so it rises by one from data frame to data frame in the order sent, across
@@ -649,8 +650,9 @@ padded to the minimum frame size on the wire.
 
 The protocol is stop-and-wait. The host sends one command and waits for its
 reply before it sends the next, and it retransmits a command whose reply
-does not arrive. A reply can wait behind data frames for up to 0.52 ms
-(section 9.5), so the retransmission time must be longer. Within a session the host numbers its commands in steps of
+does not arrive. A reply can wait behind data frames (section 9.5), so the
+unit answers a command within 0.54 ms, and the retransmission time must be
+longer than that plus the network's own delay. Within a session the host numbers its commands in steps of
 one, modulo 65,536. The unit keeps the session and sequence numbers of the
 last command it executed and that command's reply (the stored reply), and
 treats each datagram with the right magic number and at least 12 bytes as
@@ -1683,9 +1685,10 @@ section 9.3.
      - Sent in the order flag packet, moment packet, ARP reply, command reply,
        one frame at a time. A frame is never interrupted. A reply waits while
        data frames are queued, at most 508 us at a sweep end of the four
-       beams in step, and a command's reply leaves within 0.52 ms
-       (specification section 9.4). A reply that has started delays the data
-       frames queued after it by its own length only.
+       beams in step, and the reply to a command has left within 0.54 ms of
+       the command's arrival (specification section 9.4). A reply that has
+       started delays the data frames queued after it by its own length
+       only.
    * - ARP request when six wait
      - Dropped and counted in ARP_DROPPED. The host repeats it.
    * - packet queue full

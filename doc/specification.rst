@@ -1107,7 +1107,7 @@ takes 1,024 x 25 cycles (213.3 us).
 A generated read-out is also held until 61,440 cycles (512 us) after the
 beam's previous request, or 122,880 cycles (1,024 us) when the previous
 read-out carried the sweep end flag. A valid read-out is never held. The
-first figure exceeds the 453 us in which the line sends the packets of a
+first figure exceeds the 454 us in which the line sends the packets of a
 dwell end of four beams (section 9.3), and the second covers the read-out
 and the end passes, which end within 864 us of the request (section 6.4).
 A generated stream therefore never meets the previous stream of its beam in
@@ -1231,7 +1231,7 @@ packets are complete and about 17 blocks are free, and each takes
 blocks. The end passes therefore stay well below the stream's peak.
 
 The line sends the 32 moment and 8 flag frames within
-26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 = 453 us of the read-out's start, the
+26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 = 454 us of the read-out's start, the
 second term for a command reply that has started when the first packets are
 queued. A generated read-out
 starts at least 512 us after the previous read-out of its beam (section 8.4),
@@ -1255,20 +1255,23 @@ At the start of every frame the transmitter chooses a flag packet, a moment
 packet, an ARP reply and a command reply, in that order. A frame is never
 interrupted, so a flag packet waits for at most one moment frame (11.0 us on
 the wire, section 16). Replies go last because the output buffer is sized
-for block returns at the line rate (section 9.3).
+for block returns at the line rate (section 9.3). The packet sequence number
+is written as the frame leaves. It rises by one from data frame to data
+frame in the order sent, and it starts from 0 after a transmit reset. A
+transmit reset that stops a frame before its FCS sends one byte with TX_ER,
+and the frame is discarded at the far end.
 
-A reply therefore waits while data frames are queued. The longest wait comes
-at a sweep end of the four beams in step, when the line carries data from
-26.7 us after the read-out's start until 26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 +
-9 x 9.0 = 534 us. The last term is for the end passes' flag packets that are
-complete by then, one every 34.1 us from the stream's end (section 9.3). A
-reply that is ready when the first data frame starts leaves after at most
-508 us, and six ARP replies ahead of it add 4.0 us, so it leaves within
-0.52 ms. A host's retransmission time must be longer. The packet sequence number is written as the frame
-leaves. It rises by one from data frame to data frame in the order sent,
-and it starts from 0 after a transmit reset. A transmit reset that stops a
-frame before its FCS sends one byte with TX_ER, and the frame is discarded
-at the far end.
+A reply waits while data frames are queued. The longest wait comes at a
+sweep end of the four beams in step, when the line carries data from 26.7 us
+after the read-out's start until 26.7 + 2.7 + 32 x 11.0 + 8 x 9.0 +
+9 x 9.0 = 535 us. The last term is for the end passes' flag packets that
+are complete by then, one every 34.1 us from the stream's end (section 9.3).
+A reply that is ready when the first data frame starts therefore leaves
+after at most 508 us, and six ARP replies ahead of it add 4.0 us. With the
+longest command execution (a 64-word burst across the flash handshake,
+about 18 us) and the reply frame (2.7 us), the reply to a command has left
+within 0.54 ms of the command's arrival. A host's retransmission time must
+be longer than that.
 
 9.5 Packetizer restart
 ----------------------

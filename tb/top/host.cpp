@@ -46,6 +46,7 @@ void Host::start(Transaction* t) {
         Transaction::Entry& e = t->entries[i];
         e.payload = e.command.payload();
         e.generation = ++tokens;
+        e.sent = results.now;
         commands++;
         if (verbose)
             note("command session %04x sequence %u opcode %u words %u address %04x", e.command.session,
@@ -85,6 +86,7 @@ void Host::timeout(uint64_t token) {
                      reply_timeout / 1e6);
         send_datagram(e.payload);
         e.generation = ++tokens;
+        e.sent = results.now;
         uint64_t next = e.generation;
         wheel.at(results.now + (e.timeout ? e.timeout : reply_timeout), [this, next] { timeout(next); });
         return;
@@ -135,6 +137,7 @@ void Host::on_reply(const Bytes& payload, Time now) {
                   "reply to sequence %u: bytes 13 to 15 are not zero", q);
 
     if (verbose) note("reply sequence %u status %u, %zu bytes", q, payload[12], payload.size());
+    longest_reply = std::max(longest_reply, now - entry->sent);
     Reply& r = entry->reply;
     r.got = true;
     r.replies++;

@@ -105,6 +105,7 @@ struct Transaction {
         Time timeout = 0;          // host default when zero
         bool done = false;
         uint64_t generation = 0;
+        Time sent = 0;
         Reply reply;
     };
 
@@ -128,10 +129,13 @@ struct Host {
     Addresses addr;
     uint16_t session = 0x5A01;
     uint16_t sequence = 0;
-    Time reply_timeout = 400 * US;
+    // Allow 600 us, because a reply can wait behind about 0.5 ms of data
+    // frames at a sweep end of the four beams in step.
+    Time reply_timeout = 600 * US;
     int max_retransmits = 3;
     long commands = 0;
     long replies_total = 0;
+    Time longest_reply = 0;  // from the last send of a datagram
     uint64_t tokens = 0;
     bool verbose = false;
     std::vector<Transaction*> active;

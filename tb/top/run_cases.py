@@ -36,7 +36,8 @@ import boot_cases
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = os.path.join(ROOT, "tests", "cases", "top", "cases.txt")
 SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
-FIGURE = re.compile(r"output buffer (high-water: \d+ of \d+ blocks)|(first-cycle .*)$|(DROPPED reads \d+), TX_STATUS")
+FIGURE = re.compile(r"output buffer (high-water: \d+ of \d+ blocks)|(first-cycle .*)$|(DROPPED reads \d+), TX_STATUS"
+                    r"|(busy host: .*)$")
 
 # Options of the model's export rather than of the testbench
 EXPORT_OPTIONS = ("--decision=", "--own-elevation")
@@ -167,11 +168,12 @@ def run_case(case, args):
         detail += f"; {error_count} error messages from the design"
     failures = ([x for x in lines if x.startswith("FAIL") or "mismatch" in x][:6] + design_errors[:2])
     sim = [x for x in lines if "simulated" in x]
-    # Figures that the case result carries: buffer high-water, first-cycle timings, DROPPED
+    # Figures that the case result carries: buffer high-water, first-cycle
+    # timings, DROPPED, busy host reads and reply times
     for line in lines:
         figure = FIGURE.search(line)
         if figure:
-            detail += "; " + (figure.group(1) or figure.group(2) or figure.group(3))
+            detail += "; " + next(group for group in figure.groups() if group)
     if boot:
         images_ok, images = boot_cases.check(case, directory)
         passed &= images_ok

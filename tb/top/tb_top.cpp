@@ -101,6 +101,7 @@ struct Options {
     bool no_loss = false;
     std::vector<double> end_replies_us;
     double command_every_us = 0, command_phase_us = 0;
+    bool busy_host = false;
     bool first_cycle = false;
     bool start_state = false;
     bool no_link_clocks = false;
@@ -137,6 +138,7 @@ static bool bridge_options(const Options& o) {
                           : o.protocol ? "--protocol" : o.flash ? "--flash" : o.mdio ? "--mdio"
                           : o.bank_first ? "--bank-first" : o.start_state ? "--start-state"
                           : !o.end_replies_us.empty() ? "--end-replies" : o.command_every_us > 0 ? "--command-every"
+                          : o.busy_host ? "--busy-host"
                           : !o.loopback.empty() ? "--loopback" : nullptr;
     if (refused) {
         fprintf(stderr, "--bridge does not run with %s\n", refused);
@@ -207,7 +209,8 @@ static bool parse_options(int argc, char** argv, Options& o) {
                 o.end_replies_us.push_back(us);
                 at = comma + 1;
             }
-        } else if (a == "--command-phase") {
+        } else if (a == "--busy-host") o.busy_host = true;
+        else if (a == "--command-phase") {
             o.command_phase_us = atof(value("microseconds").c_str());
         } else if (a == "--command-every") {
             o.command_every_us = atof(value("microseconds").c_str());
@@ -275,6 +278,10 @@ static bool parse_options(int argc, char** argv, Options& o) {
     }
     if (!o.reset_domain.empty() && !o.reset_monitors) {
         fprintf(stderr, "--reset needs the reset monitors, drop --no-reset-monitors\n");
+        return false;
+    }
+    if (o.busy_host && !o.end_replies_us.empty()) {
+        fprintf(stderr, "--busy-host sends its own ARP requests and reads, drop --end-replies\n");
         return false;
     }
     if (o.command_phase_us < 0 || (o.command_phase_us > 0 && o.command_every_us <= 0)) {
@@ -505,7 +512,8 @@ struct Bench {
         bool answered = false;
     };
     std::vector<ArpWait> arp_waits;
-    long end_reads = 0;
+    Time arp_longest = 0;
+    long end_reads = 0, busy_reads = 0, arp_bursts = 0;
 
     // radial timing from the link schedule
     struct RadialTime {
@@ -549,6 +557,11 @@ struct Bench {
     Task epilogue();
     Task end_replies(Time end, double offset_us, int sweep, int radial, int burst);
     Task command_traffic();
+    Task busy_host_reads();
+    Task busy_host_arp(std::vector<Time> ends);
+    void send_arp_requests(int burst, int count);
+    Task host_idle(bool& idle);
+    Task sequencer_read(std::string what, Reply& reply);
 
     void spawn(Task task) {
         tasks.push_back(std::make_unique<Task>(std::move(task)));
@@ -965,6 +978,7 @@ void Bench::check_arp(const Bytes& frame, Time at) {
         return;
     }
     wait->answered = true;
+    arp_longest = std::max(arp_longest, at - wait->sent);
 
     static const uint8_t fixed[8] = {0x00, 0x01, 0x08, 0x00, 6, 4, 0x00, 0x02};
     bool padded = true;
@@ -1149,6 +1163,15 @@ Task Bench::configure() {
             if (!burst) results.fail("--end-replies: no radial carries the sweep end flag");
         }
         if (opt.command_every_us > 0) spawn(command_traffic());
+
+        // Busy host reads and ARP requests
+        if (opt.busy_host) {
+            std::vector<Time> ends;
+            for (const auto& end : radial_ends()) ends.push_back(end.second);
+            std::sort(ends.begin(), ends.end());
+            spawn(busy_host_arp(ends));
+            spawn(busy_host_reads());
+        }
     } else {
         co_await image_check();
         origin = results.now;
@@ -1724,17 +1747,12 @@ Task Bench::mdio_case() {
 // ARP and command replies at a sweep end
 // --------------------------------------------------------------------------
 
-// Four requesters ask for the unit's address back to back, and a 64-word
-// read of the scan sequencer block follows, whose reply is the longest
-// command reply. The DSP block is chosen because its holes read as zero, so
-// every word of the burst is served.
-Task Bench::end_replies(Time end, double offset_us, int sweep, int radial, int burst) {
-    Time when = end + (Time)(offset_us * US);
-    if (when > results.now) co_await Delay{wheel, when - results.now};
-    for (int k = 0; k < 4; k++) {
+// Each requester of a burst has a MAC and IP address of its own
+void Bench::send_arp_requests(int burst, int count) {
+    for (int k = 0; k < count; k++) {
         ArpWait w;
         const uint8_t mac[6] = {0x02, 0x00, 0x00, 0x5A, (uint8_t)burst, (uint8_t)(k + 1)};
-        const uint8_t ip[4] = {192, 0, 2, (uint8_t)(100 + 4 * (burst % 32) + k)};
+        const uint8_t ip[4] = {10, 0x5A, (uint8_t)burst, (uint8_t)(k + 1)};
         memcpy(w.mac, mac, 6);
         memcpy(w.ip, ip, 4);
         w.sent = results.now;
@@ -1742,28 +1760,77 @@ Task Bench::end_replies(Time end, double offset_us, int sweep, int radial, int b
         arp_waits.push_back(w);
         rx->send(arp_request(w.mac, w.ip, addr.unit_ip));
     }
+}
 
-    // The host is stop-and-wait, so the read waits for a command in flight
-    for (int i = 0; i < 400 && !host->active.empty(); i++) co_await Delay{wheel, 1 * US};
-    if (!host->active.empty()) {
-        results.fail("reply burst %d: a host command was still in flight 400 us after the ARP requests", burst);
-        co_return;
-    }
+// The host is stop-and-wait, so a script waits for any command in flight
+Task Bench::host_idle(bool& idle) {
+    for (Time end = results.now + host->reply_timeout; !host->active.empty() && results.now < end;)
+        co_await Delay{wheel, 1 * US};
+    idle = host->active.empty();
+}
+
+// The DSP block is read because its holes read as zero, so every word of
+// the burst is served and the reply is the longest command reply
+Task Bench::sequencer_read(std::string what, Reply& reply) {
     uint32_t skew = 12000;
     for (const auto& w : ex.config)
         if (w.first == 0x0100) skew = w.second & 0xFFFFFF;
-    Time sent = results.now;
-    Reply r = co_await host->burst_read(0x0100, 64);
-    end_reads++;
-    bool read = r.got && r.status == ST_OK && r.data.size() == 64;
-    results.check(read, "reply burst %d: 64-word read of 0x0100, reply %d, status %d, %zu words", burst, r.got,
-                  r.status, r.data.size());
+    reply = co_await host->burst_read(0x0100, 64);
+    bool read = reply.got && reply.status == ST_OK && reply.data.size() == 64;
+    results.check(read, "%s: 64-word read of 0x0100, reply %d, status %d, %zu words", what.c_str(), reply.got,
+                  reply.status, reply.data.size());
     if (read)
-        results.check((r.data[0] & 0xFFFFFF) == skew, "reply burst %d: SKEW reads %u in the burst, expected %u", burst,
-                      r.data[0] & 0xFFFFFF, skew);
+        results.check((reply.data[0] & 0xFFFFFF) == skew, "%s: SKEW reads %u in the burst, expected %u", what.c_str(),
+                      reply.data[0] & 0xFFFFFF, skew);
+}
+
+// Four requesters ask for the unit's address back to back, and a 64-word
+// read of the scan sequencer block follows
+Task Bench::end_replies(Time end, double offset_us, int sweep, int radial, int burst) {
+    Time when = end + (Time)(offset_us * US);
+    if (when > results.now) co_await Delay{wheel, when - results.now};
+    send_arp_requests(burst, 4);
+
+    bool idle = false;
+    co_await host_idle(idle);
+    if (!idle) {
+        results.fail("reply burst %d: a host command was still in flight %.0f us after the ARP requests", burst,
+                     host->reply_timeout / 1e6);
+        co_return;
+    }
+    Time sent = results.now;
+    Reply r;
+    co_await sequencer_read("reply burst " + std::to_string(burst), r);
+    end_reads++;
     note("reply burst %d: ARP requests queued %.1f us after the last frame of sweep %d radial %d, read sent %.1f us "
          "later, its reply after %.1f us", burst, (when - end) / 1e6, sweep, radial, (sent - when) / 1e6,
          r.got ? (r.at - sent) / 1e6 : -1.0);
+}
+
+// Six new requesters at the end of the last frame of every radial, as many
+// requests as the unit holds
+Task Bench::busy_host_arp(std::vector<Time> ends) {
+    for (Time end : ends) {
+        if (stop) co_return;
+        if (end > results.now) co_await Delay{wheel, end - results.now};
+        send_arp_requests((int)arp_bursts++, 6);
+    }
+}
+
+// Reads back to back, each sent as soon as the reply to the one before has
+// arrived, until every flag map of the traffic is due
+Task Bench::busy_host_reads() {
+    while (!stop && results.now < traffic_end + 1100 * US) {
+        bool idle = false;
+        co_await host_idle(idle);
+        if (!idle) {
+            results.fail("busy host: a host command was still in flight after %.0f us", host->reply_timeout / 1e6);
+            co_return;
+        }
+        Reply r;
+        co_await sequencer_read("busy host read " + std::to_string(busy_reads), r);
+        busy_reads++;
+    }
 }
 
 // Host commands while the links carry frames. A tick is skipped while
@@ -2499,17 +2566,25 @@ int Bench::run() {
         bridge->finish();
         device->finish();
     }
-    if (!opt.end_replies_us.empty()) {
+    if (!opt.end_replies_us.empty() || opt.busy_host) {
         long missing = 0;
         for (const ArpWait& w : arp_waits)
             if (!w.answered && missing++ < 4)
                 results.fail("no ARP reply to requester %s (%s) of reply burst %d", hex_bytes(w.mac, 6, ":").c_str(),
                              dotted(w.ip).c_str(), w.burst);
         results.check(missing == 0, "%ld of %zu ARP requests without a reply", missing, arp_waits.size());
-        results.check(!arp_waits.empty() && end_reads * 4 == (long)arp_waits.size(), "--end-replies: %zu ARP requests "
-                      "and %ld burst reads sent", arp_waits.size(), end_reads);
         note("reply bursts: %ld ARP replies to %zu requests, %ld burst reads", (long)arp_waits.size() - missing,
              arp_waits.size(), end_reads);
+    }
+    if (!opt.end_replies_us.empty())
+        results.check(!arp_waits.empty() && end_reads * 4 == (long)arp_waits.size(), "--end-replies: %zu ARP requests "
+                      "and %ld burst reads sent", arp_waits.size(), end_reads);
+    if (opt.busy_host) {
+        results.check(busy_reads > 0 && arp_bursts > 0 && (long)arp_waits.size() == 6 * arp_bursts &&
+                      arp_bursts == (long)radial_ends().size(), "--busy-host: %ld reads, %zu ARP requests in %ld "
+                      "bursts for %zu radials", busy_reads, arp_waits.size(), arp_bursts, radial_ends().size());
+        note("busy host: %ld reads, longest command reply %.1f us, longest ARP reply %.1f us", busy_reads,
+             host->longest_reply / 1e6, arp_longest / 1e6);
     }
     if (traffic && !bridge) {
         checker.finish();

@@ -27,7 +27,10 @@ of the end passes, which lets one beam run its passes at a time (specification
 section 6.4), and the output buffer's worst case with the end passes and the
 reply frames (section 9.3) were reviewed in the same way, with an event model
 of the scheduler and the buffer and the scheduler's RTL in simulation (labels
-EP-1 to EP-7). Each finding is listed in the
+EP-1 to EP-7). The transmit order that puts data frames ahead of replies
+(specification section 9.4) was reviewed in the same way, with an event
+model of the buffer and the line and the top-level testbench on the RTL
+before and after the change (labels TX-1 to TX-6). Each finding is listed in the
 following table with its failing case, severity, fix and the test or run
 that covers it. Where part of a cover is missing, the row says so.
 
@@ -459,12 +462,9 @@ The case now builds, and the faults are caught again.
        (1,012 byte times), between 26.7 and 186.7 us of a dwell end of the
        four beams in step exceed the three blocks of margin.
      - medium
-     - Section 9.3 states the 828 byte-time limit for that window, and the
-       interface document lists it as a limit of the host network (section
-       9.5). Section 16.1 notes the 1.3 us that six ARP replies add.
-     - Top-level cases ``end_pass_3000``, ``end_pass_4687`` and
-       ``up_end_pass`` (four ARP replies and a 64-word read in the window, no
-       packet dropped). No case exceeds the limit.
+     - Superseded by TX-1. Replies no longer go ahead of data, so the reply
+       traffic in that window holds back at most one reply frame.
+     - As TX-1.
    * - EP-4
      - Section 16.2 gave the output buffer's worst case as 121 blocks, while
        section 9.3 gives 124 with the replies, and the 467 us sum named its
@@ -494,6 +494,63 @@ The case now builds, and the faults are caught again.
      - low
      - Section 6.4 states 1.9 ms. The rule that matters, no stream of a beam
        before its own passes end, still holds.
+     - None needed.
+   * - TX-1
+     - A stop-and-wait host sends 64-word reads back to back from 28 to
+       190 us after the last frame of a dwell end of the four beams in step
+       at 3,000 Hz. With replies chosen ahead of data at every frame start,
+       one reply follows each data frame, about eight block returns are held
+       back, and the last moment packet of beam 3 (gate 896) finds too few
+       blocks and is dropped.
+     - high
+     - The transmitter chooses flag, moment, ARP reply and command reply, in
+       that order (specification section 9.4), so a reply delays data by at
+       most the frame it has started, and at most 123 of the 124 blocks are
+       in use at any reply rate (section 9.3).
+     - Top-level cases ``busy_host_3000``, ``end_pass_3000_busy``,
+       ``end_pass_4687_busy``, ``readout_pair_3000_busy``,
+       ``readout_pair_4687_busy``, ``readout_pair_4386_busy`` and
+       ``up_busy_host`` (reads back to back through the traffic and six ARP
+       requests at every radial end, ``--no-loss``). All seven dropped one
+       to four packets with the earlier order and pass with the new one.
+   * - TX-2
+     - With data first, the host's 400 us reply limit of the top-level
+       testbench is shorter than the reply wait at a dwell end, and three
+       read-out pair cases and ``bank_first_word`` fail with a command that
+       has no reply within 400 us.
+     - high
+     - The testbench's reply limit is 600 us (specification section 19.5),
+       above the 0.54 ms of section 9.4, and a later reply still fails.
+     - Every top-level case. The longest reply of the busy-host cases was
+       522 us.
+   * - TX-3
+     - ``reset_eth_tx`` gives the write that sets the transmit reset 30 us
+       for its reply. The reply now waits behind the queued moment packets,
+       and the reset acts only after they have left, so the case fails.
+     - medium
+     - The write gets the host's reply limit. The case now resets the
+       transmit side when its reply has left behind the moment packets, not
+       while they wait.
+     - ``reset_eth_tx``. No case resets the transmit side while data frames
+       are queued, which a soft reset can no longer do.
+   * - TX-4
+     - Interface section 4.6 still gave the old transmit order.
+     - medium
+     - Rewritten with the new order.
+     - None needed.
+   * - TX-5
+     - The 0.52 ms reply bound was counted from when the reply is ready. A
+       64-word burst across the flash handshake takes about 18 us to run, so
+       a host retransmitting after 0.53 ms would repeat the command.
+     - low
+     - Specification section 9.4 and interface sections 5.2 and 9.5 state
+       0.54 ms from the command's arrival.
+     - The testbench's 600 us limit.
+   * - TX-6
+     - The dwell end's frames leave within 453.9 us worked exactly, not the
+       453 us stated.
+     - low
+     - Sections 8.4 and 9.3 state 454 us. The 512 us hold still clears it.
      - None needed.
    * - C-1
      - A gray row trusts the register name: a link counter that synchronizes

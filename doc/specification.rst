@@ -3637,7 +3637,12 @@ the read must return its 64 words. With ``--command-every``, the host sends
 a command at the given interval while the links carry frames, in turn an ID
 read, an MDIO read of PHY register 2 and its result, a FLASH_STATE read, a
 SCRATCH write and a burst read that returns it. ``--command-phase`` delays
-the first command.
+the first command. With ``--busy-host``, the host keeps 64-word reads of
+0x0100 going from the start of the traffic until 1.1 ms after its last
+frame, each sent as soon as the reply to the one before has arrived, and six
+new requesters send ARP requests at the end of the last frame of every
+radial, on the latest beam. The reads and ARP replies are checked as with
+``--end-replies``, and the longest command and ARP reply times are printed.
 
 Monitors on internal nets check the reset property at every rising clock
 edge of each domain. The monitored strobes are given in the following
@@ -3746,7 +3751,8 @@ scene, and 4 x 2 is two sweeps of four radials.
    * - reset_eth_tx
      - mixed
      - 4
-     - transmit soft reset at 5.26 ms for 20 us
+     - transmit soft reset written at 5.26 ms, which acts when its reply
+       has left behind the moment packets of radial 0, for 20 us
    * - reset_eth_rx
      - mixed
      - 4
@@ -3807,6 +3813,20 @@ scene, and 4 x 2 is two sweeps of four radials.
        after the last frame of the first sweep and 200 us after that of the
        second, in the last 64 us of the read-out (``--end-replies``).
        Flag-map latency, ``--sweep-end`` and ``--no-loss``
+   * - busy_host_3000
+     - busy_host_3000
+     - 4 x 2
+     - two sweeps of four radials, the four beams in step at 3,000 Hz, with
+       ``--busy-host``. Flag-map latency, ``--sweep-end`` and ``--no-loss``
+   * - end_pass_3000_busy, end_pass_4687_busy
+     - end_pass_3000, end_pass_4687
+     - 3 x 2
+     - the end pass cases with ``--busy-host`` in place of ``--end-replies``
+   * - readout_pair_3000_busy, readout_pair_4687_busy,
+       readout_pair_4386_busy
+     - readout_pair_3000, readout_pair_4687, readout_pair_4386
+     - 2 x 2
+     - the read-out pair cases with ``--busy-host``
    * - protocol
      - none
      - none
@@ -3984,6 +4004,10 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - end_pass_4687
      - 3 x 2
      - upgrade set, the stimulus and replies of end_pass_4687
+   * - up_busy_host (CI)
+     - busy_host_3000
+     - 4 x 2
+     - upgrade set, the stimulus and host traffic of busy_host_3000
    * - up_shipping_confirm (CI)
      - none
      - none
@@ -4128,7 +4152,7 @@ coverage         line coverage of ``rtl/`` over the CI cases, failing ones inclu
                  against a bar of 90% of the lines
 sim-upgrade-ci   the CI cases of the upgrade image (up_shipped, up_bank_switch,
                  up_readout_pair, up_readout_pair_cmd, up_end_pass,
-                 up_shipping_confirm), part of ``make ci``
+                 up_busy_host, up_shipping_confirm), part of ``make ci``
 sim-upgrade      every short upgrade case and up_dropped_full
 sim-upgrade-full on the upgrade image, four cases at a time: the seven full-size
                  scenes and sweep_end_full under shipped-upgrade:ffffffff,

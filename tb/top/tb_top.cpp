@@ -1346,12 +1346,11 @@ Task Bench::reset_case() {
         int bit = bits.at(d);
 
         // Set. A transmit reset cuts the path of its own reply, which must
-        // therefore leave before the reset, as for the control reset.
+        // therefore leave before the reset, as for the control reset. The
+        // reply waits behind queued data frames, so the reset acts when the
+        // line has sent them, within the host's reply time.
         Transaction set = host->transact(host->make(OP_WRITE, 0x0004, {1u << bit}));
-        if (d == "eth_tx") {
-            set.entries[0].max_retransmits = 0;
-            set.entries[0].timeout = 30 * US;
-        }
+        if (d == "eth_tx") set.entries[0].max_retransmits = 0;
         Reply r = co_await set;
         results.check(r.got && r.status == ST_OK && r.retransmits == 0,
                       "soft reset set: reply %d after %d retransmissions, status %d", r.got, r.retransmits, r.status);

@@ -284,20 +284,19 @@ belong in the specification and interface documents.
     fifth, counted. Its 162 to 164 MHz out of context, with the boundary
     registers, depends on placement (routing is 60 to 75% of every worst
     path).
-11. **Output buffer margin.** At a dwell end of the four beams in step the
-    output buffer holds at most 121 of its 124 blocks without reply
-    frames, and the replies of four ARP requests and one command can take
-    it to all 124 (specification section 9.3). More than 828 byte times
-    (6.6 us) of reply frames between 26.7 and 186.7 us after such a
-    read-out's start can drop the last moment packet of a beam, for
-    example six waiting ARP requests with a command, or a command reply
-    every 120 us together with four ARP replies (review finding EP-3,
-    interface section 9.5). No case sends that much. The testbench fails a
-    case whose buffer ever has all 124 blocks in use, a stricter rule than
-    the design case, so a legal case with its replies at the worst instant
-    can fail it without a drop. The end pass cases, with their replies
-    placed where the high-water is highest, reach 123 blocks, and the
-    figure can read two blocks high (runs/end-passes.md).
+11. **Reply wait and buffer margin.** Replies go after data frames, so at
+    a dwell end of the four beams in step the output buffer holds at most
+    123 of its 124 blocks whatever the host sends, and a command's reply
+    can wait behind data frames for up to 508 us; the unit answers within
+    0.54 ms of a command (specification sections 9.3 and 9.4, review
+    finding TX-1). A host whose retransmission time is shorter sends the
+    command again and gets the stored reply, counted as a replay. A
+    transmit soft reset now acts only after its reply has left behind the
+    queued data, so no case resets the transmit side while data frames
+    wait (TX-3). The testbench fails a case whose buffer ever has all 124
+    blocks in use, the design case's own limit, and its high-water figure
+    can read two blocks high (runs/end-passes.md), so a legal peak can
+    fail that rule without a drop. The busy-host cases reach 120 blocks.
 12. **Counters.** ACC_FAULTS counts a sticky fault level until a DSP reset.
     After a control reset it can step once without a new fault, when an
     earlier fault left the beam's toggle set, because the synchronizer of

@@ -467,12 +467,14 @@ module fuzzy_decision #(
 
     reg       live_b;
 
+    // set_b takes the picked bit straight from set_next rather than through
+    // set_view, which keeps the elevation mask mux two levels shorter
     always @(posedge clk) begin
         look_lo <= {bank_a, step_a, index_of(val_lo, amount_lo)};
         look_hi <= {bank_a, step_a, index_of(val_hi, amount_hi)};
         step_b  <= step_a;
         bank_b  <= bank_a;
-        set_b   <= set_view[w_beam];
+        set_b   <= (UPGRADE != 0 && set_pick) ? set_next : beam_set[w_beam];
         live_b  <= live_a;
     end
 

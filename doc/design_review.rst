@@ -485,7 +485,7 @@ The case now builds, and the faults are caught again.
      - The measured 729.6 us at a sweep end in section 16.1 was made before
        the turn rule.
      - low
-     - Section 16.1 gives the release 1.8 figure, 729.6 us, from the
+     - Section 16.1 gives the release 1.9 figure, 729.6 us, from the
        full-size runs with the turn rule.
      - ``make sim-top-full``.
    * - EP-7
@@ -879,7 +879,7 @@ names the test of tests/host, written afterwards from the user guide
        open radial needs ``--hold``.
      - ``test_configure.py::test_configure_same_values``.
    * - H-13
-     - Both flash regions hold the shipping image (0x434D0109). An upgrade to
+     - Both flash regions hold the shipping image (0x434D010A). An upgrade to
        another shipping release with the same BUILD_ID, or ``--force``, passes
        steps 2 to 7, and after REBOOT the working image does not configure (the
        B-1 case). The golden image loads and runs the trial that ARM starts.

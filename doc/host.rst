@@ -689,7 +689,7 @@ status at 0.
 ----------------------------------------
 
 ``cmdu read ADDRESS`` reads one word with opcode 1 and prints ``0x0007
-0x434D0109`` (JSON ``{"address": 7, "value": 1129120009}``).
+0x434D010A`` (JSON ``{"address": 7, "value": 1129120010}``).
 
 ``cmdu write ADDRESS VALUE [VALUE ...]`` writes one word with opcode 2, or up
 to 64 consecutive words with opcode 3, and checks the ok status. With
@@ -785,7 +785,7 @@ Option                        Default   Meaning
 ``--confirm-timeout SECONDS`` 10        from BOOT_CONFIRM to state 3
 ============================= ========= ==========================================
 
-The result is one line ``upgrade: OUTCOME, BUILD_ID 0x434D8109, boot state 3
+The result is one line ``upgrade: OUTCOME, BUILD_ID 0x434D810A, boot state 3
 (confirmed)`` with the outcomes of the following table. The JSON object has
 the keys ``outcome``, ``image_build_id``, ``build_id``, ``build``,
 ``version``, ``boot_state``, ``boot_name``, ``ticks_left``, ``crc``,
@@ -1052,10 +1052,10 @@ trial:
 .. code-block:: console
 
    $ cmdu upgrade build/upgrade/cmdu_top.bit
-   upgrade: installed, BUILD_ID 0x434D8109, boot state 3 (confirmed)
+   upgrade: installed, BUILD_ID 0x434D810A, boot state 3 (confirmed)
    $ cmdu upgrade build/upgrade/cmdu_top.bit
    cmdu: boot state 4 (failed): the last trial fell back
-   upgrade: installed, BUILD_ID 0x434D8109, boot state 3 (confirmed)
+   upgrade: installed, BUILD_ID 0x434D810A, boot state 3 (confirmed)
 
 Against the simulated unit the default times are stretched, and the poll
 interval is set on its own:

@@ -789,7 +789,7 @@ is formed.
 Address       Name           Bits   Reset       Acc. Dom.  Contents and effect of a write
 ============= ============== ====== =========== ==== ===== ==========================================
 0x0000        ID             31:0   0x434D4455  RO   ctl   "CMDU"
-0x0001        VERSION        31:0   0x00010009  RO   ctl   31:16 major, 15:0 minor (release 1.9)
+0x0001        VERSION        31:0   0x0001000A  RO   ctl   31:16 major, 15:0 minor (release 1.10)
 0x0002        SCRATCH        31:0   0           RW   ctl   free for host tests, cleared by a control
                                                            soft reset
 0x0003        SIZE           31:0   0x04080400  RO   ctl   31:24 beams, 23:16 compressors, 15:0 gates
@@ -811,9 +811,9 @@ Address       Name           Bits   Reset       Acc. Dom.  Contents and effect o
                                                            bit 0 link left and bit 1 link right (side
                                                            held or starting, not the link soft
                                                            reset), 2 DSP, 3 transmit, 4 receive
-0x0007        BUILD_ID       31:0   0x434D0109  RO   ctl   0x434D0000, bit 15 set in the upgrade
-                                                           image, 14:8 major, 7:0 minor: 0x434D0109
-                                                           shipping, 0x434D8109 upgrade. The same
+0x0007        BUILD_ID       31:0   0x434D010A  RO   ctl   0x434D0000, bit 15 set in the upgrade
+                                                           image, 14:8 major, 7:0 minor: 0x434D010A
+                                                           shipping, 0x434D810A upgrade. The same
                                                            value is the bitstream's USERCODE.
 0x0010        STATUS         0      \-          RO   ctl   PLL A locked
 0x0010        STATUS         1      \-          RO   ctl   PLL B locked
@@ -1240,8 +1240,8 @@ cycles (1 ms, so 120 s) in the device, and a testbench shortens them.
 BOOT_STATE bits 31:8 give the ticks left. They read zero before a trial and
 keep their last value once the timer stops.
 
-A write of the running image's BUILD_ID (0x434D0109 in the shipping image,
-0x434D8109 in the upgrade) to BOOT_CONFIRM is answered as given in the
+A write of the running image's BUILD_ID (0x434D010A in the shipping image,
+0x434D810A in the upgrade) to BOOT_CONFIRM is answered as given in the
 following table. Any other value, the key 0x434F4E46 of earlier releases
 included, gives status 4 in every state and does nothing.
 

@@ -2335,8 +2335,8 @@ so the first page of the working region (0x000000 to 0x0000FF) holds the
 bitstream header and the preamble. The header carries the comment line
 ``Product: CMDU`` after the part line, and the 13 bytes of that string are
 the product signature that the flash port looks for in a first-page program
-(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D0109
-shipped, 0x434D8109 for the field upgrade). Every bitstream and both flash
+(interface section 6.10). USERCODE holds the image's BUILD_ID (0x434D010A
+shipped, 0x434D810A for the field upgrade). Every bitstream and both flash
 images read the flash with the single-bit command 0x03 only. No SPI_MODE
 command is present, and the jump uses 0x03.
 
@@ -2447,7 +2447,7 @@ before, is armed with START, CONFIRM and FAIL blank (interface, section
 6.10). An image without the header line, or one written outside the upgrade
 order, therefore never becomes bootable, while an erase of sector 0 is always
 served because an unbootable working image is always safe. BOOT_CONFIRM
-takes only the running image's BUILD_ID (0x434D0109 shipping, 0x434D8109
+takes only the running image's BUILD_ID (0x434D010A shipping, 0x434D810A
 upgrade), so a host that confirms without checking which image runs is
 refused with status 4.
 
@@ -2844,8 +2844,8 @@ last radial, skew-rule closes      213.3 + 548.3 + 48.0 + 1.3 + 11.0 + 9.0      
 lost sweep end, radial k-2         100 + 213.3 + 1.3 + 11.0 + 35.9              362 us
 ================================== ============================================ ==========
 
-The full-size runs of release 1.8 measured at most 729.6 us, within these
-bounds (runs/release-1.8.md). Only the sweep-end cases exceed 362 us.
+The full-size runs of release 1.9 measured at most 729.6 us, within these
+bounds (runs/release-1.9.md). Only the sweep-end cases exceed 362 us.
 
 In the second case the late beam is closed 100 us after the first close and
 its generated stream takes 213.3 us. In the third case every link is silent
@@ -4012,7 +4012,7 @@ following table. Scene elevation indices are 4 s + b for sweep s and beam b.
      - none
      - none
      - armed record on the upgrade build, so the upgrade image runs the
-       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D0109) gets
+       trial: BOOT_CONFIRM with the shipping BUILD_ID (0x434D010A) gets
        status 4 twice, BOOT_STATE stays 2 with the ticks falling and nothing
        is written, then the trial ends in the fall back (sector 0 erased,
        FAIL, PROGRAMN) and the golden image is selected
@@ -4104,7 +4104,7 @@ bitstreams from the first byte of the working and golden regions, the jump
 table as ecpmulti writes it at 0xFFFF00, and the boot record of the case. A
 synthetic bitstream has the header with the product line, the format and
 CRC-16s of an LFE5U-85 bitstream and the BUILD_ID of the build under test
-as USERCODE (0x434D0109 for the golden image), but 24 frames (48 for the
+as USERCODE (0x434D010A for the golden image), but 24 frames (48 for the
 image that the host loads) instead of 13,294. A broken image has one
 frame bit flipped after its CRC-16, and an unsigned one lacks the product
 line. The host's expected BUILD_ID is the USERCODE of the image it loads,

@@ -8,3 +8,4 @@ release,commit,version,shipping_build_id,upgrade_build_id,shipping_usercode,upgr
 1.6,a71b3cd,0x00010006,0x434D0106,0x434D8106,0x434D0106,0x434D8106,"runs/release-1.6.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID from cfg/release.txt at a71b3cd (the upgrade loads, which read them after the reload, did not finish); fc681d9 after it keeps them"
 1.7,bcd93f3,0x00010007,0x434D0107,0x434D8107,0x434D0107,0x434D8107,"runs/release-1.7.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of the testbench's upgrade load and BUILD_ID after that of the host utility's, from cfg/release.txt at bcd93f3"
 1.8,721b672,0x00010008,0x434D0108,0x434D8108,0x434D0108,0x434D8108,"runs/release-1.8.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of the testbench's upgrade load and BUILD_ID after that of the host utility's, from cfg/release.txt at 721b672"
+1.9,c2f7557,0x00010009,0x434D0109,0x434D8109,0x434D0109,0x434D8109,"runs/release-1.9.md: USERCODE of both bitstreams in the image-selection check, VERSION and BUILD_ID read after the reload of the testbench's upgrade load and BUILD_ID after that of the host utility's, from cfg/release.txt at c2f7557"

@@ -44,12 +44,12 @@ make ci
 pytest and NumPy from PyPI (the hardware tools come with the machine),
 links `build/` to a fresh, empty folder under /var/cache and runs this
 command. It lints the whole design, checks the pin plan, runs the flow and
-model tests, every unit testbench, the 46 short-frame cases of the
+model tests, every unit testbench, the 52 short-frame cases of the
 top-level testbench against the model (trial boot, upgrade load, the boot
 review cases, the flash protection checks, MDIO, the state after
 configuration from random start values, two read-outs of a beam in a
-row and sweep ends of four beams in step with ARP and command replies
-included) and six cases
+row, sweep ends of four beams in step with ARP and command replies, and
+dwell ends with host reads sent back to back included) and seven cases
 of the upgrade image, runs the host utility's tests against a fake unit and
 against the RTL through the testbench's bridge mode (specification section
 19.11), synthesizes the whole design and packs it with the
@@ -60,9 +60,8 @@ faults). It runs as two makes side by side within the 15 cores, one for
 synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
 6018b40 with an empty HOME and an empty build folder passed in 11.1
-minutes on an idle machine, one of a0369d6 in 12.9 minutes beside the
-place-and-route runs of a release run, and one of 5df5954 in 10.0 minutes
-on an idle machine.
+minutes on an idle machine, and one of c2f7557, with the busy-host cases,
+in 17.1 minutes beside the synthesis and seeds of a release run.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make
@@ -112,84 +111,81 @@ The documents that go with the release are listed in the following table.
 | doc/specification.rst sections 15.4, 15.5 and 18.3 | the field-upgrade build, the image-selection model, the upgrade decision set |
 | constr/cmdu.lpf, constr/floorplan.py | pin, I/O standard and clock constraints; the floorplan applied by nextpnr to both images |
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 is commit 721b672. It carries release 1.7's layout and lets
-the window engine's end passes run one beam at a time, so that a sweep end
-of the four beams in step drops no flag packet (runs/end-passes.md). All
-eight seed runs are reported. Seven meet every clock, and shipping seed 1
-misses dsp_clk (known issue 1). VERSION is 0x00010008 and BUILD_ID
-0x434D0108 and 0x434D8108. Its release run was `make release` in a clean
-clone of 721b672 with an empty build folder and an empty HOME
-(runs/release-1.8.md). Every figure in the following table comes from that
-run unless another run or commit is named. The cases of the end pass fix
-(`end_pass_3000`, `end_pass_4687`, `up_end_pass` and the read-out pair
-cases with host commands) were added after 721b672 and run in CI from
-a0369d6 on.
+Release 1.9 is commit c2f7557. It sends data frames ahead of ARP and
+command replies, so that a host sending commands as fast as the replies
+come drops no packet (runs/reply-order.md), and shortens the upgrade's
+weight set path in the fuzzy decision. All eight seed runs are reported.
+Every shipping seed meets every clock, and upgrade seed 1 misses dsp_clk
+by 0.07 ns (known issue 1). VERSION is 0x00010009 and BUILD_ID 0x434D0109
+and 0x434D8109. Its release run was `make release` in a clean clone of
+c2f7557 with an empty build folder and an empty HOME
+(runs/release-1.9.md). Every figure in the following table comes from that
+run unless another run or commit is named.
 
 | Release bar | Shipping image | Upgrade image | Run | Commit |
 |---|---|---|---|---|
-| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 46 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 6 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`, `up_readout_pair`, `up_readout_pair_cmd`, `up_end_pass`) | runs/ci-dry-runs.md | a0369d6 |
-| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 113 runs: 8 full-size scenes under each of three settings, 41 CI cases under both masks, 7 upgrade cases; every packet equal | runs/release-1.8.md | 721b672 |
-| Every clock met, hold too, on the committed seed and one of three others, all four reported | all four reported; committed seed 4 and seeds 2 and 3 meet every clock, dsp_clk 138.9 (seed 4), 130.1, 128.0 MHz; seed 1 misses dsp_clk at 111.3 MHz after 63 minutes of routing (known issue 1) | every seed; dsp_clk 132.3 (seed 4), 124.8, 120.7, 131.2 MHz | runs/release-1.8.md | 721b672 |
-| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.8.md | 721b672 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,860 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds | structural check on 51,448 elements, same rows; 24 pairs within bounds | runs/release-1.8.md | 721b672 |
-| Every dsp_clk connection between units register to register | 42,751 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,339 registers, none | runs/release-1.8.md | 721b672 |
-| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.8.md | 721b672 |
-| Testbench covers 90% of the RTL's lines | 96.3% (5,336 of 5,539) | 96.4% (5,358 of 5,559), upgrade cases included | runs/release-1.8.md | 721b672 |
-| Smoke test passes on the synthesized netlist | `mixed` (1,967 checks), `reset_link` (1,554) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,055 checks) passed | runs/release-1.8.md | 721b672 |
-| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.8.md | 721b672 |
-| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0108; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8108; flash image with the shipping image as golden | runs/release-1.8.md | 721b672 |
-| RTL matches the model on every gate | every packet equal in 41 short and 7 full-size cases; 46 short cases in CI from a0369d6 | every packet equal in every upgrade run | runs/release-1.8.md, runs/ci-dry-runs.md | 721b672, a0369d6 |
+| CI: lint, top-level testbench against the model with stalls, errors, resets and drifting clocks, synthesis and packing | 52 short-frame cases, every packet equal; crossing and boundary checks pass; 8 planted faults caught; host utility: 173 tests against the fake unit and 8 cases through the bridge | 7 upgrade cases in CI (`up_shipped`, `up_bank_switch`, `up_shipping_confirm`, `up_readout_pair`, `up_readout_pair_cmd`, `up_end_pass`, `up_busy_host`) | runs/ci-dry-runs.md | c2f7557 |
+| Full-length runs show the stated rates | 7 full-size scenes, every packet equal | 138 runs: 8 full-size scenes under each of three settings, 52 CI cases under both masks, 10 upgrade cases; every packet equal | runs/release-1.9.md | c2f7557 |
+| Every clock met, hold too, on the committed seed and one of three others, all four reported | every seed meets every clock; dsp_clk 141.3 (seed 4), 128.4, 136.9, 133.4 MHz | all four reported; committed seed 4 and seeds 2 and 3 meet every clock, dsp_clk 130.5 (seed 4), 136.8, 132.6 MHz; seed 1 misses dsp_clk at 119.2 MHz (known issue 1) | runs/release-1.9.md | c2f7557 |
+| Every port has its pin and I/O standard | 28 ports in 4 banks, same LPF for both | same | runs/release-1.9.md | c2f7557 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | structural check: 50,860 clocked elements, 3,217 crossing inputs matched to 75 list rows, 34 Gray sources simulated; 24 routed clock pairs within their bounds | structural check on 51,448 elements, same rows; 24 pairs within bounds | runs/release-1.9.md | c2f7557 |
+| Every dsp_clk connection between units register to register | 42,751 registers, no logic between units (108 flip-flops shared by a front's two compressors) | 43,339 registers, none | runs/release-1.9.md | c2f7557 |
+| Each external interface has a timing budget, assumed figures marked | beam links and RGMII receive through DELAYG cells, RGMII transmit, MDIO, flash on `boot_clk`, PROGRAMN, PHY reset (interface section 2.4) | same pins and cells, checked in its bitstream | runs/release-1.9.md | c2f7557 |
+| Testbench covers 90% of the RTL's lines | 96.7% (5,354 of 5,539) | 96.7% (5,376 of 5,559), upgrade cases included | runs/release-1.9.md | c2f7557 |
+| Smoke test passes on the synthesized netlist | `mixed` (1,967 checks), `reset_link` (1,554) and `protocol` (133) passed, reset and output-buffer monitors on the netlist (known issue 5) | the same three and `up_bank_switch` (3,055 checks) passed | runs/release-1.9.md | c2f7557 |
+| No unknown control output after reset (Icarus) | 5,915 samples, none unknown | 5,915 samples, none unknown | runs/release-1.9.md | c2f7557 |
+| Bitstream packs | 2,252,259 bytes with the product line and USERCODE 0x434D0109; dual-boot flash image in the protected layout | 2,254,577 bytes, USERCODE 0x434D8109; flash image with the shipping image as golden | runs/release-1.9.md | c2f7557 |
+| RTL matches the model on every gate | every packet equal in 52 short and 7 full-size cases | every packet equal in every upgrade run | runs/release-1.9.md, runs/ci-dry-runs.md | c2f7557 |
+| No packet dropped under host traffic | reads sent back to back and six ARP requests at every radial end, four beams in step: 6 busy-host cases, DROPPED 0, high-water 120 of 124; each dropped one to four packets before the fix | `up_busy_host`, DROPPED 0 | runs/reply-order.md | de60baf |
 | Clutter gates flagged, at least 90% | 91.49% on moving_clutter, 99.97% to 100% on the others | upgrade set: 92.55% on moving_clutter, misses printed | runs/model-figures.md | a4083b2 |
 | Weather-only gates flagged, at most 3% | 0.24% to 1.19% per scene; the three scenes above the requirements' PRF, 5.44% to 6.88% (known issue 27) | upgrade set: at most 0.97% (mixed) | runs/model-figures.md, runs/end-passes.md | a4083b2, a0369d6 |
 | Compressor power within 0.05 dB of double precision | worst radial +0.0100 dB | same compressor | runs/model-figures.md | a4083b2 |
-| Flag map within 1 ms | worst 729.6 us over every full-size scene (bound 836 us, specification section 16.1) | every upgrade run with the latency check within 1 ms | runs/release-1.8.md | 721b672 |
-| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 41 CI cases | runs/release-1.8.md | 721b672 |
-| Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights, no logic (known issue 17) | runs/release-1.3.md | a790642 |
-| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | the run's bitstream (2,254,577 bytes) loaded at full size through the command port, reloaded and confirmed, VERSION 0x00010008 and BUILD_ID 0x434D8108 read after the reload | runs/release-1.8.md | 721b672 |
-| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; `cmdu upgrade --force` of the run's bitstream at full size, exit 0, BOOT_CONFIRM 0x434D8108 | runs/release-1.8.md | 721b672 |
-| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.8.md | 721b672 |
-| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.8.md | 721b672 |
+| Flag map within 1 ms | worst 729.6 us over every full-size scene (bound 831 us, specification section 16.1) | every upgrade run with the latency check within 1 ms | runs/release-1.9.md | c2f7557 |
+| Upgraded image reproduces the shipped flag map | \- | weight set 1 equal to set 0, rhoHV weight 0, masks 0xFFFFFFFF and 0xA5A5A5A5: every packet equal to the shipping model on 8 full-size scenes and 52 CI cases | runs/release-1.9.md | c2f7557 |
+| Upgrade grows the texture and fuzzy units by a tenth at most | \- | figures of release 1.3; since then the fuzzy decision has only gained zero contents of its tables and weights and one shorter path of the same function, no logic (known issue 17) | runs/release-1.3.md | a790642 |
+| Upgrade loads through the fallback-protected boot path | golden image and jump table in the flash's protected top quarter; trial boot on `boot_clk`; the boot review cases pass | the run's bitstream (2,254,577 bytes) loaded at full size through the command port, reloaded and confirmed, VERSION 0x00010009 and BUILD_ID 0x434D8109 read after the reload | runs/release-1.9.md | c2f7557 |
+| Host utility against the RTL | through the bridge: status, configure and save of cfg/unit.toml, every word read back equal; receive of the 7 full-size captures, every gate equal to the model | through the bridge: a short image installed, refused on an unprotected flash and on a foreign identity, completed by a rerun after a power cut, installed with lost replies, and reported as a fall back with exit 8 when the working image does not configure; `cmdu upgrade --force` of the run's bitstream at full size, exit 0, BOOT_CONFIRM 0x434D8109 | runs/release-1.9.md | c2f7557 |
+| Planted faults caught | 8 of 8 in CI (4 RTL, 1 pin constraint, 3 crossing faults); the host tests' 173 planted faults and the bridge cases' 8 | \- | CI, runs/release-1.9.md | c2f7557 |
+| Command protocol model-checked | 17,921 states, no error | same protocol | runs/release-1.9.md | c2f7557 |
 
 The model's figures come from a4083b2; the model of the processing chain
 has not changed since. Resource use against the customer's estimates is
-47,298 LUTs (43,600), 140 block RAMs (142) and 93 multipliers (92) in the
-shipping image, and 47,686 LUTs and 141 block RAMs in the upgrade image
+47,302 LUTs (43,600), 140 block RAMs (142) and 93 multipliers (92) in the
+shipping image, and 47,727 LUTs and 141 block RAMs in the upgrade image
 (known issue 7).
 
-Release 1.7 is commit bcd93f3 (runs/release-1.7.md), release 1.6 commit
-a71b3cd (runs/release-1.6.md), release 1.5 commit
-e921d37 (runs/release-1.5.md), release 1.4 commit bed07b6
-(runs/release-1.4.md), release 1.3 commit a790642 (runs/release-1.3.md),
-release 1.2 commit e571e7a (runs/release-1.2.md), release 1.1 commit
-a856184 (runs/release-1.1.md) and release 1.0 commit d9eb023
-(runs/release-1.0.md). Release 1.8 keeps the flash layout and pins of
-releases 1.2 to 1.7, so a unit of any of them takes it as a field upgrade.
-The identities of every release are listed in runs/releases.csv, and main
-now builds release 1.9's.
+Release 1.8 is commit 721b672 (runs/release-1.8.md), release 1.7 commit
+bcd93f3 (runs/release-1.7.md), release 1.6 commit a71b3cd
+(runs/release-1.6.md), release 1.5 commit e921d37 (runs/release-1.5.md),
+release 1.4 commit bed07b6 (runs/release-1.4.md), release 1.3 commit
+a790642 (runs/release-1.3.md), release 1.2 commit e571e7a
+(runs/release-1.2.md), release 1.1 commit a856184 (runs/release-1.1.md)
+and release 1.0 commit d9eb023 (runs/release-1.0.md). Release 1.9 keeps
+the flash layout and pins of releases 1.2 to 1.8, so a unit of any of them
+takes it as a field upgrade. The identities of every release are listed in
+runs/releases.csv, and main now builds release 1.10's.
 
 ## Known issues
 
 Each open item is listed with its reason. They are also stated where they
 belong in the specification and interface documents.
 
-1. **dsp_clk margin and a seed that misses it.** In the release 1.8 run
-   seven of the eight seeds meet dsp_clk at 120.7 MHz or more, and the
-   committed seed 4 gives 138.9 and 132.3 MHz (runs/release-1.8.md).
-   Shipping seed 1 routed for 63 minutes (Router1 3,757 s, against 5 to 7
-   minutes for five others and 31 minutes for upgrade seed 1) and misses
-   dsp_clk at 111.3 MHz. The seed rule is met on both images, with every
-   seed reported. Its worst path is the sequencer's send path again, from
-   `send_beam` through the read address of the read-out queue's
-   distributed RAM to the read-out request, with 7.86 ns of routing in
-   three long hops across columns 41 to 80 of the sequencer rectangle.
-   The one-hot send turn took this path off the worst list of every
-   finished release 1.7 run, but the queue's read address still comes
-   from the counted beam. Release 1.7's shipping seed 3 did not finish
-   routing and release 1.6 had four runs routing for 45 to 108 minutes.
-   nextpnr does not report where it still rips up wires, so the
-   congestion's location is inferred from the worst path only.
+1. **dsp_clk margin and a seed that misses it.** In the release 1.9 run
+   seven of the eight seeds meet dsp_clk at 128.4 MHz or more, and the
+   committed seed 4 gives 141.3 and 130.5 MHz (runs/release-1.9.md).
+   Upgrade seed 1 routed for 32 minutes (Router1 1,911 s, against 8 to 16
+   minutes for the others) and misses dsp_clk at 119.2 MHz, by 0.07 ns.
+   The seed rule is met on both images, with every seed reported. Its
+   worst path is the sequencer's send path, from `send_beam` through the
+   read address of the read-out queue's distributed RAM to the lane idle
+   compare, with 7.15 ns of routing in long hops across columns 27 to 78.
+   The same path failed shipping seed 1 of release 1.8 at 111.3 MHz; the
+   queue's read address still comes from the counted beam. Earlier
+   releases had runs routing for 45 to 108 minutes. nextpnr does not
+   report where it still rips up wires, so the congestion's location is
+   inferred from the worst path only.
 2. **Logic is held in its region for the sequencer only.** The floorplan
    fixes every block RAM and multiplier and each reset copy, and since
    release 1.5 holds the scan sequencer's logic, flip-flops and

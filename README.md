@@ -61,7 +61,8 @@ synthesis and the testbench models with their cases, one for the unit,
 fault and Python checks (runs/ci-dry-runs.md). A run from a clean clone of
 6018b40 with an empty HOME and an empty build folder passed in 11.1
 minutes on an idle machine, and one of c2f7557, with the busy-host cases,
-in 17.1 minutes beside the synthesis and seeds of a release run.
+in 17.1 minutes beside the synthesis and seeds of a release run, and one
+of 5615248 in 14.2 minutes on an idle machine.
 
 Full-size runs are outside CI. For the shipping image they are `make pnr`,
 `make seeds`, `make sim-top-full`, `make coverage`, `make sim-x`, `make

@@ -43,6 +43,7 @@ folder of its own. The runs are given in the following table.
 | 8a1b582 | pass | 9.8 min | README, run records and the placement picture after 5df5954; idle machine |
 | c6992d7 | pass | 10.8 min | the bench's frame padding and FCS as one helper, derived ARP reply count; 46 short, 6 upgrade and 8 bridge cases; idle machine |
 | c2f7557 | pass | 17.1 min | data-first transmit order, busy-host cases, the weight set path of the fuzzy decision; 52 short, 7 upgrade and 8 bridge cases; machine shared with the first 17 minutes of the release 1.9 run (synthesis and seeds) |
+| 5615248 | pass | 14.2 min | release 1.9 recorded, release number stepped to 1.10 (documents and run records only after c2f7557); 52 short, 7 upgrade and 8 bridge cases; idle machine |
 
 The failure at f3b5313 came from the UPGRADE parameter added to cmdu_top
 in 5aa3d7c. The pin-plan check found the port list with a pattern that

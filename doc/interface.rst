@@ -650,10 +650,10 @@ padded to the minimum frame size on the wire.
 
 The protocol is stop-and-wait. The host sends one command and waits for its
 reply before it sends the next, and it retransmits a command whose reply
-does not arrive. A reply can wait behind data frames (section 9.5), so the
-unit answers a command within 0.54 ms, and the retransmission time must be
-longer than that plus the network's own delay. Within a session the host numbers its commands in steps of
-one, modulo 65,536. The unit keeps the session and sequence numbers of the
+does not arrive. Because a reply can wait behind data frames (section 9.5),
+the unit answers a command within 0.54 ms, and the retransmission time must
+be longer than that plus the network's own delay. Within a session the host
+numbers its commands in steps of one, modulo 65,536. The unit keeps the session and sequence numbers of the
 last command it executed and that command's reply (the stored reply), and
 treats each datagram with the right magic number and at least 12 bytes as
 given in the following table.
